@@ -1,0 +1,434 @@
+Convolver interface
+===================
+
+This note gives everything that is seen at the ports of ``convolver`` and of its
+partition ``lane``: the port lists, the probe-bus format and its packets, the
+status bits, and the outcome wherever two requests meet on one resource. The
+arithmetic and the internal schedule are in ``plan.rst``. A testbench and the
+reference model are written from these two notes.
+
+Top-level ports
+---------------
+
+All ports on CORE_CLK are sampled or launched on its rising edge. ``CLUSTERS``
+and the scan widths come from ``convolver_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 50
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 1105.92 MHz
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``in_clk``
+     - in
+     -
+     - probe transport clock, 307.2 MHz
+   * - ``in_rst_n``
+     - in
+     - async
+     - probe transport reset, active low
+   * - ``probe_data[95:0]``
+     - in
+     - IN_CLK
+     - beat payload
+   * - ``probe_type[1:0]``
+     - in
+     - IN_CLK
+     - beat type, see below
+   * - ``probe_valid``
+     - in
+     - IN_CLK
+     - a beat is presented in this cycle
+   * - ``frame_strobe``
+     - in
+     - CORE_CLK
+     - expected high in slot 0 of a sample period, checked only
+   * - ``status_ready``
+     - out
+     - CORE_CLK
+     - core logic and its copy of the IN_CLK reset are out of reset
+   * - ``status_lane_enabled[7:0]``
+     - out
+     - CORE_CLK
+     - lane enables as applied to the current instant
+   * - ``status_strobe_error``
+     - out
+     - CORE_CLK
+     - sticky: a strobe was seen outside slot 0
+   * - ``status_sample_error``
+     - out
+     - CORE_CLK
+     - sticky: a lone sample beat was dropped
+   * - ``status_packet_error``
+     - out
+     - CORE_CLK
+     - sticky: unknown opcode or a payload beat outside a segment
+   * - ``status_segment_dropped``
+     - out
+     - CORE_CLK
+     - sticky: a gain segment was dropped
+   * - ``status_ingest_overflow``
+     - out
+     - CORE_CLK
+     - sticky: a beat was dropped because the ingest FIFO was full
+   * - ``status_underrun[7:0]``
+     - out
+     - CORE_CLK
+     - sticky, per lane: a segment expired with no successor staged
+   * - ``status_lane_overflow[7:0]``
+     - out
+     - CORE_CLK
+     - sticky, per lane: an output was dropped at a full output FIFO
+   * - ``lane_clk0`` to ``lane_clk7``
+     - in
+     -
+     - lane output clocks, 122.88 MHz, unknown phase
+   * - ``lane_rst_n0`` to ``lane_rst_n7``
+     - in
+     - async
+     - lane output resets, active low
+   * - ``lane_data0[31:0]`` to ``lane_data7[31:0]``
+     - out
+     - LANE_CLK<k>
+     - I in [31:16], Q in [15:0], two's complement; zero while ``lane_valid`` is low
+   * - ``lane_valid0`` to ``lane_valid7``
+     - out
+     - LANE_CLK<k>
+     - one output sample in this cycle
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[SCAN_CHAINS-1:0]``
+     - in
+     - SCAN_CLK
+     - chain inputs
+   * - ``scan_out[SCAN_CHAINS-1:0]``
+     - out
+     - SCAN_CLK
+     - chain outputs
+
+Sticky status bits are cleared by the core reset and by a clear-status packet.
+Each status output comes straight from a register.
+
+Scan chain ``j`` of the top uses ``scan_in[j]`` and ``scan_out[j]``. Chains 0
+and 1 are the top's CORE_CLK chains, chain 2 its IN_CLK chain, and chain
+``3 + 5k + m`` is chain ``m`` of lane ``k`` (``m`` = 4 is the lane's LANE_CLK
+chain).
+
+Probe bus
+---------
+
+A beat is taken on every rising edge of ``in_clk`` at which ``probe_valid`` is
+high and the IN_CLK side is out of reset. There is no back-pressure. A beat that
+arrives with the ingest FIFO full is dropped and sets ``status_ingest_overflow``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - type
+     - beat
+     - payload
+   * - 0
+     - samples, inputs 0 to 3
+     - input ``j`` in [24j+23:24j], I in the upper and Q in the lower 12 bits
+   * - 1
+     - samples, inputs 4 to 7
+     - input ``4+j`` in [24j+23:24j], same layout
+   * - 2
+     - packet header
+     - opcode in [95:92], fields below
+   * - 3
+     - packet payload
+     - two gain pairs of a segment
+
+A sample instant is a type-0 beat followed by a type-1 beat. Packet beats may
+stand between the two. The instant is complete at its type-1 beat. A type-1
+beat with no type-0 beat held, or a second type-0 beat while one is held, drops
+the lone beat and sets ``status_sample_error``. The 192-bit history word of an
+instant is ``{type-1 payload, type-0 payload}``, so input ``i`` occupies bits
+[24i+23:24i].
+
+Instants are numbered ``n`` = 0, 1, 2 and so on in the order in which they
+complete, counting from the end of the last core reset.
+
+Packets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - opcode
+     - packet
+     - header fields and payload
+   * - 1
+     - cluster delays
+     - delay of cluster ``c`` in [10c+9:10c], for ``c`` below ``CLUSTERS``; no payload
+   * - 2
+     - lane enables
+     - enable of lane ``k`` in bit ``k`` of [7:0]; no payload
+   * - 3
+     - gain segment
+     - lane in [90:88], length in sample periods in [15:0]; ``4 * CLUSTERS`` payload beats follow
+   * - 4
+     - clear status
+     - clears every sticky status bit when it is parsed; no payload
+
+Other opcodes are ignored and set ``status_packet_error``. Header bits not named
+above are ignored.
+
+Payload beat ``b`` of a segment carries pair ``2b`` in [47:0] and pair ``2b+1``
+in [95:48]. Pair ``p = 8c + i`` is the gain of input ``i`` in cluster ``c``. A
+pair holds gain I in [47:36], gain Q in [35:24], slope I in [23:12] and slope Q
+in [11:0], each a 12-bit two's complement number.
+
+Stream order
+~~~~~~~~~~~~
+
+Every packet takes effect at the first instant that completes after its last
+beat. Delays and enables set by a packet apply to that instant and to every
+later one. A segment joins its lane's queue at that point too. Outputs therefore
+depend only on the order of beats on the bus, never on clock phases or on how
+long the core took to drain the FIFO.
+
+Segments
+~~~~~~~~
+
+A segment is written to its lane's queue all or nothing. It is dropped, with
+``status_segment_dropped`` set, when any of these happen:
+
+- its length is below 8 (its payload beats are still consumed)
+- the queue lacks room for the whole segment at the header (payload consumed)
+- a header beat arrives before the last payload beat (the new packet is then
+  parsed as usual)
+- the IN_CLK or core side is reset before the last payload beat
+
+A payload beat with no segment open is ignored and sets ``status_packet_error``.
+Each lane queue holds 256 words of 64 bits, and a segment takes
+``1 + 6 * CLUSTERS`` words (25 at four clusters). The queue word layout is
+internal to the top and is given in ``plan.rst``.
+
+Sender rules
+~~~~~~~~~~~~
+
+The block has no back-pressure, so the sender must keep to these rules. The
+outcome of breaking one is given in the last column and is tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rule
+     - if broken
+   * - one instant per 8.138 ns on average (122.88 Msps)
+     - the FIFO overflows (too fast) or sample periods run empty (too slow)
+   * - at most four beats in a row that are not sample beats
+     - sample periods may run empty
+   * - the segment that follows the one in use reaches the bus at least 8
+       instants before the one in use expires
+     - trajectory underrun
+   * - the first segment for a lane is sent before the packet that enables it
+     - trajectory underrun at the end of the start segment
+
+Lane output
+-----------
+
+While a lane is enabled, it delivers one output for each instant, in instant
+order, defined by the arithmetic in ``plan.rst``. The LANE_CLK side holds its
+output FIFO empty until it holds two outputs, then presents one output per
+``lane_clk`` cycle with ``lane_valid`` high until the FIFO runs empty, and
+then waits for two outputs again. In steady traffic every ``lane_clk`` cycle
+carries an output.
+
+An output that finds the FIFO full (eight outputs) is dropped and sets
+``status_lane_overflow[k]``.
+
+Lane enable
+-----------
+
+All lanes are disabled after a core reset. A lane's enable changes only at an
+instant, by stream order.
+
+- Enabled at instant ``n`` (it was disabled before): the lane restarts and
+  delivers outputs for instants ``n+1`` on. Its gains are zero for instants
+  ``n+1`` to ``n+8`` (the start segment), and the first segment in its queue
+  takes over at ``n+9``. Its output FIFO restarts empty.
+- Disabled at instant ``n``: no output for instant ``n`` or later is delivered.
+  Outputs of earlier instants that are still in the FIFO when the LANE_CLK
+  side sees the change are discarded, so the last few before ``n`` may be
+  missing. ``lane_valid`` stays low while the lane is disabled.
+- A segment that took over at an instant before ``n`` is consumed. Every later
+  segment stays in the queue, whole, and is used after the lane is enabled
+  again. Segments sent while the lane is disabled join the queue.
+- A disabled lane's partition clock never toggles, in reset too.
+- Writing the same enable again has no effect.
+
+Trajectory underrun
+-------------------
+
+When a segment expires and no successor is staged, the lane keeps ramping the
+expired segment's gains with its slopes, sets ``status_underrun[k]``, and takes
+the successor at the first instant after it is staged. The instant at which a
+late segment takes over depends on timing, so outputs after an underrun are
+not defined by stream order until the lane is restarted.
+
+Resets
+------
+
+Each domain has its own reset pin. A reset is applied at once and released on
+the domain's clock. Logic comes out of reset on the fifth rising edge after the
+release: the first beat that the probe port accepts is the one sampled on the
+fifth rising edge of ``in_clk`` after both ``in_rst_n`` and ``core_rst_n`` are
+high. The release should lie at least 100 ps from a rising edge of the clock, or
+the count may be one more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - outcome
+   * - ``core_rst_n``
+     - Clears the whole core: parser, instant count (history reads as zero
+       again), delays (all 0), enables (all lanes disabled), trajectory queues
+       (emptied), slot counter and status. Both sides of the ingest FIFO and of
+       every output FIFO are reset with it, even with their other clock stopped.
+   * - ``in_rst_n``
+     - Resets both sides of the ingest FIFO and returns the parser to idle. An
+       open segment is dropped and sets ``status_segment_dropped``, and a lone
+       sample beat is dropped silently. Delays, enables, queues and history are
+       kept. Sample periods run empty until the FIFO fills again.
+   * - ``lane_rst_n<k>``
+     - Resets both sides of lane ``k``'s output FIFO. Outputs produced while it
+       is in reset are dropped without status. The core side of the lane keeps
+       running, so the lane resumes with a later instant.
+
+While any domain behind a port is in reset, the port accepts nothing:
+``lane_valid<k>`` is low and the probe port drops beats. ``status_ready`` is low
+while the core or its copy of the IN_CLK reset is in reset.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - history write and read of one row in one period (delay 0)
+     - the write goes first, so the read returns the current instant
+   * - delay of 1023 once 1,024 instants have been written
+     - the instant written 1,023 periods earlier; zero before that
+   * - queue write and pop in one cycle
+     - the write goes first and the pop follows a cycle later; the lane sees
+       no difference
+   * - delay or enable packet in mid-period
+     - applies to the next instant to complete, by stream order
+   * - enable change while a segment is being transferred to the lane
+     - the segment stays whole in the queue
+   * - strobe outside slot 0
+     - ``status_strobe_error``; the period is lengthened so that the next slot 0
+       comes nine cycles after the strobe; outputs are unchanged
+   * - no strobe
+     - no effect; the slot counter runs free
+   * - IN_CLK reset in mid-packet
+     - the open segment is dropped, the parser returns to idle
+   * - header beat in the middle of a segment
+     - the open segment is dropped and the new packet is parsed
+   * - segment for a full queue
+     - dropped whole; its payload beats are consumed
+   * - no complete instant at the start of a period
+     - the period is empty: no history write, no output, no ramp step, no
+       segment count. The core then waits until the ingest FIFO holds eight
+       beats before it takes the next instant.
+
+Lane partition ports
+--------------------
+
+The top drives every CORE_CLK input of ``lane`` from a register, and every
+CORE_CLK input and output is registered inside the partition at its boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 48
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - gated core clock from the lane's regional gate
+   * - ``core_rst_n``
+     - in
+     - CORE_CLK
+     - synchronous reset of the core side, driven by a top register
+   * - ``lane_clk``, ``lane_rst_n``
+     - in
+     -
+     - the lane's output clock and its reset pin, as at the top
+   * - ``spine_data[24*CLUSTERS-1:0]``
+     - in
+     - CORE_CLK
+     - one input sample per cluster, cluster ``c`` in [24c+23:24c]
+   * - ``spine_valid``
+     - in
+     - CORE_CLK
+     - cluster 0's field carries an input of a complete instant
+   * - ``spine_first``
+     - in
+     - CORE_CLK
+     - cluster 0's field carries input 0
+   * - ``traj_valid``, ``traj_data[63:0]``
+     - in
+     - CORE_CLK
+     - one queue word
+   * - ``traj_ready``
+     - out
+     - CORE_CLK
+     - the staging file is free for a whole segment
+   * - ``ctrl_enable``
+     - in
+     - CORE_CLK
+     - the lane's enable, synchronized inside the partition into LANE_CLK
+   * - ``stat_underrun``, ``stat_overflow``
+     - out
+     - CORE_CLK
+     - one-cycle pulses per event
+   * - ``lane_data[31:0]``, ``lane_valid``
+     - out
+     - LANE_CLK
+     - as at the top
+   * - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - in/out
+     - SCAN_CLK
+     - chains 0 to 3 on CORE_CLK, chain 4 on LANE_CLK
+
+Cluster ``c``'s field carries input ``i`` of an instant ``c + i`` cycles after
+the cycle with ``spine_first`` high. ``spine_valid`` is high in the eight cycles
+of cluster 0's inputs, so field ``c`` is valid ``c`` cycles after it.
+
+Trajectory transfer
+~~~~~~~~~~~~~~~~~~~
+
+``traj_ready`` is high while the staging file is empty and the lane is out of
+reset. Seeing it high, the top sends the next whole segment, one word with
+``traj_valid`` for each, possibly with gaps. The lane drops ``traj_ready`` when
+the first word arrives, and raises it again after its last cluster has taken
+the staged segment over. The top sends no further segment until it has seen
+``traj_ready`` low and then high again, and it frees the queue space of a sent
+segment only when it sees ``traj_ready`` rise after it.

@@ -1,0 +1,438 @@
+Convolver plan
+==============
+
+The convolver applies a clustered tapped-delay-line channel to eight probe
+streams and drives eight receive lanes. For every sample instant ``n``, lane
+``k`` forms
+
+.. math::
+
+   y_k[n] = \sum_{c=0}^{C-1} \sum_{i=0}^{7} g_{k,i,c}[n] \, x_i[n - d_c]
+
+with complex 12-bit samples ``x``, complex gains ``g`` that ramp linearly
+between snapshots, and one delay ``d_c`` per cluster. The ramp follows the
+linear interpolation of slow path gains in Briggs, "OFDM Physical Layer
+Architecture and Real-Time Multi-Path Fading Channel Emulation for the 3GPP LTE
+Downlink" (2012), chapter 7. ``C`` is ``CLUSTERS`` in ``convolver_pkg``, four in
+this build, and may be set from 3 to 6. At four clusters a lane forms 32
+complex products per output.
+
+The block runs at 1105.92 MHz in ASAP7, nine core cycles per sample period
+(122.88 Msps). The emulator chip carries four copies.
+
+The ports, the probe-bus format and every rule that is visible at the ports are
+in ``interface.rst``.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 20
+
+   * - module
+     - contains
+     - copies
+     - cell estimate
+   * - ``convolver``
+     - ingest FIFO and parser, sequencer, 12 history SRAMs, cluster hold
+       registers and spine, 8 trajectory queues (one SRAM each), lane control,
+       status, reset synchronizers, 13 regional clock gates
+     - 1
+     - 14,000 of its own
+   * - ``lane``
+     - boundary registers, gain file and ramp, staging file, ``C``
+       multiply-accumulators, cluster sum and rounding, output FIFO
+     - 8
+     - 26,000
+
+``lane`` is hardened once and placed eight times, R0 in the north row and MX in
+the south row. It takes no parameter, so ``CLUSTERS`` lives in the package.
+Every SRAM is ``fakeram_256x64`` behind ``sram_256x64``, every clock gate an ICG
+cell behind ``clock_gate``, and every synchronizer is ``sync_2ff`` or
+``reset_sync``. The kit's simulation model of the SRAM ORs a write into the old
+word, so we simulate with our own model (``models/fakeram_256x64.v``).
+
+Arithmetic
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - format
+   * - sample ``x``
+     - 12-bit I and Q, two's complement
+   * - gain accumulator ``G``
+     - 20-bit I and Q: the 12-bit interface gain shifted left by 8
+   * - gain used in a product
+     - ``G >>> 8``, the top 12 bits (rounded towards minus infinity)
+   * - ramp step
+     - ``G = sat20(G + s)`` once per instant after use, ``s`` the 12-bit slope
+       taken at the accumulator's least significant bit
+   * - product
+     - ``re = xI*gI - xQ*gQ``, ``im = xI*gQ + xQ*gI``, 25 bits each
+   * - cluster sum
+     - eight products, 28 bits
+   * - lane sum
+     - ``C`` cluster sums, 31 bits
+   * - output
+     - ``sat16((sum + 512) >>> 10)`` for I and Q, rounded half up
+
+``sat20`` and ``sat16`` clamp to the signed range of that width. A slope of
+``s`` therefore moves the gain by ``s / 256`` of its least significant bit per
+instant, and a full-scale slope covers the gain range in 256 instants.
+
+History that has not been written since the core reset reads as zero:
+``x_i[m] = 0`` for ``m < 0``. Gains and outputs are computed only for instants,
+so an empty sample period changes nothing.
+
+Sample period
+-------------
+
+A free-running slot counter runs from 0 to 8 and starts at slot 0 on the first
+core edge out of reset. ``frame_strobe`` is expected in slot 0 and only
+checked. When a strobe is seen in another slot, the counter finishes the period
+and then idles for as many cycles as the strobe's slot number, so that the next
+slot 0 comes nine cycles after the strobe. Periods are never cut short. Every
+SRAM control and every gate enable comes from the same schedule, computed two
+edges ahead, so a gate and the access it serves can never disagree.
+
+At slot 0 the sequencer takes the instant that the parser holds, if any, with
+the delays and enables that stand at that moment. A period with no instant is
+empty. After an empty period or a reset, the sequencer takes an instant only
+when the ingest FIFO also holds eight beats, which covers four beats in a row
+that carry no samples.
+
+History accesses
+~~~~~~~~~~~~~~~~
+
+The history holds 1,024 instants in four bank groups of three 64-bit slice
+SRAMs. Instant ``m`` is stored at address ``m mod 1024``, whose bits [9:8] pick
+the bank group and bits [7:0] the row. Slice 0 holds bits [63:0] of the word,
+slice 1 bits [127:64] and slice 2 bits [191:128], so inputs 2 and 5 straddle two
+slices.
+
+Each period makes ``C + 1`` accesses: access 0 writes instant ``n``, and access
+``1 + c`` reads instant ``n - d_c`` for cluster ``c``. Slice ``s`` of access
+``a`` takes place in slot ``a + 2s``, counted from the period's slot 0 and
+running into the next period where it passes 8. Each slice SRAM therefore does
+at most one access per slot. A read with delay 0 comes after the write of the
+same row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - edge, counted from slot 0 of instant ``n``
+     - event for cluster ``c``
+   * - ``c + 1 + 2s``
+     - slice ``s`` samples its read address
+   * - ``c + 2 + 2s``
+     - slice ``s`` captured in the cluster's hold register
+   * - ``c + 3 + i``
+     - input ``i`` in the spine launch register
+   * - ``c + 4 + i``
+     - input ``i`` in every lane's operand register (``spine_first`` with
+       ``i = 0, c = 0``)
+
+The instant count is 11 bits and stops at 1,024. It counts instants written
+since the core reset, the current one included. While ``d_c`` is not below the
+count, cluster ``c``'s hold register loads zero in place of the slices. A
+10-bit count that stopped at 1,023 would zero a delay of 1023 for ever.
+
+Latency
+~~~~~~~
+
+Latency is counted for every input from the edge at which the slice SRAM that
+holds it samples the read address to the edge that loads it into a lane's
+operand register, which is the partition's boundary register for spine data.
+For an input that straddles two slices the earlier read counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - input
+     - slice read
+     - operand register
+     - edges
+     - limit
+   * - 0, 1
+     - ``c + 1``
+     - ``c + 4``, ``c + 5``
+     - 3, 4
+     - 7
+   * - 2
+     - ``c + 1``
+     - ``c + 6``
+     - 5
+     - 7
+   * - 3, 4
+     - ``c + 3``
+     - ``c + 7``, ``c + 8``
+     - 4, 5
+     - 7
+   * - 5
+     - ``c + 3``
+     - ``c + 9``
+     - 6
+     - 7
+   * - 6, 7
+     - ``c + 5``
+     - ``c + 10``, ``c + 11``
+     - 5, 6
+     - 7
+
+The spine has no register between the launch register and the partitions, so
+the launch register must reach the farthest operand register (about 150 um)
+in one cycle. An assertion in the top checks the launch edge of every input
+against this table.
+
+Lane pipeline
+-------------
+
+Multiply-accumulator ``c`` takes cluster ``c``'s field of the spine, one input
+per cycle, one cycle behind multiply-accumulator ``c - 1``. It multiplies in
+two pipeline stages, partial products first and the complex sum second, and
+accumulates the eight products of an instant. The cluster sums are added,
+rounded and saturated, and written to the output FIFO once per instant.
+
+The gain file holds ``8C`` gain and slope pairs. Pair ``i`` of cluster ``c`` is
+read when input ``i`` enters multiply-accumulator ``c``, and its ramp step is
+written back after that use. Each cluster has one idle cycle per period, just
+before its input 0, and takes its eight staged pairs over in that cycle, so
+that every product of an instant uses the same segment.
+
+Segments
+~~~~~~~~
+
+A segment is ``8C`` pairs and a length in instants. The lane counts the length
+on cluster 0. When the segment in use has covered its length, the staged
+segment takes over at the next instant, and the staging file is freed after the
+last cluster has taken it. If nothing is staged then, the lane keeps ramping,
+pulses ``stat_underrun``, and takes the next segment at the first instant after
+it is staged.
+
+After its reset the lane runs a start segment of zero gains and zero slopes for
+eight instants, so the first queued segment takes over at a fixed instant and
+has eight periods to arrive.
+
+A segment's length must be at least 8, because transferring the next segment
+(``1 + 6C`` words at one per cycle, 25 at four clusters) takes three periods.
+
+Queue words
+~~~~~~~~~~~
+
+Word 0 of a segment holds the length in [15:0] and zeros above. Words 1 to
+``6C`` hold the pairs as one bit string, pair ``p`` at bits ``48p + 47`` to
+``48p``, word ``w`` taking bits ``64w - 1`` to ``64(w - 1)``.
+
+Each lane's queue is one 256x64 SRAM with four pointers: the parser's shadow
+write pointer, its commit pointer, the transfer pointer and the free pointer.
+The parser checks at the header that the segment fits between the commit and
+the free pointer, writes behind the shadow pointer and moves the commit pointer
+on the last word. The top sends words from the transfer pointer while the lane
+is enabled and frees a segment when the lane's ``traj_ready`` rises after it.
+When the lane is disabled, the transfer pointer returns to the free pointer, so
+an unfinished or staged segment is sent again whole after the next enable. A
+parser write and a transfer read in one cycle are served write first.
+
+Ingest and parser
+-----------------
+
+The ingest FIFO is 16 beats of 98 bits (payload and type), written on IN_CLK and
+read on CORE_CLK, with Gray pointers. The parser in the core domain takes one
+beat at a time. It assembles instants, applies delay, enable and clear packets
+at once, and writes segment words into the queues, at most one word per cycle.
+It holds a complete instant until the sequencer takes it, so it never runs more
+than one instant ahead. Since packets are applied before the following instant
+is handed over, every packet takes effect in stream order.
+
+Lane enable
+-----------
+
+- The enable register of each lane is updated when the sequencer takes an
+  instant. It is reset asynchronously by the core reset, so a disabled lane's
+  gate is closed from the first moment of reset.
+- Enable at instant ``n``: the lane gate opens and the top holds the
+  partition's ``core_rst_n`` low for its first four gated edges. The lane is
+  running before the first spine cycle of instant ``n + 1``.
+- Disable at instant ``n``: the gate closes after the lane has written its
+  output for instant ``n - 1`` and before it writes one for ``n``. The top stops
+  sending its segments and ignores its ``stat_*`` and ``traj_ready``.
+- ``ctrl_enable`` reaches the LANE_CLK side through a synchronizer, not through
+  a gated register. While that copy is low, ``lane_valid`` is low and the read
+  side of the output FIFO is held empty.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 18 30
+
+   * - clock
+     - port
+     - period
+     - setup / hold uncertainty
+     - reaches
+   * - CORE_CLK
+     - ``core_clk``
+     - 0.9042 ns
+     - 27 / 8 ps
+     - all core logic, through the trunk and its gates
+   * - IN_CLK
+     - ``in_clk``
+     - 3.255 ns
+     - 100 / 8 ps
+     - ingest FIFO write side
+   * - LANE_CLK0 to 7
+     - ``lane_clk0`` to ``lane_clk7``
+     - 8.138 ns
+     - 250 / 8 ps
+     - output FIFO read side and output registers of lane ``k``
+   * - SCAN_CLK
+     - every clock port, shift only
+     - 10 ns
+     - 100 / 8 ps
+     - every flop
+
+- Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and opens
+  every regional gate through its SE pin.
+- The clocks are mutually asynchronous. They cross only in the ingest FIFO,
+  the eight output FIFOs, the enable copy, the overflow flag and the reset
+  synchronizers. Every crossing is bounded by ``set_max_delay
+  -ignore_clock_latency`` of one core period, with ``set_false_path -hold``.
+- Each reset synchronizer is two DFFASRHQNx1 flops, asserted asynchronously
+  and released on the domain's clock, and is left out of scan. Two plain flops
+  follow it, so that an assertion reaches running logic on a clock edge and
+  can never land between the bits of a pointer update. Logic behind them uses
+  synchronous reset.
+- A reset pin is also synchronized into every other domain whose FIFO it
+  touches (the IN_CLK side sees ``core_rst_n``, each LANE_CLK side sees
+  ``core_rst_n``, the core sees ``in_rst_n`` and each ``lane_rst_n<k>``).
+- Gray pointers cross in three flops, one more than the reset's own
+  synchronizer path after its asynchronous stage, so that a receiving side
+  sees the other side's reset before it sees that side's pointer return to 0.
+
+Clock trunk
+-----------
+
+``core_clk`` enters on the west edge at the spine's centre line. Placed buffers
+carry it east to the die centre, where an H-tree splits it into eight branches
+that end at the eight lane gates, each at its partition's ``core_clk`` pin. The
+four bank gates sit beside their history SRAMs and drive only those three SRAM
+clock pins. The trajectory gate sits at the H-tree root and drives a balanced
+branch to the eight trajectory SRAMs. SRAM clock pins are brought to about
+400 ps at SS by short buffer chains after the gates, because an earlier SRAM
+clock fails hold on every read bit (the SRAM view is typical only and does not
+speed up at FF). The top's own registers hang on a tree tapped from the trunk,
+balanced so that registers on paths to and from the partitions arrive near the
+partitions' mean flop arrival.
+
+Each gate's enable register sits beside its gate with nothing between its Q and
+the EN pin, and its D is computed one cycle earlier. SE is ``scan_en`` on all
+13 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - budget at SS
+     - limit
+     - plan
+   * - trunk, pin to partition ``core_clk`` pins
+     - 245 ps
+     - 220 ps
+   * - spread at the eight partition pins
+     - 30 ps
+     -
+   * - partition pin to flop
+     - 350 ps
+     - 300 ps
+   * - pin to any flop
+     - 595 ps
+     -
+   * - lane gate enable, wire left after clock to Q, ICG setup and derate
+     - 0 ps or more
+     - about 350 ps
+   * - bank gate enable, same
+     - 0 ps or more
+     - about 255 ps
+
+The lane gate figure is 904 + 220 (gate latency) - 550 (leaf latency) - 27 -
+73 (clock to Q) - 85 (ICG setup) - 38 (derate) ps. Trunk wires run on M6 and M7
+at minimum width with double spacing, because the width table allows only 32,
+160 and 288 nm there.
+
+Floorplan
+---------
+
+Two rows of four partitions sit either side of an east-west spine. The spine
+holds two rows of ten SRAMs (each row: four trajectory SRAMs at their lanes'
+columns and two history bank groups) with ingest at the west end, the
+sequencer, hold registers and serializer at the centre, and the trunk.
+Partitions are twice as tall as wide at 57% utilization, so 26,000 cells at
+about 0.16 um2 give roughly 60 by 120 um. Plain channels are 12 um or less.
+Partitions route on M1 to M6 and keep a third of the M6 tracks free for the
+top; the top routes to M7, with power on M8 and M9.
+
+Power
+-----
+
+The partition grid has M1 rails, straps on M2, M5 and M6, and pins on the M6
+straps outside the third kept for the top. The top adds M5 and M6 straps in the
+spine and an M8 and M9 mesh over the die, and reaches the SRAMs' M4 supply pins
+through M5 macro grids. The static IR limit of 2.5% per rail is shared as 0.7%
+in the partition and 1.8% at the top. The top is fed at points on the M9 straps
+on a 50 um grid, and every SRAM counts 3 mW.
+
+Scan
+----
+
+Every flop but the synchronizers' first stages and the reset synchronizers is
+a scan flop (SDFH, which has QN only, so chains invert). Chains stay within one
+clock domain and hold 3,000 flops or fewer: four CORE_CLK chains and one
+LANE_CLK chain per partition, two CORE_CLK chains and one IN_CLK chain at the
+top. Flops are swapped after the floorplan and stitched by location after the
+first global placement.
+
+Verification
+------------
+
+The reference model (``model/``) is written from these notes and computes every
+lane's outputs from a beat stream. The top testbench (``tb/``) drives beat
+streams, compares every delivered output with the model bit for bit, and checks
+the status bits. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - content
+   * - workload
+     - all lanes, 20% configuration traffic, segment changes; prints ``FIGURE
+       lane_msps`` (the slowest lane's outputs per microsecond at its pins)
+   * - disabled
+     - six lanes disabled from reset on; the two running lanes bit-exact
+   * - resets
+     - each reset alone in mid-traffic, one with its clock stopped, and a beat
+       in the first accepted cycle after each
+   * - delays
+     - delays 0 and 1023 right after reset, and delays changed in traffic
+   * - segments
+     - segment boundaries, underrun, dropped segments (IN_CLK reset in
+       mid-packet, full queue, short length, header in a segment)
+   * - enables
+     - a lane disabled and re-enabled in traffic, also during a transfer
+   * - strobe
+     - strobe early, late and missing
+   * - fifos
+     - output FIFO overflow and underflow, ingest overflow
+
+A separate test of ours probes inside the design: with six lanes disabled from
+power-up through reset, their partition ``core_clk`` pins never toggle, while
+the two running lanes stay bit-exact.
