@@ -37,6 +37,12 @@ package convolver_pkg;
   localparam int MIN_LENGTH = 8;
   localparam int START_LENGTH = 8;             // zero-gain periods after a lane starts
 
+  // LANE TIMING
+  // Edges from the one that loads spine_first into the operand register to
+  // the one that writes the instant's output into the output FIFO. The top
+  // closes a disabled lane's gate between two such writes.
+  localparam int LANE_OUTPUT_LATENCY = CLUSTERS + 12;
+
   // FIFOS
   localparam int INGEST_DEPTH = 16;
   localparam int INGEST_START_LEVEL = 8;
