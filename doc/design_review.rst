@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had no part in it and got only the
+requirements and the plan. They worked concrete cases through it and reported
+faults they could show. Each row gives the failing case, its severity, what
+changed, and the test or run that covers it. The second round (rows S1 to S4)
+was done on paper only, with nothing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - With one read per word and one input per cycle on the spine, input 7
+       reached the farthest operand register 12 edges after its read, over the
+       limit of 7.
+     - critical
+     - Slices of a bank group are read two slots apart, an input that
+       straddles two slices waits for both, and the spine has no column
+       register. The worst input arrives 6 edges after its slice read.
+     - latency table in ``plan.rst``; launch-edge assertion in the top; every
+       bench run
+   * - R2
+     - Early-gated SRAM clocks failed hold on every read bit into the hold
+       registers and the lanes' trajectory registers, at SS and at FF, since
+       the SRAM view is typical only.
+     - high
+     - SRAM clock pins get their own latency of about 400 ps through buffers
+       after each gate; the gates stay early.
+     - trunk report with SRAM clock-pin latencies; signoff hold at SS and FF
+       (not run yet)
+   * - R3
+     - History not written since reset was read as valid data, so a cluster
+       with delay 500 put unknown values on the lanes for 500 periods.
+     - high
+     - A saturating count of instants written since reset zeroes a cluster's
+       word while its delay is not below the count. The model treats history
+       as zero.
+     - bench run ``delays`` (delays 0 and 1023 after reset, core reset in
+       traffic)
+   * - R4
+     - Core reset opened every lane gate, so disabled lanes' clock pins toggled
+       during reset.
+     - high
+     - A disabled lane's gate stays closed in reset too. The enable registers
+       are reset asynchronously, and enabling a lane holds its partition in
+       reset for four gated edges.
+     - gating test in ``tests/gating``
+   * - R5
+     - Disabling a lane froze it mid-period, and re-enabling resumed stale sums
+       with misaligned gains. Queue words popped while it was disabled were
+       lost.
+     - high
+     - Enables change at an instant. Re-enabling restarts the lane from reset
+       with a start segment and an empty output FIFO. The top stops sending a
+       disabled lane's segments and ignores its status. ``lane_valid`` is
+       qualified by a LANE_CLK copy of the enable.
+     - bench run ``enables``
+   * - R6
+     - A segment swap in one cycle could not land cleanly, since with clusters
+       one slot apart some products of an instant used the new gains.
+     - high
+     - Each cluster takes its own pairs over in its idle slot, and the length
+       is counted on cluster 0.
+     - bench runs ``segments`` and ``workload``
+   * - R7
+     - A truncated or overflowed segment shifted every later segment of the
+       lane (IN_CLK reset after 10 of 25 words, or a full queue).
+     - high
+     - Segments enter the queue all or nothing through a shadow pointer
+       committed on the last word. The parser returns to idle on an IN_CLK
+       reset, and a dropped segment sets status.
+     - bench run ``segments``
+   * - R8
+     - Reset synchronizers built from scan flops could not assert without a
+       clock, so with ``lane_clk3`` stopped in reset the core side never saw
+       the reset.
+     - high
+     - Synchronizers are DFFASRHQNx1 pairs, asserted asynchronously and left
+       out of scan. Each reset is also synchronized into every domain whose
+       FIFO it touches.
+     - bench run ``resets`` (a reset with its clock stopped); signoff
+       crossings (not run yet)
+   * - R9
+     - A strobe one cycle early moved slot 0 while gate enables kept the old
+       schedule. A write was lost and an SRAM was clocked with its chip enable
+       low, which sent unknown data to every lane.
+     - high
+     - A free-running slot counter drives SRAM controls and gate enables from
+       one schedule. The strobe is only checked, and realignment lengthens a
+       period at its end.
+     - bench run ``strobe``
+   * - R10
+     - A double-width trunk rule (64 nm on M6 and M7) is illegal in ASAP7.
+     - medium
+     - The trunk uses minimum width with double spacing.
+     - signoff drc on the top (not run yet)
+   * - R11
+     - The enable-path budgets used optimistic cell figures.
+     - low
+     - Budgets recomputed with kit figures: a lane gate keeps about 350 ps and
+       a bank gate about 255 ps.
+     - gate-enable timing report at SS and FF (not run yet)
+   * - R12
+     - Reported: west-edge port registers clocked at 550 ps cannot meet 400 ps
+       output and 360 ps input budgets.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port registers,
+       which must be balanced among themselves.
+     - signoff sdc and clocks checks (not run yet)
+   * - S1
+     - A 10-bit count that saturates at 1,023 never lets a delay of 1023 read,
+       so that cluster outputs zero for ever. A model with the same rule gives
+       the same zeros.
+     - high
+     - The count is 11 bits and stops at 1,024. The model's unit test shows a
+       1,023 limit failing.
+     - model unit test; bench run ``delays``
+   * - S2
+     - Disabling a lane after ten words of a 25-word segment transfer left the
+       queue pointing into the middle of that segment, so every later segment
+       was misaligned.
+     - high
+     - A segment's queue space is freed only once it has taken over. On
+       disable the transfer pointer returns to the free pointer, so an
+       unfinished or staged segment is sent again whole.
+     - bench run ``enables`` (disable during a transfer)
+   * - S3
+     - An asynchronous reset assertion reached the D inputs of running logic
+       in the other domain, so a queue pointer update could land half done.
+     - high
+     - Two plain flops follow every reset synchronizer, so assertion reaches
+       logic on an edge. Gray pointers cross in three flops, so the other
+       side's reset is seen before its pointer returns to 0.
+     - ``plan.rst`` resets section; bench run ``resets``; static timing
+       cannot show the hazard itself
+   * - S4
+     - The result of a period with no input sample was not defined. Readings
+       differed between skipping the write and writing zero, and on whether
+       gains ramp meanwhile.
+     - medium
+     - An empty period writes no history, produces no output and takes no ramp
+       step. The core waits for eight beats in the ingest FIFO before it takes
+       the next instant, and the sender may send at most four non-sample beats
+       in a row.
+     - bench run ``resets`` (IN_CLK reset empties periods); interface sender
+       rules
