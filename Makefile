@@ -1,0 +1,92 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-lane floorplan-lane place-lane synth-convolver floorplan-convolver place-convolver \
+  eqcheck check-floorplan test-check-floorplan clean FORCE
+
+all: place-lane eqcheck check-floorplan
+
+# INPUT STAMPS
+# A stamp holds the sums of a stage's inputs and the tool versions, and is rewritten
+# only when these change, so a stage is redone on new content, never on new dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSIONS); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "new inputs for $@"; fi
+endef
+
+# A setting of a level, read from its settings file
+query = $(shell tclsh flow/query.tcl $(1) $(2))
+
+FLOW_COMMON := flow/kit.tcl flow/design.tcl flow/common.tcl flow/query.tcl
+
+# STAGES
+# $(1) level, $(2) stage, $(3) script, $(4) input from the stage before
+define layout_rules
+build/$(1)/$(2).inputs: FORCE $(3) $(4) $$(settings_$(1))
+	$$(stamp)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).inputs
+	$$(call layout_stage,$(1),$(3),$(2))
+
+build/$(1)/$(2).def: build/$(1)/$(2).odb ;
+endef
+
+# $(1) level
+define level_rules
+settings_$(1) := flow/$(1)/settings.tcl $(FLOW_COMMON) $$(call query,$(1),sdc_func) $$(call query,$(1),macro_libs)
+
+build/$(1)/1_synth.inputs: FORCE tools/synth.tcl $(wildcard rtl/*.sv) $$(settings_$(1))
+	$$(stamp)
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.inputs
+	$$(call synthesize,$(1))
+
+$(call layout_rules,$(1),2_floorplan,flow/$(1)/floorplan.tcl,build/$(1)/1_synth.v)
+$(call layout_rules,$(1),3_pdn,flow/$(1)/pdn.tcl,build/$(1)/2_floorplan.odb)
+$(call layout_rules,$(1),4_scan_swap,flow/scan_swap.tcl,build/$(1)/3_pdn.odb)
+$(call layout_rules,$(1),5_global_place,flow/global_place.tcl,build/$(1)/4_scan_swap.odb)
+$(call layout_rules,$(1),6_scan_stitch,flow/scan_stitch.tcl,build/$(1)/5_global_place.odb)
+$(call layout_rules,$(1),7_place,flow/detail_place.tcl,build/$(1)/6_scan_stitch.odb)
+
+build/$(1)/7_place.v: build/$(1)/7_place.odb ;
+endef
+
+$(eval $(call level_rules,lane))
+
+# TARGETS
+synth-lane: build/lane/1_synth.v
+floorplan-lane: build/lane/3_pdn.odb
+place-lane: build/lane/7_place.odb
+
+# EQUIVALENCE
+# The lane's last placed netlist, scan chains stitched, against the RTL
+build/lane/eqcheck.inputs: FORCE build/lane/7_place.v build/lane/1_synth.v $(wildcard rtl/*.sv) tools/tools.mk tools/strip_ports.py
+	$(stamp)
+
+build/lane/eqcheck.pass: build/lane/eqcheck.inputs
+	$(call prove_equivalence,lane,build/lane/7_place.v)
+	touch $@
+
+eqcheck: build/lane/eqcheck.pass
+
+# FLOORPLAN AND SCAN CHECK
+check_floorplan = python3 flow/check_floorplan.py --level $(1) --floorplan build/$(1)/2_floorplan.def \
+  --pdn build/$(1)/3_pdn.def --placed build/$(1)/7_place.def
+
+check-floorplan: build/lane/7_place.def
+	$(call check_floorplan,lane)
+
+# The bad case holds one fault for each check in its expected list, and the check
+# must fail on each of them.
+bad_case := tests/cases/floorplan_bad
+test-check-floorplan:
+	@mkdir -p build
+	@if python3 flow/check_floorplan.py --level lane --settings $(bad_case)/settings.txt --floorplan $(bad_case)/layout.def \
+	  --pdn $(bad_case)/layout.def --placed $(bad_case)/layout.def > build/check_floorplan_bad.log; then \
+	  echo "the floorplan check passed a bad layout"; exit 1; fi
+	@sed -n 's/^FAIL \([^:]*\):.*/\1/p' build/check_floorplan_bad.log | diff - $(bad_case)/expected.txt
+	@echo "the floorplan check fails the bad layout on each planted fault"
+
+clean:
+	rm -rf build/lane build/convolver

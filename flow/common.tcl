@@ -1,0 +1,111 @@
+set level $::env(FLOW_LEVEL)
+set build_dir $::env(FLOW_BUILD_DIR)
+source flow/$level/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# VIEWS
+proc read_views {} {
+  global kit_tech_lef synth_flavors synth_corner macro_lefs macro_libs
+  read_lef $kit_tech_lef
+  foreach lef [kit_cell_lefs $synth_flavors] {
+    read_lef $lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach lib [kit_cell_libs $synth_flavors $synth_corner] {
+    read_liberty $lib
+  }
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  global sdc_func kit_rc_script kit_dir dont_use_cells
+  read_sdc $sdc_func
+  source $kit_rc_script
+  set_extraction_rules_file $kit_dir/rcx_patterns.rules
+  set_dont_use $dont_use_cells
+}
+
+proc set_layers {} {
+  global floor_bottom_layer floor_top_layer
+  set_routing_layers -signal $floor_bottom_layer-$floor_top_layer
+}
+
+# CHECKPOINTS
+proc open_stage {name} {
+  global build_dir
+  read_views
+  read_db $build_dir/$name.odb
+  read_constraints
+  set_layers
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
+
+proc report_stage {name} {
+  global build_dir
+  set report $build_dir/$name.timing.rpt
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report
+  report_tns >> $report
+  report_wns >> $report
+  report_design_area >> $report
+  set channel [open $report a]
+  puts $channel [cell_summary]
+  close $channel
+  puts "$name: wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]]"
+}
+
+# Cell count, threshold voltage shares and utilization, taps counted as signoff does
+proc cell_summary {} {
+  global physical_cells
+  set counts {}
+  set cells 0
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[matches_any $physical_cells [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[regexp {_([A-Z]+)$} [$master getName] -> flavor]} {
+      dict incr counts $flavor
+    }
+  }
+  set core [[block] getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set lines [list "cells $cells"]
+  foreach flavor [lsort [dict keys $counts]] {
+    lappend lines [format "cells_%s %d %.1f%%" $flavor [dict get $counts $flavor] [expr {100.0 * [dict get $counts $flavor] / $cells}]]
+  }
+  lappend lines [format "utilization %.1f%%" [expr {100.0 * $area / $core_area}]]
+  return [join $lines \n]
+}
+
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc um {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,59 @@
+source flow/common.tcl
+
+read_views
+read_verilog $build_dir/1_synth.v
+link_design $design_top
+read_constraints
+
+# OUTLINE
+# The die is exactly floor_aspect times as tall as wide, and the core, inset by the
+# margin, holds the synthesized cells at the planned utilization.
+set cell_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {$cell_area / $floor_utilization}]
+set margin $floor_core_margin
+set a $floor_aspect
+set width [expr {(2 * $margin * (1 + $a) + sqrt(pow(2 * $margin * (1 + $a), 2) - 4 * $a * (4 * $margin * $margin - $core_area))) / (2 * $a)}]
+set width [expr {round($width / $floor_outline_step) * $floor_outline_step}]
+set height [expr {$a * $width}]
+puts [format "lane outline %.3f x %.3f um for %.1f um2 of cells" $width $height $cell_area]
+
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+set_layers
+
+# PINS
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+set north [port_names $floor_pins_north]
+set south [port_names $floor_pins_south]
+set all_ports [port_names *]
+set unsided [lmap name $all_ports { expr {$name in $north || $name in $south ? [continue] : $name} }]
+if {[llength $unsided] > 0} {
+  error "ports without an edge: $unsided"
+}
+
+place_pin -pin_name $floor_pin_centre -layer $floor_pin_layer_ns \
+  -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south $floor_pin_centre] -region bottom:*
+set_io_pin_constraint -pin_names $north -region top:*
+place_pins -hor_layers $floor_pin_layer_ew -ver_layers $floor_pin_layer_ns \
+  -min_distance $floor_pin_pitch -corner_avoidance $floor_pin_corner
+
+# TAPS
+tapcell -distance $floor_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
+
+save_stage 2_floorplan

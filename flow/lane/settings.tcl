@@ -1,0 +1,77 @@
+source flow/kit.tcl
+source flow/design.tcl
+
+# DESIGN
+set design_top lane
+set design_rtl_package rtl/convolver_pkg.sv
+set design_rtl_dir rtl
+set design_blackboxes {}
+set macro_lefs {}
+set macro_libs {}
+set sdc_func constraints/lane_func.sdc
+set sdc_shift constraints/lane_shift.sdc
+set clock_ports {core_clk lane_clk}
+
+# SYNTHESIS
+set synth_flavors {RVT LVT SLVT}
+set synth_corner SS
+set slvt_share_max 0.28
+# Tiny drive strengths crowd the pins, scan flops only come from the scan swap, and
+# DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL* DFFASRHQN*}
+
+# FLOORPLAN
+set floor_utilization 0.57
+set floor_aspect 2.0                 ;# height over width
+set floor_core_margin 1.08           ;# um from die to core, four rows
+set floor_outline_step 0.27         ;# width step, keeps rows and sites whole
+set floor_top_layer M6
+set floor_bottom_layer M2
+set floor_pin_layer_ns M5            ;# vertical pins on north and south edges
+set floor_pin_layer_ew M4
+set floor_pin_pitch 0.192            ;# four M5 tracks
+set floor_pins_north {lane_data* lane_valid lane_clk lane_rst_n}
+set floor_pins_south {spine_* traj_* ctrl_* stat_* core_clk core_rst_n scan_*}
+set floor_pin_centre core_clk
+set floor_pin_corner 2.0
+set floor_tap_distance 25
+
+# Third of the M6 tracks kept free for the top, as bands across the whole width in
+# every second gap between the M6 strap pairs
+set reserve_layer M6
+set reserve_share [expr {1.0 / 3.0}]
+set reserve_gap_step 2
+
+# POWER
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 5.4
+set pdn_m5_offset 0.3
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 5.4
+set pdn_m6_offset 0.513
+
+# SCAN
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+# Chains by the clock port that reaches their flops, in the order of the scan ports
+set scan_chains {core_clk 4 lane_clk 1}
+set scan_max_length 3000
+set scan_column_width 4.0            ;# um of a climbing or descending run
+set scan_map {
+  DFFHQNx1_ASAP7_75t_* SDFHx1_ASAP7_75t_
+  DFFHQNx2_ASAP7_75t_* SDFHx2_ASAP7_75t_
+  DFFHQNx3_ASAP7_75t_* SDFHx3_ASAP7_75t_
+  DFFLQNx1_ASAP7_75t_* SDFLx1_ASAP7_75t_
+  DFFLQNx2_ASAP7_75t_* SDFLx2_ASAP7_75t_
+  DFFLQNx3_ASAP7_75t_* SDFLx3_ASAP7_75t_
+}
+# First stages of synchronizers stay plain; reset synchronizers have no scan twin
+set scan_exclude_names [list {*stage_q\[0\]*}]
+
+# PLACEMENT
+set place_density 0.65
+set place_setup_margin 0

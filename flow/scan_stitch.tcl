@@ -1,0 +1,159 @@
+source flow/common.tcl
+open_stage 5_global_place
+
+# CLOCK DOMAINS
+# Each scan flop belongs to the clock port that reaches its clock pin through
+# buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+set domains {}
+foreach inst [[block] getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source [$inst findITerm CLK]]
+  if {![dict exists $scan_chains $source]} {
+    error "scan flop [$inst getName] is clocked from '$source', which has no chain"
+  }
+  dict lappend domains $source $inst
+}
+
+# ORDER BY LOCATION
+# A domain is cut into as many strips as it has chains, each with the same number of
+# flops, from west to east. Inside a strip the chain climbs and descends columns of
+# about scan_column_width, so that it starts and ends near the south edge.
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+proc centre_y {inst} {
+  set box [$inst getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+proc location_order {insts chains column_width} {
+  set by_x [lsort -integer -command {apply {{a b} { expr {[centre_x $a] - [centre_x $b]} }}} $insts]
+  set count [llength $by_x]
+  set ordered {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set strip [lrange $by_x $first $last]
+    set strip_width [um [expr {[centre_x [lindex $strip end]] - [centre_x [lindex $strip 0]]}]]
+    set columns [expr {2 * max(1, int(ceil($strip_width / $column_width / 2)))}]
+    set chain_order {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set part [lrange $strip [expr {$column * [llength $strip] / $columns}] [expr {($column + 1) * [llength $strip] / $columns - 1}]]
+      set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+      set part [lsort $direction -integer -command {apply {{a b} { expr {[centre_y $a] - [centre_y $b]} }}} $part]
+      lappend chain_order {*}$part
+    }
+    lappend ordered $chain_order
+  }
+  return $ordered
+}
+
+# STITCH
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "[$inst getName].scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return $bterm
+}
+
+# The RTL ties the scan outputs low; the tie cell goes once its net is empty.
+proc connect_output_port {bterm net} {
+  set old [$bterm getNet]
+  $bterm disconnect
+  if {$old ne "NULL"} {
+    set loads [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 0 && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+set report [open $build_dir/6_scan_stitch.chains w]
+set index 0
+foreach {domain chains} $scan_chains {
+  if {![dict exists $domains $domain]} {
+    error "no scan flop on $domain"
+  }
+  foreach chain [location_order [dict get $domains $domain] $chains $scan_column_width] {
+    if {[llength $chain] > $scan_max_length} {
+      error "chain $index holds [llength $chain] flops, over $scan_max_length"
+    }
+    set in_bterm [port_net "$scan_in_port\[$index\]"]
+    set net [$in_bterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [block] "$scan_in_port\[$index\]"]
+      $in_bterm connect $net
+    }
+    foreach inst $chain {
+      [$inst findITerm SI] connect $net
+      set net [output_net $inst]
+    }
+    connect_output_port [port_net "$scan_out_port\[$index\]"] $net
+
+    puts $report "chain $index $domain [llength $chain]"
+    foreach inst $chain {
+      puts $report "  [string map {\\ ""} [$inst getName]]"
+    }
+    puts "scan chain $index on $domain: [llength $chain] flops"
+    incr index
+  }
+}
+close $report
+
+estimate_parasitics -placement
+report_stage 6_scan_stitch
+save_stage 6_scan_stitch
