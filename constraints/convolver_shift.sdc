@@ -1,0 +1,37 @@
+# CLOCKS
+# The chip's clock controller drives one shift clock onto every clock pin.
+create_clock -name SCAN_CLK -period 10000 [get_ports {core_clk in_clk lane_clk*}]
+set_clock_uncertainty -setup 100 [get_clocks SCAN_CLK]
+set_clock_uncertainty -hold 8 [get_clocks SCAN_CLK]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift holds scan_en high, which selects every chain and opens all 13
+# regional gates through their test enables.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/common.sdc
+
+# The SRAM has a typical view only, so its delays carry twice the usual derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+source /opt/signoff/sdc.tcl
+
+# PORTS (SCAN_CLK)
+set outside [at_mean_arrival SCAN_CLK]
+set data_inputs [get_ports {probe_* frame_strobe scan_in[*]}]
+set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# RESETS
+# Reset pins stay asynchronous in shift. Their wires are bounded as in
+# functional operation, and a hold check means nothing there.
+set reset_ports [get_ports {core_rst_n in_rst_n lane_rst_n*}]
+set_max_delay 904 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports

@@ -1,0 +1,32 @@
+# CLOCKS
+# The chip's clock controller drives one shift clock onto every clock pin.
+create_clock -name SCAN_CLK -period 10000 [get_ports {core_clk lane_clk}]
+set_clock_uncertainty -setup 100 [get_clocks SCAN_CLK]
+set_clock_uncertainty -hold 8 [get_clocks SCAN_CLK]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift holds scan_en high, which selects every chain in the partition.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/common.sdc
+source /opt/signoff/sdc.tcl
+
+# PORTS (SCAN_CLK)
+# core_rst_n is a registered synchronous reset from the top, so it is timed as
+# data here.
+set outside [at_mean_arrival SCAN_CLK]
+set data_inputs [get_ports {spine_* traj_valid traj_data[*] ctrl_enable core_rst_n scan_in[*]}]
+set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# RESETS
+# lane_rst_n stays asynchronous in shift. Its wire is bounded as in functional
+# operation, and a hold check means nothing there.
+set_max_delay 904 -ignore_clock_latency -from [get_ports lane_rst_n]
+set_false_path -hold -from [get_ports lane_rst_n]
