@@ -1,0 +1,90 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/1_synth.v"
+def = "build/lane/7_place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc"]
+
+# PORT BUDGETS
+# The CORE_CLK ports split one core cycle with the top, which keeps 600 ps for
+# its register and up to 150 um of wire.
+[[timing.port]]
+name = ["spine_*", "traj_valid", "traj_data*", "ctrl_enable", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["traj_ready", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["lane_data*", "lane_valid"]
+modes = ["func"]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The top's SRAM model, for the top's testbench in which the lane is tested
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+reason = "asynchronous lane reset pin, synchronized into both clocks of the output FIFO"
+
+[[crossing]]
+scheme = "reset"
+from = ["*reset_n*"]
+to = ["*core_reset_lane_sync*"]
+reason = "registered core reset, synchronized into LANE_CLK so that it empties the read side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*fifo.write_gray*", "*fifo.read_gray*"]
+stages = 3
+reason = "Gray-coded output FIFO pointers, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctrl_enable"]
+reason = "lane enable copy, held for many LANE_CLK cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*fifo.storage*"]
+reason = "output FIFO words, read only after the Gray write pointer has shown them written"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
