@@ -92,12 +92,15 @@ def segment_packet(lane, length, pairs):
     return beats
 
 
+def queue_words(length, bits, pairs):
+    return [length & 0xFFFF] + [(bits >> (64 * w)) & MASK64 for w in range(pairs * 48 // 64)]
+
+
 def segment_words(length, pairs):
     bits = 0
     for p, pair in enumerate(pairs):
         bits |= pack_pair(pair) << (48 * p)
-    data_words = len(pairs) * 48 // 64
-    return [length & 0xFFFF] + [(bits >> (64 * w)) & MASK64 for w in range(data_words)]
+    return queue_words(length, bits, len(pairs))
 
 
 # LANE STATE
@@ -246,8 +249,7 @@ class Convolver:
 
         self.open = None
         if keep:
-            data_words = [(bits >> (64 * w)) & MASK64 for w in range(self.segment_size - 1)]
-            segment = Segment(self.instant, length, bits, [length] + data_words)
+            segment = Segment(self.instant, length, bits, queue_words(length, bits, self.pairs))
             self.lanes[lane].queue.append(segment)
             if self.lanes[lane].loose:
                 self.lanes[lane].schedule(segment)

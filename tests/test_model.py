@@ -221,6 +221,40 @@ def test_disable_keeps_segments_that_did_not_take_over(stop, following):
     assert out[-10:] == [(0, 0)] * 8 + [(following, 0)] * 2
 
 
+@pytest.mark.parametrize('stop, following', [(13, 50), (14, None), (21, 60), (29, 0)])
+def test_disable_after_late_segment(stop, following):
+    # Both segments arrive at instant 12, after the underrun at 9, so the first
+    # takes over somewhere in 13 to 20 and the second in 21 to 28.
+    model = started()
+    run(model, ZERO, 12)
+    feed(model, segment_packet(0, 8, probe((50, 0))) + segment_packet(0, 8, probe((60, 0))))
+    run(model, ZERO, stop - 12)
+    feed(model, enable_packet(0))
+    if following is None:
+        with pytest.raises(AmbiguousSchedule):
+            run(model, ZERO, 1)
+        return
+    run(model, ZERO, 1)
+    feed(model, enable_packet(1))
+    out = run(model, sample(1024, 0), 11)
+    assert out[-2:] == [(following, 0)] * 2 and tags(model)[-11] == 1
+
+
+@pytest.mark.parametrize('here, outcome', [(13, 'dropped'), (14, 'ambiguous'), (22, 'ambiguous'), (23, 'kept')])
+def test_room_check_after_late_segments(here, outcome):
+    model = started()
+    run(model, ZERO, 12)
+    for index in range(10):
+        feed(model, segment_packet(0, 8, probe((10, 0))))
+    run(model, ZERO, here - 12)
+    if outcome == 'ambiguous':
+        with pytest.raises(AmbiguousSchedule):
+            feed(model, segment_packet(0, 8, probe((10, 0))))
+    else:
+        feed(model, segment_packet(0, 8, probe((10, 0))))
+        assert model.status['segment_dropped'] == (outcome == 'dropped')
+
+
 def test_segment_below_minimum_length_is_dropped():
     model = started((7, probe((70, 0))), (8, probe((80, 0))))
     out = run(model, sample(1024, 0), 10)
@@ -321,6 +355,21 @@ def test_clear_status_against_underrun(here, ambiguous):
         assert model.status['underrun'] == 0
 
 
+def test_clear_status_while_takeovers_are_loose():
+    model = started()
+    run(model, ZERO, 12)
+    feed(model, segment_packet(0, 8, probe((50, 0))))
+    run(model, ZERO, 2)
+    with pytest.raises(AmbiguousSchedule):
+        feed(model, clear_packet())
+
+    model = started()
+    run(model, ZERO, 12)
+    feed(model, clear_packet() + segment_packet(0, 8, probe((50, 0))))
+    with pytest.raises(AmbiguousSchedule):
+        run(model, ZERO, 1)
+
+
 def test_entry_tags():
     model = Convolver()
     model.lane_resync(2)
@@ -355,3 +404,16 @@ def test_queue_words():
     beats = segment_packet(3, 300, pairs)
     assert beats[0] == (2, 3 << 92 | 3 << 88 | 300)
     assert beats[1] == (3, 0x005006007FF8_001002003004)
+
+
+@pytest.mark.parametrize('clusters', [3, 5, 6])
+def test_other_cluster_counts(clusters):
+    model = Convolver(clusters)
+    pairs = [(0, 0, 0, 0)] * (8 * clusters)
+    pairs[-1] = (1024, 0, 0, 0)
+    feed(model, segment_packet(0, 100, pairs))
+    feed(model, delay_packet([0] * (clusters - 1) + [2]))
+    feed(model, enable_packet(1))
+    out = run(model, lambda n: sample(n + 1, 0, j=7), 12)
+    assert out[8:] == [(8, 0), (9, 0), (10, 0)]
+    assert len(segment_words(100, pairs)) == 1 + 6 * clusters
