@@ -155,8 +155,8 @@ arrives with the ingest FIFO full is dropped and sets ``status_ingest_overflow``
 
 A sample instant is a type-0 beat followed by a type-1 beat. Packet beats may
 stand between the two. The instant is complete at its type-1 beat. A type-1
-beat with no type-0 beat held, or a second type-0 beat while one is held, drops
-the lone beat and sets ``status_sample_error``. The 192-bit history word of an
+beat with no type-0 beat held is dropped, and a second type-0 beat replaces
+the one held. Either sets ``status_sample_error``. The 192-bit history word of an
 instant is ``{type-1 payload, type-0 payload}``, so input ``i`` occupies bits
 [24i+23:24i].
 
@@ -236,11 +236,10 @@ outcome of breaking one is given in the last column and is tested.
      - the FIFO overflows (too fast) or sample periods run empty (too slow)
    * - at most four beats in a row that are not sample beats
      - sample periods may run empty
-   * - the segment that follows the one in use reaches the bus at least 8
-       instants before the one in use expires
+   * - every segment joins its queue at least 8 instants before the instant
+       at which it is to take over (for a lane's first segment, the ninth
+       instant after its enable)
      - trajectory underrun
-   * - the first segment for a lane is sent before the packet that enables it
-     - trajectory underrun at the end of the start segment
 
 Lane output
 -----------
@@ -308,8 +307,11 @@ the count may be one more.
    * - ``in_rst_n``
      - Resets both sides of the ingest FIFO and returns the parser to idle. An
        open segment is dropped and sets ``status_segment_dropped``, and a lone
-       sample beat is dropped silently. Delays, enables, queues and history are
-       kept. Sample periods run empty until the FIFO fills again.
+       sample beat is dropped silently. Beats still in the FIFO and a complete
+       instant that the sequencer has not taken yet are lost, so the outputs
+       after the reset follow the beat stream only if the sender paused for
+       at least 32 IN_CLK cycles before it. Delays, enables, queues and history
+       are kept. Sample periods run empty until the FIFO fills again.
    * - ``lane_rst_n<k>``
      - Resets both sides of lane ``k``'s output FIFO. Outputs produced while it
        is in reset are dropped without status. The core side of the lane keeps
