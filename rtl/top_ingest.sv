@@ -1,0 +1,104 @@
+// Ingest FIFO from the probe bus into the core, with its overflow flag.
+module top_ingest
+  import convolver_pkg::*;
+(
+  // PROBE SIDE
+  input  logic        in_clk,
+  input  logic        in_side_rst_n,
+  input  logic        in_reset_n,
+  input  logic [95:0] probe_data,
+  input  logic [1:0]  probe_type,
+  input  logic        probe_valid,
+
+  // CORE SIDE
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        in_copy_reset_n,
+  input  logic        beat_taken,
+  output logic [97:0] beat,
+  output logic        beat_valid,
+  output logic [4:0]  level,
+  output logic        ready,             // read side out of reset
+  output logic        overflow
+);
+
+  logic       full;
+  logic       empty;
+  logic       overflow_toggle_q;
+  logic       overflow_toggle_at_core;
+  logic       overflow_toggle_seen_q;
+  logic       in_live;
+  logic       in_live_at_core;
+  logic       ready_next;
+  logic       ready_q;
+
+  // PROBE SIDE
+  always_ff @(posedge in_clk) begin
+    if (!in_reset_n) begin
+      overflow_toggle_q <= 1'b0;
+    end else if (probe_valid && full) begin
+      overflow_toggle_q <= ~overflow_toggle_q;
+    end
+  end
+
+  // Cleared at once by either reset pin and set only after the probe-side
+  // logic has been through its reset. The read side waits for it, so it
+  // never reads behind a write pointer that a stopped in_clk left stale.
+  top_async_flop in_live_flop (
+    .clk     (in_clk),
+    .reset_n (in_side_rst_n),
+    .d       (in_reset_n),
+    .q       (in_live)
+  );
+
+  // FIFO
+  async_fifo #(
+    .WIDTH       (98),
+    .DEPTH_LOG2  ($clog2(INGEST_DEPTH)),
+    .SYNC_STAGES (3)
+  ) fifo (
+    .write_clk    (in_clk),
+    .write_rst_n  (in_reset_n),
+    .write_enable (probe_valid),
+    .write_data   ({probe_type, probe_data}),
+    .full         (full),
+    .read_clk     (core_clk),
+    .read_rst_n   (ready_q),
+    .read_enable  (beat_taken),
+    .read_data    (beat),
+    .empty        (empty),
+    .level        (level)
+  );
+
+  assign beat_valid = ~empty;
+
+  // CORE SIDE
+  sync_2ff live_sync (
+    .clk      (core_clk),
+    .data_in  (in_live),
+    .data_out (in_live_at_core)
+  );
+
+  assign ready_next = core_reset_n & in_copy_reset_n & in_live_at_core;
+
+  always_ff @(posedge core_clk) begin
+    ready_q <= ready_next;
+  end
+
+  assign ready = ready_q;
+
+  sync_2ff overflow_sync (
+    .clk      (core_clk),
+    .data_in  (overflow_toggle_q),
+    .data_out (overflow_toggle_at_core)
+  );
+
+  // A probe-side reset clears the flag while the read side is held in reset,
+  // so that change is never taken for an overflow.
+  always_ff @(posedge core_clk) begin
+    overflow_toggle_seen_q <= overflow_toggle_at_core;
+  end
+
+  assign overflow = ready_q & (overflow_toggle_at_core ^ overflow_toggle_seen_q);
+
+endmodule
