@@ -61,7 +61,10 @@ module lane
 
   // INPUT SEQUENCE
   // An instant begins only with input 0, so a partial instant after reset
-  // is ignored. Cluster c runs c cycles behind cluster 0.
+  // is ignored. Cluster c runs c cycles behind cluster 0. Busy and index
+  // describe the first register of each multiply-accumulator, one cycle
+  // behind the boundary, so that cluster 0 can load its pairs on the edge
+  // after spine_first is seen.
   logic                   instant_start;
   logic [CLUSTERS-1:0]    busy;
   logic [INDEX_BITS-1:0]  index [CLUSTERS];
@@ -92,17 +95,6 @@ module lane
         index[c] <= index[c-1];
       end
       take_delay <= cluster_load[CLUSTERS-2:0];
-    end
-  end
-
-  // OPERAND REGISTERS
-  // One cycle behind the boundary, so that cluster 0 can load its pairs on
-  // the edge after spine_first is seen.
-  logic [2*SAMPLE_BITS-1:0] mac_sample [CLUSTERS];
-
-  always_ff @(posedge core_clk) begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      mac_sample[c] <= spine_sample[2*SAMPLE_BITS*c +: 2*SAMPLE_BITS];
     end
   end
 
@@ -161,7 +153,7 @@ module lane
       .operand_valid (busy[c]),
       .operand_first (index[c] == '0),
       .operand_last  (index[c] == LAST_INPUT),
-      .sample        (mac_sample[c]),
+      .sample        (spine_sample[2*SAMPLE_BITS*c +: 2*SAMPLE_BITS]),
       .gain_i        (gain_i[c]),
       .gain_q        (gain_q[c]),
       .start_value   (start_value[c]),

@@ -64,8 +64,8 @@ module lane_gain_ring
   end
 
   // START SEGMENT
-  // The ring has no reset. Until the first load its gains read as zero,
-  // which stands for the start segment and any underrun that follows it.
+  // The ring has no reset. Until the first load the gain operands stay
+  // zero, which stands for the start segment and any underrun after it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       loaded <= 1'b0;
@@ -74,8 +74,21 @@ module lane_gain_ring
     end
   end
 
-  assign gain_i = loaded ? acc_i[0][GAIN_ACC_BITS-1:GAIN_FRACTION] : '0;
-  assign gain_q = loaded ? acc_q[0][GAIN_ACC_BITS-1:GAIN_FRACTION] : '0;
+  // GAIN OPERANDS
+  // A copy of the head gain drives the multipliers, so that their fan-out
+  // and the start segment's zero stay off the ring and its ramp.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gain_i <= '0;
+      gain_q <= '0;
+    end else if (load) begin
+      gain_i <= staged_pairs[3*GAIN_BITS +: GAIN_BITS];
+      gain_q <= staged_pairs[2*GAIN_BITS +: GAIN_BITS];
+    end else if (rotate) begin
+      gain_i <= loaded ? acc_i[1][GAIN_ACC_BITS-1:GAIN_FRACTION] : '0;
+      gain_q <= loaded ? acc_q[1][GAIN_ACC_BITS-1:GAIN_FRACTION] : '0;
+    end
+  end
 
   // CHECKS
   load_outside_use : assert property (@(posedge clk) disable iff (!reset_n) load |-> !rotate);

@@ -9,7 +9,7 @@ module lane_mac
   input  logic                             operand_valid,
   input  logic                             operand_first,   // input 0 of an instant
   input  logic                             operand_last,    // input 7 of an instant
-  input  logic [2*SAMPLE_BITS-1:0]         sample,          // I in the upper half
+  input  logic [2*SAMPLE_BITS-1:0]         sample,          // I in the upper half, one cycle ahead of the flags
   input  logic signed [GAIN_BITS-1:0]      gain_i,
   input  logic signed [GAIN_BITS-1:0]      gain_q,
 
@@ -24,25 +24,94 @@ module lane_mac
 
   localparam int LOW_BITS = GAIN_BITS / 2;
   localparam int PARTIAL_BITS = SAMPLE_BITS + LOW_BITS;
+  localparam int ROW_BITS = SAMPLE_BITS + 3;
 
-  // OPERAND SPLIT
-  // Each gain is split into a signed upper half and an unsigned lower half,
-  // so that the first stage only forms 12 by 6 products.
-  logic signed [SAMPLE_BITS-1:0]         sample_i;
-  logic signed [SAMPLE_BITS-1:0]         sample_q;
-  logic signed [GAIN_BITS-LOW_BITS-1:0]  gain_i_high;
-  logic signed [GAIN_BITS-LOW_BITS-1:0]  gain_q_high;
-  logic signed [LOW_BITS:0]              gain_i_low;
-  logic signed [LOW_BITS:0]              gain_q_low;
+  // STAGE 0: SAMPLE MULTIPLES
+  // The gains are taken in radix-4 digits, so every row of a product is a
+  // choice among 0, x, 2x and 3x. The top digit is signed and picks -2x or
+  // -x instead of 2x and 3x. Both odd multiples are formed here, where the
+  // path from the boundary register leaves time for an adder.
+  logic signed [SAMPLE_BITS-1:0]  once_i;
+  logic signed [SAMPLE_BITS-1:0]  once_q;
+  logic signed [SAMPLE_BITS+1:0]  thrice_i;
+  logic signed [SAMPLE_BITS+1:0]  thrice_q;
+  logic signed [SAMPLE_BITS:0]    negated_i;
+  logic signed [SAMPLE_BITS:0]    negated_q;
+  logic signed [SAMPLE_BITS-1:0]  sample_i;
+  logic signed [SAMPLE_BITS-1:0]  sample_q;
 
   assign sample_i = sample[2*SAMPLE_BITS-1:SAMPLE_BITS];
   assign sample_q = sample[SAMPLE_BITS-1:0];
-  assign gain_i_high = gain_i[GAIN_BITS-1:LOW_BITS];
-  assign gain_q_high = gain_q[GAIN_BITS-1:LOW_BITS];
-  assign gain_i_low = {1'b0, gain_i[LOW_BITS-1:0]};
-  assign gain_q_low = {1'b0, gain_q[LOW_BITS-1:0]};
+
+  always_ff @(posedge clk) begin
+    once_i <= sample_i;
+    once_q <= sample_q;
+    thrice_i <= (SAMPLE_BITS+2)'(sample_i) + ((SAMPLE_BITS+2)'(sample_i) <<< 1);
+    thrice_q <= (SAMPLE_BITS+2)'(sample_q) + ((SAMPLE_BITS+2)'(sample_q) <<< 1);
+    negated_i <= -(SAMPLE_BITS+1)'(sample_i);
+    negated_q <= -(SAMPLE_BITS+1)'(sample_q);
+  end
+
+  function automatic logic signed [ROW_BITS-1:0] row(
+    input logic [1:0]                    digit,
+    input logic signed [SAMPLE_BITS-1:0] once,
+    input logic signed [SAMPLE_BITS+1:0] thrice
+  );
+    case (digit)
+      2'd0: return '0;
+      2'd1: return ROW_BITS'(once);
+      2'd2: return ROW_BITS'(once) <<< 1;
+      default: return ROW_BITS'(thrice);
+    endcase
+  endfunction
+
+  function automatic logic signed [ROW_BITS-1:0] top_row(
+    input logic [1:0]                    digit,
+    input logic signed [SAMPLE_BITS-1:0] once,
+    input logic signed [SAMPLE_BITS:0]   negated
+  );
+    case (digit)
+      2'd0: return '0;
+      2'd1: return ROW_BITS'(once);
+      2'd2: return ROW_BITS'(negated) <<< 1;
+      default: return ROW_BITS'(negated);
+    endcase
+  endfunction
+
+  // Lower half of the gain, three unsigned digits
+  function automatic logic signed [PARTIAL_BITS-1:0] low_product(
+    input logic [LOW_BITS-1:0]           gain,
+    input logic signed [SAMPLE_BITS-1:0] once,
+    input logic signed [SAMPLE_BITS+1:0] thrice
+  );
+    logic signed [PARTIAL_BITS-1:0] row0;
+    logic signed [PARTIAL_BITS-1:0] row1;
+    logic signed [PARTIAL_BITS-1:0] row2;
+    row0 = PARTIAL_BITS'(row(gain[1:0], once, thrice));
+    row1 = PARTIAL_BITS'(row(gain[3:2], once, thrice));
+    row2 = PARTIAL_BITS'(row(gain[5:4], once, thrice));
+    return row0 + (row1 <<< 2) + (row2 <<< 4);
+  endfunction
+
+  // Upper half of the gain, two unsigned digits and a signed one
+  function automatic logic signed [PARTIAL_BITS-1:0] high_product(
+    input logic [GAIN_BITS-LOW_BITS-1:0] gain,
+    input logic signed [SAMPLE_BITS-1:0] once,
+    input logic signed [SAMPLE_BITS+1:0] thrice,
+    input logic signed [SAMPLE_BITS:0]   negated
+  );
+    logic signed [PARTIAL_BITS-1:0] row0;
+    logic signed [PARTIAL_BITS-1:0] row1;
+    logic signed [PARTIAL_BITS-1:0] row2;
+    row0 = PARTIAL_BITS'(row(gain[1:0], once, thrice));
+    row1 = PARTIAL_BITS'(row(gain[3:2], once, thrice));
+    row2 = PARTIAL_BITS'(top_row(gain[5:4], once, negated));
+    return row0 + (row1 <<< 2) + (row2 <<< 4);
+  endfunction
 
   // STAGE 1: PARTIAL PRODUCTS
+  // Each product is split at bit 6 of the gain, into a 12 by 6 signed and
+  // a 12 by 6 unsigned part.
   logic signed [PARTIAL_BITS-1:0] ii_high;
   logic signed [PARTIAL_BITS-1:0] ii_low;
   logic signed [PARTIAL_BITS-1:0] qq_high;
@@ -56,14 +125,14 @@ module lane_mac
   logic                           partial_last;
 
   always_ff @(posedge clk) begin
-    ii_high <= sample_i * gain_i_high;
-    ii_low <= sample_i * gain_i_low;
-    qq_high <= sample_q * gain_q_high;
-    qq_low <= sample_q * gain_q_low;
-    iq_high <= sample_i * gain_q_high;
-    iq_low <= sample_i * gain_q_low;
-    qi_high <= sample_q * gain_i_high;
-    qi_low <= sample_q * gain_i_low;
+    ii_high <= high_product(gain_i[GAIN_BITS-1:LOW_BITS], once_i, thrice_i, negated_i);
+    ii_low <= low_product(gain_i[LOW_BITS-1:0], once_i, thrice_i);
+    qq_high <= high_product(gain_q[GAIN_BITS-1:LOW_BITS], once_q, thrice_q, negated_q);
+    qq_low <= low_product(gain_q[LOW_BITS-1:0], once_q, thrice_q);
+    iq_high <= high_product(gain_q[GAIN_BITS-1:LOW_BITS], once_i, thrice_i, negated_i);
+    iq_low <= low_product(gain_q[LOW_BITS-1:0], once_i, thrice_i);
+    qi_high <= high_product(gain_i[GAIN_BITS-1:LOW_BITS], once_q, thrice_q, negated_q);
+    qi_low <= low_product(gain_i[LOW_BITS-1:0], once_q, thrice_q);
   end
 
   always_ff @(posedge clk) begin
