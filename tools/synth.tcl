@@ -15,7 +15,7 @@ foreach lib $macro_libs {
 set_dont_use $dont_use_cells
 
 # SOURCES
-set read_options [list -top $design_top]
+set read_options [list -top $design_top -library_dir $design_rtl_dir]
 foreach box $design_blackboxes {
   lappend read_options -blackbox $box
 }

@@ -40,7 +40,7 @@ define prove_equivalence
 	  $(foreach lib,$(call query,$(1),libs),--lib $(lib)) \
 	  --remove-port $(call query,$(1),scan_out_port) \
 	  --findings build/$(1)/eqcheck/in/ref.findings -o build/$(1)/eqcheck/in/ref.v \
-	  $(call query,$(1),rtl) > build/$(1)/eqcheck/ref.log 2>&1 || { cat build/$(1)/eqcheck/ref.log; exit 1; }
+	  -y $(call query,$(1),design_rtl_dir) $(call query,$(1),rtl) > build/$(1)/eqcheck/ref.log 2>&1 || { cat build/$(1)/eqcheck/ref.log; exit 1; }
 	@python3 tools/strip_ports.py --top $(call query,$(1),design_top) --port $(call query,$(1),scan_out_port) \
 	  $(2) build/$(1)/eqcheck/in/net.v
 	@cp -r build/$(1)/stages build/$(1)/eqcheck/in/stages
