@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-lane floorplan-lane place-lane synth-convolver floorplan-convolver place-convolver \
+.PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
   eqcheck check-floorplan test-check-floorplan clean FORCE
 
 all: place-lane eqcheck check-floorplan
@@ -34,7 +34,7 @@ endef
 
 # $(1) level
 define level_rules
-settings_$(1) := flow/$(1)/settings.tcl $(FLOW_COMMON) $$(call query,$(1),sdc_func) $$(call query,$(1),macro_libs)
+settings_$(1) := flow/$(1)/settings.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc) $$(call query,$(1),macro_libs) $$(call query,$(1),macro_lefs)
 
 build/$(1)/1_synth.inputs: FORCE tools/synth.tcl $(wildcard rtl/*.sv) $$(settings_$(1))
 	$$(stamp)
@@ -54,10 +54,21 @@ endef
 
 $(eval $(call level_rules,lane))
 
+# LANE ABSTRACT
+# LEF and SS Liberty of the placed lane, for the top
+build/lane/abstract.inputs: FORCE flow/lane/abstract.tcl build/lane/7_place.odb $(settings_lane)
+	$(stamp)
+
+build/lane/lane.lef: build/lane/abstract.inputs
+	$(call layout_stage,lane,flow/lane/abstract.tcl,8_abstract)
+
+build/lane/lane_ss.lib: build/lane/lane.lef ;
+
 # TARGETS
 synth-lane: build/lane/1_synth.v
 floorplan-lane: build/lane/3_pdn.odb
 place-lane: build/lane/7_place.odb
+abstract-lane: build/lane/lane.lef
 
 # EQUIVALENCE
 # The lane's last placed netlist, scan chains stitched, against the RTL

@@ -52,7 +52,8 @@ proc save_stage {name} {
 proc report_stage {name} {
   global build_dir
   set report $build_dir/$name.timing.rpt
-  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report
+  report_checks -path_delay max -group_path_count 20 -format summary > $report
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
   report_tns >> $report
   report_wns >> $report
   report_design_area >> $report

@@ -1,12 +1,7 @@
 # RTL
-# The package comes first, since all files form one compilation unit.
+# The package and the top's file are read, and every other module comes from its own
+# file in the RTL folder, found by its name.
 proc rtl_sources {} {
-  global design_rtl_package design_rtl_dir
-  set sources [list $design_rtl_package]
-  foreach file [lsort [glob $design_rtl_dir/*.sv]] {
-    if {$file ni $sources} {
-      lappend sources $file
-    }
-  }
-  return $sources
+  global design_rtl_package design_rtl_top
+  return [list $design_rtl_package $design_rtl_top]
 }

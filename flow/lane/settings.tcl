@@ -4,6 +4,7 @@ source flow/design.tcl
 # DESIGN
 set design_top lane
 set design_rtl_package rtl/convolver_pkg.sv
+set design_rtl_top rtl/lane.sv
 set design_rtl_dir rtl
 set design_blackboxes {}
 set macro_lefs {}
