@@ -2,9 +2,10 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
-  eqcheck check-floorplan test-check-floorplan clean FORCE
+  eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
+  clean FORCE
 
-all: place-lane eqcheck check-floorplan
+all: place-lane place-convolver eqcheck check-floorplan test-check-floorplan
 
 # INPUT STAMPS
 # A stamp holds the sums of a stage's inputs and the tool versions, and is rewritten
@@ -53,6 +54,7 @@ build/$(1)/7_place.v: build/$(1)/7_place.odb ;
 endef
 
 $(eval $(call level_rules,lane))
+$(eval $(call level_rules,convolver))
 
 # LANE ABSTRACT
 # LEF and SS Liberty of the placed lane, for the top
@@ -69,6 +71,9 @@ synth-lane: build/lane/1_synth.v
 floorplan-lane: build/lane/3_pdn.odb
 place-lane: build/lane/7_place.odb
 abstract-lane: build/lane/lane.lef
+synth-convolver: build/convolver/1_synth.v
+floorplan-convolver: build/convolver/3_pdn.odb
+place-convolver: build/convolver/7_place.odb
 
 # EQUIVALENCE
 # The lane's last placed netlist, scan chains stitched, against the RTL
@@ -85,8 +90,13 @@ eqcheck: build/lane/eqcheck.pass
 check_floorplan = python3 flow/check_floorplan.py --level $(1) --floorplan build/$(1)/2_floorplan.def \
   --pdn build/$(1)/3_pdn.def --placed build/$(1)/7_place.def
 
-check-floorplan: build/lane/7_place.def
+check-floorplan-lane: build/lane/7_place.def
 	$(call check_floorplan,lane)
+
+check-floorplan-convolver: build/convolver/7_place.def
+	$(call check_floorplan,convolver)
+
+check-floorplan: check-floorplan-lane check-floorplan-convolver
 
 # The bad case holds one fault for each check in its expected list, and the check
 # must fail on each of them.

@@ -278,23 +278,51 @@ def check_outline(report, settings, floorplan, lef, physical):
                      f"{100 * utilization:.1f}% of the core at the floorplan, target {100 * float(target):.0f}%")
 
 
-def check_pins(report, settings, layout):
-    sides = {"north": "floor_pins_north", "south": "floor_pins_south", "east": "floor_pins_east",
-             "west": "floor_pins_west"}
+def partitions_of(settings, layout, lef):
+    """The partition instances in index order, with their boxes."""
+    master = settings.get("partition")
+    pattern = glob_pattern(settings.get("floor_partition_pattern") or "*")
+    found = []
+    for name, entry in layout.components.items():
+        if entry["master"] == master and fnmatch.fnmatchcase(plain(name), pattern) and entry["x"] is not None:
+            width, height = lef.size[master]
+            if entry["orient"] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            found.append((plain(name), entry, [entry["x"], entry["y"], entry["x"] + width, entry["y"] + height]))
+    return sorted(found, key=lambda item: [int(n) if n.isdigit() else n for n in re.split(r"(\d+)", item[0])])
+
+
+def check_pins(report, settings, layout, lef):
+    rules = []
+    for side in ("north", "south", "east", "west"):
+        for pattern in tcl_list(settings.get(f"floor_pins_{side}")):
+            rules.append((pattern, side, None))
+    partitions = partitions_of(settings, layout, lef)
+    half = len(partitions) // 2
+    for index, (name, entry, box) in enumerate(partitions):
+        side = "north" if index < half else "south"
+        for pattern in tcl_list(settings.get("floor_pins_partition")):
+            rules.append((pattern.replace("%", str(index)), side, (box[0], box[2])))
+
     wrong = []
     unsided = []
     signal_pins = {name: pin for name, pin in layout.pins.items() if pin["use"] not in ("POWER", "GROUND")}
     for name, pin in signal_pins.items():
-        wanted = [side for side, key in sides.items()
-                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in tcl_list(settings.get(key)))]
+        wanted = [(side, span) for pattern, side, span in rules if fnmatch.fnmatchcase(name, pattern)]
         if not wanted:
             unsided.append(name)
             continue
+        side, span = wanted[0]
         found = edge_of(layout, pin)
-        if wanted[0] not in found:
-            wrong.append(f"{name} on {'/'.join(sorted(found)) or 'no edge'}, wants {wanted[0]}")
+        if side not in found:
+            wrong.append(f"{name} on {'/'.join(sorted(found)) or 'no edge'}, wants {side}")
+        elif span is not None:
+            x1, _, x2, _ = pin["shapes"][0][1]
+            if x1 < span[0] or x2 > span[1]:
+                wrong.append(f"{name} outside its partition's column")
     report.check("pin sides", not wrong and not unsided and signal_pins,
                  f"{len(signal_pins)} pins; " + "; ".join((wrong + [f"{n} has no side" for n in unsided])[:6]))
+
     centre = settings.get("floor_pin_centre")
     if centre:
         pin = layout.pins.get(centre)
@@ -305,6 +333,16 @@ def check_pins(report, settings, layout):
             middle = (layout.die[0] + layout.die[2]) / 2
             offset = (x1 + x2) / 2 - middle
             report.check("centre pin", abs(offset) <= 1.0, f"{centre} {offset:+.3f} um from the middle of its edge")
+    centre = settings.get("floor_pin_centre_west")
+    if centre and partitions:
+        pin = layout.pins.get(centre)
+        spine = (min(box[1] for _, _, box in partitions[:half]) + max(box[3] for _, _, box in partitions[half:])) / 2
+        if pin is None or not pin["shapes"] or "west" not in edge_of(layout, pin):
+            report.check("centre pin", False, f"{centre} is not on the west edge")
+        else:
+            _, y1, _, y2 = pin["shapes"][0][1]
+            offset = (y1 + y2) / 2 - spine
+            report.check("centre pin", abs(offset) <= 1.0, f"{centre} {offset:+.3f} um from the spine's centre line")
 
 
 def check_macros(report, settings, layout, lef):
@@ -334,6 +372,39 @@ def check_macros(report, settings, layout, lef):
             no_halo.append(plain(name))
     report.check("macro placement", not unplaced, f"{len(macros)} macros, {len(unplaced)} unplaced")
     report.check("macro orientation", not bad_orient, "; ".join(bad_orient[:6]) or "all as allowed")
+    partitions = partitions_of(settings, layout, lef)
+    if partitions:
+        half = len(partitions) // 2
+        problems = []
+        for index, (name, entry, box) in enumerate(partitions):
+            wanted = "N" if index < half else "FS"
+            if entry["orient"] != wanted:
+                problems.append(f"{name} is {names.get(entry['orient'])}, wants {names[wanted]}")
+        channel = float(settings.get("floor_partition_channel") or 0)
+        widest = 0.0
+        for row in (partitions[:half], partitions[half:]):
+            boxes = sorted(box for _, _, box in row)
+            for west, east in zip(boxes, boxes[1:]):
+                gap = east[0] - west[2]
+                widest = max(widest, gap)
+                if gap < 0 or gap > channel + 1e-6:
+                    problems.append(f"channel of {gap:.2f} um between partitions, limit {channel}")
+        if min(box[1] for _, _, box in partitions[:half]) < max(box[3] for _, _, box in partitions[half:]):
+            problems.append("the north row is not above the south row")
+        trajectory = sorted((plain(name), entry) for name, entry in macros.items()
+                            if fnmatch.fnmatchcase(plain(name), glob_pattern(settings.get("sram_trajectory_pattern") or "-")))
+        trajectory.sort(key=lambda item: [int(n) if n.isdigit() else n for n in re.split(r"(\d+)", item[0])])
+        if len(trajectory) == len(partitions):
+            for (name, entry), (_, _, box) in zip(trajectory, partitions):
+                width = lef.size[entry["master"]][0]
+                centre = entry["x"] + width / 2
+                if not box[0] <= centre <= box[2]:
+                    problems.append(f"{name} is not in its lane's column")
+        else:
+            problems.append(f"{len(trajectory)} trajectory SRAMs for {len(partitions)} partitions")
+        report.check("partition rows", not problems,
+                     "; ".join(problems[:6]) or f"{len(partitions)} partitions, channels up to {widest:.2f} um, "
+                     "trajectory SRAMs in their lanes' columns")
     if halo:
         report.check("macro halos", not no_halo, f"{len(no_halo)} without a {halo} um halo")
         intruders = []
@@ -467,7 +538,8 @@ def check_scan(report, settings, layout, lef):
                     nets.append(layout.pin_net.get((inst, "Y")))
         return found_flops, found_ports
 
-    while f"{scan_in}[{index}]" in layout.pins:
+    own_chains = sum(wanted.values())
+    while index < own_chains and f"{scan_in}[{index}]" in layout.pins:
         net = port_nets[f"{scan_in}[{index}]"]
         chain = []
         while True:
@@ -496,6 +568,37 @@ def check_scan(report, settings, layout, lef):
             problems.append(f"chain {index} holds synchronizer first stages such as {excluded[0]}")
         stitched.update(chain)
         index += 1
+    # Chains of hardened partitions pass through this level's ports
+    partition = settings.get("partition")
+    passed = 0
+    while f"{scan_in}[{index}]" in layout.pins:
+        nets, seen, reaches = [port_nets[f"{scan_in}[{index}]"]], set(), False
+        while nets:
+            net = nets.pop()
+            if net in seen or net is None:
+                continue
+            seen.add(net)
+            for inst, pin in readers.get(net, []):
+                if layout.components[inst]["master"] == partition and pin.startswith(scan_in):
+                    reaches = True
+                elif pin == "A" and repeater(inst):
+                    nets.append(layout.pin_net.get((inst, "Y")))
+        net, driven = port_nets.get(f"{scan_out}[{index}]"), False
+        for _ in range(32):
+            inst = driver_of.get(net)
+            if inst is None:
+                break
+            if layout.components[inst]["master"] == partition:
+                driven = True
+                break
+            if not repeater(inst):
+                break
+            net = layout.pin_net.get((inst, "A"))
+        if not (reaches and driven):
+            problems.append(f"{scan_in}[{index}] or {scan_out}[{index}] does not reach a partition")
+        passed += 1
+        index += 1
+
     for domain, count in wanted.items():
         if len(by_domain.get(domain, [])) != count:
             problems.append(f"{domain} has {len(by_domain.get(domain, []))} chains, wants {count}")
@@ -510,7 +613,9 @@ def check_scan(report, settings, layout, lef):
     if plain_excluded:
         problems.append(f"{len(plain_excluded)} synchronizer first stages are scan flops")
     lengths = ", ".join(f"{domain}: {sorted(lengths)}" for domain, lengths in sorted(by_domain.items(), key=str))
-    report.check("scan chains", not problems, "; ".join(problems[:6]) if problems else f"{index} chains, {lengths}")
+    through = f", {passed} through partitions" if passed else ""
+    report.check("scan chains", not problems,
+                 "; ".join(problems[:6]) if problems else f"{own_chains} chains, {lengths}{through}")
 
 
 def main():
@@ -525,7 +630,8 @@ def main():
     names = ["floor_aspect", "floor_utilization", "floor_pins_north", "floor_pins_south", "floor_pins_east",
              "floor_pins_west", "floor_pin_centre", "floor_top_layer", "macro_orientations", "macro_halo",
              "reserve_layer", "reserve_share", "scan_chains", "scan_max_length", "scan_exclude_names",
-             "scan_in_port", "scan_out_port", "physical_cells", "lefs"]
+             "scan_in_port", "scan_out_port", "physical_cells", "lefs", "partition", "floor_partition_pattern",
+             "floor_pins_partition", "floor_pin_centre_west", "floor_partition_channel", "sram_trajectory_pattern"]
     if args.settings:
         settings = {}
         with open(args.settings) as source:
@@ -549,7 +655,7 @@ def main():
 
     report = Report()
     check_outline(report, settings, floorplan, lef, physical)
-    check_pins(report, settings, placed)
+    check_pins(report, settings, placed, lef)
     check_macros(report, settings, placed, lef)
     check_layers(report, settings, args.level, pdn, placed)
     check_scan(report, settings, placed, lef)

@@ -1,0 +1,100 @@
+source flow/kit.tcl
+source flow/design.tcl
+
+# DESIGN
+set design_top convolver
+set design_rtl_package rtl/convolver_pkg.sv
+set design_rtl_top rtl/convolver.sv
+set design_rtl_dir rtl
+# The placed lane stands in by its abstract: LEF and SS Liberty
+set partition lane
+set design_blackboxes [list $partition]
+set macro_lefs [list $kit_sram_lef build/lane/lane.lef]
+set macro_libs [list $kit_sram_lib build/lane/lane_ss.lib]
+set sdc_func constraints/convolver_func.sdc
+set sdc_shift constraints/convolver_shift.sdc
+set clock_ports {core_clk in_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 lane_clk4 lane_clk5 lane_clk6 lane_clk7}
+
+# SYNTHESIS
+set synth_flavors {RVT LVT SLVT}
+set synth_corner SS
+set slvt_share_max 0.28
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL* DFFASRHQN*}
+
+# FLOORPLAN
+# Two rows of four partitions, R0 in the north row and MX in the south row, with the
+# spine between them: an SRAM row under each partition row and the top's logic in
+# the strip between the SRAM rows.
+set floor_partition_pattern {lanes*partition}
+set floor_partition_channel 12.0     ;# plain channel between partitions
+set floor_core_margin 2.16           ;# um from die to core, eight rows
+set floor_outline_step 0.54
+set floor_partition_gap 4.32         ;# partition row to SRAM row
+set floor_sram_channel 6.48          ;# logic channel between a facing pair
+set floor_strip_least 10.8           ;# central strip between the SRAM rows
+set floor_spine_utilization 0.45     ;# top cells over the spine's free rows
+set floor_top_layer M7
+set floor_bottom_layer M2
+set floor_pin_layer_ns M5
+set floor_pin_layer_ew M4
+set floor_pin_pitch 0.192
+set floor_pin_corner 2.0
+set floor_pins_west {probe_* frame_strobe status_* core_clk core_rst_n in_clk in_rst_n scan_*}
+set floor_pin_centre_west core_clk   ;# on the spine's centre line
+# Ports of partition k, above the north row or below the south row
+set floor_pins_partition {lane_clk% lane_rst_n% lane_data%* lane_valid%}
+set floor_tap_distance 25
+set macro_halo 2.16
+set macro_orientations {{fakeram_256x64 R0 MY} {lane R0 MX}}
+
+# SRAMs of a row, west to east: T is the trajectory SRAM of the lane above or below,
+# H a history slice. Pairs face each other, the west one MY and the east one R0, so
+# that both pin edges open onto the channel between them.
+set sram_trajectory_pattern {queues.memories*}
+set sram_history_pattern {history.banks*}
+set sram_row_order {T H H T H H T H H T}
+
+# POWER
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 5.4
+set pdn_m5_offset 0.3
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 5.4
+set pdn_m6_offset 0.513
+set pdn_sram_m5_pitch 4.0           ;# inside the 16.72 um SRAM, clear of its edges
+set pdn_sram_m5_offset 1.0
+set pdn_m7_width 0.544
+set pdn_m7_spacing 0.544
+set pdn_m7_pitch 10.8
+set pdn_m8_width 1.6
+set pdn_m8_spacing 1.6
+set pdn_m8_pitch 25.0
+set pdn_m9_width 1.6
+set pdn_m9_spacing 1.6
+set pdn_m9_pitch 25.0
+set pdn_cut_pitch_m6_m7 0.078
+set pdn_cut_pitch_m8_m9 0.114
+
+# SCAN
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {core_clk 2 in_clk 1}
+set scan_max_length 3000
+set scan_column_width 4.0
+set scan_map {
+  DFFHQNx1_ASAP7_75t_* SDFHx1_ASAP7_75t_
+  DFFHQNx2_ASAP7_75t_* SDFHx2_ASAP7_75t_
+  DFFHQNx3_ASAP7_75t_* SDFHx3_ASAP7_75t_
+  DFFLQNx1_ASAP7_75t_* SDFLx1_ASAP7_75t_
+  DFFLQNx2_ASAP7_75t_* SDFLx2_ASAP7_75t_
+  DFFLQNx3_ASAP7_75t_* SDFLx3_ASAP7_75t_
+}
+set scan_exclude_names [list {*stage_q\[0\]*}]
+
+# PLACEMENT
+set place_density 0.6
+set place_setup_margin 0
