@@ -13,12 +13,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9042, "target_ns": 0.9042},
-    {"port": "lane_clk", "period_ns": 8.138, "target_ns": 8.138}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "lane_rst_n", "active": "low", "sync": false}
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "convolver_tb",
@@ -27,20 +43,40 @@
       "rtl/sram_256x64.sv",
       "rtl/top_async_flop.sv",
       "rtl/top_resets.sv",
+      "rtl/top_ingest.sv",
+      "rtl/top_parser.sv",
+      "rtl/top_sequencer.sv",
+      "rtl/top_history.sv",
+      "rtl/top_queues.sv",
+      "rtl/top_lane_control.sv",
+      "rtl/top_status.sv",
       "rtl/convolver.sv",
       "tb/convolver_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.lanes[0].u_lane",
-    "plusargs": ["+test=workload"]
+    "instance": "dut.lanes[0].partition",
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/convolver_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/lane/settings.tcl", "sdc": ["constraints/lane_func.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lane/settings.tcl",
+    "sdc": [
+      "constraints/lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -27,21 +27,51 @@ gds = "build/lane/lane.gds"
 lib = { slow = "build/lane/lane_SS.lib", typical = "build/lane/lane_TT.lib", fast = "build/lane/lane_FF.lib" }
 
 # CROSSINGS
+# The lane enable and gate registers and the probe side's live flag are
+# cleared at once by the reset pins, so that a disabled lane's gate is closed
+# from the first moment of reset. Each one's D holds the reset value until the
+# synchronized reset releases, several edges after the pin, so the release
+# cannot disturb it.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "in_rst_n"]
+to = ["lane_control.lanes[*].enable_flop.flop", "lane_control.lanes[*].gate_flop.flop", "ingest.in_live_flop.flop"]
+reason = "registers cleared at once by the reset pins, whose D holds the reset value until the synchronized reset releases"
+
+# Lane resets and the lane enable pass the top unregistered and are
+# synchronized inside the partition, where the lane's own run checks them.
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n*"]
+to = ["lanes[*].partition.lane_rst_n"]
+reason = "lane reset pins, synchronized into both clocks inside the partition"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_control.lanes[*].enable_flop.flop"]
+to = ["lanes[*].partition.ctrl_enable"]
+reason = "lane enable, synchronized into LANE_CLK inside the partition"
+
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "in_rst_n", "lane_rst_n*"]
+from = ["core_rst_n", "in_rst_n"]
 reason = "asynchronous reset pins, each synchronized into every domain whose FIFO it touches"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*fifo.write_gray*", "*fifo.read_gray*"]
+from = ["ingest.fifo.write_gray[*", "ingest.fifo.read_gray[*"]
 stages = 3
-reason = "Gray-coded ingest FIFO pointers, one bit changing at a time"
+reason = "Gray-coded ingest FIFO pointers, of which one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ingest.in_live_flop.flop", "ingest.overflow_toggle_q"]
+reason = "probe-side live flag and overflow toggle, each held for many core cycles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*fifo.storage*"]
-reason = "ingest FIFO words, read only after the Gray write pointer has shown them written"
+from = ["ingest.fifo.storage*"]
+reason = "ingest FIFO words, read only behind the synchronized write pointer"
 
 # SCAN
 [[inserted]]

@@ -62,25 +62,24 @@ reason = "asynchronous lane reset pin, synchronized into both clocks of the outp
 
 [[crossing]]
 scheme = "reset"
-from = ["*reset_n*"]
-to = ["*core_reset_lane_sync*"]
-reason = "registered core reset, synchronized into LANE_CLK so that it empties the read side"
+from = ["reset_for_lane_n"]
+reason = "registered copy of the core reset, synchronized into LANE_CLK so that it also empties the read side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*fifo.write_gray*", "*fifo.read_gray*"]
+from = ["output_side.fifo.write_gray[*", "output_side.fifo.read_gray[*"]
 stages = 3
-reason = "Gray-coded output FIFO pointers, one bit changing at a time"
+reason = "Gray-coded output FIFO pointers, of which one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["ctrl_enable"]
-reason = "lane enable copy, held for many LANE_CLK cycles"
+reason = "lane enable copy for the delivery side, which changes at most once per instant"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*fifo.storage*"]
-reason = "output FIFO words, read only after the Gray write pointer has shown them written"
+from = ["output_side.fifo.storage*"]
+reason = "output FIFO words, read only behind the synchronized write pointer"
 
 # SCAN
 [[inserted]]
