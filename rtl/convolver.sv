@@ -202,6 +202,7 @@ module convolver
 
   // LANE CONTROL
   logic [LANES-1:0] lane_enable;
+  logic [LANES-1:0] ctrl_enable;
   logic [LANES-1:0] lane_process;
   logic [LANES-1:0] lane_core_clk;
   logic [LANES-1:0] partition_rst_n;
@@ -221,6 +222,7 @@ module convolver
     .take            (take),
     .enables         (enables),
     .lane_enable     (lane_enable),
+    .ctrl_enable     (ctrl_enable),
     .lane_process    (lane_process),
     .lane_core_clk   (lane_core_clk),
     .partition_rst_n (partition_rst_n),
@@ -315,7 +317,7 @@ module convolver
       .traj_valid    (traj_valid[k]),
       .traj_data     (traj_data[k]),
       .traj_ready    (traj_ready[k]),
-      .ctrl_enable   (lane_enable[k]),
+      .ctrl_enable   (ctrl_enable[k]),
       .stat_underrun (stat_underrun[k]),
       .stat_overflow (stat_overflow[k]),
       .lane_data     (lane_data[k]),

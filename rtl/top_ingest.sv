@@ -27,6 +27,8 @@ module top_ingest
   logic       overflow_toggle_q;
   logic       overflow_toggle_at_core;
   logic       overflow_toggle_seen_q;
+  logic [1:0] in_live_armed;
+  logic       in_live_next;
   logic       in_live;
   logic       in_live_at_core;
   logic       ready_next;
@@ -44,10 +46,28 @@ module top_ingest
   // Cleared at once by either reset pin and set only after the probe-side
   // logic has been through its reset. The read side waits for it, so it
   // never reads behind a write pointer that a stopped in_clk left stale.
+  // The two leading stages ignore in_reset_n until its own pipeline carries
+  // the reset, which takes two edges after a short reset pulse.
+  top_async_flop in_live_first (
+    .clk     (in_clk),
+    .reset_n (in_side_rst_n),
+    .d       (1'b1),
+    .q       (in_live_armed[0])
+  );
+
+  top_async_flop in_live_second (
+    .clk     (in_clk),
+    .reset_n (in_side_rst_n),
+    .d       (in_live_armed[0]),
+    .q       (in_live_armed[1])
+  );
+
+  assign in_live_next = in_live_armed[1] & in_reset_n;
+
   top_async_flop in_live_flop (
     .clk     (in_clk),
     .reset_n (in_side_rst_n),
-    .d       (in_reset_n),
+    .d       (in_live_next),
     .q       (in_live)
   );
 

@@ -13,6 +13,7 @@ module top_lane_control
 
   // LANES
   output logic [LANES-1:0] lane_enable,       // as applied to the current instant
+  output logic [LANES-1:0] ctrl_enable,       // to the lane's output side
   output logic [LANES-1:0] lane_process,      // lane takes the instant just taken
   output logic [LANES-1:0] lane_core_clk,
   output logic [LANES-1:0] partition_rst_n,
@@ -42,6 +43,7 @@ module top_lane_control
   logic [LANES-1:0][2:0] reset_count_q;
   logic [LANES-1:0]      partition_rst_n_q;
   logic [LANES-1:0]      process_q;
+  logic [LANES-1:0]      ctrl_enable_q;
   logic [LANES-1:0]      live_delay_q;
   logic [LANES-1:0]      live_q;
   logic [LANES-1:0]      ready_q;
@@ -113,6 +115,19 @@ module top_lane_control
   end
 
   assign partition_rst_n = partition_rst_n_q;
+
+  // The output side is enabled only once the partition reset is over, so that
+  // after a short disable it cannot deliver an output left in the FIFO before
+  // the reset has emptied it.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      ctrl_enable_q <= '0;
+    end else begin
+      ctrl_enable_q <= lane_enable & partition_rst_n_q;
+    end
+  end
+
+  assign ctrl_enable = ctrl_enable_q;
 
   // A lane processes an instant when it was enabled for the one before too,
   // so a lane that starts at instant n begins with n + 1.

@@ -73,7 +73,10 @@ module top_sequencer
   logic started_q;
   logic level_reached;
 
-  assign level_reached = ingest_level >= 5'(INGEST_START_LEVEL);
+  // The two beats of the held instant count towards the start level. With
+  // eight more in the FIFO, a stream that starts with sample beats only and
+  // then carries a fifth of configuration beats overflows the FIFO.
+  assign level_reached = (6'(ingest_level) + 6'd2) >= 6'(INGEST_START_LEVEL);
   assign take = core_reset_n & slot_zero & instant_ready & (started_q | level_reached);
 
   always_ff @(posedge core_clk) begin
