@@ -6,7 +6,7 @@ module clock_gate (
   output logic gated_clk
 );
 
-  ICGx4_ASAP7_75t_R cell (
+  ICGx4_ASAP7_75t_R gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),
