@@ -36,4 +36,14 @@ module DFFASRHQNx1_ASAP7_75t_R (
     end
   end
 
+  // A reset that is already low at power-up makes no edge for the list above.
+  initial begin
+    #0;
+    if (RESETN === 1'b0) begin
+      QN = 1'b1;
+    end else if (SETN === 1'b0) begin
+      QN = 1'b0;
+    end
+  end
+
 endmodule
