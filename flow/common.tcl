@@ -22,10 +22,13 @@ proc read_views {} {
 }
 
 proc read_constraints {} {
-  global sdc_func kit_rc_script kit_dir dont_use_cells
+  global sdc_func kit_rc_script kit_dir dont_use_cells place_signoff_aim
   read_sdc $sdc_func
   source $kit_rc_script
   set_extraction_rules_file $kit_dir/rcx_patterns.rules
+  if {$place_signoff_aim} {
+    set_signoff_aim
+  }
   set_dont_use $dont_use_cells
 }
 

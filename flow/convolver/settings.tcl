@@ -96,5 +96,7 @@ set scan_map {
 set scan_exclude_names [list {*stage_q\[0\]*}]
 
 # PLACEMENT
+# Steps and reports aim at the timing that sign-off will find after routing
+set place_signoff_aim 1
 set place_density 0.6
 set place_setup_margin 0
