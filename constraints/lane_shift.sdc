@@ -30,3 +30,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # operation, and a hold check means nothing there.
 set_max_delay 904 -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
+
+# SYNCHRONIZERS
+# The first stage of every synchronizer is left out of scan, so in shift it
+# holds nothing that is shifted out. Its hold against a register on the other
+# clock's tree is not checked, while the ports keep theirs.
+set_false_path -hold -from [all_registers] -to [get_cells {*_sync.stage_q[0]*}]

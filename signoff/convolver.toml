@@ -24,7 +24,7 @@ model = ["models/fakeram_256x64.v"]
 name = "lane"
 lef = "build/lane/lane.lef"
 gds = "build/lane/lane.gds"
-lib = { slow = "build/lane/lane_SS.lib", typical = "build/lane/lane_TT.lib", fast = "build/lane/lane_FF.lib" }
+lib = { slow = "build/lane/lane_ss.lib", typical = "build/lane/lane_tt.lib", fast = "build/lane/lane_ff.lib" }
 
 # CROSSINGS
 # The lane enable and gate registers and the probe side's live flag are
