@@ -21,9 +21,11 @@ define synthesize
 endef
 
 # LAYOUT STAGE
-# $(1) level, $(2) script, $(3) stage name
+# $(1) level, $(2) script, $(3) stage name. The hooks hold the layout tool's own commands.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 define layout_stage
-	FLOW_LEVEL=$(1) FLOW_BUILD_DIR=build/$(1) laypnr -exit $(2) \
+	FLOW_LEVEL=$(1) FLOW_BUILD_DIR=build/$(1) FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -exit $(2) \
 	  > build/$(1)/$(3).log 2>&1 || { tail -30 build/$(1)/$(3).log; exit 1; }
 	grep -h "^$(3):\|^scan \|^reserved \|outline " build/$(1)/$(3).log || true
 endef
@@ -33,17 +35,19 @@ endef
 # netlist a copy without them, and the scan enable is held at 0. eqcheck takes no path
 # through a link and no input in its own folder, so it runs in the real folder with
 # the inputs one below.
+EQUIVALENCE_TOOLS := tools/tools.mk tools/strip_ports.py
+
 define prove_equivalence
-	@rm -rf build/$(1)/eqcheck
-	@mkdir -p build/$(1)/eqcheck/in
+	@rm -rf build/$(1)/equivalence
+	@mkdir -p build/$(1)/equivalence/in
 	@gatesyn ref --top $(call query,$(1),design_top) --threads $(FLOW_THREADS) \
 	  $(foreach lib,$(call query,$(1),libs),--lib $(lib)) \
 	  --remove-port $(call query,$(1),scan_out_port) \
-	  --findings build/$(1)/eqcheck/in/ref.findings -o build/$(1)/eqcheck/in/ref.v \
-	  -y $(call query,$(1),design_rtl_dir) $(call query,$(1),rtl) > build/$(1)/eqcheck/ref.log 2>&1 || { cat build/$(1)/eqcheck/ref.log; exit 1; }
+	  --findings build/$(1)/equivalence/in/ref.findings -o build/$(1)/equivalence/in/ref.v \
+	  -y $(call query,$(1),design_rtl_dir) $(call query,$(1),rtl) > build/$(1)/equivalence/ref.log 2>&1 || { cat build/$(1)/equivalence/ref.log; exit 1; }
 	@python3 tools/strip_ports.py --top $(call query,$(1),design_top) --port $(call query,$(1),scan_out_port) \
-	  $(2) build/$(1)/eqcheck/in/net.v
-	@cp -r build/$(1)/stages build/$(1)/eqcheck/in/stages
+	  $(2) build/$(1)/equivalence/in/net.v
+	@cp -r build/$(1)/stages build/$(1)/equivalence/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -61,7 +65,18 @@ define prove_equivalence
 	  "threads: $(FLOW_THREADS)" \
 	  "budget_wall_s: 1200" \
 	  "report_json: 'report.json'" \
-	  > build/$(1)/eqcheck/job.yaml
-	@cd "$$(realpath build/$(1)/eqcheck)" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  > build/$(1)/equivalence/job.yaml
+	@cd "$$(realpath build/$(1)/equivalence)" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep "Verdict" eqcheck.log; exit $$status
 endef
+
+# The lane's last placed netlist, scan chains stitched, against the RTL
+build/lane/equivalence.inputs: FORCE build/lane/7_place.v build/lane/1_synth.v $(wildcard rtl/*.sv) $(EQUIVALENCE_TOOLS)
+	$(stamp)
+
+build/lane/equivalence.pass: build/lane/equivalence.inputs
+	$(call prove_equivalence,lane,build/lane/7_place.v)
+	touch $@
+
+.PHONY: eqcheck
+eqcheck: build/lane/equivalence.pass

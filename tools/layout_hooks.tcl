@@ -1,0 +1,17 @@
+# laypnr's own commands, which the layout scripts under flow/ reach through these procedures
+
+# After the constraints: the kit's extraction rules for the wire estimates, and the aim
+# at the timing that sign-off finds after routing. The aim is kept in the database.
+proc constraints_hook {} {
+  global kit_dir place_signoff_aim
+  set_extraction_rules_file $kit_dir/rcx_patterns.rules
+  if {$place_signoff_aim} {
+    set_signoff_aim
+  }
+}
+
+# Design rule repair. The scan enable is held by case analysis in functional mode,
+# which would leave it unbuffered, so it is buffered all the same.
+proc repair_design_hook {} {
+  repair_design -case_ports
+}
