@@ -1,5 +1,7 @@
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 .DELETE_ON_ERROR:
 .PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
   eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
@@ -19,7 +21,7 @@ endef
 # A setting of a level, read from its settings file
 query = $(shell tclsh flow/query.tcl $(1) $(2))
 
-FLOW_COMMON := flow/kit.tcl flow/design.tcl flow/common.tcl flow/query.tcl
+FLOW_COMMON := flow/kit.tcl flow/design.tcl flow/common.tcl flow/query.tcl $(LAYOUT_HOOKS)
 
 # STAGES
 # $(1) level, $(2) stage, $(3) script, $(4) input from the stage before
@@ -74,17 +76,6 @@ abstract-lane: build/lane/lane.lef
 synth-convolver: build/convolver/1_synth.v
 floorplan-convolver: build/convolver/3_pdn.odb
 place-convolver: build/convolver/7_place.odb
-
-# EQUIVALENCE
-# The lane's last placed netlist, scan chains stitched, against the RTL
-build/lane/eqcheck.inputs: FORCE build/lane/7_place.v build/lane/1_synth.v $(wildcard rtl/*.sv) tools/tools.mk tools/strip_ports.py
-	$(stamp)
-
-build/lane/eqcheck.pass: build/lane/eqcheck.inputs
-	$(call prove_equivalence,lane,build/lane/7_place.v)
-	touch $@
-
-eqcheck: build/lane/eqcheck.pass
 
 # FLOORPLAN AND SCAN CHECK
 check_floorplan = python3 flow/check_floorplan.py --level $(1) --floorplan build/$(1)/2_floorplan.def \

@@ -2,6 +2,7 @@ set level $::env(FLOW_LEVEL)
 set build_dir $::env(FLOW_BUILD_DIR)
 source flow/$level/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
+source $::env(FLOW_HOOKS)
 
 # VIEWS
 proc read_views {} {
@@ -22,13 +23,10 @@ proc read_views {} {
 }
 
 proc read_constraints {} {
-  global sdc_func kit_rc_script kit_dir dont_use_cells place_signoff_aim
+  global sdc_func kit_rc_script dont_use_cells
   read_sdc $sdc_func
   source $kit_rc_script
-  set_extraction_rules_file $kit_dir/rcx_patterns.rules
-  if {$place_signoff_aim} {
-    set_signoff_aim
-  }
+  constraints_hook
   set_dont_use $dont_use_cells
 }
 

@@ -2,10 +2,9 @@ source flow/common.tcl
 open_stage 6_scan_stitch
 
 # REPAIR
-# The scan enable and the chain ends are new loads, so design rules come first. The
-# scan enable is held in functional mode, and is buffered all the same.
+# The scan enable and the chain ends are new loads, so design rules come first.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_hook
 repair_timing -setup -setup_margin $place_setup_margin
 
 # LEGALIZE

@@ -210,4 +210,9 @@ place_pins -hor_layers $floor_pin_layer_ew -ver_layers $floor_pin_layer_ns \
 tapcell -distance $floor_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Cells of the synthesized netlist by threshold voltage, before scan and repair
+set channel [open $build_dir/2_floorplan.cells.rpt w]
+puts $channel [cell_summary]
+close $channel
+
 save_stage 2_floorplan
