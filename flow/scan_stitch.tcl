@@ -106,19 +106,43 @@ proc port_net {name} {
   return $bterm
 }
 
-# The RTL ties the scan outputs low; the tie cell goes once its net is empty.
+# The RTL ties the scan outputs low. The buffers and tie cells that drove them go once
+# nothing reads their outputs.
+proc remove_unread {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unread $input
+  }
+}
+
 proc connect_output_port {bterm net} {
   set old [$bterm getNet]
   $bterm disconnect
-  if {$old ne "NULL"} {
-    set loads [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] == 0 && [llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $old
-    }
-  }
+  remove_unread $old
   $bterm connect $net
 }
 
