@@ -11,6 +11,7 @@ repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 check_placement
+global_connect
 
 # THRESHOLD VOLTAGE SHARE
 set slvt 0
