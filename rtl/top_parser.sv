@@ -38,12 +38,6 @@ module top_parser
   localparam int ROOM_LIMIT = 256 - SEGMENT_WORDS;
 
   // HEAD BEAT
-  logic                    segment_open_q;
-  logic                    segment_kept_q;     // words are written, not dropped
-  logic         instant_ready_q;
-  logic         sample_0_held_q;
-  logic [95:0]  sample_0_q;
-  logic [95:0]  sample_1_q;
   logic [1:0]              head_type;
   logic [95:0]             head_data;
   logic [3:0]              opcode;
@@ -54,6 +48,7 @@ module top_parser
   logic                    sample_1;
   logic                    header;
   logic                    payload;
+  logic                    instant_ready_q;
 
   assign head_type = beat[97:96];
   assign head_data = beat[95:0];
@@ -70,6 +65,9 @@ module top_parser
   assign payload = head_valid & (head_type == 2'd3);
 
   // INSTANT ASSEMBLY
+  logic         sample_0_held_q;
+  logic [95:0]  sample_0_q;
+  logic [95:0]  sample_1_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -133,6 +131,8 @@ module top_parser
   assign enables = enables_q;
 
   // SEGMENTS
+  logic                    segment_open_q;
+  logic                    segment_kept_q;     // words are written, not dropped
   logic [2:0]              segment_lane_q;
   logic [5:0]              beats_left_q;
   logic                    odd_beat_q;
