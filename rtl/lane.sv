@@ -189,14 +189,14 @@ module lane
   assign scan_out = '0;
 
   // CHECKS
-  instants_apart : assert property (@(posedge core_clk) disable iff (!reset_n) instant_start |-> !busy[0]);
-  instants_whole : assert property (@(posedge core_clk) disable iff (!reset_n) busy[0] && index[0] != LAST_INPUT |-> spine_sample_valid);
+  instants_apart : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) instant_start |-> !busy[0]);
+  instants_whole : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) busy[0] && index[0] != LAST_INPUT |-> spine_sample_valid);
 
   // The output stage adds two edges, the write register and the FIFO write.
-  output_latency : assert property (@(posedge core_clk) disable iff (!reset_n) sum_valid[CLUSTERS-1] |-> $past(instant_start, LANE_OUTPUT_LATENCY-2));
+  output_latency : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) sum_valid[CLUSTERS-1] |-> $past(instant_start, LANE_OUTPUT_LATENCY-2));
 
   for (genvar c = 1; c < CLUSTERS; c++) begin : order
-    clusters_in_turn : assert property (@(posedge core_clk) disable iff (!reset_n) sum_valid[c-1] |=> sum_valid[c]);
+    clusters_in_turn : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) sum_valid[c-1] |=> sum_valid[c]);
   end
 
 endmodule

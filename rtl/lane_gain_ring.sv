@@ -91,6 +91,6 @@ module lane_gain_ring
   end
 
   // CHECKS
-  load_outside_use : assert property (@(posedge clk) disable iff (!reset_n) load |-> !rotate);
+  load_outside_use : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) load |-> !rotate);
 
 endmodule

@@ -205,6 +205,6 @@ module lane_mac
   end
 
   // CHECKS
-  first_and_last_apart : assert property (@(posedge clk) disable iff (!reset_n) !(operand_first && operand_last && operand_valid));
+  first_and_last_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(operand_first && operand_last && operand_valid));
 
 endmodule

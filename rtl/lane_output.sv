@@ -149,6 +149,6 @@ module lane_output
   end
 
   // CHECKS
-  data_zero_when_idle : assert property (@(posedge lane_clk) disable iff (!read_reset_n) !lane_valid |-> lane_data == '0);
+  data_zero_when_idle : assert property (@(posedge lane_clk) disable iff (read_reset_n !== 1'b1) !lane_valid |-> lane_data == '0);
 
 endmodule

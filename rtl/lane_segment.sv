@@ -109,7 +109,7 @@ module lane_segment
   end
 
   // CHECKS
-  words_while_filling : assert property (@(posedge clk) disable iff (!reset_n) word_valid |-> !staged_full);
-  release_after_take : assert property (@(posedge clk) disable iff (!reset_n) release_staging |-> staged_full);
+  words_while_filling : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) word_valid |-> !staged_full);
+  release_after_take : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) release_staging |-> staged_full);
 
 endmodule
