@@ -102,8 +102,10 @@ edges ahead, so a gate and the access it serves can never disagree.
 At slot 0 the sequencer takes the instant that the parser holds, if any, with
 the delays and enables that stand at that moment. A period with no instant is
 empty. After an empty period or a reset, the sequencer takes an instant only
-when the ingest FIFO also holds eight beats, which covers four beats in a row
-that carry no samples.
+when the parser's complete instant and the ingest FIFO together hold eight
+beats, which covers four beats in a row that carry no samples. A strobe seen
+during the added idle cycles starts the count again, so the next slot 0 always
+comes nine cycles after the latest strobe.
 
 History accesses
 ~~~~~~~~~~~~~~~~
@@ -115,9 +117,11 @@ slice 1 bits [127:64] and slice 2 bits [191:128], so inputs 2 and 5 straddle two
 slices.
 
 Each period makes ``C + 1`` accesses: access 0 writes instant ``n``, and access
-``1 + c`` reads instant ``n - d_c`` for cluster ``c``. Slice ``s`` of access
-``a`` takes place in slot ``a + 2s``, counted from the period's slot 0 and
-running into the next period where it passes 8. Each slice SRAM therefore does
+``1 + c`` reads instant ``n - d_c`` for cluster ``c``. Edges below count from
+the edge at which slice 0 samples the write of instant ``n``, which comes two
+edges after the take, since the gate enables are computed two edges ahead.
+Slice ``s`` of access ``a`` takes place at edge ``a + 2s``, running into the
+next period where it passes 8. Each slice SRAM therefore does
 at most one access per slot. A read with delay 0 comes after the write of the
 same row.
 
@@ -125,7 +129,7 @@ same row.
    :header-rows: 1
    :widths: 40 60
 
-   * - edge, counted from slot 0 of instant ``n``
+   * - edge, counted from the write of instant ``n``
      - event for cluster ``c``
    * - ``c + 1 + 2s``
      - slice ``s`` samples its read address
@@ -243,7 +247,10 @@ Ingest and parser
 -----------------
 
 The ingest FIFO is 16 beats of 98 bits (payload and type), written on IN_CLK and
-read on CORE_CLK, with Gray pointers. The parser in the core domain takes one
+read on CORE_CLK, with Gray pointers. Its read side is held in reset until the
+write side has been through reset, because a short IN_CLK reset pulse, or one
+with ``in_clk`` stopped, would otherwise let the read side see stale
+entries. The parser in the core domain takes one
 beat at a time. It assembles instants, applies delay, enable and clear packets
 at once, and writes segment words into the queues, at most one word per cycle.
 It holds a complete instant until the sequencer takes it, so it never runs more
@@ -263,8 +270,15 @@ Lane enable
   output for instant ``n - 1`` and before it writes one for ``n``. The top stops
   sending its segments and ignores its ``stat_*`` and ``traj_ready``.
 - ``ctrl_enable`` reaches the LANE_CLK side through a synchronizer, not through
-  a gated register. While that copy is low, ``lane_valid`` is low and the read
-  side of the output FIFO is held empty.
+  a gated register. It rises only after the partition's reset, so that a lane
+  disabled and enabled again one instant later cannot deliver a stale output.
+  While that copy is low, ``lane_valid`` is low and the read side of the
+  output FIFO is drained.
+- ``spine_valid`` and ``spine_first`` are driven for each lane on its own,
+  while ``spine_data`` comes from the one launch register. A lane sees instant
+  ``m`` only if it was enabled at both ``m`` and ``m - 1``.
+- The top keeps reading a lane's ``traj_ready`` and ``stat_*`` until its gate
+  closes, so a segment that took over at instant ``n - 1`` is still freed.
 
 Clocks, modes and resets
 ------------------------
