@@ -98,6 +98,8 @@ test-check-floorplan:
 	  --pdn $(bad_case)/layout.def --placed $(bad_case)/layout.def > build/check_floorplan_bad.log; then \
 	  echo "the floorplan check passed a bad layout"; exit 1; fi
 	@sed -n 's/^FAIL \([^:]*\):.*/\1/p' build/check_floorplan_bad.log | diff - $(bad_case)/expected.txt
+	@while read -r message; do grep -qF "$$message" build/check_floorplan_bad.log || \
+	  { echo "the floorplan check missed: $$message"; exit 1; }; done < $(bad_case)/expected_messages.txt
 	@echo "the floorplan check fails the bad layout on each planted fault"
 
 clean:

@@ -522,6 +522,21 @@ def check_scan(report, settings, layout, lef):
         pins = lef.directions.get(layout.components[inst]["master"], {})
         return sorted(item for item in pins.items() if item[1] != "INOUT") == [("A", "INPUT"), ("Y", "OUTPUT")]
 
+    def takes_other_clock(flop):
+        """A flop whose data pin another clock's register drives through repeaters alone."""
+        net = layout.pin_net.get((flop, "D"))
+        for _ in range(32):
+            source = driver_of.get(net)
+            if source is None:
+                return False
+            if "CLK" in lef.directions.get(layout.components[source]["master"], {}):
+                return (clock_source(layout, lef, driver_of, source, "CLK") !=
+                        clock_source(layout, lef, driver_of, flop, "CLK"))
+            if not repeater(source):
+                return False
+            net = layout.pin_net.get((source, "A"))
+        return False
+
     def reached(net):
         """Scan inputs and ports that a net reaches, through buffers and inverters."""
         found_flops, found_ports, nets, seen = [], [], [net], set()
@@ -566,6 +581,10 @@ def check_scan(report, settings, layout, lef):
         excluded = [plain(flop) for flop in chain if any(fnmatch.fnmatchcase(plain(flop), p) for p in exclude)]
         if excluded:
             problems.append(f"chain {index} holds synchronizer first stages such as {excluded[0]}")
+        crossing = [plain(flop) for flop in chain if takes_other_clock(flop)]
+        if crossing:
+            problems.append(f"chain {index} holds flops that take another clock's register straight in, "
+                            f"such as {crossing[0]}")
         stitched.update(chain)
         index += 1
     # Chains of hardened partitions pass through this level's ports

@@ -64,6 +64,80 @@ proc report_stage {name} {
   puts "$name: wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]]"
 }
 
+# CLOCK DOMAINS
+# Each scan flop belongs to the clock port that reaches its clock pin through
+# buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# The register that drives a flop's data pin through buffers and inverters alone, if any
+proc data_source_register {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[[$source getMaster] isSequential]} {
+      return $source
+    }
+    set input [$source findITerm A]
+    if {$input eq "NULL" || [llength [lmap pin [$source getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]] != 1} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A flop that takes another clock's register straight into its data pin is the first
+# stage of a synchronizer.
+proc synchronizer_first_stage {inst} {
+  set source [data_source_register $inst]
+  if {$source eq "" || [$source findITerm CLK] eq "NULL"} {
+    return 0
+  }
+  expr {[clock_source [$source findITerm CLK]] ne [clock_source [$inst findITerm CLK]]}
+}
+
 # Cell count, threshold voltage shares and utilization, taps counted as signoff does
 proc cell_summary {} {
   global physical_cells

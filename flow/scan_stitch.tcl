@@ -2,43 +2,6 @@ source flow/common.tcl
 open_stage 5_global_place
 
 # CLOCK DOMAINS
-# Each scan flop belongs to the clock port that reaches its clock pin through
-# buffers, inverters and clock gates.
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set next ""
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-        set next $input
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net [$next getNet]
-  }
-  return ""
-}
-
 set domains {}
 foreach inst [[block] getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {

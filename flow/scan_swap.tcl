@@ -4,6 +4,8 @@ open_stage 3_pdn
 # SWAP
 # The kit's scan flops have more pins than the plain ones, so each flop is rebuilt
 # under its own name with the scan twin of the same size and threshold voltage.
+# Synchronizer first stages stay plain: those named as such, and any flop that takes
+# another clock's register straight into its data pin.
 set db [ord::get_db]
 set scan_enable [[[block] findBTerm $scan_enable_port] getNet]
 set swapped 0
@@ -21,7 +23,7 @@ foreach inst [[block] getInsts] {
   }
   set name [$inst getName]
   set plain_name [string map {\\ ""} $name]
-  if {[matches_any $scan_exclude_names $plain_name]} {
+  if {[matches_any $scan_exclude_names $plain_name] || [synchronizer_first_stage $inst]} {
     lappend kept $plain_name
     continue
   }

@@ -93,7 +93,8 @@ set scan_map {
   DFFLQNx2_ASAP7_75t_* SDFLx2_ASAP7_75t_
   DFFLQNx3_ASAP7_75t_* SDFLx3_ASAP7_75t_
 }
-set scan_exclude_names [list {*stage_q\[0\]*}]
+# First stages of the synchronizers, whose instances the RTL names *_sync
+set scan_exclude_names [list {*_sync.stage_q\[0\]*}]
 
 # PLACEMENT
 # Steps and reports aim at the timing that sign-off will find after routing

@@ -70,8 +70,9 @@ set scan_map {
   DFFLQNx2_ASAP7_75t_* SDFLx2_ASAP7_75t_
   DFFLQNx3_ASAP7_75t_* SDFLx3_ASAP7_75t_
 }
-# First stages of synchronizers stay plain; reset synchronizers have no scan twin
-set scan_exclude_names [list {*stage_q\[0\]*}]
+# Reset synchronizers have no scan twin, so they stay plain as well.
+# First stages of the synchronizers, whose instances the RTL names *_sync
+set scan_exclude_names [list {*_sync.stage_q\[0\]*}]
 
 # PLACEMENT
 # Steps and reports aim at the timing that sign-off will find after routing

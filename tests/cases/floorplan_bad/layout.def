@@ -47,13 +47,14 @@ SPECIALNETS 2 ;
     - VSS ( * VSS ) + USE GROUND
       + ROUTED M6 288 + SHAPE STRIPE ( 0 8000 ) ( 20000 8000 ) ;
 END SPECIALNETS
-NETS 7 ;
+NETS 8 ;
     - core_clk ( PIN core_clk ) ( core_q CLK ) + USE SIGNAL ;
     - lane_clk ( PIN lane_clk ) ( out_q CLK ) ( u_sync.stage_q\[0\] CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( core_q SE ) ( out_q SE ) ( u_sync.stage_q\[0\] SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( core_q SI ) + USE SIGNAL ;
-    - chain_0 ( core_q QN ) ( out_q SI ) + USE SIGNAL ;
+    - chain_0 ( core_q QN ) ( out_q SI ) ( out_q D ) + USE SIGNAL ;
     - chain_1 ( out_q QN ) ( u_sync.stage_q\[0\] SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_sync.stage_q\[0\] QN ) + USE SIGNAL ;
+    - spare ( u_sync.stage_q\[0\] D ) + USE SIGNAL ;
 END NETS
 END DESIGN
