@@ -1,4 +1,5 @@
 include tools/tools.mk
+include verify.mk
 
 .DEFAULT_GOAL := all
 

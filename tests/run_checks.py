@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Run every check of a landing, in order, and count them."""
+import pathlib
+import subprocess
+import sys
+import time
+
+# CHECKS
+# Each is a make target. All run even after a failure, so one landing shows every miss.
+CHECKS = [
+    ("model unit tests", "test-model"),
+    ("floorplan check fails on a bad layout", "test-check-floorplan"),
+    ("four-state outputs after reset", "xcheck"),
+    ("clock gating of disabled lanes", "gating"),
+    ("lane testbench in sign-off", "bench-lane"),
+    ("top testbench in sign-off", "bench-convolver"),
+    ("lane flow through placement", "place-lane"),
+    ("lane placed netlist equal to the RTL", "eqcheck"),
+    ("floorplan and scan targets", "check-floorplan"),
+    ("lane constraints and taps", "early-lane"),
+    ("top constraints and taps", "early-convolver"),
+]
+
+
+def main():
+    log_dir = pathlib.Path("build/checks")
+    log_dir.mkdir(parents=True, exist_ok=True)
+    only = set(sys.argv[1:])
+    passed = 0
+    failed = 0
+    for name, target in CHECKS:
+        if only and target not in only:
+            continue
+        log = log_dir / f"{target}.log"
+        start = time.time()
+        with open(log, "w") as output:
+            result = subprocess.run(["make", target], stdout=output, stderr=subprocess.STDOUT)
+        seconds = time.time() - start
+        if result.returncode == 0:
+            passed += 1
+            print(f"PASS {target:24s} {seconds:6.0f} s  {name}", flush=True)
+        else:
+            failed += 1
+            print(f"FAIL {target:24s} {seconds:6.0f} s  {name}  (log: {log})", flush=True)
+            print("".join(log.read_text().splitlines(keepends=True)[-15:]), flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
