@@ -165,6 +165,37 @@ proc cell_summary {} {
   return [join $lines \n]
 }
 
+# The timing model gives an asynchronous input its release checks as setup and hold on
+# the rising edge, and none for the falling edge, which a parent then finds untimed.
+# They are recovery and removal checks, and are written as such.
+proc mark_asynchronous_inputs {liberty pins} {
+  set channel [open $liberty]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pin ""
+  set marked 0
+  set edited {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+    }
+    if {$pin in $pins} {
+      set before $line
+      set line [string map {setup_rising recovery_rising hold_rising removal_rising} $line]
+      if {$line ne $before} {
+        incr marked
+      }
+    }
+    lappend edited $line
+  }
+  if {$marked == 0} {
+    error "no release checks of $pins in $liberty"
+  }
+  set channel [open $liberty w]
+  puts -nonewline $channel [join $edited \n]
+  close $channel
+}
+
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {

@@ -39,3 +39,4 @@ foreach layer [$tech getLayers] {
 
 write_abstract_lef $build_dir/$design_top.lef
 write_timing_model -library_name ${design_top}_ss -cell_name $design_top $build_dir/${design_top}_ss.lib
+mark_asynchronous_inputs $build_dir/${design_top}_ss.lib $asynchronous_inputs

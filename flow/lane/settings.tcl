@@ -12,6 +12,7 @@ set macro_libs {}
 set sdc_func constraints/lane_func.sdc
 set sdc_shift constraints/lane_shift.sdc
 set clock_ports {core_clk lane_clk}
+set asynchronous_inputs {lane_rst_n}
 
 # SYNTHESIS
 set synth_flavors {RVT LVT SLVT}
