@@ -5,10 +5,10 @@ include verify.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
-  eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
-  clean FORCE
+  gate-lane gate-convolver eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
+  test-gate-checks clean FORCE
 
-all: place-lane place-convolver eqcheck check-floorplan test-check-floorplan
+all: place-lane place-convolver eqcheck check-floorplan test-check-floorplan test-gate-checks
 
 # INPUT STAMPS
 # A stamp holds the sums of a stage's inputs and the tool versions, and is rewritten
@@ -36,6 +36,16 @@ build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 build/$(1)/$(2).def: build/$(1)/$(2).odb ;
 endef
 
+# $(1) level, $(2) mode
+define gate_rules
+build/$(1)/gate_$(2).inputs: FORCE flow/gate.tcl build/$(1)/6_scan_stitch.odb $$(settings_$(1))
+	$$(stamp)
+
+build/$(1)/gate_$(2).pass: build/$(1)/gate_$(2).inputs
+	$$(call layout_stage,$(1),flow/gate.tcl,gate_$(2),$(2))
+	touch $$@
+endef
+
 # $(1) level
 define level_rules
 settings_$(1) := flow/$(1)/settings.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc) $$(call query,$(1),macro_libs) $$(call query,$(1),macro_lefs)
@@ -52,6 +62,14 @@ $(call layout_rules,$(1),4_scan_swap,flow/scan_swap.tcl,build/$(1)/3_pdn.odb)
 $(call layout_rules,$(1),5_global_place,flow/global_place.tcl,build/$(1)/4_scan_swap.odb)
 $(call layout_rules,$(1),6_scan_stitch,flow/scan_stitch.tcl,build/$(1)/5_global_place.odb)
 $(call layout_rules,$(1),7_place,flow/detail_place.tcl,build/$(1)/6_scan_stitch.odb)
+
+# GATE
+# Constraints, macros and supplies are checked on the stitched database in each mode,
+# and detailed placement waits for both. They are order-only prerequisites, so a new
+# gate report alone redoes nothing.
+$(call gate_rules,$(1),func)
+$(call gate_rules,$(1),shift)
+build/$(1)/7_place.inputs: | build/$(1)/gate_func.pass build/$(1)/gate_shift.pass
 
 build/$(1)/7_place.v: build/$(1)/7_place.odb ;
 endef
@@ -77,6 +95,8 @@ abstract-lane: build/lane/lane.lef
 synth-convolver: build/convolver/1_synth.v
 floorplan-convolver: build/convolver/3_pdn.odb
 place-convolver: build/convolver/7_place.odb
+gate-lane: build/lane/gate_func.pass build/lane/gate_shift.pass
+gate-convolver: build/convolver/gate_func.pass build/convolver/gate_shift.pass
 
 # FLOORPLAN AND SCAN CHECK
 check_floorplan = python3 flow/check_floorplan.py --level $(1) --floorplan build/$(1)/2_floorplan.def \
@@ -102,6 +122,20 @@ test-check-floorplan:
 	@while read -r message; do grep -qF "$$message" build/check_floorplan_bad.log || \
 	  { echo "the floorplan check missed: $$message"; exit 1; }; done < $(bad_case)/expected_messages.txt
 	@echo "the floorplan check fails the bad layout on each planted fault"
+
+# Each bad case plants faults in the constraints, or in a stitched database read by a
+# session that never saves it. The gate must fail on each fault.
+gate_cases := $(wildcard tests/cases/gate_bad/*.tcl)
+test-gate-checks: build/lane/6_scan_stitch.odb build/convolver/6_scan_stitch.odb
+	@mkdir -p build/gate_bad
+	@for script in $(gate_cases); do \
+	  name=$$(basename $$script .tcl); log=build/gate_bad/$$name.log; \
+	  if $(call layout_run,$${name%%_*},$$script,func,$$log); then echo "the gate passed $$name"; exit 1; fi; \
+	  while read -r message; do grep "^FAIL" $$log | grep -qF "$$message" || \
+	    { echo "the gate missed in $$name: $$message"; tail -20 $$log; exit 1; }; done < $${script%.tcl}.expected; \
+	  echo "$$name: $$(grep -c '^FAIL' $$log) faults found"; \
+	done
+	@echo "the gate fails each bad case on each planted fault"
 
 clean:
 	rm -rf build/lane build/convolver

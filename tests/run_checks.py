@@ -10,6 +10,7 @@ import time
 CHECKS = [
     ("model unit tests", "test-model"),
     ("floorplan check fails on a bad layout", "test-check-floorplan"),
+    ("placement gate fails on bad constraints, macros and supplies", "test-gate-checks"),
     ("four-state outputs after reset", "xcheck"),
     ("clock gating of disabled lanes", "gating"),
     ("lane testbench in sign-off", "bench-lane"),
