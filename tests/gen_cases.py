@@ -1,0 +1,819 @@
+#!/usr/bin/env python3
+"""Writes the stimulus and expected files of every testbench run to tests/cases/."""
+
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+
+from convolver_model import AmbiguousSchedule, Convolver  # noqa: E402
+
+LANES = 8
+CLUSTERS = 4
+PAIRS = 8 * CLUSTERS
+SEGMENT_BEATS = PAIRS // 2
+QUEUE_SEGMENTS = 256 // (1 + 6 * CLUSTERS)
+MIN_LENGTH = 8
+ALL_LANES = 255
+
+# Event codes in events.hex. Codes 1 to 8 are the ones the bench was specified
+# with, 9 to 11 are added here.
+LANE_RESET_LOW = 1
+LANE_RESET_HIGH = 2
+LANE_CLOCK_STOP = 3
+LANE_CLOCK_START = 4
+STROBE_MODE = 5          # 0 in phase, 1 one cycle early, 2 one cycle late, 3 missing
+MEASURE_START = 6
+MEASURE_END = 7
+RUN_END = 8
+EPOCH_MARK = 9           # outputs delivered from here on belong to the next epoch (255: all lanes)
+FIRST_OUTPUT = 10        # the lane must deliver soon after its next reset release
+STATUS_CHECK = 11        # status bits [4:0] must equal the argument where [52:48] is set
+
+STROBE_IN_PHASE = 0
+STROBE_EARLY = 1
+STROBE_LATE = 2
+STROBE_MISSING = 3
+
+# Margin in instants, beyond the specification's 8, by which every segment
+# reaches its queue ahead of its takeover.
+SEGMENT_MARGIN = 6
+
+# Instants a lane stays disabled before it is enabled again, so that no output
+# of the old epoch is still on its way when the epoch mark is applied.
+REENABLE_GAP = 40
+
+
+class ScheduleError(Exception):
+    pass
+
+
+# BEAT ENCODING
+
+def field(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def sample_beats(samples):
+    words = [0, 0]
+    for i, (real, imag) in enumerate(samples):
+        words[i // 4] |= ((field(real, 12) << 12) | field(imag, 12)) << (24 * (i % 4))
+    return [(0, words[0]), (1, words[1])]
+
+
+def header(opcode, fields=0):
+    return (2, (opcode << 92) | fields)
+
+
+def delay_packet(delays):
+    fields = 0
+    for c, delay in enumerate(delays):
+        fields |= field(delay, 10) << (10 * c)
+    return [header(1, fields)]
+
+
+def enable_packet(mask):
+    return [header(2, mask)]
+
+
+def clear_packet():
+    return [header(4)]
+
+
+def pair_bits(pair):
+    gain_real, gain_imag, slope_real, slope_imag = pair
+    return ((field(gain_real, 12) << 36) | (field(gain_imag, 12) << 24)
+            | (field(slope_real, 12) << 12) | field(slope_imag, 12))
+
+
+def segment_packet(lane, length, pairs):
+    beats = [header(3, (lane << 88) | field(length, 16))]
+    for b in range(SEGMENT_BEATS):
+        beats.append((3, pair_bits(pairs[2 * b]) | (pair_bits(pairs[2 * b + 1]) << 48)))
+    return beats
+
+
+# ONE RUN
+
+class Case:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.model = Convolver(clusters=CLUSTERS)
+        self.rows = []
+        self.events = []
+        self.core_reset = True
+        self.in_reset = True
+        self.accept_from = 0
+        self.fed = True
+        self.pending = []
+        self.credit = 0.0
+        self.idle_credit = 0.0
+        self.burst_slots = 4
+        self.auto = set()
+        self.lengths = (200, 320)
+        self.threshold = 300
+        self.gain_range = 300
+        self.slope_range = 600
+        self.filler = None
+        self.strobe_error = 0
+        self.lane_overflow = 0
+        self.ingest_overflow = 0
+        self.mask = 0xffffffff
+        self.model.reset()
+        self.clear_lanes()
+
+    # STREAM STATE KEPT BY THE GENERATOR
+
+    def clear_lanes(self):
+        self.instants = 0
+        self.held = False
+        self.enabled = 0
+        self.enable_next = 0
+        self.lane_end = [None] * LANES
+        self.lane_queue = [[] for _ in range(LANES)]
+        self.lane_flight = [[] for _ in range(LANES)]
+        self.lane_disabled_at = [-REENABLE_GAP] * LANES
+        self.lane_broken = [False] * LANES
+        self.open_segment = None
+
+    def run_out(self, k):
+        if self.lane_end[k] is None:
+            return None
+        return self.lane_end[k] + sum(length for length, _ in self.lane_queue[k]) + sum(self.lane_flight[k])
+
+    def instant_done(self):
+        n = self.instants
+        for k in range(LANES):
+            bit = 1 << k
+            if self.enable_next & bit and not self.enabled & bit:
+                if n - self.lane_disabled_at[k] < REENABLE_GAP:
+                    raise ScheduleError(f'{self.name}: lane {k} enabled again too soon at {n}')
+                self.lane_end[k] = n + 9
+                self.lane_broken[k] = False
+            elif self.enabled & bit and not self.enable_next & bit:
+                self.lane_end[k] = None
+                self.lane_disabled_at[k] = n
+        self.enabled = self.enable_next
+
+        for k in range(LANES):
+            if not self.enabled >> k & 1 or self.lane_end[k] != n:
+                continue
+            if self.lane_queue[k]:
+                length, joined = self.lane_queue[k].pop(0)
+                if joined > n - MIN_LENGTH - SEGMENT_MARGIN and not self.lane_broken[k]:
+                    raise ScheduleError(f'{self.name}: lane {k} segment joined at {joined}, needed at {n}')
+                self.lane_end[k] = n + length
+            else:
+                self.lane_broken[k] = True
+                self.lane_end[k] = None
+        self.instants += 1
+
+    def track(self, kind, data):
+        if kind == 0:
+            self.held = True
+        elif kind == 1:
+            if self.held:
+                self.instant_done()
+            self.held = False
+        elif kind == 2:
+            self.open_segment = None
+            opcode = data >> 92
+            if opcode == 2:
+                for k in range(LANES):
+                    if data >> k & 1 and not self.enable_next >> k & 1:
+                        self.event(EPOCH_MARK, k)
+                self.enable_next = data & 0xff
+            elif opcode == 3:
+                lane = data >> 88 & 7
+                length = data & 0xffff
+                room = len(self.lane_queue[lane]) < QUEUE_SEGMENTS
+                self.open_segment = [lane, length, 0, length >= MIN_LENGTH and room]
+            elif opcode == 4:
+                self.strobe_error = 0
+                self.lane_overflow = 0
+                self.ingest_overflow = 0
+        elif self.open_segment is not None:
+            self.open_segment[2] += 1
+            if self.open_segment[2] == SEGMENT_BEATS:
+                lane, length, _, kept = self.open_segment
+                self.open_segment = None
+                if self.lane_flight[lane] and self.lane_flight[lane][0] == length:
+                    self.lane_flight[lane].pop(0)
+                if kept:
+                    self.lane_queue[lane].append((length, self.instants))
+
+    # CYCLES
+
+    def event(self, code, argument=0, at=None, mask=0):
+        self.events.append((len(self.rows) if at is None else at, code, argument | mask << 8))
+
+    def check_status(self):
+        """Compare the five single status bits now. Call it only after enough
+        traffic for the last beats to have reached the parser."""
+        word, _ = self.status()
+        self.event(STATUS_CHECK, word & 0x1f, mask=0x1f)
+
+    def cycle(self, beat=None):
+        index = len(self.rows)
+        valid = beat is not None
+        kind, data = beat if valid else (0, 0)
+        accepted = (valid and not self.core_reset and not self.in_reset
+                    and index >= self.accept_from)
+        if accepted and self.fed:
+            self.track(kind, data)
+            try:
+                self.model.beat(kind, data)
+            except AmbiguousSchedule as error:
+                raise ScheduleError(f'{self.name}: cycle {index}: {error}') from error
+        self.rows.append(data | kind << 96 | int(valid) << 98
+                         | int(self.in_reset) << 99 | int(self.core_reset) << 100)
+        return accepted
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.cycle()
+
+    def burst(self, beats):
+        self.flush(self.burst_slots)
+        for beat in beats:
+            self.cycle(beat)
+
+    def send(self, beats):
+        self.pending.extend(beats)
+
+    def samples(self):
+        return [(self.random.randint(-2048, 2047), self.random.randint(-2048, 2047))
+                for _ in range(8)]
+
+    def slot(self):
+        if not self.pending:
+            self.refill()
+        if self.pending:
+            self.cycle(self.pending.pop(0))
+        else:
+            self.cycle()
+
+    def traffic(self, instants, slots=0.5, idle=0):
+        """Sample instants with `slots` packet slots per instant on average.
+        Below half a slot, idle cycles make up the difference, so that the
+        bus never carries more than two instants in five cycles, the core's
+        own rate."""
+        for _ in range(instants):
+            self.credit += slots
+            self.idle_credit += max(0.0, 0.5 - slots)
+            count = int(self.credit)
+            self.credit -= count
+            pause = int(self.idle_credit)
+            self.idle_credit -= pause
+            places = sorted(self.random.randint(0, 2) for _ in range(count))
+            first, second = sample_beats(self.samples())
+            for place in range(3):
+                for _ in range(places.count(place)):
+                    self.slot()
+                if place == 0:
+                    self.cycle(first)
+                elif place == 1:
+                    self.cycle(second)
+            self.idle(idle + pause)
+
+    def flush(self, slots=0.5):
+        auto, filler = self.auto, self.filler
+        self.auto, self.filler = set(), None
+        while self.pending:
+            self.traffic(1, slots)
+        self.auto, self.filler = auto, filler
+
+    def until(self, instant, slots=0.5):
+        while self.instants < instant:
+            self.traffic(1, slots)
+
+    # SEGMENTS
+
+    def pairs(self, gain=None, slope=None):
+        gain = self.gain_range if gain is None else gain
+        slope = self.slope_range if slope is None else slope
+        return [(self.random.randint(-gain, gain), self.random.randint(-gain, gain),
+                 self.random.randint(-slope, slope), self.random.randint(-slope, slope))
+                for _ in range(PAIRS)]
+
+    def segment(self, lane, length, pairs=None):
+        self.lane_flight[lane].append(length)
+        return segment_packet(lane, length, pairs or self.pairs())
+
+    def refill(self):
+        needy = []
+        for k in sorted(self.auto):
+            end = self.run_out(k)
+            if end is not None and len(self.lane_queue[k]) + len(self.lane_flight[k]) < 8:
+                needy.append((end - self.instants, k))
+        if needy:
+            slack, k = min(needy)
+            if slack < self.threshold:
+                self.send(self.segment(k, self.random.randint(*self.lengths)))
+                return
+        if self.filler:
+            self.send(self.filler())
+
+    def delays_filler(self):
+        # Delays stay below the instant count, so that outputs are seldom zero
+        # and a resync can find its place.
+        if self.random.random() < 0.5:
+            return enable_packet(self.enable_next)
+        top = max(0, min(1023, self.instants - 16))
+        return delay_packet([self.random.randint(0, top) for _ in range(CLUSTERS)])
+
+    # RESETS
+
+    def junk(self):
+        choice = self.random.randint(0, 3)
+        if choice == 0:
+            return delay_packet([self.random.randint(1, 1023) for _ in range(CLUSTERS)])[0]
+        if choice == 1:
+            return (self.random.randint(0, 1), self.random.getrandbits(96))
+        if choice == 2:
+            return enable_packet(self.random.getrandbits(8))[0]
+        return (3, self.random.getrandbits(96))
+
+    def release(self, first):
+        """Release the reset edge: three junk beats, a delay packet on the fourth
+        edge, which must be dropped, and `first` from the fifth edge on."""
+        for _ in range(3):
+            if self.cycle(self.junk()):
+                raise ScheduleError(f'{self.name}: beat accepted before the fifth edge')
+        if self.cycle(delay_packet([5, 6, 7, 8])[0]):
+            raise ScheduleError(f'{self.name}: beat accepted on the fourth edge')
+        beats = list(first)
+        if not self.cycle(beats[0]):
+            raise ScheduleError(f'{self.name}: beat on the fifth edge not accepted')
+        for beat in beats[1:]:
+            self.cycle(beat)
+
+    def power_up(self, first=None):
+        self.idle(2)
+        for k in range(LANES):
+            self.event(LANE_RESET_HIGH, k)
+        for _ in range(6):
+            self.cycle(self.junk())
+        self.core_reset = False
+        self.in_reset = False
+        self.accept_from = len(self.rows) + 4
+        self.release(first or sample_beats(self.samples()))
+
+    def pulse_core_reset(self, cycles, first=None, stopped_lane=None):
+        self.flush()
+        if stopped_lane is not None:
+            self.event(LANE_CLOCK_STOP, stopped_lane)
+            self.cycle()
+        self.core_reset = True
+        self.model.reset()
+        self.clear_lanes()
+        self.pending = []
+        self.strobe_error = 0
+        self.lane_overflow = 0
+        self.ingest_overflow = 0
+        self.event(EPOCH_MARK, ALL_LANES, at=len(self.rows) + 16)
+        for _ in range(max(cycles, 20)):
+            self.cycle(self.junk())
+        self.core_reset = False
+        self.accept_from = len(self.rows) + 4
+        if stopped_lane is not None:
+            self.event(LANE_CLOCK_START, stopped_lane, at=len(self.rows) + 10)
+        self.release(first or sample_beats(self.samples()))
+
+    def pulse_in_reset(self, cycles, first=None):
+        if self.pending:
+            raise ScheduleError(f'{self.name}: packet beats still waiting at an IN_CLK reset')
+        self.in_reset = True
+        self.model.in_reset()
+        self.held = False
+        self.open_segment = None
+        for _ in range(cycles):
+            self.cycle(self.junk())
+        self.in_reset = False
+        self.accept_from = len(self.rows) + 4
+        self.release(first or sample_beats(self.samples()))
+
+    def lane_reset(self, k, instants, stop_clock=False):
+        """Reset lane k's output side for about `instants` lane cycles in
+        traffic. The resync mark goes well ahead of the reset, because outputs
+        already on their way through the ingest FIFO, the core and the output
+        FIFO are lost too."""
+        self.model.lane_resync(k)
+        self.traffic(20)
+        self.event(FIRST_OUTPUT, k)
+        if stop_clock:
+            self.event(LANE_CLOCK_STOP, k)
+            self.traffic(1)
+        self.event(LANE_RESET_LOW, k)
+        self.traffic(instants)
+        if stop_clock:
+            self.event(LANE_CLOCK_START, k)
+            self.traffic(4)
+        self.event(LANE_RESET_HIGH, k)
+
+    def stop_lane_clock(self, k, instants):
+        self.model.lane_resync(k)
+        self.traffic(20)
+        self.event(LANE_CLOCK_STOP, k)
+        self.traffic(instants)
+        self.event(LANE_CLOCK_START, k)
+        if instants > 10:
+            self.lane_overflow |= 1 << k
+
+    def strobe(self, mode):
+        self.event(STROBE_MODE, mode)
+        if mode in (STROBE_EARLY, STROBE_LATE):
+            self.strobe_error = 1
+
+    def start_lanes(self, lanes, first_lengths):
+        """Queue a first segment for each lane, then enable them together."""
+        mask = self.enable_next
+        for k, length in zip(lanes, first_lengths):
+            self.send(self.segment(k, length))
+            mask |= 1 << k
+        self.flush(slots=4)
+        self.traffic(SEGMENT_MARGIN, slots=0)
+        self.send(enable_packet(mask))
+        self.flush(slots=4)
+
+    # OUTPUT
+
+    def status(self):
+        status = self.model.status
+        word = (status.get('sample_error', 0) | status.get('packet_error', 0) << 1
+                | status.get('segment_dropped', 0) << 2 | self.ingest_overflow << 3
+                | self.strobe_error << 4 | (status.get('underrun', 0) & 0xff) << 8
+                | (self.lane_overflow & 0xff) << 16
+                | (status.get('lane_enabled', self.enabled) & 0xff) << 24)
+        return word, self.mask
+
+    def finish(self, directory):
+        if self.fed:
+            self.flush()
+            self.traffic(4)
+        self.idle(80)
+        self.event(RUN_END)
+        self.idle(2)
+        path = os.path.join(directory, self.name)
+        os.makedirs(path, exist_ok=True)
+        with open(os.path.join(path, 'stimulus.hex'), 'w') as out:
+            out.writelines(f'{row:026x}\n' for row in self.rows)
+        with open(os.path.join(path, 'events.hex'), 'w') as out:
+            for cycle, code, argument in sorted(self.events, key=lambda e: e[0]):
+                out.write(f'{cycle | code << 32 | argument << 40:016x}\n')
+        for k in range(LANES):
+            entries = self.model.outputs[k]
+            with open(os.path.join(path, f'lane{k}.hex'), 'w') as out:
+                out.write(f'{len(entries):09x}\n')
+                out.writelines(f'{tag << 32 | value:09x}\n' for tag, value in entries)
+        word, mask = self.status()
+        with open(os.path.join(path, 'status.hex'), 'w') as out:
+            out.write(f'{word:08x}\n{mask:08x}\n')
+        checked = sum(1 for k in range(LANES) for tag, _ in self.model.outputs[k] if tag == 0)
+        print(f'{self.name}: {len(self.rows)} cycles, {checked} outputs, status {word:08x}/{mask:08x}')
+
+
+# RUNS
+
+def workload():
+    case = Case('workload', 1)
+    case.power_up()
+    case.filler = case.delays_filler
+    case.start_lanes(range(LANES), [120 + 40 * k for k in range(LANES)])
+    case.auto = set(range(LANES))
+    case.lengths = (280, 340)
+    case.threshold = 420
+    case.traffic(300)
+    case.event(MEASURE_START)
+    case.traffic(1000)
+    case.event(MEASURE_END)
+    case.traffic(20)
+    return case
+
+
+def disabled():
+    case = Case('disabled', 2)
+    case.power_up()
+    case.filler = case.delays_filler
+    case.start_lanes([2, 5], [60, 90])
+    case.auto = {2, 5}
+    case.lengths = (40, 120)
+    case.threshold = 150
+    case.traffic(500)
+    return case
+
+
+def resets():
+    case = Case('resets', 3)
+    case.power_up()
+    case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
+    case.auto = set(range(LANES))
+    case.lengths = (280, 360)
+    case.threshold = 420
+    case.traffic(60)
+
+    # lane reset alone, then with its clock stopped
+    case.lane_reset(1, 12)
+    case.traffic(60)
+    case.lane_reset(3, 30, stop_clock=True)
+    case.traffic(60)
+
+    # IN_CLK reset in mid-packet: samples stop first so that the ingest FIFO
+    # holds nothing but payload of the open segment when the reset arrives
+    case.check_status()
+    case.flush()
+    auto, case.auto = case.auto, set()
+    case.traffic(2)
+    case.cycle(header(3, 4 << 88 | 100))
+    case.idle(4)
+    for _ in range(SEGMENT_BEATS - 4):
+        case.cycle((3, case.random.getrandbits(96)))
+    case.idle(6)
+    case.pulse_in_reset(12)
+    case.auto = auto
+    case.traffic(40)
+    case.check_status()
+    case.traffic(40)
+
+    # core reset in traffic, lane 5 clock stopped through it
+    case.flush()
+    case.pulse_core_reset(24, stopped_lane=5)
+    case.traffic(16)
+    case.check_status()
+    case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
+    case.traffic(120)
+    return case
+
+
+def delays():
+    case = Case('delays', 4)
+    case.power_up(delay_packet([0, 1023, 1, 1022]) + sample_beats(case.samples()))
+    case.start_lanes([0, 3, 6], [100, 140, 180])
+    case.auto = {0, 3, 6}
+    case.lengths = (150, 300)
+    case.threshold = 250
+    case.until(1040)
+    case.traffic(20)
+
+    # changes in traffic, some between the two sample beats of an instant
+    for delays in ([0, 1023, 1023, 0], [17, 0, 512, 1023], [1, 2, 3, 4], [1023, 800, 0, 60]):
+        case.flush()
+        first, second = sample_beats(case.samples())
+        case.burst([first] + delay_packet(delays) + [second])
+        case.traffic(25)
+
+    # history written before a core reset must read as zero after it
+    case.flush()
+    case.pulse_core_reset(24, first=delay_packet([1023, 3, 700, 2]) + sample_beats(case.samples()))
+    case.start_lanes([0, 3, 6], [100, 150, 200])
+    case.traffic(120)
+    return case
+
+
+def segments():
+    case = Case('segments', 5)
+    case.power_up(delay_packet([0, 3, 17, 200]) + sample_beats(case.samples()))
+
+    # short segments back to back on lanes 0 and 1, queued ahead of the enable
+    for length in [8, 9, 8, 10, 8, 12, 8, 9, 11]:
+        case.burst(case.segment(0, length, case.pairs(slope=2047)))
+    for length in [8, 16, 8, 13, 8]:
+        case.burst(case.segment(1, length, case.pairs(gain=2047, slope=2047)))
+    case.burst(case.segment(2, 30) + case.segment(3, 40))
+    case.traffic(SEGMENT_MARGIN + 2)
+    case.burst(enable_packet(0b1111))
+    case.auto = {0, 1, 2, 3}
+    case.lengths = (30, 80)
+    case.threshold = 150
+    case.traffic(120, slots=2)
+
+    # dropped segments: short length, header inside a segment, then a good one
+    case.flush(slots=2)
+    case.burst(segment_packet(2, 5, case.pairs()))
+    case.traffic(20)
+    case.check_status()
+    case.burst(clear_packet())
+    case.burst(segment_packet(2, 50, case.pairs())[:8] + delay_packet([0, 3, 17, 9]))
+    case.traffic(20, slots=2)
+    case.check_status()
+    case.burst(clear_packet())
+    case.traffic(20, slots=2)
+
+    # queue full on lane 7, disabled: ten segments fit and the eleventh is dropped
+    case.flush(slots=2)
+    for index in range(QUEUE_SEGMENTS + 1):
+        case.burst(case.segment(7, 20 + index))
+        case.traffic(1)
+        if index == QUEUE_SEGMENTS - 1:
+            case.traffic(20)
+            case.check_status()
+    case.lane_flight[7] = []
+    case.traffic(30, slots=2)
+    case.check_status()
+    case.burst(clear_packet())
+    case.traffic(20, slots=2)
+
+    # IN_CLK reset while lane 3's segment is open
+    case.flush(slots=2)
+    case.check_status()
+    auto, case.auto = case.auto, set()
+    case.traffic(2)
+    case.cycle(header(3, 3 << 88 | 40))
+    for _ in range(6):
+        case.cycle((3, case.random.getrandbits(96)))
+    case.idle(12)
+    case.pulse_in_reset(10)
+    case.auto = auto
+    case.traffic(30, slots=2)
+    case.check_status()
+    case.traffic(30, slots=2)
+
+    # lane 7 runs through the queue it was given
+    case.flush(slots=2)
+    case.burst(enable_packet(0b10001111))
+    case.auto.add(7)
+    case.traffic(40, slots=2)
+
+    # packet and sample errors, cleared, then packet errors again
+    case.flush(slots=2)
+    case.burst([(3, 1), header(7), header(15)])
+    case.traffic(20)
+    case.check_status()
+    first, second = sample_beats(case.samples())
+    case.burst([second, first, first, second])
+    case.traffic(20)
+    case.check_status()
+    case.burst(clear_packet())
+    case.traffic(20)
+    case.check_status()
+    case.burst([(3, 2), header(0)])
+    case.traffic(20, slots=2)
+    case.check_status()
+    case.burst(segment_packet(3, 7, case.pairs()))
+    case.traffic(20, slots=2)
+    case.check_status()
+
+    # underrun on lane 2: its queue runs dry, a late segment follows, and a
+    # restart brings the lane back under check
+    case.auto = {0, 1, 3, 7}
+    dry = case.run_out(2)
+    case.until(dry + 12, slots=2)
+    case.flush(slots=2)
+    case.send(case.segment(2, 8))
+    case.flush(slots=2)
+    case.lane_flight[2] = []
+    case.lane_queue[2] = []
+    case.traffic(30, slots=2)
+    case.burst(enable_packet(0b10001011))
+    case.traffic(REENABLE_GAP + 2, slots=2)
+    case.send(case.segment(2, 30))
+    case.flush(slots=2)
+    case.traffic(SEGMENT_MARGIN, slots=0)
+    case.burst(enable_packet(0b10001111))
+    case.auto = {0, 1, 2, 3, 7}
+    case.traffic(80, slots=2)
+    case.auto = set()
+    return case
+
+
+def enables():
+    case = Case('enables', 6)
+    case.power_up()
+    case.filler = case.delays_filler
+    case.start_lanes([0, 1, 2, 3], [100, 50, 20, 70])
+    case.auto = {0, 1, 2, 3}
+    case.lengths = (80, 140)
+    case.threshold = 200
+    case.traffic(60, slots=2)
+
+    # lane 1 off in mid-period, segments keep joining its queue
+    case.flush(slots=2)
+    first, second = sample_beats(case.samples())
+    case.burst([first] + enable_packet(0b1101) + [second])
+    case.send(case.segment(1, 24))
+    case.traffic(REENABLE_GAP + 5, slots=2)
+    case.flush(slots=2)
+    case.burst(enable_packet(0b1111))
+    case.traffic(60, slots=2)
+
+    # lane 2 off one instant after a takeover, while the next segment is on
+    # its way to the lane
+    case.flush(slots=2)
+    takeover = case.lane_end[2]
+    case.until(takeover + 1, slots=0)
+    case.burst(enable_packet(0b1011))
+    case.traffic(REENABLE_GAP + 5, slots=2)
+    case.burst(enable_packet(0b1111))
+    case.auto.add(2)
+    case.traffic(60, slots=2)
+
+    # lanes 4 to 7 join in traffic, the same enables written again
+    case.flush(slots=2)
+    case.auto = set(range(LANES))
+    case.start_lanes([4, 5, 6, 7], [80, 100, 120, 140])
+    case.burst(enable_packet(0xff) + enable_packet(0xff))
+    case.traffic(60, slots=2)
+
+    # several lanes off and on again with segments waiting
+    case.flush(slots=2)
+    case.burst(enable_packet(0b01010101))
+    case.traffic(REENABLE_GAP + 5, slots=2)
+    case.flush(slots=2)
+    case.burst(enable_packet(0xff))
+    case.traffic(80, slots=2)
+    case.auto = set()
+    case.flush(slots=2)
+    case.burst(enable_packet(0b00001111))
+    case.traffic(20, slots=2)
+    return case
+
+
+def strobe():
+    case = Case('strobe', 7)
+    case.power_up()
+    case.start_lanes([0, 4], [60, 60])
+    case.auto = {0, 4}
+    case.lengths = (40, 80)
+    case.threshold = 100
+    case.traffic(40, slots=2)
+    case.check_status()
+
+    case.strobe(STROBE_EARLY)
+    case.traffic(30, slots=2)
+    case.check_status()
+    case.flush(slots=2)
+    case.burst(clear_packet())
+    case.strobe_error = 0
+    case.traffic(30, slots=2)
+    case.check_status()
+
+    case.strobe(STROBE_MISSING)
+    case.traffic(60, slots=2)
+    case.check_status()
+    case.strobe(STROBE_IN_PHASE)
+    case.traffic(30, slots=2)
+    case.check_status()
+
+    case.strobe(STROBE_LATE)
+    case.traffic(30, slots=2)
+    case.check_status()
+    case.traffic(30, slots=2)
+    return case
+
+
+def fifos():
+    case = Case('fifos', 8)
+    case.power_up()
+    case.filler = case.delays_filler
+    case.start_lanes([0, 6], [100, 120])
+    case.auto = {0, 6}
+    case.lengths = (200, 300)
+    case.threshold = 260
+    case.traffic(60)
+
+    # output FIFO overflow on lane 6
+    case.stop_lane_clock(6, 40)
+    case.traffic(60)
+
+    # underflow: slow input, and single instants that leave one output waiting
+    case.traffic(40, idle=3)
+    for gap in (6, 9, 14, 30):
+        case.traffic(1)
+        case.idle(gap)
+    case.traffic(40)
+
+    # ingest overflow: sample beats on every cycle, the last thing in the run
+    case.flush()
+    case.model.unchecked_all()
+    case.fed = False
+    for _ in range(160):
+        case.burst(sample_beats(case.samples()))
+    word, _ = case.status()
+    case.ingest_overflow = 1
+    case.mask &= ~(1 | (~word & 0xff00))
+    return case
+
+
+RUNS = [workload, disabled, resets, delays, segments, enables, strobe, fifos]
+
+
+def main():
+    arguments = sys.argv[1:]
+    directory = os.path.join(ROOT, 'tests', 'cases')
+    if arguments[:1] == ['--out']:
+        directory = arguments[1]
+        arguments = arguments[2:]
+    names = arguments
+    for run in RUNS:
+        if names and run.__name__ not in names:
+            continue
+        case = run()
+        case.finish(directory)
+
+
+if __name__ == '__main__':
+    main()
