@@ -54,11 +54,20 @@
       "tb/convolver_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.lanes[0].partition",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=disabled",
+      "+test=resets",
+      "+test=delays",
+      "+test=segments",
+      "+test=enables",
+      "+test=strobe",
+      "+test=fifos"
     ]
   },
   "spec": "doc/plan.rst",
