@@ -142,6 +142,7 @@ module convolver_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    void'($value$plusargs("trace_lane=%d", trace_lane));
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -261,6 +262,7 @@ module convolver_tb;
   bit  epoch_pending [LANES];
   int  first_output_state [LANES];             // 1 armed, 2 reset seen
   bit  measuring_seen = 1'b0;
+  int  trace_lane = -1;                        // +trace_lane=<k> lists that lane's outputs
 
   task automatic release_core();
     @(negedge core_clk);
@@ -475,7 +477,7 @@ module convolver_tb;
       matched[k] = 0;
       lane_errors[k] = 0;
       since_assert[k] = 0;
-      since_release[k] = 100;
+      since_release[k] = 0;
       measured[k] = 0;
     end
   end
@@ -627,8 +629,15 @@ module convolver_tb;
     end
 
     // Outputs are sampled on the falling edge, half a cycle after launch.
+    // Nothing is judged before the power-up reset has been released, since
+    // netlist runs start from random state.
+    bit started = 1'b0;
+
     always @(negedge lane_clk[k]) begin
-      if (loaded && !run_done) begin
+      if (!held_in_reset) begin
+        started = 1'b1;
+      end
+      if (loaded && !run_done && started) begin
         if (!lane_valid[k] && lane_data[k] != '0) begin
           lane_error(k, $sformatf("lane_data %08h while lane_valid is low", lane_data[k]));
         end
@@ -650,6 +659,9 @@ module convolver_tb;
           end
         end
         if (lane_valid[k]) begin
+          if (trace_lane == k) begin
+            $display("%0.3f ns lane %0d output %08h", $realtime, k, lane_data[k]);
+          end
           deliver(k, lane_data[k]);
           if (measuring) begin
             if (measured[k] == 0) begin

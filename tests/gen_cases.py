@@ -516,9 +516,13 @@ def resets():
     case.threshold = 420
     case.traffic(60)
 
-    # lane reset alone, then with its clock stopped
-    case.lane_reset(1, 12)
-    case.traffic(60)
+    # lane resets alone, each lane at its own clock phase and with the
+    # assertion moved by a cycle or two, then one with its clock stopped
+    sweep = [(1, 8 + shift, shift) for shift in range(10)]
+    for k, instants, shift in sweep + [(0, 8, 1), (2, 20, 2), (4, 10, 1), (6, 15, 2), (7, 9, 0)]:
+        case.idle(shift)
+        case.lane_reset(k, instants)
+        case.traffic(30)
     case.lane_reset(3, 30, stop_clock=True)
     case.traffic(60)
 
