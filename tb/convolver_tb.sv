@@ -260,6 +260,7 @@ module convolver_tb;
   bit  run_done = 1'b0;
   bit  release_request [LANES];
   bit  epoch_pending [LANES];
+  int  epoch_start [LANES];                    // entry index of the next epoch start
   int  first_output_state [LANES];             // 1 armed, 2 reset seen
   bit  measuring_seen = 1'b0;
   int  trace_lane = -1;                        // +trace_lane=<k> lists that lane's outputs
@@ -286,11 +287,8 @@ module convolver_tb;
       MEASURE_END: measuring = 1'b0;
       RUN_END: run_done = 1'b1;
       EPOCH_MARK: begin
-        for (int k = 0; k < LANES; k++) begin
-          if (argument == 255 || argument == k) begin
-            epoch_pending[k] = 1'b1;
-          end
-        end
+        epoch_pending[argument] = 1'b1;
+        epoch_start[argument] = int'(word[63:48]);
       end
       FIRST_OUTPUT: first_output_state[argument] = 1;
       STATUS_CHECK: check_status_now(word[52:48], argument[4:0]);
@@ -505,19 +503,21 @@ module convolver_tb;
   task automatic start_epoch(int k);
     int skipped = 0;
     bit counting = !unchecked[k];
-    while (pointer[k] < entries[k] && tag_of(k, pointer[k]) != 1) begin
-      if (tag_of(k, pointer[k]) == 3) begin
+    for (int i = pointer[k]; i < epoch_start[k] && i < entries[k]; i++) begin
+      if (tag_of(k, i) == 3) begin
         counting = 1'b0;
-      end else if (tag_of(k, pointer[k]) == 0 && counting) begin
+      end else if (tag_of(k, i) == 1) begin
+        counting = 1'b1;
+      end else if (tag_of(k, i) == 0 && counting) begin
         skipped++;
       end
-      pointer[k]++;
     end
-    if (pointer[k] >= entries[k]) begin
-      lane_error(k, "output after an epoch mark, but the model has no further epoch");
+    if (epoch_start[k] >= entries[k] || tag_of(k, epoch_start[k]) != 1) begin
+      lane_error(k, $sformatf("epoch mark names entry %0d, which is no epoch start", epoch_start[k]));
     end else if (skipped > EPOCH_SKIP_LIMIT) begin
-      lane_error(k, $sformatf("%0d outputs of the previous epoch were never delivered", skipped));
+      lane_error(k, $sformatf("%0d outputs before the epoch start were never delivered", skipped));
     end
+    pointer[k] = epoch_start[k];
     unchecked[k] = 1'b0;
     resync[k] = 1'b0;
     held[k] = 0;

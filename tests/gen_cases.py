@@ -16,7 +16,6 @@ PAIRS = 8 * CLUSTERS
 SEGMENT_BEATS = PAIRS // 2
 QUEUE_SEGMENTS = 256 // (1 + 6 * CLUSTERS)
 MIN_LENGTH = 8
-ALL_LANES = 255
 
 # Event codes in events.hex. Codes 1 to 8 are the ones the bench was specified
 # with, 9 to 11 are added here.
@@ -28,7 +27,7 @@ STROBE_MODE = 5          # 0 in phase, 1 one cycle early, 2 one cycle late, 3 mi
 MEASURE_START = 6
 MEASURE_END = 7
 RUN_END = 8
-EPOCH_MARK = 9           # outputs delivered from here on belong to the next epoch (255: all lanes)
+EPOCH_MARK = 9           # outputs delivered from here on start at entry [63:48] of lane [47:40]
 FIRST_OUTPUT = 10        # the lane must deliver soon after its next reset release
 STATUS_CHECK = 11        # status bits [4:0] must equal the argument where [52:48] is set
 
@@ -185,7 +184,7 @@ class Case:
             if opcode == 2:
                 for k in range(LANES):
                     if data >> k & 1 and not self.enable_next >> k & 1:
-                        self.event(EPOCH_MARK, k)
+                        self.mark(k)
                 self.enable_next = data & 0xff
             elif opcode == 3:
                 lane = data >> 88 & 7
@@ -210,6 +209,10 @@ class Case:
 
     def event(self, code, argument=0, at=None, mask=0):
         self.events.append((len(self.rows) if at is None else at, code, argument | mask << 8))
+
+    def mark(self, k, at=None):
+        """The model starts lane k's next epoch at the next entry it appends."""
+        self.event(EPOCH_MARK, k | len(self.model.outputs[k]) << 8, at=at)
 
     def check_status(self):
         """Compare the five single status bits now. Call it only after enough
@@ -369,13 +372,14 @@ class Case:
             self.event(LANE_CLOCK_STOP, stopped_lane)
             self.cycle()
         self.core_reset = True
+        for k in range(LANES):
+            self.mark(k, at=len(self.rows) + 16)
         self.model.reset()
         self.clear_lanes()
         self.pending = []
         self.strobe_error = 0
         self.lane_overflow = 0
         self.ingest_overflow = 0
-        self.event(EPOCH_MARK, ALL_LANES, at=len(self.rows) + 16)
         for _ in range(max(cycles, 20)):
             self.cycle(self.junk())
         self.core_reset = False
@@ -549,7 +553,16 @@ def resets():
     case.traffic(16)
     case.check_status()
     case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
-    case.traffic(120)
+    case.traffic(80)
+
+    # two more core resets in traffic, released at other phases
+    for shift in (1, 3):
+        case.idle(shift)
+        case.pulse_core_reset(20 + shift)
+        case.traffic(16)
+        case.check_status()
+        case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
+        case.traffic(80)
     return case
 
 
