@@ -13,3 +13,17 @@ define four_state_check
 	@grep -q "^XCHECK PASS" build/xcheck/sim.log || { tail -20 build/xcheck/sim.log; exit 1; }
 	@grep "^XCHECK" build/xcheck/sim.log
 endef
+
+# The same run on a copy of the RTL with a planted fault, which must fail.
+XCHECK_BAD_RTL = $(patsubst rtl/%,build/xcheck_bad/rtl/%,$(filter-out rtl/convolver_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+define four_state_check_bad
+	@rm -rf build/xcheck_bad
+	@mkdir -p build/xcheck_bad/rtl
+	@cp rtl/*.sv build/xcheck_bad/rtl/
+	@sed -i -f tests/cases/xcheck_bad/fault.sed build/xcheck_bad/rtl/top_status.sv
+	@if cmp -s rtl/top_status.sv build/xcheck_bad/rtl/top_status.sv; then echo "the planted fault matched nothing"; exit 1; fi
+	@cd build/xcheck_bad && poppy sim $(abspath build/xcheck_bad/rtl/convolver_pkg.sv) $(abspath $(XCHECK_BAD_RTL)) $(XCHECK_MODELS) \
+	  $(abspath tests/xcheck/xcheck_tb.sv) --top xcheck_tb --seed 1 --threads 4 > sim.log 2>&1; \
+	  if grep -q "^XCHECK FAIL" sim.log; then grep "^XCHECK" sim.log; else tail -5 sim.log; echo "the four-state check missed the planted fault"; exit 1; fi
+endef
