@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-.PHONY: check test-model cases xcheck bench-lane bench-convolver early-lane early-convolver
+.PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver
 
 # MODEL
 test-model:
@@ -14,6 +14,20 @@ cases:
 # FOUR-STATE CHECK
 xcheck:
 	$(four_state_check)
+
+test-xcheck-bad:
+	$(four_state_check_bad)
+
+# CLOCK GATING
+# Six lanes stay disabled from power-up and their partition clock pins must not
+# toggle. Told that lane 5 is disabled too, the check must fail, since it runs.
+gating:
+	$(MAKE) -C tests/gating run
+
+test-gating-bad:
+	@if $(MAKE) -C tests/gating run RUNNING=2 > build/gating_bad.log 2>&1; then \
+	  echo "the gating check passed with a running lane called disabled"; exit 1; fi
+	@grep "lane 5 is disabled but its core_clk pin toggled" build/gating_bad.log
 
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.

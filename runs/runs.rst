@@ -1,0 +1,47 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is func mode at SS with 5% derates
+and the specification's uncertainties. Before the clock tree, clocks are ideal
+and the figures come from the layout tool's own estimate aimed at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 12 9 9 8 9 8 12 11
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - lane-place-1
+     - 51b4054
+     - detailed placement
+     - +34.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,189
+     - 4,035
+   * - top-place-1
+     - 51b4054
+     - detailed placement
+     - -111.5
+     - -20.97
+     - not run
+     - not run
+     - not run
+     - 18,135
+     - not read
+
+Records
+-------
+
+- ``first-placement.rst``: first synthesis and placement of both levels, the
+  choice of four clusters, and the top's long parser paths.
