@@ -48,7 +48,7 @@ reason = "lane reset pins, synchronized into both clocks inside the partition"
 
 [[crossing]]
 scheme = "other"
-from = ["lane_control.lanes[*].enable_flop.flop"]
+from = ["lane_control.ctrl_enable_q*"]
 to = ["lanes[*].partition.ctrl_enable"]
 reason = "lane enable, synchronized into LANE_CLK inside the partition"
 
@@ -81,5 +81,21 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # POWER
+# Feed points stand for the chip's bumps, on the M9 straps of each rail every
+# 50 um in both directions.
 [power]
 macro_mw.fakeram_256x64 = 3.0
+sources.VDD = [
+  ["M9", 17.86, 25.0], ["M9", 17.86, 75.0], ["M9", 17.86, 125.0], ["M9", 17.86, 175.0], ["M9", 17.86, 225.0], ["M9", 17.86, 275.0], ["M9", 17.86, 325.0],
+  ["M9", 67.86, 25.0], ["M9", 67.86, 75.0], ["M9", 67.86, 125.0], ["M9", 67.86, 175.0], ["M9", 67.86, 225.0], ["M9", 67.86, 275.0], ["M9", 67.86, 325.0],
+  ["M9", 117.86, 25.0], ["M9", 117.86, 75.0], ["M9", 117.86, 125.0], ["M9", 117.86, 175.0], ["M9", 117.86, 225.0], ["M9", 117.86, 275.0], ["M9", 117.86, 325.0],
+  ["M9", 167.86, 25.0], ["M9", 167.86, 75.0], ["M9", 167.86, 125.0], ["M9", 167.86, 175.0], ["M9", 167.86, 225.0], ["M9", 167.86, 275.0], ["M9", 167.86, 325.0],
+  ["M9", 217.86, 25.0], ["M9", 217.86, 75.0], ["M9", 217.86, 125.0], ["M9", 217.86, 175.0], ["M9", 217.86, 225.0], ["M9", 217.86, 275.0], ["M9", 217.86, 325.0],
+]
+sources.VSS = [
+  ["M9", 39.66, 25.0], ["M9", 39.66, 75.0], ["M9", 39.66, 125.0], ["M9", 39.66, 175.0], ["M9", 39.66, 225.0], ["M9", 39.66, 275.0], ["M9", 39.66, 325.0],
+  ["M9", 89.66, 25.0], ["M9", 89.66, 75.0], ["M9", 89.66, 125.0], ["M9", 89.66, 175.0], ["M9", 89.66, 225.0], ["M9", 89.66, 275.0], ["M9", 89.66, 325.0],
+  ["M9", 139.66, 25.0], ["M9", 139.66, 75.0], ["M9", 139.66, 125.0], ["M9", 139.66, 175.0], ["M9", 139.66, 225.0], ["M9", 139.66, 275.0], ["M9", 139.66, 325.0],
+  ["M9", 189.66, 25.0], ["M9", 189.66, 75.0], ["M9", 189.66, 125.0], ["M9", 189.66, 175.0], ["M9", 189.66, 225.0], ["M9", 189.66, 275.0], ["M9", 189.66, 325.0],
+  ["M9", 239.66, 25.0], ["M9", 239.66, 75.0], ["M9", 239.66, 125.0], ["M9", 239.66, 175.0], ["M9", 239.66, 225.0], ["M9", 239.66, 275.0], ["M9", 239.66, 325.0],
+]
