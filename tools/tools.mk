@@ -21,17 +21,17 @@ define synthesize
 endef
 
 # LAYOUT STAGE
-# $(1) level, $(2) script, $(3) stage name, $(4) timing mode where the script takes one.
-# The hooks hold the layout tool's own commands.
+# $(1) level, $(2) script, $(3) stage name, then the timing mode and the corner where
+# the script takes them. The hooks hold the layout tool's own commands.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
-# $(1) level, $(2) script, $(3) timing mode, $(4) log; the tool's exit status is kept
-layout_run = FLOW_LEVEL=$(1) FLOW_MODE=$(3) FLOW_BUILD_DIR=build/$(1) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+# $(1) level, $(2) script, $(3) timing mode, $(4) log, $(5) corner; the tool's exit status is kept
+layout_run = FLOW_LEVEL=$(1) FLOW_MODE=$(3) FLOW_CORNER=$(5) FLOW_BUILD_DIR=build/$(1) FLOW_HOOKS=$(LAYOUT_HOOKS) \
   laypnr -exit $(2) > $(4) 2>&1
 
 define layout_stage
-	$(call layout_run,$(1),$(2),$(4),build/$(1)/$(3).log) || { tail -30 build/$(1)/$(3).log; exit 1; }
-	grep -h "^$(3):\|^scan \|^reserved \|outline " build/$(1)/$(3).log || true
+	$(call layout_run,$(1),$(2),$(4),build/$(1)/$(3).log,$(5)) || { tail -30 build/$(1)/$(3).log; exit 1; }
+	grep -h "^$(3):\|^scan \|^reserved \|^balance\|outline " build/$(1)/$(3).log || true
 endef
 
 # EQUIVALENCE
