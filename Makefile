@@ -5,6 +5,7 @@ include verify.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
+  cts-lane global-route-lane fill-lane route-lane gds-lane views-lane final-lane \
   gate-lane gate-convolver eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
   test-gate-checks clean FORCE
 
@@ -77,6 +78,41 @@ endef
 $(eval $(call level_rules,lane))
 $(eval $(call level_rules,convolver))
 
+# LANE BACK END
+# Clock trees and repair, global route, fillers and detailed route, each from the
+# database of the stage before, then the GDS and the hand-off views of the routed lane.
+LANE_BACKEND := flow/backend.tcl
+$(eval $(call layout_rules,lane,8_cts,flow/lane/cts.tcl,build/lane/7_place.odb $(LANE_BACKEND)))
+$(eval $(call layout_rules,lane,9_global_route,flow/global_route.tcl,build/lane/8_cts.odb $(LANE_BACKEND)))
+$(eval $(call layout_rules,lane,10_fill,flow/fill.tcl,build/lane/9_global_route.odb $(LANE_BACKEND)))
+$(eval $(call layout_rules,lane,11_route,flow/detail_route.tcl,build/lane/10_fill.odb $(LANE_BACKEND)))
+
+build/lane/11_route.v build/lane/11_route.spef: build/lane/11_route.odb ;
+
+build/lane/gds.inputs: FORCE flow/gds.py build/lane/11_route.def $(settings_lane)
+	$(stamp)
+
+build/lane/lane.gds: build/lane/gds.inputs
+	klayout -zz -rd def=build/lane/11_route.def -rd out=$@ -rd tech=$(call query,lane,kit_layout_tech) \
+	  -rd lefs="$(call query,lane,lefs)" -rd cells="$(call query,lane,gds)" -r flow/gds.py \
+	  > build/lane/12_gds.log 2>&1 || { tail -20 build/lane/12_gds.log; exit 1; }
+	grep -h "^gds:" build/lane/12_gds.log
+
+# One session a corner; the SS session also writes the LEF abstract
+define view_rules
+build/lane/views_$(1).inputs: FORCE flow/lane/views.tcl build/lane/11_route.odb build/lane/11_route.spef $$(settings_lane)
+	$$(stamp)
+
+build/lane/views/lane_$(2).lib: build/lane/views_$(1).inputs
+	$$(call layout_stage,lane,flow/lane/views.tcl,views_$(1),,$(1))
+endef
+$(eval $(call view_rules,SS,ss))
+$(eval $(call view_rules,TT,tt))
+$(eval $(call view_rules,FF,ff))
+build/lane/views/lane.lef: build/lane/views/lane_ss.lib ;
+
+LANE_VIEWS := build/lane/views/lane.lef build/lane/views/lane_ss.lib build/lane/views/lane_tt.lib build/lane/views/lane_ff.lib
+
 # LANE ABSTRACT
 # LEF and SS Liberty of the placed lane, for the top
 build/lane/abstract.inputs: FORCE flow/lane/abstract.tcl build/lane/7_place.odb $(settings_lane)
@@ -92,6 +128,13 @@ synth-lane: build/lane/1_synth.v
 floorplan-lane: build/lane/3_pdn.odb
 place-lane: build/lane/7_place.odb
 abstract-lane: build/lane/lane.lef
+cts-lane: build/lane/8_cts.odb
+global-route-lane: build/lane/9_global_route.odb
+fill-lane: build/lane/10_fill.odb
+route-lane: build/lane/11_route.odb
+gds-lane: build/lane/lane.gds
+views-lane: $(LANE_VIEWS)
+final-lane: gds-lane views-lane
 synth-convolver: build/convolver/1_synth.v
 floorplan-convolver: build/convolver/3_pdn.odb
 place-convolver: build/convolver/7_place.odb
@@ -130,7 +173,7 @@ test-gate-checks: build/lane/6_scan_stitch.odb build/convolver/6_scan_stitch.odb
 	@mkdir -p build/gate_bad
 	@for script in $(gate_cases); do \
 	  name=$$(basename $$script .tcl); log=build/gate_bad/$$name.log; \
-	  if $(call layout_run,$${name%%_*},$$script,func,$$log); then echo "the gate passed $$name"; exit 1; fi; \
+	  if $(call layout_run,$${name%%_*},$$script,func,$$log,); then echo "the gate passed $$name"; exit 1; fi; \
 	  while read -r message; do grep "^FAIL" $$log | grep -qF "$$message" || \
 	    { echo "the gate missed in $$name: $$message"; tail -20 $$log; exit 1; }; done < $${script%.tcl}.expected; \
 	  echo "$$name: $$(grep -c '^FAIL' $$log) faults found"; \

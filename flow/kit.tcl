@@ -23,6 +23,18 @@ proc kit_cell_lefs {flavors} {
   return $lefs
 }
 
+proc kit_cell_gds {flavors} {
+  global kit_dir kit_flavor_tag
+  set files {}
+  foreach flavor $flavors {
+    lappend files $kit_dir/gds/asap7sc7p5t_28_[dict get $kit_flavor_tag $flavor]_220121a.gds
+  }
+  return $files
+}
+
+# KLayout technology with the layer map for the GDS
+set kit_layout_tech $kit_dir/KLayout/asap7.lyt
+
 # Corner is SS, TT or FF
 proc kit_cell_libs {flavors corner} {
   global kit_lib_dir

@@ -8,6 +8,9 @@ switch $name {
   lefs {
     puts [concat [list $kit_tech_lef] [kit_cell_lefs $synth_flavors] $macro_lefs]
   }
+  gds {
+    puts [kit_cell_gds $synth_flavors]
+  }
   rtl {
     puts [rtl_sources]
   }

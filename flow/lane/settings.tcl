@@ -80,3 +80,38 @@ set scan_exclude_names [list {*_sync.stage_q\[0\]*}]
 set place_signoff_aim 1
 set place_density 0.65
 set place_setup_margin 0
+
+# CLOCK TREE
+# BUFx12f cells in LVT, with the clock wires estimated on M5
+set cts_buffers {BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_layers M4-M5
+set cts_max_skew 40
+# LANE_CLK is delayed at its root to the mean arrival of CORE_CLK, within the tolerance
+set cts_reference_clock CORE_CLK
+set cts_balanced_clock LANE_CLK
+set cts_balance_buffer BUFx4_ASAP7_75t_L
+set cts_balance_buffers 12
+set cts_balance_tolerance 10
+
+# REPAIR AFTER THE TREE
+# Setup at SS, hold at FF with a margin for the flat timing of the top, which reads
+# hold inside a partition a few ps worse than the partition alone.
+set repair_corners {slow SS fast FF}
+set repair_setup_margin 0
+set repair_hold_margin 10
+set port_buffer BUFx4_ASAP7_75t_R    ;# on inputs that still reach a register from the pin
+
+# GLOBAL ROUTE
+# Share of each layer's tracks that the global router leaves for the detailed router
+set route_adjustments {M2-M6 0.25}
+
+# FILL
+# Decap and filler cells of every threshold voltage, since a gap takes the implant of
+# the cells beside it
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# VIEWS
+# Liberty at SS, TT and FF from the routed lane, and the LEF abstract with the SS one
+set view_lef_corner SS

@@ -1,0 +1,67 @@
+source flow/backend.tcl
+
+set ::clock_tree_built 0
+read_corner_views
+read_db $build_dir/7_place.odb
+read_constraints
+set_layers
+set_clock_wires
+
+# TREES
+# Each clock gets its own tree from its pin, core_clk from the centre of the south
+# edge and lane_clk from the north edge. The skew bound keeps the tree from spending
+# skew on data paths, because port budgets count from the mean arrival at the
+# boundary registers.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+report_cts -out_file $build_dir/8_cts.cts.rpt
+
+# The constraints are read again with the tree built, so that the port delays count
+# from the mean arrival at the registers that the ports reach. Shift mode joins them.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# BALANCE
+# In shift both pins carry one clock, and the ports count from the mean arrival over
+# both trees. The small lane_clk tree is therefore brought to the mean arrival of the
+# core_clk tree at SS by buffers between its pin and its root.
+set balanced_port [get_name [get_property [get_clocks $cts_balanced_clock] sources]]
+set slow_corner [lindex [dict keys $repair_corners] 0]
+for {set count 0} {$count <= $cts_balance_buffers} {incr count} {
+  set gap [expr {[mean_clock_arrival $cts_reference_clock $slow_corner] - [mean_clock_arrival $cts_balanced_clock $slow_corner]}]
+  puts [format "balance: %s is %.1f ps before %s after %d buffers" $cts_balanced_clock $gap $cts_reference_clock $count]
+  if {$gap < $cts_balance_tolerance} {
+    break
+  }
+  if {$count == $cts_balance_buffers} {
+    error "$cts_balanced_clock stays [format %.1f $gap] ps early after $count buffers"
+  }
+  set root_net [get_name [get_nets -of_objects [get_ports $balanced_port]]]
+  set buffer [insert_buffer -buffer_cell $cts_balance_buffer -net $root_net \
+    -buffer_name ${balanced_port}_balance -net_name ${balanced_port}_balance]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+}
+
+# REPAIR
+repair_design_hook
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+
+# PORT BUFFERS
+# Repair buffers most inputs. The few that still reach a register straight from the
+# pin, such as the asynchronous reset, get a buffer of their own.
+set added [buffer_input_ports $port_buffer [concat $clock_ports [list $scan_enable_port]]]
+puts "8_cts: $added input ports buffered"
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+foreach corner [dict keys $repair_corners] {
+  report_clock_latency -corner $corner
+  report_clock_skew -corner $corner
+}
+report_backend_stage 8_cts
+save_stage 8_cts
