@@ -22,9 +22,9 @@ model = ["models/fakeram_256x64.v"]
 
 [[macro]]
 name = "lane"
-lef = "build/lane/lane.lef"
+lef = "build/lane/views/lane.lef"
 gds = "build/lane/lane.gds"
-lib = { slow = "build/lane/lane_ss.lib", typical = "build/lane/lane_tt.lib", fast = "build/lane/lane_ff.lib" }
+lib = { slow = "build/lane/views/lane_ss.lib", typical = "build/lane/views/lane_tt.lib", fast = "build/lane/views/lane_ff.lib" }
 
 # CROSSINGS
 # The lane enable and gate registers and the probe side's live flag are
