@@ -3,7 +3,8 @@ design = "designs/lane.json"
 
 [files]
 synth = "build/lane/1_synth.v"
-def = "build/lane/7_place.def"
+def = "build/lane/11_route.def"
+gds = "build/lane/lane.gds"
 
 # MODES
 [[mode]]
