@@ -24,6 +24,8 @@ module top_ingest
 
   logic       full;
   logic       empty;
+  logic [4:0] fifo_level;
+  logic       fifo_read;
   logic       overflow_toggle_q;
   logic       overflow_toggle_at_core;
   logic       overflow_toggle_seen_q;
@@ -84,13 +86,41 @@ module top_ingest
     .full         (full),
     .read_clk     (core_clk),
     .read_rst_n   (ready_q),
-    .read_enable  (beat_taken),
-    .read_data    (beat),
+    .read_enable  (fifo_read),
+    .read_data    (fifo_head),
     .empty        (empty),
-    .level        (level)
+    .level        (fifo_level)
   );
 
-  assign beat_valid = ~empty;
+  // HEAD REGISTER
+  // The parser works on a registered copy of the FIFO head, which keeps the
+  // FIFO's read multiplexer out of the parser's paths. The copy is refilled in
+  // the cycle it is taken and counts towards the level.
+  logic [97:0] fifo_head;
+  logic        head_valid_q;
+  logic [97:0] head_q;
+
+  assign fifo_read = ~empty & (~head_valid_q | beat_taken);
+
+  always_ff @(posedge core_clk) begin
+    if (!ready_q) begin
+      head_valid_q <= 1'b0;
+    end else if (fifo_read) begin
+      head_valid_q <= 1'b1;
+    end else if (beat_taken) begin
+      head_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fifo_read) begin
+      head_q <= fifo_head;
+    end
+  end
+
+  assign beat = head_q;
+  assign beat_valid = head_valid_q;
+  assign level = fifo_level + 5'(head_valid_q);
 
   // CORE SIDE
   sync_2ff live_sync (
