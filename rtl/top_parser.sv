@@ -233,24 +233,59 @@ module top_parser
   assign commit_pointer = commit_q;
 
   // QUEUE WRITE
+  // The request is registered here and again beside the SRAMs, so the last
+  // word of a segment reaches its SRAM two edges after the commit, well before
+  // the transfer gets to it. The fields matter only with queue_write, so they
+  // load on every packet beat and are chosen by the beat type alone, which
+  // keeps the room check off their path.
+  logic        write_next;
+  logic [2:0]  lane_next;
+  logic [7:0]  address_next;
+  logic [63:0] data_next;
+  logic        queue_write_q;
+  logic [2:0]  queue_lane_q;
+  logic [7:0]  queue_address_q;
+  logic [63:0] queue_data_q;
+
+  assign write_next = segment_accepted | (payload_in_segment & segment_kept_q);
+
   always_comb begin
-    queue_write = 1'b0;
-    queue_lane = segment_lane_q;
-    queue_address = shadow_q;
-    queue_data = head_data[63:0];
-    if (segment_accepted) begin
-      queue_write = 1'b1;
-      queue_lane = header_lane;
-      queue_address = commit_q[header_lane];
-      queue_data = 64'(header_length);
-    end else if (payload_in_segment && segment_kept_q) begin
-      queue_write = 1'b1;
-      if (payload_hold) begin
-        queue_data = {head_data[31:0], carry_q};
+    if (head_type == 2'd2) begin
+      lane_next = header_lane;
+      address_next = commit_q[header_lane];
+      data_next = 64'(header_length);
+    end else begin
+      lane_next = segment_lane_q;
+      address_next = shadow_q;
+      if (odd_beat_q && !second_word_q) begin
+        data_next = {head_data[31:0], carry_q};
       end else if (odd_beat_q) begin
-        queue_data = head_data[95:32];
+        data_next = head_data[95:32];
+      end else begin
+        data_next = head_data[63:0];
       end
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      queue_write_q <= 1'b0;
+    end else begin
+      queue_write_q <= write_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (header || payload) begin
+      queue_lane_q <= lane_next;
+      queue_address_q <= address_next;
+      queue_data_q <= data_next;
+    end
+  end
+
+  assign queue_write = queue_write_q;
+  assign queue_lane = queue_lane_q;
+  assign queue_address = queue_address_q;
+  assign queue_data = queue_data_q;
 
 endmodule
