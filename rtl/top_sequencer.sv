@@ -29,11 +29,14 @@ module top_sequencer
   logic [3:0] slot_q;
   logic [3:0] idle_q;        // idle cycles owed, or left while idling
   logic       idling_q;
+  logic       slot_zero_q;   // not idling and slot_q is 0
   logic       slot_zero;
   logic       strobe_out_of_phase;
   logic [3:0] idle_owed;
 
-  assign slot_zero = ~idling_q & (slot_q == 4'd0);
+  // Slot 0 has a flop of its own, because the take that it starts fans out
+  // along the spine to the lane gates.
+  assign slot_zero = slot_zero_q;
   assign strobe_out_of_phase = frame_strobe & ~slot_zero & core_reset_n;
   assign idle_owed = strobe_out_of_phase ? slot_q : idle_q;
   assign strobe_error = strobe_out_of_phase;
@@ -46,19 +49,24 @@ module top_sequencer
       slot_q <= '0;
       idle_q <= '0;
       idling_q <= 1'b0;
+      slot_zero_q <= 1'b1;
     end else if (idling_q) begin
+      slot_zero_q <= 1'b0;
       if (strobe_out_of_phase) begin
         idle_q <= 4'(SLOTS - 1);
       end else if (idle_q == 4'd1) begin
         idling_q <= 1'b0;
         slot_q <= '0;
         idle_q <= '0;
+        slot_zero_q <= 1'b1;
       end else begin
         idle_q <= idle_q - 4'd1;
       end
     end else if (slot_q == 4'(SLOTS - 1)) begin
+      slot_zero_q <= 1'b0;
       if (idle_owed == 4'd0) begin
         slot_q <= '0;
+        slot_zero_q <= 1'b1;
       end else begin
         idling_q <= 1'b1;
         idle_q <= idle_owed;
@@ -66,8 +74,12 @@ module top_sequencer
     end else begin
       slot_q <= slot_q + 4'd1;
       idle_q <= idle_owed;
+      slot_zero_q <= 1'b0;
     end
   end
+
+  slot_zero_check : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+    slot_zero_q == (~idling_q & (slot_q == 4'd0)));
 
   // HAND-OVER
   logic started_q;
