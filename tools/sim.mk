@@ -1,4 +1,5 @@
-# Four-state simulation of the top after reset, for the Makefile at the root.
+# Calls of the simulator for the Makefile at the root: the four-state check of the top
+# after reset and the gate-level shift of the scan chains.
 # poppy 2026-12-14
 
 XCHECK_RTL = $(abspath rtl/convolver_pkg.sv) $(abspath $(filter-out rtl/convolver_pkg.sv,$(sort $(wildcard rtl/*.sv))))
@@ -27,3 +28,8 @@ define four_state_check_bad
 	  $(abspath tests/xcheck/xcheck_tb.sv) --top xcheck_tb --seed 1 --threads 4 > sim.log 2>&1; \
 	  if grep -q "^XCHECK FAIL" sim.log; then grep "^XCHECK" sim.log; else tail -5 sim.log; echo "the four-state check missed the planted fault"; exit 1; fi
 endef
+
+# SCAN SHIFT
+# $(1) run folder, which holds the testbench's generated includes, $(2) sources. It is
+# one shell command, so that the caller can read the simulator's status.
+scan_simulate = cd $(1) && poppy sim -I . $(abspath $(2)) --top scan_tb --seed 1 --threads 4 > sim.log 2>&1
