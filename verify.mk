@@ -1,6 +1,7 @@
 include tools/sim.mk
 
-.PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver
+.PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver \
+  scan-lane scan-convolver
 
 # MODEL
 test-model:
@@ -28,6 +29,47 @@ test-gating-bad:
 	@if $(MAKE) -C tests/gating run RUNNING=2 > build/gating_bad.log 2>&1; then \
 	  echo "the gating check passed with a running lane called disabled"; exit 1; fi
 	@grep "lane 5 is disabled but its core_clk pin toggled" build/gating_bad.log
+
+# SCAN SHIFT
+# Every chain of a stitched netlist shifts a walking one and random bits with scan_en
+# held high: the lane's routed netlist alone, and the top's placed netlist with it in
+# each partition. The chain lists give the lengths and a trace of the netlist the
+# inversions. Cell models are written from Liberty, but for those in models/.
+SCAN_LANE_NETLIST := build/lane/11_route.v
+SCAN_TOP_NETLIST := build/convolver/7_place.v
+SCAN_MODELS := models/asap7_cells.v models/fakeram_256x64.v
+scan_libs = $(addprefix --lib ,$(filter-out build/%,$(call query,lane,libs)))
+
+# $(1) run folder, $(2) level, $(3) netlists, $(4) the partition's chain lists at the
+# top. Netlists and lists are copied first, since a layout run may rewrite them. The
+# run fails only where it can't finish, and scan_verdict judges it.
+define scan_shift
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@$(foreach netlist,$(3),cp $(netlist) $(1)/in/$(notdir $(patsubst %/,%,$(dir $(netlist)))).v;)
+	@cp build/$(2)/6_scan_stitch.chains $(1)/in/$(2).chains $(if $(4),&& cp $(4) $(1)/in/partition.chains)
+	@python3 tests/scan/gen_cells.py $(scan_libs) $(addprefix --model ,$(SCAN_MODELS)) \
+	  --output $(1)/cells.v $(1)/in/*.v
+	@python3 tests/scan/trace_chains.py --top $(call query,$(2),design_top) $(scan_libs) --chains $(1)/in/$(2).chains \
+	  $(if $(4),--partition $(call query,$(2),partition)=$(1)/in/partition.chains) \
+	  $(addprefix --clock ,$(call query,$(2),clock_ports)) --scan-enable $(call query,$(2),scan_enable_port) \
+	  --scan-in $(call query,$(2),scan_in_port) --scan-out $(call query,$(2),scan_out_port) \
+	  --report $(1)/chains.rpt --include-dir $(1) $(1)/in/*.v > $(1)/trace.log 2>&1; \
+	  status=$$?; tail -1 $(1)/trace.log; [ $$status = 0 ] || [ $$status = 3 ] || { cat $(1)/trace.log; exit 1; }
+	@( $(call scan_simulate,$(1),tests/scan/scan_tb.sv $(1)/in/*.v $(1)/cells.v $(SCAN_MODELS)) ) || \
+	  { tail -20 $(1)/sim.log; exit 1; }
+	@grep "^chain\|^SCAN" $(1)/sim.log || { tail -20 $(1)/sim.log; echo "the shift run gave no verdict"; exit 1; }
+endef
+
+scan_verdict = ! grep -q FAULT $(1)/chains.rpt && grep -q "^SCAN PASS" $(1)/sim.log
+
+scan-lane: $(SCAN_LANE_NETLIST)
+	$(call scan_shift,build/scan/lane,lane,$(SCAN_LANE_NETLIST))
+	@$(call scan_verdict,build/scan/lane) || { cat build/scan/lane/chains.rpt; exit 1; }
+
+scan-convolver: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+	$(call scan_shift,build/scan/convolver,convolver,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),build/lane/6_scan_stitch.chains)
+	@$(call scan_verdict,build/scan/convolver) || { cat build/scan/convolver/chains.rpt; exit 1; }
 
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.
