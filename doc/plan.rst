@@ -274,6 +274,10 @@ Lane enable
   disabled and enabled again one instant later cannot deliver a stale output.
   While that copy is low, ``lane_valid`` is low and the read side of the
   output FIFO is drained.
+- A second copy of ``ctrl_enable`` is cleared at once when it falls and closes
+  the lane port. After a core reset it is the only sign of the reset on the
+  LANE_CLK side, because the lane's gate closes at once and the partition never
+  sees ``core_rst_n`` low until the lane is enabled again.
 - ``spine_valid`` and ``spine_first`` are driven for each lane on its own,
   while ``spine_data`` comes from the one launch register. A lane sees instant
   ``m`` only if it was enabled at both ``m`` and ``m - 1``.
@@ -316,14 +320,16 @@ Clocks, modes and resets
 - Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and opens
   every regional gate through its SE pin.
 - The clocks are mutually asynchronous. They cross only in the ingest FIFO,
-  the eight output FIFOs, the enable copy, the overflow flag and the reset
+  the eight output FIFOs, the enable copies, the overflow flag and the reset
   synchronizers. Every crossing is bounded by ``set_max_delay
   -ignore_clock_latency`` of one core period, with ``set_false_path -hold``.
 - Each reset synchronizer is two DFFASRHQNx1 flops, asserted asynchronously
   and released on the domain's clock, and is left out of scan. Two plain flops
   follow it, so that an assertion reaches running logic on a clock edge and
   can never land between the bits of a pointer update. Logic behind them uses
-  synchronous reset.
+  synchronous reset. A lane port is closed by every stage of the LANE_CLK
+  reset chains, so ``lane_valid`` falls with the assertion itself and stays
+  low until the logic behind it is out of reset.
 - A reset pin is also synchronized into every other domain whose FIFO it
   touches (the IN_CLK side sees ``core_rst_n``, each LANE_CLK side sees
   ``core_rst_n``, the core sees ``in_rst_n`` and each ``lane_rst_n<k>``).

@@ -58,26 +58,31 @@ module lane_output
   // empties it even while the other clock is stopped.
   logic lane_reset_at_core_n;
   logic lane_reset_at_lane_n;
+  logic lane_reset_any_n;
   logic core_reset_at_lane_n;
+  logic core_reset_any_n;
   logic write_reset_n;
   logic read_reset_n;
 
   reset_sync lane_reset_core_sync (
     .clk         (core_clk),
     .reset_n_in  (lane_rst_n),
-    .reset_n_out (lane_reset_at_core_n)
+    .reset_n_out (lane_reset_at_core_n),
+    .reset_n_any ()
   );
 
   reset_sync lane_reset_lane_sync (
     .clk         (lane_clk),
     .reset_n_in  (lane_rst_n),
-    .reset_n_out (lane_reset_at_lane_n)
+    .reset_n_out (lane_reset_at_lane_n),
+    .reset_n_any (lane_reset_any_n)
   );
 
   reset_sync core_reset_lane_sync (
     .clk         (lane_clk),
     .reset_n_in  (reset_for_lane_n),
-    .reset_n_out (core_reset_at_lane_n)
+    .reset_n_out (core_reset_at_lane_n),
+    .reset_n_any (core_reset_any_n)
   );
 
   assign write_reset_n = reset_n && lane_reset_at_core_n;
@@ -117,8 +122,12 @@ module lane_output
     end
   end
 
-  // ENABLE COPY
+  // ENABLE COPIES
+  // The port copy falls with the enable itself. After a core reset it is the
+  // only sign of the reset on this side, because the partition clock stops at
+  // once and reset_for_lane_n keeps its old value until the lane is enabled.
   logic enable_at_lane;
+  logic enable_at_port;
 
   sync_2ff enable_sync (
     .clk      (lane_clk),
@@ -126,12 +135,21 @@ module lane_output
     .data_out (enable_at_lane)
   );
 
+  reset_sync #(.PIPE(0)) enable_port_sync (
+    .clk         (lane_clk),
+    .reset_n_in  (enable),
+    .reset_n_out (enable_at_port),
+    .reset_n_any ()
+  );
+
   // DELIVERY
   // Delivery starts at the start level and runs one output per cycle until
   // the FIFO is empty. While the enable copy is low the FIFO is drained
   // without delivery, so that a restarted lane finds it empty.
-  logic delivering;
-  logic deliver;
+  logic                      delivering;
+  logic                      deliver;
+  logic                      lane_valid_q;
+  logic [2*OUTPUT_BITS-1:0]  lane_data_q;
 
   assign deliver = enable_at_lane && !fifo_empty && (delivering || fifo_level >= (DEPTH_LOG2+1)'(OUTPUT_START_LEVEL));
   assign read_pop = deliver || (!enable_at_lane && !fifo_empty);
@@ -139,14 +157,24 @@ module lane_output
   always_ff @(posedge lane_clk) begin
     if (!read_reset_n) begin
       delivering <= 1'b0;
-      lane_valid <= 1'b0;
-      lane_data <= '0;
+      lane_valid_q <= 1'b0;
+      lane_data_q <= '0;
     end else begin
       delivering <= deliver;
-      lane_valid <= deliver;
-      lane_data <= deliver ? fifo_data : '0;
+      lane_valid_q <= deliver;
+      lane_data_q <= deliver ? fifo_data : '0;
     end
   end
+
+  // PORT
+  // The logic above sees a reset or a falling enable two edges late, which
+  // keeps the assertion off its pointer updates. The port closes at once
+  // instead, so that nothing it reads in those edges is delivered.
+  logic port_open;
+
+  assign port_open = lane_reset_any_n && core_reset_any_n && enable_at_port;
+  assign lane_valid = lane_valid_q && port_open;
+  assign lane_data = lane_data_q & {2*OUTPUT_BITS{port_open}};
 
   // CHECKS
   data_zero_when_idle : assert property (@(posedge lane_clk) disable iff (read_reset_n !== 1'b1) !lane_valid |-> lane_data == '0);

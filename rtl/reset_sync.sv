@@ -4,12 +4,12 @@ module reset_sync #(
 ) (
   input  logic clk,
   input  logic reset_n_in,
-  output logic reset_n_out
+  output logic reset_n_out,
+  output logic reset_n_any                    // low while any stage holds the reset
 );
 
   logic first_qn;
   logic second_qn;
-  logic [PIPE-1:0] pipe_q;
 
   // SYNCHRONIZER
   // The first stage clears and the second sets, so both outputs of the
@@ -32,10 +32,21 @@ module reset_sync #(
 
   // PIPELINE
   // Plain flops so that the assertion reaches running logic on a clock edge.
-  always_ff @(posedge clk) begin
-    pipe_q <= {pipe_q[PIPE-2:0], second_qn};
+  logic [PIPE:0] stage_n;                     // 0 is the synchronizer's output
+
+  assign stage_n[0] = second_qn;
+
+  for (genvar index = 1; index <= PIPE; index++) begin : pipeline
+    always_ff @(posedge clk) begin
+      stage_n[index] <= stage_n[index-1];
+    end
   end
 
-  assign reset_n_out = pipe_q[PIPE-1];
+  assign reset_n_out = stage_n[PIPE];
+
+  // This one falls with the assertion itself, so that it can close a port
+  // before the logic behind it sees the reset. It rises with reset_n_out and
+  // without a glitch, since each stage rises an edge after the one before.
+  assign reset_n_any = &stage_n;
 
 endmodule

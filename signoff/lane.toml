@@ -73,6 +73,12 @@ stages = 3
 reason = "Gray-coded output FIFO pointers, of which one bit changes at a time"
 
 [[crossing]]
+scheme = "reset"
+from = ["ctrl_enable"]
+to = ["output_side.enable_port_sync.first", "output_side.enable_port_sync.second"]
+reason = "port copy of the lane enable, cleared at once so that the port closes with a core reset even while lane_clk is stopped"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["ctrl_enable"]
 reason = "lane enable copy for the delivery side, which changes at most once per instant"
