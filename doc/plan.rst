@@ -336,6 +336,10 @@ Clocks, modes and resets
 - Gray pointers cross in three flops, one more than the reset's own
   synchronizer path after its asynchronous stage, so that a receiving side
   sees the other side's reset before it sees that side's pointer return to 0.
+- A lane start resets the core side of the output FIFO for four edges only,
+  while the read side's reset takes up to three ``lane_clk`` edges to land.
+  After its reset the write side therefore takes the read pointer as 0 until
+  its copy of that pointer reads 0.
 
 Clock trunk
 -----------

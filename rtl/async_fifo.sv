@@ -53,7 +53,22 @@ module async_fifo #(
     .data_out (read_gray_at_write)
   );
 
-  assign full = (write_gray == {~read_gray_at_write[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_at_write[DEPTH_LOG2-2:0]});
+  // After its reset the write side takes the read pointer as 0 until its copy
+  // shows 0 too. The read side may reset several of its edges later, and a
+  // copy from before that could show the empty FIFO as full.
+  logic                read_reset_seen;
+  logic [DEPTH_LOG2:0] read_gray_for_full;
+
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      read_reset_seen <= 1'b0;
+    end else if (read_gray_at_write == '0) begin
+      read_reset_seen <= 1'b1;
+    end
+  end
+
+  assign read_gray_for_full = read_reset_seen ? read_gray_at_write : '0;
+  assign full = (write_gray == {~read_gray_for_full[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_for_full[DEPTH_LOG2-2:0]});
   assign write_pointer_next = write_pointer + 1'b1;
 
   always_ff @(posedge write_clk) begin
