@@ -247,7 +247,11 @@ Ingest and parser
 -----------------
 
 The ingest FIFO is 16 beats of 98 bits (payload and type), written on IN_CLK and
-read on CORE_CLK, with Gray pointers. Its read side is held in reset until the
+read on CORE_CLK, with Gray pointers. A head register after its read side holds
+a 17th beat, so that the parser decodes from a register and not from the
+FIFO's read multiplexer; it counts towards the start level. The parser's queue
+writes also leave it from registers, so the last word of a segment reaches its
+SRAM two edges after the commit, long before a transfer can read it. Its read side is held in reset until the
 write side has been through reset, because a short IN_CLK reset pulse, or one
 with ``in_clk`` stopped, would otherwise let the read side see stale
 entries. The parser in the core domain takes one
