@@ -335,8 +335,10 @@ Clocks, modes and resets
   reset chains, so ``lane_valid`` falls with the assertion itself and stays
   low until the logic behind it is out of reset.
 - A reset pin is also synchronized into every other domain whose FIFO it
-  touches (the IN_CLK side sees ``core_rst_n``, each LANE_CLK side sees
-  ``core_rst_n``, the core sees ``in_rst_n`` and each ``lane_rst_n<k>``).
+  touches (the IN_CLK side sees ``core_rst_n``, the core sees ``in_rst_n`` and
+  each ``lane_rst_n<k>``). A LANE_CLK side learns of a core reset through the
+  fall of ``ctrl_enable``, because the lane's gate closes at once and its
+  partition reset is applied only at the next lane start.
 - Gray pointers cross in three flops, one more than the reset's own
   synchronizer path after its asynchronous stage, so that a receiving side
   sees the other side's reset before it sees that side's pointer return to 0.
