@@ -40,8 +40,21 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 18,135
      - not read
 
+   * - top-place-2
+     - 9fcc18e
+     - detailed placement
+     - +22.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+
 Records
 -------
 
 - ``first-placement.rst``: first synthesis and placement of both levels, the
   choice of four clusters, and the top's long parser paths.
+- ``top-parser-pipeline.rst``: the top's parser paths registered, from -111.5
+  to +22.0 ps.
