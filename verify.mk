@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver \
-  scan-lane scan-convolver
+  scan scan-lane scan-convolver test-scan-bad
 
 # MODEL
 test-model:
@@ -70,6 +70,21 @@ scan-lane: $(SCAN_LANE_NETLIST)
 scan-convolver: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
 	$(call scan_shift,build/scan/convolver,convolver,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),build/lane/6_scan_stitch.chains)
 	@$(call scan_verdict,build/scan/convolver) || { cat build/scan/convolver/chains.rpt; exit 1; }
+
+# A copy of the lane with the scan inputs of flop 100 of chain 0 and flop 200 of
+# chain 1 swapped must fail on these two chains and pass the other three.
+test-scan-bad: $(SCAN_LANE_NETLIST)
+	@rm -rf build/scan/crossed
+	@mkdir -p build/scan/crossed
+	python3 tests/scan/cross_chains.py --chains build/lane/6_scan_stitch.chains --swap 0:100 1:200 \
+	  $(SCAN_LANE_NETLIST) build/scan/crossed/lane.v
+	$(call scan_shift,build/scan/lane_bad,lane,build/scan/crossed/lane.v)
+	@if $(call scan_verdict,build/scan/lane_bad); then echo "the scan check passed a netlist with two chains crossed"; exit 1; fi
+	@[ "$$(sed -n 's/^chain \([0-9]*\):.*FAIL$$/\1/p' build/scan/lane_bad/sim.log | tr '\n' ' ')" = "0 1 " ] || \
+	  { echo "the scan check did not fail chains 0 and 1 alone"; exit 1; }
+	@echo "the scan check fails the two crossed chains"
+
+scan: scan-lane scan-convolver test-scan-bad
 
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.

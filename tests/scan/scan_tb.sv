@@ -39,10 +39,12 @@ module scan_tb;
 
   // SHIFT AND COMPARE
   // After k clock edges the output must show the bit driven k - LENGTH edges
-  // earlier, inverted where the chain inverts. The walking one gives the length seen.
+  // earlier, inverted where the chain inverts. The first change after the zeros
+  // gives the length seen, whatever the polarity.
   int errors [CHAINS];
   int first_error [CHAINS];
   int arrival [CHAINS];
+  logic flushed [CHAINS];                // output once the zeros fill the chain
 
   initial begin
     int edges;
@@ -67,7 +69,9 @@ module scan_tb;
       @(negedge scan_clk);
       edges = shift + 1;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (arrival[chain] < 0 && edges > ONE && scan_out[chain] === !INVERT[chain]) begin
+        if (edges == ONE) begin
+          flushed[chain] = scan_out[chain];
+        end else if (edges > ONE && arrival[chain] < 0 && !$isunknown(flushed[chain]) && scan_out[chain] !== flushed[chain]) begin
           arrival[chain] = edges - ONE;
         end
         if (edges >= LENGTH[chain] && scan_out[chain] !== (stream[chain][edges - LENGTH[chain]] ^ INVERT[chain])) begin
@@ -83,8 +87,9 @@ module scan_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       verdict = errors[chain] == 0 && arrival[chain] == LENGTH[chain] ? "PASS" : "FAIL";
       failed += verdict == "FAIL";
-      $display("chain %0d: length %0d, %s, one out after %0d shifts, %0d of %0d bits wrong%s: %s",
-               chain, LENGTH[chain], INVERT[chain] ? "inverting" : "not inverting", arrival[chain],
+      $display("chain %0d: length %0d, %s, %s, %0d of %0d bits wrong%s: %s",
+               chain, LENGTH[chain], INVERT[chain] ? "inverting" : "not inverting",
+               arrival[chain] < 0 ? "one not seen" : $sformatf("one out after %0d shifts", arrival[chain]),
                errors[chain], SHIFTS - LENGTH[chain] + 1,
                errors[chain] ? $sformatf(" from shift %0d", first_error[chain]) : "", verdict);
     end
