@@ -22,6 +22,7 @@ CHECKS = [
     ("floorplan and scan targets", "check-floorplan"),
     ("lane constraints and taps", "early-lane"),
     ("top constraints and taps", "early-convolver"),
+    ("scan shift of all chains, and its failure on crossed chains", "scan"),
 ]
 
 
