@@ -4,7 +4,7 @@ source flow/common.tcl
 # From the clock tree on, setup is repaired at the slow corner and hold at the fast
 # one, in one session with both loaded.
 proc read_corner_views {} {
-  global kit_tech_lef synth_flavors macro_lefs macro_libs repair_corners
+  global kit_tech_lef synth_flavors macro_lefs repair_corners
   read_lef $kit_tech_lef
   foreach lef [kit_cell_lefs $synth_flavors] {
     read_lef $lef
@@ -17,10 +17,20 @@ proc read_corner_views {} {
     foreach lib [kit_cell_libs $synth_flavors $kit_corner] {
       read_liberty -corner $corner $lib
     }
-    foreach lib $macro_libs {
+    foreach lib [corner_macro_libs $kit_corner] {
       read_liberty -corner $corner $lib
     }
   }
+}
+
+# A level whose macros have a timing view for each corner lists them in
+# macro_corner_libs. Other levels read the same views at every corner.
+proc corner_macro_libs {kit_corner} {
+  global macro_libs macro_corner_libs
+  if {[info exists macro_corner_libs]} {
+    return [dict get $macro_corner_libs $kit_corner]
+  }
+  return $macro_libs
 }
 
 # Clock wires are estimated on the layer that carries the tree, not by the kit's
@@ -35,12 +45,12 @@ proc set_clock_wires {} {
 # Shift is timed beside functional operation, because it joins the two clock trees
 # in one clock and keeps the hold checks of the ports.
 proc read_modes {} {
-  global sdc_shift repair_corners synth_flavors macro_libs
+  global sdc_shift repair_corners synth_flavors
   set_mode func
   read_constraints
   set_mode shift
   dict for {corner kit_corner} $repair_corners {
-    define_scene shift_$corner -mode shift -liberty [concat [kit_cell_libs $synth_flavors $kit_corner] $macro_libs]
+    define_scene shift_$corner -mode shift -liberty [concat [kit_cell_libs $synth_flavors $kit_corner] [corner_macro_libs $kit_corner]]
   }
   read_sdc $sdc_shift
   constraints_hook
