@@ -15,14 +15,16 @@ CHECKS = [
     ("four-state check fails on a planted fault", "test-xcheck-bad"),
     ("clock gating of disabled lanes", "gating"),
     ("gating check fails on a wrong lane list", "test-gating-bad"),
-    ("lane testbench in sign-off", "bench-lane"),
-    ("top testbench in sign-off", "bench-convolver"),
+    ("lane testbench and mutants in sign-off", "bench-lane"),
+    ("top testbench and mutants in sign-off", "bench-convolver"),
     ("lane flow through placement", "place-lane"),
     ("lane placed netlist equal to the RTL", "eqcheck"),
     ("floorplan and scan targets", "check-floorplan"),
     ("lane constraints and taps", "early-lane"),
     ("top constraints and taps", "early-convolver"),
-    ("scan shift of all chains, and its failure on crossed chains", "scan"),
+    # CI shifts the placed lane netlist, whose chains are those of the routed one,
+    # so that it does not wait for the lane's routing.
+    ("scan shift of all chains, and its failure on crossed chains", "scan SCAN_LANE_NETLIST=build/lane/7_place.v"),
 ]
 
 
@@ -33,19 +35,20 @@ def main():
     passed = 0
     failed = 0
     for name, target in CHECKS:
-        if only and target not in only:
+        words = target.split()
+        if only and words[0] not in only:
             continue
-        log = log_dir / f"{target}.log"
+        log = log_dir / f"{words[0]}.log"
         start = time.time()
         with open(log, "w") as output:
-            result = subprocess.run(["make", target], stdout=output, stderr=subprocess.STDOUT)
+            result = subprocess.run(["make"] + words, stdout=output, stderr=subprocess.STDOUT)
         seconds = time.time() - start
         if result.returncode == 0:
             passed += 1
-            print(f"PASS {target:24s} {seconds:6.0f} s  {name}", flush=True)
+            print(f"PASS {words[0]:24s} {seconds:6.0f} s  {name}", flush=True)
         else:
             failed += 1
-            print(f"FAIL {target:24s} {seconds:6.0f} s  {name}  (log: {log})", flush=True)
+            print(f"FAIL {words[0]:24s} {seconds:6.0f} s  {name}  (log: {log})", flush=True)
             print("".join(log.read_text().splitlines(keepends=True)[-15:]), flush=True)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
