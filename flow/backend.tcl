@@ -68,28 +68,42 @@ proc open_backend_stage {name} {
 }
 
 # PORT BUFFERS
-# Every input port that switches drives a buffer or an inverter alone, so that the
-# parent sees one known load. Clocks and the scan enable are left to the tree and to
-# the design repair.
-proc buffer_input_ports {buffer_cell skip} {
+# Every port that switches meets a buffer or an inverter alone, so that the parent
+# sees one known load or driver. Clocks and the scan enable are left to the tree and
+# to the design repair.
+proc repeater {master_name} {
+  set cell [lindex [get_lib_cells */$master_name] 0]
+  expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
+}
+
+proc buffer_bare_ports {buffer_cell skip} {
   set added 0
   foreach bterm [[block] getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip || $net eq "NULL"} {
+    if {[$bterm getName] in $skip || $net eq "NULL"} {
       continue
     }
     set bare 0
     foreach iterm [$net getITerms] {
-      set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
-      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
-        set bare 1
+      set input [$iterm isInputSignal]
+      if {($input && [$bterm getIoType] eq "INPUT") || (!$input && [$bterm getIoType] eq "OUTPUT")} {
+        if {![repeater [[[$iterm getInst] getMaster] getName]]} {
+          set bare 1
+        }
       }
     }
-    if {$bare} {
-      set name [regsub -all {\W} [$bterm getName] _]_port
-      set_dont_touch [insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name $name -net_name $name]
-      incr added
+    if {!$bare} {
+      continue
     }
+    set name [regsub -all {\W} [$bterm getName] _]_port
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name $name -net_name $name]
+    } else {
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] \
+        -buffer_name $name -net_name $name]
+    }
+    set_dont_touch $buffer
+    incr added
   }
   return $added
 }

@@ -24,25 +24,38 @@ estimate_parasitics -placement
 
 # BALANCE
 # In shift both pins carry one clock, and the ports count from the mean arrival over
-# both trees. The small lane_clk tree is therefore brought to the mean arrival of the
-# core_clk tree at SS by buffers between its pin and its root.
+# both trees. The lane_clk tree is brought close to the mean arrival of the core_clk
+# tree at SS by buffers between its pin and its root, but kept a little ahead of it,
+# which leaves hold slack both for inputs into lane-clocked synchronizers and for the
+# outputs. A buffer that moves the gap away from that lead is taken out again.
+proc clock_gap {} {
+  global cts_reference_clock cts_balanced_clock repair_corners
+  set corner [lindex [dict keys $repair_corners] 0]
+  expr {[mean_clock_arrival $cts_reference_clock $corner] - [mean_clock_arrival $cts_balanced_clock $corner]}
+}
+
 set balanced_port [get_name [get_property [get_clocks $cts_balanced_clock] sources]]
-set slow_corner [lindex [dict keys $repair_corners] 0]
-for {set count 0} {$count <= $cts_balance_buffers} {incr count} {
-  set gap [expr {[mean_clock_arrival $cts_reference_clock $slow_corner] - [mean_clock_arrival $cts_balanced_clock $slow_corner]}]
-  puts [format "balance: %s is %.1f ps before %s after %d buffers" $cts_balanced_clock $gap $cts_reference_clock $count]
-  if {$gap < $cts_balance_tolerance} {
-    break
-  }
+set gap [clock_gap]
+set count 0
+while {$gap > $cts_balance_lead} {
   if {$count == $cts_balance_buffers} {
     error "$cts_balanced_clock stays [format %.1f $gap] ps early after $count buffers"
   }
   set root_net [get_name [get_nets -of_objects [get_ports $balanced_port]]]
   set buffer [insert_buffer -buffer_cell $cts_balance_buffer -net $root_net \
     -buffer_name ${balanced_port}_balance -net_name ${balanced_port}_balance]
-  set_dont_touch $buffer
   estimate_parasitics -placement
+  set next_gap [clock_gap]
+  if {abs($next_gap - $cts_balance_lead) > abs($gap - $cts_balance_lead)} {
+    remove_buffers $buffer
+    estimate_parasitics -placement
+    break
+  }
+  set_dont_touch $buffer
+  set gap $next_gap
+  incr count
 }
+puts [format "balance: %s is %.1f ps before %s after %d buffers" $cts_balanced_clock [clock_gap] $cts_reference_clock $count]
 
 # REPAIR
 repair_design_hook
@@ -50,10 +63,11 @@ repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 
 # PORT BUFFERS
-# Repair buffers most inputs. The few that still reach a register straight from the
-# pin, such as the asynchronous reset, get a buffer of their own.
-set added [buffer_input_ports $port_buffer [concat $clock_ports [list $scan_enable_port]]]
-puts "8_cts: $added input ports buffered"
+# Repair buffers most inputs. Those that still reach a register or a gate straight
+# from the pin, such as the asynchronous reset, and outputs driven by gates get a
+# buffer of their own.
+set added [buffer_bare_ports $port_buffer [concat $clock_ports [list $scan_enable_port]]]
+puts "8_cts: $added ports buffered"
 detailed_placement
 check_placement
 global_connect

@@ -88,12 +88,13 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_layers M4-M5
 set cts_max_skew 40
-# LANE_CLK is delayed at its root to the mean arrival of CORE_CLK, within the tolerance
+# LANE_CLK is delayed at its root to arrive about the lead (ps) ahead of the mean of
+# CORE_CLK, well within the 30 ps that sign-off allows port registers around the mean
 set cts_reference_clock CORE_CLK
 set cts_balanced_clock LANE_CLK
 set cts_balance_buffer BUFx4_ASAP7_75t_L
 set cts_balance_buffers 12
-set cts_balance_tolerance 10
+set cts_balance_lead 15
 
 # REPAIR AFTER THE TREE
 # Setup at SS, hold at FF with a margin for the flat timing of the top, which reads
@@ -101,7 +102,7 @@ set cts_balance_tolerance 10
 set repair_corners {slow SS fast FF}
 set repair_setup_margin 0
 set repair_hold_margin 10
-set port_buffer BUFx4_ASAP7_75t_R    ;# on inputs that still reach a register from the pin
+set port_buffer BUFx4_ASAP7_75t_R    ;# on ports that still meet a register or a gate
 
 # GLOBAL ROUTE
 # Share of each layer's tracks that the global router leaves for the detailed router
