@@ -7,6 +7,11 @@ faults they could show. Each row gives the failing case, its severity, what
 changed, and the test or run that covers it. The second round (rows S1 to S4)
 was done on paper only, with nothing run.
 
+Every bench run named below passes at commit 6d8a942, in the sign-off
+command's bench check and in the project's own Verilator runs. The gating test
+and the model's unit tests pass at the same commit. Rows marked "not run yet"
+wait for the routed top.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 9 29 22
