@@ -13,6 +13,7 @@ module convolver_tb;
   localparam int RESYNC_SKIP_LIMIT = 64;
   localparam int RESYNC_WINDOW = 160;          // in-order outputs after a resync mark before it lapses
   localparam int FIRST_OUTPUT_LIMIT = 12;      // lane edges from a reset release to the first output
+  localparam int FIFO_OUTPUTS = 8;             // outputs an output FIFO holds when it is full
 
   // EVENT CODES
   localparam int LANE_RESET_LOW = 1;
@@ -26,6 +27,8 @@ module convolver_tb;
   localparam int EPOCH_MARK = 9;
   localparam int FIRST_OUTPUT = 10;
   localparam int STATUS_CHECK = 11;
+  localparam int DELIVERED_CHECK = 12;
+  localparam int KEPT_CHECK = 13;
 
   // DUT
   logic                   core_clk = 1'b0;
@@ -292,6 +295,11 @@ module convolver_tb;
       end
       FIRST_OUTPUT: first_output_state[argument] = 1;
       STATUS_CHECK: check_status_now(word[52:48], argument[4:0]);
+      DELIVERED_CHECK: check_delivered(argument, int'(word[63:48]));
+      KEPT_CHECK: begin
+        kept_armed[argument] = 1'b1;
+        kept[argument] = 0;
+      end
       default: begin
         $display("ERROR unknown event code %0d", code);
         failures++;
@@ -355,6 +363,7 @@ module convolver_tb;
   // slot s lengthens that period by s cycles.
   int  slot0_edge = 5;
   bit  late_due = 1'b0;
+  int  second_edge = 0;                        // second strobe of mode 4, in the idle cycles
   bit  strobe_sent_off = 1'b0;
 
   always @(posedge core_clk) begin
@@ -369,6 +378,7 @@ module convolver_tb;
     if (!core_live) begin
       slot0_edge = 5;
       late_due = 1'b0;
+      second_edge = 0;
     end else begin
       upcoming = core_count + 1;
       if (late_due) begin
@@ -387,6 +397,17 @@ module convolver_tb;
              end
           2: if (upcoming == slot0_edge) begin
                late_due = 1'b1;
+             end
+          // Slot 3 owes three idle cycles after slot 8, and a strobe in the
+          // second of them starts nine cycles again.
+          4: if (second_edge == 0 && upcoming == slot0_edge + 3) begin
+               frame_strobe = 1'b1;
+               second_edge = upcoming + 7;
+             end else if (second_edge != 0 && upcoming == second_edge) begin
+               frame_strobe = 1'b1;
+               strobe_mode = 0;
+               second_edge = 0;
+               slot0_edge = upcoming + 9;
              end
           default: if (upcoming == slot0_edge) begin
                frame_strobe = (strobe_mode == 0);
@@ -463,6 +484,8 @@ module convolver_tb;
   int  measured [LANES];
   real first_time [LANES];
   real last_time [LANES];
+  bit  kept_armed [LANES];                     // counting outputs kept through a clock stop
+  int  kept [LANES];
 
   initial begin
     for (int k = 0; k < LANES; k++) begin
@@ -477,6 +500,8 @@ module convolver_tb;
       since_assert[k] = 0;
       since_release[k] = 0;
       measured[k] = 0;
+      kept_armed[k] = 1'b0;
+      kept[k] = 0;
     end
   end
 
@@ -497,6 +522,32 @@ module convolver_tb;
     if (lane_errors[k] == 6) begin
       $display("ERROR lane %0d: further errors of this epoch not shown, lane no longer compared", k);
       unchecked[k] = 1'b1;
+    end
+  endtask
+
+  // A lane whose clock was stopped long enough delivers the outputs its full
+  // FIFO kept, all in order, and then jumps past the ones that were dropped.
+  task automatic count_kept(int k, bit in_order);
+    if (!kept_armed[k]) begin
+      return;
+    end
+    if (in_order) begin
+      kept[k]++;
+    end else begin
+      kept_armed[k] = 1'b0;
+      if (kept[k] != FIFO_OUTPUTS) begin
+        lane_error(k, $sformatf("%0d outputs in order after the clock stop, expected the %0d of a full FIFO",
+                                kept[k], FIFO_OUTPUTS));
+      end
+    end
+  endtask
+
+  task automatic check_delivered(int k, int index);
+    if (epoch_pending[k] || unchecked[k] || held[k] != 0) begin
+      lane_error(k, $sformatf("cycle %0d: the delivered outputs cannot be counted here", cycle_index));
+    end else if (pointer[k] != index) begin
+      lane_error(k, $sformatf("cycle %0d: delivered up to index %0d, expected up to index %0d",
+                              cycle_index, pointer[k], index));
     end
   endtask
 
@@ -583,6 +634,7 @@ module convolver_tb;
 
     if (resync[k]) begin
       if (held[k] == 0 && value_of(k, pointer[k]) == value) begin
+        count_kept(k, 1'b1);
         pointer[k]++;
         matched[k]++;
         resync_seen[k]++;
@@ -590,6 +642,9 @@ module convolver_tb;
           resync[k] = 1'b0;
         end
       end else begin
+        if (held[k] == 0) begin
+          count_kept(k, 1'b0);
+        end
         hold[k][held[k]] = value;
         held[k]++;
         if (held[k] == 4) begin
@@ -600,8 +655,10 @@ module convolver_tb;
     end
 
     if (value_of(k, pointer[k]) != value) begin
+      count_kept(k, 1'b0);
       lane_error(k, $sformatf("output index %0d: expected %08h, got %08h", pointer[k], value_of(k, pointer[k]), value));
     end else begin
+      count_kept(k, 1'b1);
       matched[k]++;
     end
     pointer[k]++;
@@ -707,6 +764,9 @@ module convolver_tb;
       if (status_expected[24 + k] && !unchecked[k] && tail > TAIL_LIMIT) begin
         lane_error(k, $sformatf("%0d expected outputs were never delivered (index %0d of %0d)",
                                 tail, pointer[k], entries[k]));
+      end
+      if (kept_armed[k]) begin
+        lane_error(k, $sformatf("%0d outputs in order after the last clock stop, and none dropped", kept[k]));
       end
       $display("lane %0d: %0d outputs delivered, %0d compared equal", k, delivered[k], matched[k]);
     end
