@@ -18,23 +18,26 @@ QUEUE_SEGMENTS = 256 // (1 + 6 * CLUSTERS)
 MIN_LENGTH = 8
 
 # Event codes in events.hex. Codes 1 to 8 are the ones the bench was specified
-# with, 9 to 11 are added here.
+# with, 9 to 13 are added here.
 LANE_RESET_LOW = 1
 LANE_RESET_HIGH = 2
 LANE_CLOCK_STOP = 3
 LANE_CLOCK_START = 4
-STROBE_MODE = 5          # 0 in phase, 1 one cycle early, 2 one cycle late, 3 missing
+STROBE_MODE = 5          # 0 in phase, 1 one cycle early, 2 one cycle late, 3 missing, 4 twice
 MEASURE_START = 6
 MEASURE_END = 7
 RUN_END = 8
 EPOCH_MARK = 9           # outputs delivered from here on start at entry [63:48] of lane [47:40]
 FIRST_OUTPUT = 10        # the lane must deliver soon after its next reset release
 STATUS_CHECK = 11        # status bits [4:0] must equal the argument where [52:48] is set
+DELIVERED_CHECK = 12     # lane [47:40] has delivered exactly the entries before [63:48]
+KEPT_CHECK = 13          # lane [47:40] restarts its clock: a full FIFO's outputs follow in order
 
 STROBE_IN_PHASE = 0
 STROBE_EARLY = 1
 STROBE_LATE = 2
 STROBE_MISSING = 3
+STROBE_TWICE = 4         # three cycles late, then again in the added idle cycles
 
 # Margin in instants, beyond the specification's 8, by which every segment
 # reaches its queue ahead of its takeover.
@@ -303,6 +306,15 @@ class Case:
                  self.random.randint(-slope, slope), self.random.randint(-slope, slope))
                 for _ in range(PAIRS)]
 
+    def saturating_pairs(self):
+        """Some gains start at full scale and ramp further out, so that the
+        accumulators clamp at both ends."""
+        pairs = self.pairs(gain=2047, slope=2047)
+        for p in range(0, PAIRS, 4):
+            pairs[p] = (2047, -2048, 2047, -2048)
+            pairs[p + 2] = (-2048, 2047, -2048, 2047)
+        return pairs
+
     def segment(self, lane, length, pairs=None):
         self.lane_flight[lane].append(length)
         return segment_packet(lane, length, pairs or self.pairs())
@@ -419,19 +431,39 @@ class Case:
             self.traffic(4)
         self.event(LANE_RESET_HIGH, k)
 
-    def stop_lane_clock(self, k, instants):
+    def stop_lane_clock(self, k, instants, lead=20, kept=False):
         self.model.lane_resync(k)
-        self.traffic(20)
+        self.traffic(lead)
         self.event(LANE_CLOCK_STOP, k)
         self.traffic(instants)
         self.event(LANE_CLOCK_START, k)
+        if kept:
+            self.event(KEPT_CHECK, k)
         if instants > 10:
             self.lane_overflow |= 1 << k
 
     def strobe(self, mode):
         self.event(STROBE_MODE, mode)
-        if mode in (STROBE_EARLY, STROBE_LATE):
+        if mode in (STROBE_EARLY, STROBE_LATE, STROBE_TWICE):
             self.strobe_error = 1
+
+    # START LEVELS
+
+    def group(self, instants, fillers):
+        """Sample instants and then filler beats back to back, after an idle
+        bus. Fillers write the enables again, which changes nothing."""
+        for _ in range(instants):
+            for beat in sample_beats(self.samples()):
+                self.cycle(beat)
+        for _ in range(fillers):
+            self.cycle(enable_packet(self.enable_next)[0])
+
+    def delivered(self, lanes, counts=None):
+        """Lane k must have delivered exactly its first counts[k] entries, by
+        default all that the model holds, since the model runs in stream order."""
+        for k in lanes:
+            count = len(self.model.outputs[k]) if counts is None else counts[k]
+            self.event(DELIVERED_CHECK, k | count << 8)
 
     def start_lanes(self, lanes, first_lengths):
         """Queue a first segment for each lane, then enable them together."""
@@ -600,6 +632,7 @@ def segments():
         case.burst(case.segment(0, length, case.pairs(slope=2047)))
     for length in [8, 16, 8, 13, 8]:
         case.burst(case.segment(1, length, case.pairs(gain=2047, slope=2047)))
+    case.burst(case.segment(1, 12, case.saturating_pairs()))
     case.burst(case.segment(2, 30) + case.segment(3, 40))
     case.traffic(SEGMENT_MARGIN + 2)
     case.burst(enable_packet(0b1111))
@@ -693,6 +726,32 @@ def segments():
     case.burst(enable_packet(0b10001111))
     case.auto = {0, 1, 2, 3, 7}
     case.traffic(80, slots=2)
+
+    # a staged segment holds its queue space until it takes over: lanes 4 and
+    # 5 each get two segments back to back with the staging file empty, so
+    # that the transfer of the first meets the queue writes of the second,
+    # then eight more, and the next one no longer fits
+    case.flush(slots=2)
+    case.burst(clear_packet())
+    case.start_lanes([4, 5], [300, 300])
+    case.traffic(12, slots=2)
+    for k in (4, 5):
+        case.burst(case.segment(k, 20) + case.segment(k, 20))
+        case.traffic(2, slots=2)
+    for _ in range(QUEUE_SEGMENTS - 2):
+        for k in (4, 5):
+            case.burst(case.segment(k, 20))
+        case.traffic(1, slots=2)
+    case.traffic(20, slots=2)
+    case.check_status()
+    for k in (4, 5):
+        case.burst(case.segment(k, 20))
+        case.lane_flight[k] = []
+        case.traffic(20, slots=2)
+        case.check_status()
+        case.burst(clear_packet())
+    case.burst(enable_packet(0b10001111))
+    case.traffic(20, slots=2)
     case.auto = set()
     return case
 
@@ -779,6 +838,16 @@ def strobe():
     case.traffic(30, slots=2)
     case.check_status()
     case.traffic(30, slots=2)
+
+    # a second strobe in the idle cycles that the first one added
+    case.strobe(STROBE_TWICE)
+    case.traffic(30, slots=2)
+    case.check_status()
+    case.flush(slots=2)
+    case.burst(clear_packet())
+    case.strobe_error = 0
+    case.traffic(30, slots=2)
+    case.check_status()
     return case
 
 
@@ -786,21 +855,65 @@ def fifos():
     case = Case('fifos', 8)
     case.power_up()
     case.filler = case.delays_filler
-    case.start_lanes([0, 6], [100, 120])
-    case.auto = {0, 6}
-    case.lengths = (200, 300)
-    case.threshold = 260
+    case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
+    case.auto = set(range(LANES))
+    case.lengths = (400, 600)
+    case.threshold = 500
     case.traffic(60)
 
-    # output FIFO overflow on lane 6
-    case.stop_lane_clock(6, 40)
-    case.traffic(60)
+    # output FIFO overflow on every lane, three times, so that the read
+    # pointer stops at different places
+    for turn in range(3):
+        for k in range(LANES):
+            case.stop_lane_clock(k, 14, lead=6, kept=True)
+            case.traffic(turn + k % 3)
+    case.traffic(40)
 
     # underflow: slow input, and single instants that leave one output waiting
     case.traffic(40, idle=3)
     for gap in (6, 9, 14, 30):
         case.traffic(1)
         case.idle(gap)
+    case.traffic(40)
+
+    # start levels after an empty period: two instants and four fillers are
+    # taken and both outputs delivered, two instants alone are not taken
+    lanes = range(LANES)
+    case.flush()
+    case.traffic(4)
+    case.idle(60)
+    case.group(2, 4)
+    case.idle(60)
+    case.delivered(lanes)
+    before = [len(case.model.outputs[k]) for k in lanes]
+    case.group(2, 0)
+    case.idle(60)
+    case.delivered(lanes, before)
+    case.group(0, 4)
+    case.idle(60)
+    case.delivered(lanes)
+
+    # lane resets released with the lane clocks stopped: one output reaches
+    # each FIFO before the clocks run again, and waits there for a second
+    for k in lanes:
+        case.event(LANE_CLOCK_STOP, k)
+    case.idle(4)
+    for k in lanes:
+        case.event(LANE_RESET_LOW, k)
+    case.idle(8)
+    for k in lanes:
+        case.event(LANE_RESET_HIGH, k)
+    case.idle(8)
+    before = [len(case.model.outputs[k]) for k in lanes]
+    case.group(1, 6)
+    case.idle(40)
+    for k in lanes:
+        case.event(LANE_CLOCK_START, k)
+    case.idle(60)
+    case.delivered(lanes, before)
+    case.group(1, 6)
+    case.idle(60)
+    case.delivered(lanes)
     case.traffic(40)
 
     # ingest overflow: sample beats on every cycle, the last thing in the run
