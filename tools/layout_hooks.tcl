@@ -15,3 +15,8 @@ proc constraints_hook {} {
 proc repair_design_hook {} {
   repair_design -case_ports
 }
+
+# Routing layers for the given nets, which both routers keep to
+proc route_on_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
