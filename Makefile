@@ -6,6 +6,7 @@ include verify.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
   cts-lane global-route-lane fill-lane route-lane gds-lane views-lane final-lane \
+  trees-convolver cts-convolver global-route-convolver fill-convolver route-convolver \
   gate-lane gate-convolver eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
   test-gate-checks clean FORCE
 
@@ -113,6 +114,19 @@ build/lane/views/lane.lef: build/lane/views/lane_ss.lib ;
 
 LANE_VIEWS := build/lane/views/lane.lef build/lane/views/lane_ss.lib build/lane/views/lane_tt.lib build/lane/views/lane_ff.lib
 
+# TOP BACK END
+# The clock trunk and trees, repair on them in a session of its own, global route,
+# fillers and detailed route. From the trees on, the partitions are timed by the
+# routed lane's view of each corner.
+CONVOLVER_BACKEND := flow/backend.tcl build/lane/views/lane_ss.lib build/lane/views/lane_ff.lib
+$(eval $(call layout_rules,convolver,8_trees,flow/convolver/cts.tcl,build/convolver/7_place.odb $(CONVOLVER_BACKEND)))
+$(eval $(call layout_rules,convolver,8_cts,flow/convolver/repair.tcl,build/convolver/8_trees.odb $(CONVOLVER_BACKEND)))
+$(eval $(call layout_rules,convolver,9_global_route,flow/global_route.tcl,build/convolver/8_cts.odb $(CONVOLVER_BACKEND)))
+$(eval $(call layout_rules,convolver,10_fill,flow/fill.tcl,build/convolver/9_global_route.odb $(CONVOLVER_BACKEND)))
+$(eval $(call layout_rules,convolver,11_route,flow/detail_route.tcl,build/convolver/10_fill.odb $(CONVOLVER_BACKEND)))
+
+build/convolver/11_route.v build/convolver/11_route.spef: build/convolver/11_route.odb ;
+
 # LANE ABSTRACT
 # LEF and SS Liberty of the placed lane, for the top
 build/lane/abstract.inputs: FORCE flow/lane/abstract.tcl build/lane/7_place.odb $(settings_lane)
@@ -138,6 +152,11 @@ final-lane: gds-lane views-lane
 synth-convolver: build/convolver/1_synth.v
 floorplan-convolver: build/convolver/3_pdn.odb
 place-convolver: build/convolver/7_place.odb
+trees-convolver: build/convolver/8_trees.odb
+cts-convolver: build/convolver/8_cts.odb
+global-route-convolver: build/convolver/9_global_route.odb
+fill-convolver: build/convolver/10_fill.odb
+route-convolver: build/convolver/11_route.odb
 gate-lane: build/lane/gate_func.pass build/lane/gate_shift.pass
 gate-convolver: build/convolver/gate_func.pass build/convolver/gate_shift.pass
 
