@@ -355,12 +355,23 @@ carry it east to the die centre, where an H-tree splits it into eight branches
 that end at the eight lane gates, each at its partition's ``core_clk`` pin. The
 four bank gates sit beside their history SRAMs and drive only those three SRAM
 clock pins. The trajectory gate sits at the H-tree root and drives a balanced
-branch to the eight trajectory SRAMs. SRAM clock pins are brought to about
-400 ps at SS by short buffer chains after the gates, because an earlier SRAM
-clock fails hold on every read bit (the SRAM view is typical only and does not
-speed up at FF). The top's own registers hang on a tree tapped from the trunk,
-balanced so that registers on paths to and from the partitions arrive near the
-partitions' mean flop arrival.
+branch to the eight trajectory SRAMs. The top's own registers hang on a tree
+tapped from the trunk, balanced so that registers on paths to and from the
+partitions arrive near the partitions' mean flop arrival, which is about 345 ps
+at SS (the trunk's 212 ps and the lane's own tree of 133 ps).
+
+SRAM clock pins arrive about 100 ps before the top's registers at SS (about
+245 ps), set by a buffer at each SRAM clock pin and short delay chains after the
+gates. An SRAM clock much earlier than that fails hold on every read bit, since
+the SRAM view is typical only and does not speed up at FF. One as late as the
+registers fails the SRAM's own 50 ps of hold on every input at FF. The 400 ps
+first planned here assumed registers at 550 ps. With SRAM clocks at 400 ps and
+registers at 380 ps, 811 SRAM input pins missed hold at FF by up to 81 ps.
+
+Each ``lane_clk`` pin is delayed to the arrival at its partition's ``core_clk``
+pin, because shift mode drives one clock onto both pins and the lane's two trees
+were balanced against each other. The core reset pin follows the trunk to the
+lane gates' enable registers, which it clears at once.
 
 Each gate's enable register sits beside its gate with nothing between its Q and
 the EN pin, and its D is computed one cycle earlier. SE is ``scan_en`` on all
@@ -407,7 +418,9 @@ sequencer, hold registers and serializer at the centre, and the trunk.
 Partitions are twice as tall as wide at 57% utilization, so 26,000 cells at
 about 0.16 um2 give roughly 60 by 120 um. Plain channels are 12 um or less.
 Partitions route on M1 to M6 and keep a third of the M6 tracks free for the
-top; the top routes to M7, with power on M8 and M9.
+top; the top routes to M7, with power on M8 and M9. The gap between a partition
+row and its SRAM row holds four placement rows between the two halos, for the
+lane gates at the partition pins.
 
 Power
 -----

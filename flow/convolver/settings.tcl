@@ -29,7 +29,7 @@ set floor_partition_pattern {lanes*partition}
 set floor_partition_channel 12.0     ;# plain channel between partitions
 set floor_core_margin 2.16           ;# um from die to core, eight rows
 set floor_outline_step 0.54
-set floor_partition_gap 4.32         ;# partition row to SRAM row
+set floor_partition_gap 5.40         ;# partition row to SRAM row: two halos and four rows
 set floor_sram_channel 6.48          ;# logic channel between a facing pair
 set floor_strip_least 10.8           ;# central strip between the SRAM rows
 set floor_spine_utilization 0.45     ;# top cells over the spine's free rows
@@ -101,3 +101,72 @@ set scan_exclude_names [list {*_sync.stage_q\[0\]*}]
 set place_signoff_aim 1
 set place_density 0.6
 set place_setup_margin 0
+
+# TIMING VIEWS AFTER PLACEMENT
+# From the clock tree on, the partitions are timed by the routed lane's view of each
+# corner. The placed abstract's LEF stays, because it closes M1 to M5 and the lane's
+# own two thirds of M6 over every partition.
+set macro_corner_libs [dict create \
+  SS [list $kit_sram_lib build/lane/views/lane_ss.lib] \
+  FF [list $kit_sram_lib build/lane/views/lane_ff.lib]]
+
+# CLOCK TRUNK
+# Placed buffers carry core_clk from its pin along the spine's centre line to the die
+# centre, where an H-tree splits it to the eight lane gates at the partition pins.
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_root_buffer BUFx16f_ASAP7_75t_L
+set lane_gate_cell ICGx4_ASAP7_75t_L
+set trunk_spacing 70.0               ;# um between trunk buffers west of the root
+set trunk_layers M6-M7
+set trunk_ndr_width 0.032            ;# the minimum, since 64 nm is illegal on M6 and M7
+set trunk_ndr_spacing 0.064          ;# twice the minimum
+set bank_gate_offset 2.0             ;# um from the centre line towards the gate's SRAM row
+
+# The core reset pin follows the trunk to the lane gates' enable registers.
+set reset_trunk_port core_rst_n
+set reset_buffer BUFx8_ASAP7_75t_L
+
+# SRAM CLOCKS
+# Delay buffers after each bank gate and after the trajectory gate bring the SRAM
+# clock pins to a set lead over the top's registers at SS, while the gates stay early
+# on the trunk. The lead keeps the SRAMs' own 50 ps of hold on every input at FF and
+# the read hold into the registers at SS.
+set sram_clock_lead 100
+set sram_latency_tolerance 10
+set sram_driver BUFx12f_ASAP7_75t_L
+set sram_leaf BUFx12f_ASAP7_75t_L    ;# at each SRAM clock pin, which loads it with about 20 fF
+set sram_delay_buffer BUFx2_ASAP7_75t_R
+set sram_delay_buffers 16            ;# most buffers a branch may take
+
+# REGISTER AND INGEST TREES
+# The top's registers hang on a tree from a tap at the trunk root, and a delay at the
+# tap brings their mean arrival at SS to the partitions' mean flop arrival. IN_CLK
+# gets a tree of its own from its pin.
+set cts_buffers {BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_layers M4-M5
+set cts_max_skew 30
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_delay_buffers 16
+set cts_balance_tolerance 10
+set cts_reference_clock CORE_CLK
+set cts_ingest_clock IN_CLK
+
+# LANE CLOCKS
+# Each lane_clk pin is delayed at SS to its partition's core_clk pin, because shift
+# mode drives one clock onto both and the lane's own trees were balanced that way.
+set lane_clock_buffer BUFx4_ASAP7_75t_L
+
+# REPAIR AFTER THE TREES
+# Setup at SS and hold at FF, in both modes
+set repair_corners {slow SS fast FF}
+set repair_setup_margin 0
+set repair_hold_margin 10
+set port_buffer BUFx4_ASAP7_75t_R
+
+# GLOBAL ROUTE
+set route_adjustments {M2-M7 0.25}
+
+# FILL
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
