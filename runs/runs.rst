@@ -50,11 +50,23 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - not run
      - not read
      - not read
+   * - lane-route-1
+     - e56ae2b
+     - GDS and views
+     - +27.9
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 26,077
+     - 4,156
 
 Records
 -------
 
 - ``first-placement.rst``: first synthesis and placement of both levels, the
   choice of four clusters, and the top's long parser paths.
+- ``lane-route-1.rst``: the lane's clock trees, routing, GDS and views, the lead
+  of LANE_CLK over CORE_CLK, port buffers, and hold repair on extracted routes.
 - ``top-parser-pipeline.rst``: the top's parser paths registered, from -111.5
   to +22.0 ps.
