@@ -7,6 +7,7 @@ include verify.mk
 .PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
   cts-lane global-route-lane fill-lane route-lane gds-lane views-lane final-lane \
   trees-convolver cts-convolver global-route-convolver fill-convolver route-convolver \
+  clock-reports test-clock-reports \
   gate-lane gate-convolver eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
   test-gate-checks clean FORCE
 
@@ -126,6 +127,40 @@ $(eval $(call layout_rules,convolver,10_fill,flow/fill.tcl,build/convolver/9_glo
 $(eval $(call layout_rules,convolver,11_route,flow/detail_route.tcl,build/convolver/10_fill.odb $(CONVOLVER_BACKEND)))
 
 build/convolver/11_route.v build/convolver/11_route.spef: build/convolver/11_route.odb ;
+
+# CLOCK REPORTS
+# The trunk report gives the clock arrival at the partition pins, the SRAM clock pins
+# and the top's flops, and the gate report the slack of the 13 gate enables. Both
+# read the routed top unless REPORT_STAGE names another stage, and fail on a figure
+# past its limit.
+REPORT_STAGE ?= 11_route
+CLOCK_REPORTS := trunk_report gate_report
+
+# $(1) report, $(2) stage, $(3) log
+clock_report = FLOW_STAGE=$(2) $(call layout_run,convolver,flow/convolver/$(1).tcl,,$(3),)
+
+define clock_report_rules
+build/convolver/$(1)_$$(REPORT_STAGE).inputs: FORCE flow/convolver/$(1).tcl build/convolver/$$(REPORT_STAGE).odb $$(settings_convolver) $$(CONVOLVER_BACKEND)
+	$$(stamp)
+
+build/convolver/$(1)_$$(REPORT_STAGE).rpt: build/convolver/$(1)_$$(REPORT_STAGE).inputs
+	$$(call clock_report,$(1),$$(REPORT_STAGE),build/convolver/$(1)_$$(REPORT_STAGE).log) || \
+	  { grep "^$(1):" build/convolver/$(1)_$$(REPORT_STAGE).log; tail -3 build/convolver/$(1)_$$(REPORT_STAGE).log; exit 1; }
+	grep "^$(1):" build/convolver/$(1)_$$(REPORT_STAGE).log
+endef
+$(foreach report,$(CLOCK_REPORTS),$(eval $(call clock_report_rules,$(report))))
+
+clock-reports: $(foreach report,$(CLOCK_REPORTS),build/convolver/$(report)_$(REPORT_STAGE).rpt)
+
+# Both must fail on the placed top, which has no trunk yet.
+test-clock-reports: build/convolver/7_place.odb
+	@mkdir -p build/clock_reports_bad
+	@for report in $(CLOCK_REPORTS); do \
+	  log=build/clock_reports_bad/$$report.log; \
+	  if $(call clock_report,$$report,7_place,$$log); then echo "the $$report passed the placed top"; exit 1; fi; \
+	  grep -q "^Error: .*$$(echo $$report | tr _ ' ')" $$log || { echo "the $$report stopped for another reason"; tail -5 $$log; exit 1; }; \
+	  echo "on the placed top, $$(grep '^Error: ' $$log | sed 's/^Error: [^,]*, [0-9]* //')"; \
+	done
 
 # LANE ABSTRACT
 # LEF and SS Liberty of the placed lane, for the top

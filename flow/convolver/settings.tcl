@@ -165,6 +165,12 @@ set repair_setup_margin 0
 set repair_hold_margin 10
 set port_buffer BUFx4_ASAP7_75t_R
 
+# REPORTS
+# Clock budgets at SS that the trunk report holds the layout to
+set trunk_limit 245                  ;# pin to partition core_clk pins
+set spread_limit 30                  ;# among the eight partition pins
+set insertion_limit 595              ;# pin to any flop, partitions' own trees included
+
 # GLOBAL ROUTE
 set route_adjustments {M2-M7 0.25}
 
