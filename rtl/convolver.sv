@@ -94,6 +94,7 @@ module convolver
 
   // RESETS
   logic core_reset_n;
+  logic core_reset_any_n;
   logic in_copy_reset_n;
   logic in_side_rst_n;
   logic in_reset_n;
@@ -104,6 +105,7 @@ module convolver
     .in_clk          (in_clk),
     .in_rst_n        (in_rst_n),
     .core_reset_n    (core_reset_n),
+    .core_reset_any_n (core_reset_any_n),
     .in_copy_reset_n (in_copy_reset_n),
     .in_side_rst_n   (in_side_rst_n),
     .in_reset_n      (in_reset_n)
@@ -188,6 +190,7 @@ module convolver
   ) sequencer (
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
+    .check_reset_n (core_reset_any_n),
     .frame_strobe  (frame_strobe),
     .instant_ready (instant_ready),
     .ingest_level  (ingest_level),
@@ -247,6 +250,7 @@ module convolver
   ) history (
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
+    .check_reset_n (core_reset_any_n),
     .scan_en       (scan_en),
     .take          (take),
     .instant       (instant),

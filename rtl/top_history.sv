@@ -6,6 +6,7 @@ module top_history
 ) (
   input  logic                                core_clk,
   input  logic                                core_reset_n,
+  input  logic                                check_reset_n,     // low while any reset stage is asserted, for assertions
   input  logic                                scan_en,
 
   // SCHEDULE
@@ -227,12 +228,12 @@ module top_history
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : latency_checks
     for (genvar s = 0; s < SLICES; s++) begin : reads
-      read_edge : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+      read_edge : assert property (@(posedge core_clk) disable iff (check_reset_n !== 1'b1)
         $past(write_sampled, c + 1 + 2 * s) == ((|access_q[s].chip_enable) & ~access_q[s].write_enable
                                                  & (access_q[s].cluster == CLUSTER_BITS'(c))));
     end
     for (genvar i = 0; i < INPUTS; i++) begin : inputs
-      launch_edge : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+      launch_edge : assert property (@(posedge core_clk) disable iff (check_reset_n !== 1'b1)
         $past(write_sampled, c + 3 + i) == launch_select[c][i]);
     end
   end

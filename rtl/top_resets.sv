@@ -5,6 +5,7 @@ module top_resets (
   input  logic in_clk,
   input  logic in_rst_n,
   output logic core_reset_n,       // core logic
+  output logic core_reset_any_n,   // low while any stage of the core chain holds the reset
   output logic in_copy_reset_n,    // core copy of the probe reset
   output logic in_side_rst_n,      // asynchronous, both pins
   output logic in_reset_n          // probe-side logic
@@ -16,7 +17,8 @@ module top_resets (
   reset_sync core_sync (
     .clk         (core_clk),
     .reset_n_in  (core_rst_n),
-    .reset_n_out (core_reset_n)
+    .reset_n_out (core_reset_n),
+    .reset_n_any (core_reset_any_n)
   );
 
   reset_sync in_copy_sync (

@@ -6,6 +6,7 @@ module top_sequencer
 ) (
   input  logic                                core_clk,
   input  logic                                core_reset_n,
+  input  logic                                check_reset_n,     // low while any reset stage is asserted, for assertions
   input  logic                                frame_strobe,
 
   // INSTANT
@@ -78,7 +79,7 @@ module top_sequencer
     end
   end
 
-  slot_zero_check : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  slot_zero_check : assert property (@(posedge core_clk) disable iff (check_reset_n !== 1'b1)
     slot_zero_q == (~idling_q & (slot_q == 4'd0)));
 
   // HAND-OVER
