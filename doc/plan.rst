@@ -472,9 +472,11 @@ the status bits. Its runs:
    * - enables
      - a lane disabled and re-enabled in traffic, also during a transfer
    * - strobe
-     - strobe early, late and missing
+     - strobe early, late and missing, and a second strobe in the idle cycles
+       that a late one added
    * - fifos
-     - output FIFO overflow and underflow, ingest overflow
+     - output FIFO overflow on every lane (its clock stopped), underflow, the
+       start levels of the ingest and output FIFOs, ingest overflow
 
 A separate test of ours probes inside the design: with six lanes disabled from
 power-up through reset, their partition ``core_clk`` pins never toggle, while
