@@ -442,6 +442,12 @@ LANE_CLK chain per partition, two CORE_CLK chains and one IN_CLK chain at the
 top. Flops are swapped after the floorplan and stitched by location after the
 first global placement.
 
+No chain ends on a stage of a synchronizer. A chain that would end on one ends
+on its last other flop instead, because the scan output would otherwise load a
+stage that must feed its next stage alone. The stitch finds the later stages as
+flops of the same clock that an earlier stage feeds through buffers and
+inverters.
+
 Verification
 ------------
 

@@ -14,6 +14,45 @@ foreach inst [[block] getInsts] {
   dict lappend domains $source $inst
 }
 
+# SYNCHRONIZER STAGES
+# No chain may end on a stage of a synchronizer, since the scan output would then
+# load a stage that must feed its next stage alone. First stages are found as in the
+# scan swap, and a later stage is a flop of the same clock that a stage feeds through
+# buffers and inverters alone.
+set fed {}
+set stages {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  if {[matches_any $scan_exclude_names [string map {\\ ""} [$inst getName]]] || [synchronizer_first_stage $inst]} {
+    lappend stages $inst
+  }
+  set source [data_source_register $inst]
+  if {$source ne ""} {
+    dict lappend fed $source $inst
+  }
+}
+
+set synchronizer_stages {}
+while {[llength $stages] > 0} {
+  set stages [lassign $stages inst]
+  if {[dict exists $synchronizer_stages $inst]} {
+    continue
+  }
+  dict set synchronizer_stages $inst 1
+  if {![dict exists $fed $inst]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  foreach next [dict get $fed $inst] {
+    if {[clock_source [$next findITerm CLK]] eq $clock} {
+      lappend stages $next
+    }
+  }
+}
+puts "scan stitch: [dict size $synchronizer_stages] synchronizer stages"
+
 # ORDER BY LOCATION
 # A domain is cut into as many strips as it has chains, each with the same number of
 # flops, from west to east. Inside a strip the chain climbs and descends columns of
@@ -116,6 +155,20 @@ foreach {domain chains} $scan_chains {
     error "no scan flop on $domain"
   }
   foreach chain [location_order [dict get $domains $domain] $chains $scan_column_width] {
+    # The last flop that is no synchronizer stage moves to the end of the chain.
+    set last [expr {[llength $chain] - 1}]
+    while {$last >= 0 && [dict exists $synchronizer_stages [lindex $chain $last]]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      error "chain $index holds synchronizer stages alone"
+    }
+    if {$last < [llength $chain] - 1} {
+      set moved [lindex $chain $last]
+      set chain [linsert [lreplace $chain $last $last] end $moved]
+      puts "scan chain $index ends on [$moved getName], moved past [expr {[llength $chain] - 1 - $last}] synchronizer stages"
+    }
+
     if {[llength $chain] > $scan_max_length} {
       error "chain $index holds [llength $chain] flops, over $scan_max_length"
     }
