@@ -35,23 +35,23 @@ define layout_stage
 endef
 
 # EQUIVALENCE
-# $(1) level, $(2) netlist. The reference is the RTL without the scan outputs, the
-# netlist a copy without them, and the scan enable is held at 0. eqcheck takes no path
-# through a link and no input in its own folder, so it runs in the real folder with
-# the inputs one below.
+# $(1) level, $(2) netlist, $(3) run folder under build/$(1). The reference is the RTL
+# without the scan outputs, the netlist a copy without them, and the scan enable is
+# held at 0. eqcheck takes no path through a link and no input in its own folder, so
+# it runs in the real folder with the inputs one below.
 EQUIVALENCE_TOOLS := tools/tools.mk tools/strip_ports.py
 
 define prove_equivalence
-	@rm -rf build/$(1)/equivalence
-	@mkdir -p build/$(1)/equivalence/in
+	@rm -rf build/$(1)/$(3)
+	@mkdir -p build/$(1)/$(3)/in
 	@gatesyn ref --top $(call query,$(1),design_top) --threads $(FLOW_THREADS) \
 	  $(foreach lib,$(call query,$(1),libs),--lib $(lib)) \
 	  --remove-port $(call query,$(1),scan_out_port) \
-	  --findings build/$(1)/equivalence/in/ref.findings -o build/$(1)/equivalence/in/ref.v \
-	  -y $(call query,$(1),design_rtl_dir) $(call query,$(1),rtl) > build/$(1)/equivalence/ref.log 2>&1 || { cat build/$(1)/equivalence/ref.log; exit 1; }
+	  --findings build/$(1)/$(3)/in/ref.findings -o build/$(1)/$(3)/in/ref.v \
+	  -y $(call query,$(1),design_rtl_dir) $(call query,$(1),rtl) > build/$(1)/$(3)/ref.log 2>&1 || { cat build/$(1)/$(3)/ref.log; exit 1; }
 	@python3 tools/strip_ports.py --top $(call query,$(1),design_top) --port $(call query,$(1),scan_out_port) \
-	  $(2) build/$(1)/equivalence/in/net.v
-	@cp -r build/$(1)/stages build/$(1)/equivalence/in/stages
+	  $(2) build/$(1)/$(3)/in/net.v
+	@cp -r build/$(1)/stages build/$(1)/$(3)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -69,8 +69,8 @@ define prove_equivalence
 	  "threads: $(FLOW_THREADS)" \
 	  "budget_wall_s: 1200" \
 	  "report_json: 'report.json'" \
-	  > build/$(1)/equivalence/job.yaml
-	@cd "$$(realpath build/$(1)/equivalence)" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  > build/$(1)/$(3)/job.yaml
+	@cd "$$(realpath build/$(1)/$(3))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep "Verdict" eqcheck.log; exit $$status
 endef
 
@@ -79,8 +79,18 @@ build/lane/equivalence.inputs: FORCE build/lane/7_place.v build/lane/1_synth.v $
 	$(stamp)
 
 build/lane/equivalence.pass: build/lane/equivalence.inputs
-	$(call prove_equivalence,lane,build/lane/7_place.v)
+	$(call prove_equivalence,lane,build/lane/7_place.v,equivalence)
 	touch $@
 
-.PHONY: eqcheck
-eqcheck: build/lane/equivalence.pass
+# The routed netlist, which is handed off
+build/lane/equivalence_route.inputs: FORCE build/lane/11_route.v build/lane/1_synth.v $(wildcard rtl/*.sv) $(EQUIVALENCE_TOOLS)
+	$(stamp)
+
+build/lane/equivalence_route.pass: build/lane/equivalence_route.inputs
+	$(call prove_equivalence,lane,build/lane/11_route.v,equivalence_route)
+	touch $@
+
+.PHONY: eqcheck eqcheck-place eqcheck-route
+eqcheck-place: build/lane/equivalence.pass
+eqcheck-route: build/lane/equivalence_route.pass
+eqcheck: eqcheck-place eqcheck-route
