@@ -11,7 +11,7 @@ include verify.mk
   gate-lane gate-convolver eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
   test-gate-checks clean FORCE
 
-all: place-lane place-convolver eqcheck check-floorplan test-check-floorplan test-gate-checks
+all: place-lane place-convolver eqcheck-place check-floorplan test-check-floorplan test-gate-checks
 
 # INPUT STAMPS
 # A stamp holds the sums of a stage's inputs and the tool versions, and is rewritten
