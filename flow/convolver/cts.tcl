@@ -416,13 +416,23 @@ proc mean_arrival {pins clock} {
   expr {$total / [llength $pins]}
 }
 
-# Buffers after a driver until the mean arrival at the pins reaches the target
+# Buffers after a driver until the mean arrival at the pins reaches the target. The
+# last buffer is taken out again where it leaves the mean further off than before.
 proc delay_to {driver pins clock target tolerance cell most name} {
+  set before ""
   for {set count 0} {1} {incr count} {
     set mean [mean_arrival $pins $clock]
     if {$mean >= $target - $tolerance} {
+      if {$before ne "" && $mean - $target > $target - $before} {
+        unset_dont_touch $last
+        remove_buffers $last
+        set ::trunk_cells [lrange $::trunk_cells 0 end-1]
+        estimate_parasitics -placement
+        return [list [expr {$count - 1}] [mean_arrival $pins $clock]]
+      }
       return [list $count $mean]
     }
+    set before $mean
     if {$count == $most} {
       error "$name stays at [format %.1f $mean] ps after $count buffers, against $target"
     }
@@ -434,6 +444,7 @@ proc delay_to {driver pins clock target tolerance cell most name} {
       -location [list $x $y] -buffer_name ${name}_delay -net_name ${name}_delay]
     set_dont_touch $cells
     set_dont_touch $buffer
+    set last $buffer
     lappend ::trunk_cells [[block] findInst [get_full_name $buffer]]
     estimate_parasitics -placement
   }
