@@ -234,5 +234,47 @@ test-gate-checks: build/lane/6_scan_stitch.odb build/convolver/6_scan_stitch.odb
 	done
 	@echo "the gate fails each bad case on each planted fault"
 
+# HAND-OFF VIEWS
+# Copies of a routed level's views in build/LEVEL/handoff: abstract, Liberty and SPEF
+# by corner, GDS, netlist and the constraints of each mode. The kit has one set of
+# extraction rules, so the route stage's SPEF serves all three corners.
+.PHONY: views handoff-lane handoff-convolver
+
+handoff_copy = @mkdir -p $(@D) && cp $< $@
+
+# $(1) level. The abstract and Liberty come first, so that a level without them stops
+# before anything else is built.
+define handoff_rules
+handoff_$(1) := $$(addprefix build/$(1)/handoff/,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).gds $(1).v \
+  $(1)_ss.spef $(1)_tt.spef $(1)_ff.spef $(1)_func.sdc $(1)_shift.sdc common.sdc)
+
+build/$(1)/handoff/$(1).lef: build/$(1)/views/$(1).lef
+	$$(handoff_copy)
+
+build/$(1)/handoff/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
+	$$(handoff_copy)
+
+build/$(1)/handoff/$(1).gds: build/$(1)/$(1).gds
+	$$(handoff_copy)
+
+build/$(1)/handoff/$(1).v: build/$(1)/11_route.v
+	$$(handoff_copy)
+
+build/$(1)/handoff/$(1)_%.spef: build/$(1)/11_route.spef
+	$$(handoff_copy)
+
+build/$(1)/handoff/%.sdc: constraints/%.sdc
+	$$(handoff_copy)
+
+handoff-$(1): $$(handoff_$(1))
+	@echo "handoff-$(1): $$(words $$^) views in build/$(1)/handoff"
+endef
+
+# The top has no abstract or timing views yet, so its hand-off stops there.
+$(eval $(call handoff_rules,lane))
+$(eval $(call handoff_rules,convolver))
+
+views: handoff-lane handoff-convolver
+
 clean:
 	rm -rf build/lane build/convolver
