@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver \
-  scan scan-lane scan-convolver test-scan-bad
+  scan scan-lane scan-convolver test-scan-bad slvt test-slvt-bad
 
 # MODEL
 test-model:
@@ -85,6 +85,23 @@ test-scan-bad: $(SCAN_LANE_NETLIST)
 	@echo "the scan check fails the two crossed chains"
 
 scan: scan-lane scan-convolver test-scan-bad
+
+# SLVT SHARE
+# The final netlist of each level, and the whole chip of eight lanes and the top,
+# against the share of SLVT cells that synthesis is held to.
+slvt_check = python3 flow/check_slvt.py --limit $(call query,convolver,slvt_share_max) \
+  --flavor-tags "$(call query,convolver,kit_flavor_tag)" --skip "$(call query,convolver,physical_cells)"
+
+slvt: build/lane/11_route.v build/convolver/11_route.v
+	$(slvt_check) lane=build/lane/11_route.v convolver=build/convolver/11_route.v
+
+# A lane of two SLVT cells in three, twice in a top of one RVT buffer, must fail
+# both alone and in the chip.
+test-slvt-bad:
+	@mkdir -p build
+	@if $(slvt_check) lane=tests/cases/slvt_bad/lane.v convolver=tests/cases/slvt_bad/convolver.v > build/slvt_bad.log; then \
+	  cat build/slvt_bad.log; echo "the SLVT check passed netlists over the limit"; exit 1; fi
+	@grep "^FAIL lane: SLVT 66.7%" build/slvt_bad.log && grep "^FAIL chip: SLVT 57.1%" build/slvt_bad.log
 
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.

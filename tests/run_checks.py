@@ -15,6 +15,7 @@ CHECKS = [
     ("four-state check fails on a planted fault", "test-xcheck-bad"),
     ("clock gating of disabled lanes", "gating"),
     ("gating check fails on a wrong lane list", "test-gating-bad"),
+    ("SLVT check fails on netlists over the share", "test-slvt-bad"),
     ("lane testbench and mutants in sign-off", "bench-lane"),
     ("top testbench and mutants in sign-off", "bench-convolver"),
     ("lane flow through placement", "place-lane"),
