@@ -1,8 +1,10 @@
 """Stream a routed DEF to GDS with the layouts of its cells, by the platform's layer map.
 
 Run by KLayout: klayout -zz -rd def=D -rd out=O -rd tech=LYT -rd lefs="..." -rd cells="..." -r flow/gds.py
+An optional -rd blackboxes="PATTERN ..." names cells that have no layout and stay empty.
 """
 
+import fnmatch
 import sys
 
 import pya
@@ -13,6 +15,7 @@ import pya
 def_file = globals()["def"]
 lefs = lefs.split()
 cell_files = cells.split()
+empty_allowed = globals().get("blackboxes", "").split()
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
@@ -23,14 +26,19 @@ options.lefdef_config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cells()[0]
+
+# A hardened block's GDS holds its own copies of the kit's cells, which are taken
+# once, from the file that comes first.
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in cell_files:
-    layout.read(path)
+    layout.read(path, cell_options)
 
 # Every cell placed in the design must have come with a layout.
 empty = []
 for index in top.called_cells():
     cell = layout.cell(index)
-    if cell.is_empty() or cell.is_ghost_cell():
+    if (cell.is_empty() or cell.is_ghost_cell()) and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty_allowed):
         empty.append(cell.name)
 if empty:
     print(f"gds: {len(empty)} cells without a layout, such as {', '.join(sorted(empty)[:5])}")

@@ -11,11 +11,9 @@ foreach lef [split $::env(PICTURE_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # PICTURE
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+# Without a window the display controls take no effect, so the options go with the
+# image itself: no supply nets and no M8 or M9.
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+  $::env(PICTURE_FILE)
