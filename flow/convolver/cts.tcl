@@ -496,8 +496,8 @@ set inner [partition_tree_latency $partition_view [get_property [lindex $partiti
 set register_target [expr {$pin_arrival + $inner}]
 puts [format "balance: partition pins at %.1f ps, their flops %.1f ps later" $pin_arrival $inner]
 lassign [delay_to $register_tap $register_pins $cts_reference_clock $register_target $cts_balance_tolerance \
-  $cts_delay_buffer $cts_delay_buffers register_tap] count mean
-puts [format "balance: top registers at %.1f ps after %d buffers, aimed at %.1f ps" $mean $count $register_target]
+  $cts_delay_buffer $cts_delay_buffers register_tap] count register_mean
+puts [format "balance: top registers at %.1f ps after %d buffers, aimed at %.1f ps" $register_mean $count $register_target]
 
 # SRAM BRANCHES
 # The SRAM clock pins lead the registers, which read them and write them, by a fixed
@@ -524,12 +524,33 @@ foreach {buffer lane_pin core_pin} $lane_clock_buffers {
   puts [format "balance: %s reaches its partition at %.1f ps after %d buffers, against %.1f ps" $port $mean $count $target]
 }
 
-# The trees are fixed and saved. Timing repair follows in a session of its own,
-# which reads the constraints on the finished trees.
+# INGEST TREE
+# In shift one clock drives every pin, and the ports count from the mean arrival over
+# all registers, so the IN_CLK tree is delayed from its pin to the top's register
+# mean.
+set in_net [port_net $in_clock_port]
+lassign [centre_of [lindex [$in_net getBTerms] 0]] x y
+set in_root [buffer_net $cts_delay_buffer $in_net [expr {$x + 1.0}] $y ${in_clock_port}_root]
+set_dont_touch [get_cells [$in_root getName]]
+estimate_parasitics -placement
+set in_sinks [all_registers -clock_pins -edge_triggered -clock [get_clocks $cts_ingest_clock]]
+lassign [delay_to $in_root $in_sinks $cts_ingest_clock $register_mean $cts_balance_tolerance \
+  $cts_delay_buffer $cts_delay_buffers $in_clock_port] count in_mean
+puts [format "balance: %s registers at %.1f ps after %d buffers, against %.1f ps" $cts_ingest_clock $in_mean $count $register_mean]
+
+# The trees are fixed and saved, and every net that they were built with is kept from
+# later repairs, which would otherwise buffer the long branches for slew. Timing
+# repair follows in a session of its own, which reads the constraints on the
+# finished trees.
 detailed_placement
 foreach inst [concat $trunk_cells $moved_cells] {
   $inst setPlacementStatus FIRM
 }
+set clock_nets [lmap inst $trunk_cells { [output_net $inst] getName }]
+foreach port $clock_ports {
+  lappend clock_nets [[port_net $port] getName]
+}
+set_dont_touch [get_nets [lsort -unique $clock_nets]]
 check_placement
 global_connect
 save_stage 8_trees

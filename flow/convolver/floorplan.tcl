@@ -70,9 +70,8 @@ set core [[block] getCoreArea]
 set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 set core_top [um [$core yMax]]
-proc place_macro {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [dbu $x] [dbu $y]
+proc place_block {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
@@ -83,9 +82,9 @@ for {set column 0} {$column < $rows_per_side} {incr column} {
 foreach inst $partitions index [lsearch -all $partitions *] {
   set column [expr {$index % $rows_per_side}]
   if {$index < $rows_per_side} {
-    place_macro $inst [lindex $columns $column] [expr {$core_top - $partition_height}] R0
+    place_block $inst [lindex $columns $column] [expr {$core_top - $partition_height}] R0
   } else {
-    place_macro $inst [lindex $columns $column] $core_y MX
+    place_block $inst [lindex $columns $column] $core_y MX
   }
 }
 
@@ -139,9 +138,12 @@ if {$previous_east > $core_x + $core_width} {
   error "SRAM row runs past the core: [join $positions { }]"
 }
 
+# Each row moves away from its partitions onto the pitch of the SRAMs' M4 pins, so
+# that the tool leaves it there and the gap keeps its placement rows.
+set pin_pitch [um [[[[ord::get_db] getTech] findLayer $floor_pin_layer_ew] getPitch]]
 set sram_rows [list \
-  [expr {$core_top - $partition_height - $floor_partition_gap - $sram_height}] \
-  [expr {$core_y + $partition_height + $floor_partition_gap}]]
+  [expr {floor(($core_top - $partition_height - $floor_partition_gap - $sram_height) / $pin_pitch) * $pin_pitch}] \
+  [expr {ceil(($core_y + $partition_height + $floor_partition_gap) / $pin_pitch) * $pin_pitch}]]
 set history_per_row [expr {[llength $history] / 2}]
 foreach y $sram_rows side {0 1} {
   set row_trajectory [lrange $trajectory [expr {$side * $rows_per_side}] [expr {($side + 1) * $rows_per_side - 1}]]
@@ -153,7 +155,7 @@ foreach y $sram_rows side {0 1} {
       set row_history [lassign $row_history inst]
     }
     set orient [expr {$slot % 2 ? "R0" : "MY"}]
-    place_macro $inst $x $y $orient
+    place_block $inst $x $y $orient
   }
 }
 

@@ -26,7 +26,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* 
 # spine between them: an SRAM row under each partition row and the top's logic in
 # the strip between the SRAM rows.
 set floor_partition_pattern {lanes*partition}
-set floor_partition_channel 12.0     ;# plain channel between partitions
+set floor_partition_channel 11.958   ;# plain channel between partitions, leaving columns on the M5 pitch
 set floor_core_margin 2.16           ;# um from die to core, eight rows
 set floor_outline_step 0.54
 set floor_partition_gap 5.40         ;# partition row to SRAM row: two halos and four rows
@@ -141,7 +141,7 @@ set sram_delay_buffers 16            ;# most buffers a branch may take
 # REGISTER AND INGEST TREES
 # The top's registers hang on a tree from a tap at the trunk root, and a delay at the
 # tap brings their mean arrival at SS to the partitions' mean flop arrival. IN_CLK
-# gets a tree of its own from its pin.
+# gets a tree of its own from its pin, delayed to the same mean.
 set cts_buffers {BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_wire_layer M5
@@ -176,3 +176,9 @@ set route_adjustments {M2-M7 0.25}
 
 # FILL
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# GDS
+# The routed lane's GDS goes into the top's. The kit's SRAM has no layout and stays a
+# black box.
+set macro_gds {build/lane/lane.gds}
+set gds_blackboxes {fakeram_256x64}

@@ -41,8 +41,8 @@ foreach inst [[block] getInsts] {
 }
 set flop_pins {}
 foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks $cts_reference_clock]] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro] || [string match ICG* [get_property [get_property $cell liberty_cell] name]]} {
+  set master [get_property [get_property [get_cells -of_objects $pin] liberty_cell] name]
+  if {$master in [list $partition $kit_sram] || [string match ICG* $master]} {
     continue
   }
   lappend flop_pins $pin
@@ -82,6 +82,7 @@ foreach {scene kit_corner} $repair_corners {
 
   # DEEPEST FLOP
   # With the partitions' own trees from their timing views, the latest of all flops
+  # and SRAMs
   with_output_to_variable text {
     report_clock_latency -include_internal_latency -scene $scene -clock $cts_reference_clock
   }
@@ -121,7 +122,7 @@ foreach {scene kit_corner} $repair_corners {
     [lindex $earliest 1] [get_full_name [lindex $earliest 0]] [tcl::mathfunc::max {*}$flop_lates]]
   if {$kit_corner eq "SS"} {
     set pin_to_flop [expr {$deepest eq "" ? "" : max($deepest, [tcl::mathfunc::max {*}$flop_lates])}]
-    line "  latest flop: $deepest_pin"
+    line "  latest clock pin, partitions' flops included: $deepest_pin"
     line "  trunk to partition pins, latest: [format %.1f $worst] ps, [limit {trunk at SS} $worst $trunk_limit]"
     line "  spread at the partition pins: [format %.1f $spread] ps, [limit {spread at SS} $spread $spread_limit]"
     line "  pin to any flop, partitions' own trees included: [format %.1f $pin_to_flop] ps, [limit {pin to flop at SS} $pin_to_flop $insertion_limit]"
