@@ -7,7 +7,7 @@ include verify.mk
 .PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
   cts-lane global-route-lane fill-lane route-lane gds-lane views-lane final-lane \
   trees-convolver cts-convolver global-route-convolver fill-convolver route-convolver \
-  clock-reports test-clock-reports \
+  clock-reports test-clock-reports gds-convolver picture-convolver \
   gate-lane gate-convolver eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
   test-gate-checks clean FORCE
 
@@ -128,6 +128,23 @@ $(eval $(call layout_rules,convolver,11_route,flow/detail_route.tcl,build/convol
 
 build/convolver/11_route.v build/convolver/11_route.spef: build/convolver/11_route.odb ;
 
+build/convolver/gds.inputs: FORCE flow/gds.py build/convolver/11_route.def build/lane/lane.gds $(settings_convolver)
+	$(stamp)
+
+build/convolver/convolver.gds: build/convolver/gds.inputs
+	klayout -zz -rd def=build/convolver/11_route.def -rd out=$@ -rd tech=$(call query,convolver,kit_layout_tech) \
+	  -rd lefs="$(call query,convolver,lefs)" -rd cells="$(call query,convolver,gds) $(call query,convolver,macro_gds)" \
+	  -rd blackboxes="$(call query,convolver,gds_blackboxes)" -r flow/gds.py \
+	  > build/convolver/12_gds.log 2>&1 || { tail -20 build/convolver/12_gds.log; exit 1; }
+	grep -h "^gds:" build/convolver/12_gds.log
+
+# PICTURE
+# The routed top without its supply nets and the two top metals, for the README
+doc/images/convolver.png: build/convolver/11_route.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/convolver/11_route.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.6 \
+	  PICTURE_LEFS="$(call query,convolver,macro_lefs)" \
+	  openroad -exit -no_init flow/picture.tcl > build/convolver/picture.log 2>&1 || { tail -20 build/convolver/picture.log; exit 1; }
+
 # CLOCK REPORTS
 # The trunk report gives the clock arrival at the partition pins, the SRAM clock pins
 # and the top's flops, and the gate report the slack of the 13 gate enables. Both
@@ -192,6 +209,8 @@ cts-convolver: build/convolver/8_cts.odb
 global-route-convolver: build/convolver/9_global_route.odb
 fill-convolver: build/convolver/10_fill.odb
 route-convolver: build/convolver/11_route.odb
+gds-convolver: build/convolver/convolver.gds
+picture-convolver: doc/images/convolver.png
 gate-lane: build/lane/gate_func.pass build/lane/gate_shift.pass
 gate-convolver: build/convolver/gate_func.pass build/convolver/gate_shift.pass
 
