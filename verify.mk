@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver \
-  scan scan-lane scan-convolver test-scan-bad slvt test-slvt-bad
+  scan scan-lane scan-convolver test-scan-bad slvt test-slvt-bad signoff
 
 # MODEL
 test-model:
@@ -121,3 +121,36 @@ early-convolver: build/convolver/7_place.def
 # Every check runs even when an earlier one fails; the summary line counts them.
 check:
 	python3 tests/run_checks.py
+
+# SIGN-OFF
+# Every level is built to GDS and its hand-off views, the lane first, then each
+# level's whole sign-off run in turn, then our own scripts. Every step runs even
+# after a failure, but for a level's run without its GDS, and the summary lists each
+# step. A run that ends in SIGNOFF OPEN is not signed off and counts as failed.
+SIGNOFF_LEVELS := lane convolver
+SIGNOFF_SCRIPTS := eqcheck scan xcheck gating slvt clock-reports
+SIGNOFF_LOGS := build/make-signoff
+
+# $(1) step, $(2) command
+signoff_step = start=$$(date +%s); if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  printf '%s  %-20s %6d s\n' $$verdict $(1) $$(($$(date +%s) - start)) | tee -a $(SIGNOFF_LOGS)/summary.txt
+
+# $(1) level
+whole_signoff = grep -q "^PASS  gds-$(1) " $(SIGNOFF_LOGS)/summary.txt || { echo "$(1) has no GDS"; exit 1; }; \
+  signoff run signoff/$(1).toml -j $(FLOW_THREADS) --out build/signoff/$(1) | \
+  awk '{ print; last = $$0 } END { exit last !~ /^SIGNOFF PASS/ }'
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(call signoff_step,gds-$$level,$(MAKE) gds-$$level); \
+	  $(call signoff_step,handoff-$$level,$(MAKE) handoff-$$level); \
+	done
+	@for level in $(SIGNOFF_LEVELS); do $(call signoff_step,signoff-$$level,$(call whole_signoff,$$level)); done
+	@for script in $(SIGNOFF_SCRIPTS); do $(call signoff_step,$$script,$(MAKE) $$script); done
+	@echo
+	@for level in $(SIGNOFF_LEVELS); do tail -n 1 $(SIGNOFF_LOGS)/signoff-$$level.log; done
+	@failed=$$(grep -c "^FAIL" $(SIGNOFF_LOGS)/summary.txt); steps=$$(wc -l < $(SIGNOFF_LOGS)/summary.txt); \
+	  if [ $$failed != 0 ]; then echo "NOT SIGNED OFF: $$failed of $$steps steps failed, logs in $(SIGNOFF_LOGS)"; exit 1; fi; \
+	  echo "SIGNED OFF: all $$steps steps passed"
