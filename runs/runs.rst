@@ -60,6 +60,16 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0
      - 26,077
      - 4,156
+   * - lane-route-2
+     - d4c63ae
+     - GDS and views
+     - +22.5
+     - 0
+     - +12.9
+     - 11 tracks
+     - 0
+     - 26,088
+     - 4,113
 
 Records
 -------
@@ -68,5 +78,7 @@ Records
   choice of four clusters, and the top's long parser paths.
 - ``lane-route-1.rst``: the lane's clock trees, routing, GDS and views, the lead
   of LANE_CLK over CORE_CLK, port buffers, and hold repair on extracted routes.
+- ``lane-route-2.rst``: scan chains kept from ending on synchronizer stages,
+  which closes the lane's crossings check.
 - ``top-parser-pipeline.rst``: the top's parser paths registered, from -111.5
   to +22.0 ps.
