@@ -289,7 +289,6 @@ handoff-$(1): $$(handoff_$(1))
 	@echo "handoff-$(1): $$(words $$^) views in build/$(1)/handoff"
 endef
 
-# The top has no abstract or timing views yet, so its hand-off stops there.
 $(eval $(call handoff_rules,lane))
 $(eval $(call handoff_rules,convolver))
 
