@@ -90,7 +90,7 @@ build/lane/equivalence_route.pass: build/lane/equivalence_route.inputs
 	$(call prove_equivalence,lane,build/lane/11_route.v,equivalence_route)
 	touch $@
 
-.PHONY: eqcheck eqcheck-place eqcheck-route
-eqcheck-place: build/lane/equivalence.pass
-eqcheck-route: build/lane/equivalence_route.pass
-eqcheck: eqcheck-place eqcheck-route
+.PHONY: equivalence equivalence-place equivalence-route
+equivalence-place: build/lane/equivalence.pass
+equivalence-route: build/lane/equivalence_route.pass
+equivalence: equivalence-place equivalence-route
