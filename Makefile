@@ -8,10 +8,10 @@ include verify.mk
   cts-lane global-route-lane fill-lane route-lane gds-lane views-lane final-lane \
   trees-convolver cts-convolver global-route-convolver fill-convolver route-convolver \
   clock-reports test-clock-reports gds-convolver picture-convolver \
-  gate-lane gate-convolver eqcheck check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
+  gate-lane gate-convolver equivalence check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
   test-gate-checks clean FORCE
 
-all: place-lane place-convolver eqcheck-place check-floorplan test-check-floorplan test-gate-checks
+all: place-lane place-convolver equivalence-place check-floorplan test-check-floorplan test-gate-checks
 
 # INPUT STAMPS
 # A stamp holds the sums of a stage's inputs and the tool versions, and is rewritten

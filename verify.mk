@@ -128,7 +128,7 @@ check:
 # after a failure, but for a level's run without its GDS, and the summary lists each
 # step. A run that ends in SIGNOFF OPEN is not signed off and counts as failed.
 SIGNOFF_LEVELS := lane convolver
-SIGNOFF_SCRIPTS := eqcheck scan xcheck gating slvt clock-reports
+SIGNOFF_SCRIPTS := equivalence scan xcheck gating slvt clock-reports
 SIGNOFF_LOGS := build/make-signoff
 
 # $(1) step, $(2) command

@@ -19,7 +19,7 @@ CHECKS = [
     ("lane testbench and mutants in sign-off", "bench-lane"),
     ("top testbench and mutants in sign-off", "bench-convolver"),
     ("lane flow through placement", "place-lane"),
-    ("lane placed netlist equal to the RTL", "eqcheck-place"),
+    ("lane placed netlist equal to the RTL", "equivalence-place"),
     ("floorplan and scan targets", "check-floorplan"),
     ("lane constraints and taps", "early-lane"),
     ("top constraints and taps", "early-convolver"),
