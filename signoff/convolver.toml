@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/convolver/1_synth.v"
-def = "build/convolver/7_place.def"
+def = "build/convolver/11_route.def"
+gds = "build/convolver/convolver.gds"
 
 # MODES
 [[mode]]
