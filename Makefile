@@ -7,7 +7,7 @@ include verify.mk
 .PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
   cts-lane global-route-lane fill-lane route-lane gds-lane views-lane final-lane \
   trees-convolver cts-convolver global-route-convolver fill-convolver route-convolver \
-  clock-reports test-clock-reports gds-convolver picture-convolver \
+  clock-reports test-clock-reports gds-convolver picture-convolver views-convolver \
   gate-lane gate-convolver equivalence check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
   test-gate-checks clean FORCE
 
@@ -101,16 +101,17 @@ build/lane/lane.gds: build/lane/gds.inputs
 	grep -h "^gds:" build/lane/12_gds.log
 
 # One session a corner; the SS session also writes the LEF abstract
+# $(1) level, $(2) corner, $(3) its tag, $(4) further inputs
 define view_rules
-build/lane/views_$(1).inputs: FORCE flow/lane/views.tcl build/lane/11_route.odb build/lane/11_route.spef $$(settings_lane)
+build/$(1)/views_$(2).inputs: FORCE flow/$(1)/views.tcl build/$(1)/11_route.odb build/$(1)/11_route.spef $$(settings_$(1)) $(4)
 	$$(stamp)
 
-build/lane/views/lane_$(2).lib: build/lane/views_$(1).inputs
-	$$(call layout_stage,lane,flow/lane/views.tcl,views_$(1),,$(1))
+build/$(1)/views/$(1)_$(3).lib: build/$(1)/views_$(2).inputs
+	$$(call layout_stage,$(1),flow/$(1)/views.tcl,views_$(2),,$(2))
 endef
-$(eval $(call view_rules,SS,ss))
-$(eval $(call view_rules,TT,tt))
-$(eval $(call view_rules,FF,ff))
+$(eval $(call view_rules,lane,SS,ss))
+$(eval $(call view_rules,lane,TT,tt))
+$(eval $(call view_rules,lane,FF,ff))
 build/lane/views/lane.lef: build/lane/views/lane_ss.lib ;
 
 LANE_VIEWS := build/lane/views/lane.lef build/lane/views/lane_ss.lib build/lane/views/lane_tt.lib build/lane/views/lane_ff.lib
@@ -127,6 +128,14 @@ $(eval $(call layout_rules,convolver,10_fill,flow/fill.tcl,build/convolver/9_glo
 $(eval $(call layout_rules,convolver,11_route,flow/detail_route.tcl,build/convolver/10_fill.odb $(CONVOLVER_BACKEND)))
 
 build/convolver/11_route.v build/convolver/11_route.spef: build/convolver/11_route.odb ;
+
+# Hand-off views of the routed top, one session a corner
+$(eval $(call view_rules,convolver,SS,ss,$(CONVOLVER_BACKEND)))
+$(eval $(call view_rules,convolver,TT,tt,$(CONVOLVER_BACKEND) build/lane/views/lane_tt.lib))
+$(eval $(call view_rules,convolver,FF,ff,$(CONVOLVER_BACKEND)))
+build/convolver/views/convolver.lef: build/convolver/views/convolver_ss.lib ;
+CONVOLVER_VIEWS := build/convolver/views/convolver.lef build/convolver/views/convolver_ss.lib \
+  build/convolver/views/convolver_tt.lib build/convolver/views/convolver_ff.lib
 
 build/convolver/gds.inputs: FORCE flow/gds.py build/convolver/11_route.def build/lane/lane.gds $(settings_convolver)
 	$(stamp)
@@ -210,6 +219,7 @@ global-route-convolver: build/convolver/9_global_route.odb
 fill-convolver: build/convolver/10_fill.odb
 route-convolver: build/convolver/11_route.odb
 gds-convolver: build/convolver/convolver.gds
+views-convolver: $(CONVOLVER_VIEWS)
 picture-convolver: doc/images/convolver.png
 gate-lane: build/lane/gate_func.pass build/lane/gate_shift.pass
 gate-convolver: build/convolver/gate_func.pass build/convolver/gate_shift.pass

@@ -14,6 +14,8 @@ set macro_libs [list $kit_sram_lib build/lane/lane_ss.lib]
 set sdc_func constraints/convolver_func.sdc
 set sdc_shift constraints/convolver_shift.sdc
 set clock_ports {core_clk in_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 lane_clk4 lane_clk5 lane_clk6 lane_clk7}
+set asynchronous_inputs {core_rst_n in_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 lane_rst_n4 lane_rst_n5
+  lane_rst_n6 lane_rst_n7}
 
 # SYNTHESIS
 set synth_flavors {RVT LVT SLVT}
@@ -108,6 +110,7 @@ set place_setup_margin 0
 # own two thirds of M6 over every partition.
 set macro_corner_libs [dict create \
   SS [list $kit_sram_lib build/lane/views/lane_ss.lib] \
+  TT [list $kit_sram_lib build/lane/views/lane_tt.lib] \
   FF [list $kit_sram_lib build/lane/views/lane_ff.lib]]
 
 # CLOCK TRUNK
@@ -176,6 +179,10 @@ set route_adjustments {M2-M7 0.25}
 
 # FILL
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# VIEWS
+# Liberty at SS, TT and FF from the routed top, and the LEF abstract with the SS one
+set view_lef_corner SS
 
 # GDS
 # The routed lane's GDS goes into the top's. The kit's SRAM has no layout and stays a
