@@ -70,6 +70,16 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0
      - 26,088
      - 4,113
+   * - top-trunk-1
+     - 2ff0680
+     - GDS and views
+     - +101.3
+     - 0
+     - +19.0
+     - 0
+     - 0 (router)
+     - 25,715
+     - 69,664 with macros
 
 Records
 -------
@@ -80,5 +90,8 @@ Records
   of LANE_CLK over CORE_CLK, port buffers, and hold repair on extracted routes.
 - ``lane-route-2.rst``: scan chains kept from ending on synchronizer stages,
   which closes the lane's crossings check.
+- ``top-trunk.rst``: the top's clock trunk, gated SRAM branches and trees,
+  routing and GDS, the SRAM clocks' lead over the registers, and the macros put
+  on the routing tracks.
 - ``top-parser-pipeline.rst``: the top's parser paths registered, from -111.5
   to +22.0 ps.
