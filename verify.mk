@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver \
-  scan scan-lane scan-convolver test-scan-bad slvt test-slvt-bad signoff
+  scan scan-lane scan-convolver test-scan-bad slvt test-slvt-bad flat-timing signoff
 
 # MODEL
 test-model:
@@ -102,6 +102,39 @@ test-slvt-bad:
 	@if $(slvt_check) lane=tests/cases/slvt_bad/lane.v convolver=tests/cases/slvt_bad/convolver.v > build/slvt_bad.log; then \
 	  cat build/slvt_bad.log; echo "the SLVT check passed netlists over the limit"; exit 1; fi
 	@grep "^FAIL lane: SLVT 66.7%" build/slvt_bad.log && grep "^FAIL chip: SLVT 57.1%" build/slvt_bad.log
+
+# FLAT TIMING
+# The routed top with the routed lane in all eight partitions, the top's SPEF and
+# the lane's on each partition, timed with the top's constraints in each mode at SS
+# and FF, one session each. Reports are in build/flat/MODE_CORNER.rpt.
+FLAT_DIR := build/flat
+FLAT_RUNS := func_SS shift_SS func_FF shift_FF
+FLAT_PARTITIONS := $(foreach k,0 1 2 3 4 5 6 7,lanes[$(k)].partition)
+FLAT_NETLISTS := build/lane/11_route.v build/convolver/11_route.v
+FLAT_INPUTS := flow/flat_timing.tcl $(FLOW_COMMON) flow/convolver/settings.tcl $(wildcard constraints/*.sdc) \
+  $(FLAT_NETLISTS) build/convolver/11_route.spef build/lane/11_route.spef
+
+# $(1) mode, $(2) corner, $(3) output folder, $(4) partitions given the lane's SPEF,
+# $(5) constraints in place of the mode's own
+flat_timing = FLAT_DIR=$(3) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP_PARASITICS=build/convolver/11_route.spef \
+  FLAT_PARTITION_PARASITICS="$(foreach instance,$(4),$(instance)=build/lane/11_route.spef)" $(if $(5),FLAT_SDC=$(5)) \
+  $(call layout_run,convolver,flow/flat_timing.tcl,$(1),$(3)/$(1)_$(2).log,$(2))
+
+# $(1) mode, $(2) corner
+define flat_rules
+$(FLAT_DIR)/$(1)_$(2).inputs: FORCE $(FLAT_INPUTS)
+	$$(stamp)
+
+$(FLAT_DIR)/$(1)_$(2).pass: $(FLAT_DIR)/$(1)_$(2).inputs
+	$$(call flat_timing,$(1),$(2),$(FLAT_DIR),$(FLAT_PARTITIONS)) || \
+	  { grep "^flat_timing" $(FLAT_DIR)/$(1)_$(2).log; tail -3 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+	grep "^flat_timing" $(FLAT_DIR)/$(1)_$(2).log
+	touch $$@
+endef
+$(foreach run,$(FLAT_RUNS),$(eval $(call flat_rules,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).pass)
+	@grep -h "^flat_timing.*\(worst\|flops\|partition\|spread\|PASS\)" $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
 
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.
