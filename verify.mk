@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver \
-  scan scan-lane scan-convolver test-scan-bad slvt test-slvt-bad flat-timing signoff
+  scan scan-lane scan-convolver test-scan-bad slvt test-slvt-bad flat-timing test-flat-timing-bad signoff
 
 # MODEL
 test-model:
@@ -135,6 +135,24 @@ $(foreach run,$(FLAT_RUNS),$(eval $(call flat_rules,$(word 1,$(subst _, ,$(run))
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).pass)
 	@grep -h "^flat_timing.*\(worst\|flops\|partition\|spread\|PASS\)" $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
+
+# Both bad cases are timed in func at SS and must fail: one with lane 5's SPEF left
+# out, on its unannotated nets, and one whose SDC cuts the core period to 700 ps, on
+# setup slack.
+FLAT_BAD := $(FLAT_DIR)/bad
+test-flat-timing-bad: $(FLAT_INPUTS)
+	@rm -rf $(FLAT_BAD)
+	@mkdir -p $(FLAT_BAD)/spef $(FLAT_BAD)/period
+	@sed 's/^set core_period .*/set core_period 700/' constraints/convolver_func.sdc > $(FLAT_BAD)/period/convolver_func.sdc
+	@if $(call flat_timing,func,SS,$(FLAT_BAD)/spef,$(filter-out lanes[5].partition,$(FLAT_PARTITIONS))); then \
+	  echo "flat timing passed with lane 5's SPEF left out"; exit 1; fi
+	@grep "FAIL .* loaded nets without parasitics" $(FLAT_BAD)/spef/func_SS.log || \
+	  { echo "flat timing without lane 5's SPEF stopped for another reason"; tail -5 $(FLAT_BAD)/spef/func_SS.log; exit 1; }
+	@if $(call flat_timing,func,SS,$(FLAT_BAD)/period,$(FLAT_PARTITIONS),$(FLAT_BAD)/period/convolver_func.sdc); then \
+	  echo "flat timing passed a core period of 700 ps"; exit 1; fi
+	@grep "FAIL setup slack" $(FLAT_BAD)/period/func_SS.log || \
+	  { echo "flat timing at 700 ps stopped for another reason"; tail -5 $(FLAT_BAD)/period/func_SS.log; exit 1; }
+	@echo "flat timing fails a missing partition SPEF and a cut core period"
 
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.
