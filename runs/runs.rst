@@ -80,6 +80,16 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (router)
      - 25,715
      - 69,664 with macros
+   * - flat-timing-1
+     - 0c22108
+     - flat timing of both routed levels
+     - +16.1
+     - 0
+     - +13.2
+     - not run
+     - not run
+     - about 234,000
+     - not read
 
 Records
 -------
@@ -93,5 +103,8 @@ Records
 - ``top-trunk.rst``: the top's clock trunk, gated SRAM branches and trees,
   routing and GDS, the SRAM clocks' lead over the registers, and the macros put
   on the routing tracks.
+- ``flat-timing-1.rst``: the routed top with the routed lane in every
+  partition, timed flat in both modes at SS and FF, with the boundary paths and
+  the clock budgets across the levels.
 - ``top-parser-pipeline.rst``: the top's parser paths registered, from -111.5
   to +22.0 ps.
