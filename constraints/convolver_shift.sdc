@@ -37,10 +37,11 @@ set_max_delay 904 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # SYNCHRONIZERS AND INGEST WORDS
-# The first stage of every synchronizer is left out of scan, and every scan
-# flop takes its chain input in shift, so neither the first stages nor the D
-# pins behind the ingest FIFO hold anything that is shifted out. Their hold
-# against registers on another clock's tree is not checked. Chain paths end on
-# SI pins, and the ports keep their hold checks.
+# Both are false in shift by structure. A synchronizer's first stage is left
+# out of scan and drives only the D pin of the next stage (the sign-off
+# crossings check holds every synchronizer to that), and scan_en = 1 makes
+# every scan flop take SI, not D. Whatever a first stage or a D pin behind the
+# ingest FIFO captures in shift therefore reaches no chain and no port. Chain
+# paths end on SI pins, and the ports keep their hold checks.
 set_false_path -hold -from [all_registers] -to [get_cells {*_sync.stage_q[0]*}]
 set_false_path -hold -from [get_cells ingest.fifo.storage*] -to [get_pins -of_objects [all_registers] -filter "name == D"]

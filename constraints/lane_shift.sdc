@@ -32,7 +32,9 @@ set_max_delay 904 -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
 # SYNCHRONIZERS
-# The first stage of every synchronizer is left out of scan, so in shift it
-# holds nothing that is shifted out. Its hold against a register on the other
-# clock's tree is not checked, while the ports keep theirs.
+# False in shift by structure. A synchronizer's first stage is left out of
+# scan and drives only the D pin of the next stage (the sign-off crossings
+# check holds every synchronizer to that), and scan_en = 1 makes that stage
+# take SI, not D. What the first stage captures in shift reaches no chain and
+# no port. The ports keep their hold checks.
 set_false_path -hold -from [all_registers] -to [get_cells {*_sync.stage_q[0]*}]
