@@ -347,6 +347,24 @@ Clocks, modes and resets
   After its reset the write side therefore takes the read pointer as 0 until
   its copy of that pointer reads 0.
 
+Timing exceptions
+-----------------
+
+Every exception in ``constraints/`` carries its reason beside it. In short:
+
+- Crossings between clocks are bounded by ``set_max_delay
+  -ignore_clock_latency`` of one core period, with ``set_false_path -hold``,
+  because the clocks are asynchronous and meet only in synchronizers and FIFO
+  words read behind a synchronized pointer.
+- Reset pins are bounded the same way. They reach only reset synchronizers and
+  the registers that they clear at once.
+- ``scan_en`` is held by case analysis: 0 in ``func`` and 1 in ``shift``.
+- In ``shift``, hold into a synchronizer's first stage and into D pins behind
+  the ingest FIFO is not checked. Both are false by structure: the first stage
+  drives only the next stage's D pin, and with ``scan_en`` at 1 every scan flop
+  takes SI, so nothing captured there reaches a chain or a port.
+- The 13 gate enables have no exception.
+
 Clock trunk
 -----------
 
