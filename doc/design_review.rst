@@ -36,10 +36,12 @@ wait for the routed top.
        registers and the lanes' trajectory registers, at SS and at FF, since
        the SRAM view is typical only.
      - high
-     - SRAM clock pins get their own latency of about 400 ps through buffers
-       after each gate; the gates stay early.
+     - SRAM clock pins get their own latency through buffers after each gate,
+       about 100 ps before the top's registers at SS; the gates stay early. The
+       400 ps first set here assumed registers at 550 ps, and failed the SRAMs'
+       own input hold once the registers came to about 345 ps.
      - trunk report with SRAM clock-pin latencies; signoff hold at SS and FF
-       (not run yet)
+       (both pass on the routed top, top-trunk-1)
    * - R3
      - History not written since reset was read as valid data, so a cluster
        with delay 500 put unknown values on the lanes for 500 periods.
