@@ -157,10 +157,10 @@ test-flat-timing-bad: $(FLAT_INPUTS)
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.
 bench-lane:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants -j 6 --out build/signoff/check-lane-bench
+	signoff run signoff/lane.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/check-lane-bench
 
 bench-convolver:
-	signoff run signoff/convolver.toml --only lock,design,bench,mutants -j 6 --out build/signoff/check-convolver-bench
+	signoff run signoff/convolver.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/check-convolver-bench
 
 early-lane: build/lane/7_place.def
 	signoff run signoff/lane.toml --early build/lane/7_place.def --out build/signoff/check-lane-early

@@ -94,6 +94,9 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
 Records
 -------
 
+- ``rtl-freeze.rst``: the RTL freeze, what it rests on, and the surviving
+  mutants.
+
 - ``first-placement.rst``: first synthesis and placement of both levels, the
   choice of four clusters, and the top's long parser paths.
 - ``lane-route-1.rst``: the lane's clock trees, routing, GDS and views, the lead
