@@ -8,9 +8,8 @@ set_layers
 set_clock_wires
 
 # Cells of the trunk, the gates, the SRAM branches and the lane clock paths, which
-# are fixed once placed, and the trunk's nets
+# are fixed once placed
 set trunk_cells {}
-set trunk_nets {}
 set moved_cells {}
 
 # QUERIES
@@ -282,11 +281,10 @@ buffer_pins $reset_buffer $other_pins $centre_x $spine_y ${reset_trunk_port}_oth
 set stages [expr {max(1, int(ceil(($centre_x - $port_x) / $trunk_spacing)))}]
 set step [expr {($centre_x - $port_x) / $stages}]
 set net $port_net
-lappend trunk_nets $net
+set trunk_first [llength $trunk_cells]
 set trunk_x [expr {[um [$core xMin]] + 0.5}]
 for {set stage 0} {$stage < $stages} {incr stage} {
   set net [output_net [buffer_net $trunk_buffer $net $trunk_x $spine_y trunk_$stage]]
-  lappend trunk_nets $net
   set trunk_x [expr {$port_x + ($stage + 1) * $step}]
 }
 set sram_gates [concat $bank_gates [list $trajectory_gate]]
@@ -296,18 +294,21 @@ set gate_tap [buffer_pins $trunk_buffer $gate_pins $centre_x $spine_y trunk_gate
 set root [buffer_pins $trunk_root_buffer $other_pins $centre_x $spine_y trunk_root]
 set root_net [output_net $root]
 set lane_clock_pins [lmap gate $lane_gates { $gate findITerm CLK }]
-set first [llength $trunk_cells]
 build_htree $lane_clock_pins $trunk_buffer trunk_lanes
-foreach inst [concat $gate_tap $root [lrange $trunk_cells $first end]] {
-  lappend trunk_nets [output_net $inst]
-}
+set trunk_buffers [lrange $trunk_cells $trunk_first end]
 
 # REGISTER TAP
 set register_pins [lmap iterm [loads_of $root_net] { expr {[$iterm getInst] in $trunk_cells ? [continue] : $iterm} }]
 set register_tap [buffer_pins $cts_root_buffer $register_pins $centre_x $spine_y register_tap]
 set register_pins [lmap iterm $register_pins { pin_of $iterm }]
 
-# Minimum width at twice the spacing on M6 and M7
+# Minimum width at twice the spacing on M6 and M7, for every net from the pin to
+# the lane gates, the SRAM gates and the register tap. The nets are taken once the
+# trunk is complete, since inserting buffers can hand a net to another driver.
+set trunk_nets [list [port_net $core_clock_port]]
+foreach inst $trunk_buffers {
+  lappend trunk_nets [output_net $inst]
+}
 set ndr_layers [string map {- :} $trunk_layers]
 create_ndr -name clock_trunk -width [list $ndr_layers $trunk_ndr_width] -spacing [list $ndr_layers $trunk_ndr_spacing]
 foreach net $trunk_nets {
