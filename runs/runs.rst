@@ -71,15 +71,15 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 26,088
      - 4,113
    * - top-trunk-1
-     - 2ff0680
+     - dd563d3
      - GDS and views
-     - +101.3
+     - +102.9
      - 0
-     - +19.0
+     - +15.0
      - 0
-     - 0 (router)
-     - 25,715
-     - 69,664 with macros
+     - 16 (routing check)
+     - 25,224
+     - 69,640 with macros
    * - flat-timing-1
      - 0c22108
      - flat timing of both routed levels
