@@ -42,6 +42,7 @@ module lane
   // Inputs go straight into these registers. Their users are held in reset
   // by reset_n, so the registers themselves need none.
   logic                   reset_n;
+  logic                   check_reset_n;           // for assertions: pin and register both released
   logic                   reset_for_lane_n;  // copy that only crosses to LANE_CLK
   logic [SPINE_BITS-1:0]  spine_sample;
   logic                   spine_sample_valid;
@@ -58,6 +59,10 @@ module lane
     word_valid <= traj_valid;
     word_data <= traj_data;
   end
+
+  // A lane that was never clocked holds its power-up value in reset_n until
+  // its first gated edge, so the checks also wait for the pin.
+  assign check_reset_n = reset_n & core_rst_n;
 
   // INPUT SEQUENCE
   // An instant begins only with input 0, so a partial instant after reset
@@ -104,6 +109,7 @@ module lane
   lane_segment segment (
     .clk             (core_clk),
     .reset_n         (reset_n),
+    .check_reset_n   (check_reset_n),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .ready           (traj_ready),
@@ -140,6 +146,7 @@ module lane
     lane_gain_ring ring (
       .clk          (core_clk),
       .reset_n      (reset_n),
+      .check_reset_n (check_reset_n),
       .load         (cluster_load[c]),
       .rotate       (busy[c]),
       .staged_pairs (staged_pairs[c*CLUSTER_PAIR_BITS +: CLUSTER_PAIR_BITS]),
@@ -150,6 +157,7 @@ module lane
     lane_mac mac (
       .clk           (core_clk),
       .reset_n       (reset_n),
+      .check_reset_n (check_reset_n),
       .operand_valid (busy[c]),
       .operand_first (index[c] == '0),
       .operand_last  (index[c] == LAST_INPUT),
@@ -189,14 +197,14 @@ module lane
   assign scan_out = '0;
 
   // CHECKS
-  instants_apart : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) instant_start |-> !busy[0]);
-  instants_whole : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) busy[0] && index[0] != LAST_INPUT |-> spine_sample_valid);
+  instants_apart : assert property (@(posedge core_clk) disable iff (check_reset_n !== 1'b1) instant_start |-> !busy[0]);
+  instants_whole : assert property (@(posedge core_clk) disable iff (check_reset_n !== 1'b1) busy[0] && index[0] != LAST_INPUT |-> spine_sample_valid);
 
   // The output stage adds two edges, the write register and the FIFO write.
-  output_latency : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) sum_valid[CLUSTERS-1] |-> $past(instant_start, LANE_OUTPUT_LATENCY-2));
+  output_latency : assert property (@(posedge core_clk) disable iff (check_reset_n !== 1'b1) sum_valid[CLUSTERS-1] |-> $past(instant_start, LANE_OUTPUT_LATENCY-2));
 
   for (genvar c = 1; c < CLUSTERS; c++) begin : order
-    clusters_in_turn : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1) sum_valid[c-1] |=> sum_valid[c]);
+    clusters_in_turn : assert property (@(posedge core_clk) disable iff (check_reset_n !== 1'b1) sum_valid[c-1] |=> sum_valid[c]);
   end
 
 endmodule

@@ -4,6 +4,7 @@ module lane_gain_ring
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          check_reset_n,
   input  logic                          load,          // take the staged pairs over
   input  logic                          rotate,        // head pair used in this cycle
   input  logic [INPUTS*PAIR_BITS-1:0]   staged_pairs,
@@ -91,6 +92,6 @@ module lane_gain_ring
   end
 
   // CHECKS
-  load_outside_use : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) load |-> !rotate);
+  load_outside_use : assert property (@(posedge clk) disable iff (check_reset_n !== 1'b1) load |-> !rotate);
 
 endmodule

@@ -4,6 +4,7 @@ module lane_mac
 (
   input  logic                             clk,
   input  logic                             reset_n,
+  input  logic                             check_reset_n,
 
   // OPERANDS
   input  logic                             operand_valid,
@@ -205,6 +206,6 @@ module lane_mac
   end
 
   // CHECKS
-  first_and_last_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(operand_first && operand_last && operand_valid));
+  first_and_last_apart : assert property (@(posedge clk) disable iff (check_reset_n !== 1'b1) !(operand_first && operand_last && operand_valid));
 
 endmodule

@@ -4,6 +4,7 @@ module lane_segment
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          check_reset_n,
 
   // QUEUE WORDS
   input  logic                          word_valid,
@@ -109,7 +110,7 @@ module lane_segment
   end
 
   // CHECKS
-  words_while_filling : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) word_valid |-> !staged_full);
-  release_after_take : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) release_staging |-> staged_full);
+  words_while_filling : assert property (@(posedge clk) disable iff (check_reset_n !== 1'b1) word_valid |-> !staged_full);
+  release_after_take : assert property (@(posedge clk) disable iff (check_reset_n !== 1'b1) release_staging |-> staged_full);
 
 endmodule
