@@ -140,9 +140,12 @@ CONVOLVER_VIEWS := build/convolver/views/convolver.lef build/convolver/views/con
 build/convolver/gds.inputs: FORCE flow/gds.py build/convolver/11_route.def build/lane/lane.gds $(settings_convolver)
 	$(stamp)
 
+# The LEF paths are made absolute, because the DEF reader takes a relative one from
+# the DEF's folder. The lane's abstract then went unread, and the mirrored south row
+# was placed without the lane's height.
 build/convolver/convolver.gds: build/convolver/gds.inputs
 	klayout -zz -rd def=build/convolver/11_route.def -rd out=$@ -rd tech=$(call query,convolver,kit_layout_tech) \
-	  -rd lefs="$(call query,convolver,lefs)" -rd cells="$(call query,convolver,gds) $(call query,convolver,macro_gds)" \
+	  -rd lefs="$(abspath $(call query,convolver,lefs))" -rd cells="$(call query,convolver,gds) $(call query,convolver,macro_gds)" \
 	  -rd blackboxes="$(call query,convolver,gds_blackboxes)" -r flow/gds.py \
 	  > build/convolver/12_gds.log 2>&1 || { tail -20 build/convolver/12_gds.log; exit 1; }
 	grep -h "^gds:" build/convolver/12_gds.log
