@@ -38,3 +38,11 @@ The surviving mutants and why no port-level test catches them:
        lane reset to timing
 
 Coverage joins the sign-off checks that CI runs from this commit on.
+
+Changes after the freeze
+------------------------
+
+- 969acba: the lane's assertions wait for the reset pin as well as its register.
+  The top's gate-level simulation failed every bench run from random and
+  all-ones starts at a lane's first gated edge, before its reset edges. The
+  change touches assertions only; the netlists are unchanged.
