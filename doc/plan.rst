@@ -450,6 +450,11 @@ through M5 macro grids. The static IR limit of 2.5% per rail is shared as 0.7%
 in the partition and 1.8% at the top. The top is fed at points on the M9 straps
 on a 50 um grid, and every SRAM counts 3 mW.
 
+The M8 and M9 mesh carries no signals, so it is as dense as the kit allows:
+straps 2 um wide (the widest) at a 6 um pitch on both layers, a third of each
+layer for each rail. A bump is a 16 um pad over the two straps of its rail
+beneath it, and signoff feeds it at five points along each of them.
+
 Scan
 ----
 

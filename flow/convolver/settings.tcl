@@ -71,12 +71,14 @@ set pdn_sram_m5_offset 1.0
 set pdn_m7_width 0.544
 set pdn_m7_spacing 0.544
 set pdn_m7_pitch 10.8
-set pdn_m8_width 1.6
-set pdn_m8_spacing 1.6
-set pdn_m8_pitch 25.0
-set pdn_m9_width 1.6
-set pdn_m9_spacing 1.6
-set pdn_m9_pitch 25.0
+# Signals stop at M7, so M8 and M9 hold a dense mesh: straps at the kit's widest
+# (2 um), at the wide-metal spacing of 1 um.
+set pdn_m8_width 2.0
+set pdn_m8_spacing 1.0
+set pdn_m8_pitch 6.0
+set pdn_m9_width 2.0
+set pdn_m9_spacing 1.0
+set pdn_m9_pitch 6.0
 set pdn_cut_pitch_m6_m7 0.078
 set pdn_cut_pitch_m8_m9 0.114
 
