@@ -80,6 +80,16 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 16 (routing check)
      - 25,224
      - 69,640 with macros
+   * - top-ir-1
+     - b7eec2f
+     - route
+     - +104.4
+     - 0
+     - +18.8
+     - not read
+     - 16 (routing check)
+     - 26,609
+     - not read
    * - flat-timing-1
      - 0c22108
      - flat timing of both routed levels
@@ -111,3 +121,5 @@ Records
   the clock budgets across the levels.
 - ``top-parser-pipeline.rst``: the top's parser paths registered, from -111.5
   to +22.0 ps.
+- ``top-ir-1.rst``: the top's static drop, from 9.7% to 0.7% on VDD and from
+  7.5% to 0.9% on VSS, with a dense M8 and M9 mesh fed over each bump's pad.
