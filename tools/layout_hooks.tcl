@@ -20,3 +20,10 @@ proc repair_design_hook {} {
 proc route_on_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
 }
+
+# Setup and hold repair on the extracted routes, with the margins of the repair
+# after the tree
+proc repair_routed_hook {} {
+  global repair_setup_margin repair_hold_margin
+  repair_routed_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin
+}
