@@ -8,7 +8,7 @@ detailed_route -output_drc $build_dir/11_route.drc.rpt -verbose 1
 # Hold is repaired again on the extracted routes, which read some scan and port
 # paths a few ps shorter than the estimates did. Rows emptied by the repair are
 # filled again before the last route.
-repair_routed_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin
+repair_routed_hook
 filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $build_dir/11_route.drc.rpt -verbose 1
