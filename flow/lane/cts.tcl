@@ -18,6 +18,8 @@ report_cts -out_file $build_dir/8_cts.cts.rpt
 
 # The constraints are read again with the tree built, so that the port delays count
 # from the mean arrival at the registers that the ports reach. Shift mode joins them.
+# Setting the functional mode drops all that was read before it, so none of the
+# ideal port delays stay in force beside the new ones.
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
