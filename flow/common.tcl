@@ -196,6 +196,93 @@ proc mark_asynchronous_inputs {liberty pins} {
   close $channel
 }
 
+# The abstract draws the block's own wire beyond a signal pin as an obstruction that
+# abuts the pin, which puts it in the end-of-line keep-out of a parent's wire ending
+# on the pin. The obstructions are cut back by the clearance (um) along the pin's
+# track beyond each end of the pin. The area over the pin itself is left as written.
+proc cut_obstructions_at_pins {lef clearance} {
+  set tech [[ord::get_db] getTech]
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  # CUTS
+  set length [dbu $clearance]
+  set cuts {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> pin]} {
+      set use ""
+    } elseif {[regexp {^  END } $line]} {
+      set pin ""
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {^\s+USE (\w+)} $line -> use]} {
+      continue
+    } elseif {[regexp {^\s+LAYER (\S+)} $line -> layer]} {
+      continue
+    } elseif {$use in {SIGNAL CLOCK} && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+      lassign [lmap value [list $x1 $y1 $x2 $y2] { dbu $value }] x1 y1 x2 y2
+      if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
+        dict lappend cuts $layer [list $x1 [expr {$y1 - $length}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $length}]]
+      } else {
+        dict lappend cuts $layer [list [expr {$x1 - $length}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $length}] $y2]
+      }
+    }
+  }
+
+  # OBSTRUCTIONS
+  set edited {}
+  set inside 0
+  set layer ""
+  set count 0
+  foreach line $lines {
+    if {[regexp {^  OBS} $line]} {
+      set inside 1
+    }
+    if {$inside && [regexp {^\s+LAYER (\S+)} $line -> layer]} {
+      lappend edited $line
+      continue
+    }
+    if {!$inside || ![dict exists $cuts $layer] ||
+        ![regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x1 y1 x2 y2]} {
+      lappend edited $line
+      continue
+    }
+    set pieces [list [lmap value [list $x1 $y1 $x2 $y2] { dbu $value }]]
+    foreach cut [dict get $cuts $layer] {
+      lassign $cut left bottom right top
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2
+        if {$left >= $x2 || $right <= $x1 || $bottom >= $y2 || $top <= $y1} {
+          lappend kept $piece
+          continue
+        }
+        incr count
+        set low [expr {max($y1, $bottom)}]
+        set high [expr {min($y2, $top)}]
+        foreach box [list [list $x1 $y1 $x2 $bottom] [list $x1 $top $x2 $y2] \
+            [list $x1 $low $left $high] [list $right $low $x2 $high]] {
+          lassign $box bx1 by1 bx2 by2
+          if {$bx1 < $bx2 && $by1 < $by2} {
+            lappend kept $box
+          }
+        }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      lappend edited "${indent}RECT  [join [lmap value $piece { format %.10g [um $value] }]] ;"
+    }
+  }
+
+  set channel [open $lef w]
+  puts -nonewline $channel [join $edited \n]
+  close $channel
+  return $count
+}
+
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {

@@ -116,3 +116,4 @@ set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 # VIEWS
 # Liberty at SS, TT and FF from the routed lane, and the LEF abstract with the SS one
 set view_lef_corner SS
+set view_pin_clearance 0.048         ;# um, the end-of-line keep-out of M4 and M5

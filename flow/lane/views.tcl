@@ -31,5 +31,7 @@ if {$corner eq $view_lef_corner} {
     }
   }
   write_abstract_lef $build_dir/views/$design_top.lef
-  puts "views_$corner: $build_dir/views/$design_top.lef, $removed reserved $reserve_layer bands left open"
+  set cut [cut_obstructions_at_pins $build_dir/views/$design_top.lef $view_pin_clearance]
+  puts "views_$corner: $build_dir/views/$design_top.lef, $removed reserved $reserve_layer bands left open,\
+    $cut obstructions cut back from the pins"
 }
