@@ -90,6 +90,16 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 16 (routing check)
      - 26,609
      - not read
+   * - top-abstract-1
+     - 8c75b32
+     - GDS
+     - +82.4
+     - 0
+     - +18.0
+     - not read
+     - 0 (routing check)
+     - 25,804
+     - not read
    * - flat-timing-1
      - 0c22108
      - flat timing of both routed levels
@@ -123,3 +133,6 @@ Records
   to +22.0 ps.
 - ``top-ir-1.rst``: the top's static drop, from 9.7% to 0.7% on VDD and from
   7.5% to 0.9% on VSS, with a dense M8 and M9 mesh fed over each bump's pad.
+- ``top-abstract-1.rst``: the lane abstract's obstructions cut back from its
+  signal pins, which clears the top's 16 end-of-line markers, and the lane's
+  constraints read twice in its tree stage.
