@@ -7,10 +7,9 @@ faults they could show. Each row gives the failing case, its severity, what
 changed, and the test or run that covers it. The second round (rows S1 to S4)
 was done on paper only, with nothing run.
 
-Every bench run named below passes at commit 6d8a942, in the sign-off
-command's bench check and in the project's own Verilator runs. The gating test
-and the model's unit tests pass at the same commit. Rows marked "not run yet"
-wait for the routed top.
+Every bench run named below passes in the sign-off command's bench check and in
+the project's own Verilator runs, and so do the gating test and the model's
+unit tests.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +92,7 @@ wait for the routed top.
        out of scan. Each reset is also synchronized into every domain whose
        FIFO it touches.
      - bench run ``resets`` (a reset with its clock stopped); signoff
-       crossings (not run yet)
+       crossings at both levels (pass)
    * - R9
      - A strobe one cycle early moved slot 0 while gate enables kept the old
        schedule. A write was lost and an SRAM was clocked with its chip enable
@@ -107,20 +106,22 @@ wait for the routed top.
      - A double-width trunk rule (64 nm on M6 and M7) is illegal in ASAP7.
      - medium
      - The trunk uses minimum width with double spacing.
-     - signoff drc on the top (not run yet)
+     - trunk nets on M6 and M7 at minimum width with double spacing; signoff
+       drc on the top (the deck had not finished in the top's whole run)
    * - R11
      - The enable-path budgets used optimistic cell figures.
      - low
      - Budgets recomputed with kit figures: a lane gate keeps about 350 ps and
        a bank gate about 255 ps.
-     - gate-enable timing report at SS and FF (not run yet)
+     - gate-enable report at SS and FF in both modes: all 13 pass, worst
+       setup +402.8 ps and hold +115.4 ps (top-trunk-1)
    * - R12
      - Reported: west-edge port registers clocked at 550 ps cannot meet 400 ps
        output and 360 ps input budgets.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers,
        which must be balanced among themselves.
-     - signoff sdc and clocks checks (not run yet)
+     - signoff sdc and clocks checks on the routed top (pass)
    * - S1
      - A 10-bit count that saturates at 1,023 never lets a delay of 1023 read,
        so that cluster outputs zero for ever. A model with the same rule gives
