@@ -1,4 +1,18 @@
 name,figure,value
+convolver,bench_lane_msps,122.88
+convolver,cell_area_um2,3450.28
+convolver,core_area_um2,27948.1
+convolver,die_area_um2,90723.2
+convolver,excepted_endpoints,2046
+convolver,exceptions,12
+convolver,hold_slack_ns,0.018038
+convolver,max_delays_ns,0.904
+convolver,period_ns,0.9042
+convolver,power_mw,227.8
+convolver,setup_slack_ns,0.082397
+convolver,synth_cells,14665
+convolver,timed_endpoints,22284
+convolver,wire_length_um,446181
 lane,bench_lane_msps,122.88
 lane,cell_area_um2,4112.64
 lane,core_area_um2,6126.66
