@@ -110,6 +110,16 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - not run
      - about 234,000
      - not read
+   * - top-whole-1
+     - 4cb3419, 8e41910
+     - clean rebuild of both levels, whole sign-off of each: SIGNOFF PASS
+     - +82.4
+     - 0
+     - +18.0
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 25,776 top, 26,088 lane
+     - 27,948 core, top
 
 Records
 -------
@@ -136,3 +146,6 @@ Records
 - ``top-abstract-1.rst``: the lane abstract's obstructions cut back from its
   signal pins, which clears the top's 16 end-of-line markers, and the lane's
   constraints read twice in its tree stage.
+- ``top-whole-1.rst``: both levels rebuilt from an empty build folder and
+  signed off whole, the lane and then the top (SIGNOFF PASS at 8e41910), with
+  flat timing, the trunk and gate reports and the SLVT share on the same build.
