@@ -69,7 +69,7 @@ Notes of the run that limit what it says
 
 - The DRC deck ran on 184 of the die's 918 windows of 10 um, the sample that
   sign-off draws for a die of this size, and 179,818 markers lie in 16 rules
-  that stock blocks break too and are not judged. A further draw is in
+  that stock blocks break too and are not judged. Further draws are in
   the section below.
 - The SRAMs are black boxes for LVS and DRC (taken as their LEF pins), and
   their timing views are typical only, so paths through them are estimates.
@@ -147,3 +147,24 @@ Compared with flat-timing-1 (0c22108), the worst flat paths are the same,
 inside the lanes. The boundary skew rose from 11.1 to 19.3 ps in func and the
 pin-to-flop insertion from 363.1 to 371.6 ps, since the top was synthesized and
 placed again in top-abstract-1.
+
+Further DRC draws
+-----------------
+
+Sign-off's DRC judges a sample of windows. Two further draws were run on the
+same GDS, each as ``signoff run ... --only drc --seed 2`` with its own
+``--out``:
+
+- top, seed 2: PASS, 0 violations of judged rules on another 184 of the 918
+  windows (181,388 markers in the 16 rules that stock blocks break too);
+- lane, seed 2: PASS, 0 violations on another 36 of the 72 windows (14,317
+  such markers).
+
+How far each draw overlaps the first was not counted. A draw with seed 3 on
+the top was started and stopped to free the cores, and says nothing.
+
+CI
+--
+
+``.ci/run`` on a clean clone at 6f1c8bb with an empty home folder: 16 passed,
+0 failed, in 20:20.
