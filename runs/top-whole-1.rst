@@ -163,6 +163,34 @@ same GDS, each as ``signoff run ... --only drc --seed 2`` with its own
 How far each draw overlaps the first was not counted. A draw with seed 3 on
 the top was started and stopped to free the cores, and says nothing.
 
+The whole flow from a clean clone
+---------------------------------
+
+``make signoff`` on a fresh clone at 6f1c8bb, outside this work area, with an
+empty build folder: every level built to GDS and views, both whole sign-off
+runs, then our own scripts. All 12 steps passed in 61:55::
+
+    PASS  gds-lane                141 s
+    PASS  handoff-lane             25 s
+    PASS  gds-convolver           302 s
+    PASS  handoff-convolver        41 s
+    PASS  signoff-lane           1031 s
+    PASS  signoff-convolver      1944 s
+    PASS  equivalence              32 s
+    PASS  scan                    119 s
+    PASS  xcheck                    0 s
+    PASS  gating                   28 s
+    PASS  slvt                     12 s
+    PASS  clock-reports            40 s
+
+    SIGNOFF PASS lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS convolver: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNED OFF: all 12 steps passed
+
+Each level's figures equal those of the runs above. Outside the work area the
+locked limits are not beside the project, so the lock check had nothing to
+compare there and is not applicable; it passed in the runs above.
+
 CI
 --
 
