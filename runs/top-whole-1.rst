@@ -151,17 +151,18 @@ placed again in top-abstract-1.
 Further DRC draws
 -----------------
 
-Sign-off's DRC judges a sample of windows. Two further draws were run on the
-same GDS, each as ``signoff run ... --only drc --seed 2`` with its own
+Sign-off's DRC judges a sample of windows. Further draws were run on the
+same GDS, each as ``signoff run ... --only drc --seed N`` with its own
 ``--out``:
 
-- top, seed 2: PASS, 0 violations of judged rules on another 184 of the 918
-  windows (181,388 markers in the 16 rules that stock blocks break too);
-- lane, seed 2: PASS, 0 violations on another 36 of the 72 windows (14,317
-  such markers).
+- top, seeds 2, 3 and 4: each PASS, 0 violations of judged rules on 184 of
+  the 918 windows (181,388, 179,332 and 180,023 markers in the 16 rules that
+  stock blocks break too);
+- lane, seed 2: PASS, 0 violations on 36 of the 72 windows (14,317 such
+  markers).
 
-How far each draw overlaps the first was not counted. A draw with seed 3 on
-the top was started and stopped to free the cores, and says nothing.
+How far the draws overlap was not counted, so the share of each die that the
+deck has seen is not known; at most 736 of the top's 918 windows.
 
 The whole flow from a clean clone
 ---------------------------------
