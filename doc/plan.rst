@@ -440,6 +440,48 @@ top; the top routes to M7, with power on M8 and M9. The gap between a partition
 row and its SRAM row holds four placement rows between the two halos, for the
 lane gates at the partition pins.
 
+The outline was fixed at RTL freeze and is a goal of the specification at each
+level (``die_area_um2``: 6,600 um2 for the lane, 92,000 um2 for the top). It is
+derived from the synthesized cell area and the sizes below, in the floorplan
+scripts of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - rule
+     - size
+   * - lane core
+     - cell area (3,481 um2) at 57%, height twice the width
+     - 54.81 x 111.78 um
+   * - lane margin, die to core
+     - four placement rows
+     - 1.08 um
+   * - lane die
+     -
+     - 56.97 x 113.94 um, 6,491 um2
+   * - partition rows
+     - four lanes and three plain channels of 11.958 um
+     - 263.75 um wide
+   * - SRAM rows
+     - two rows of 42.0 um SRAMs, each 5.40 um from its partition row
+     - 94.80 um
+   * - central strip
+     - top cells at 45% of the spine's free rows, at least 10.8 um
+     - 10.80 um
+   * - top core
+     - two partition rows, SRAM rows and strip
+     - 263.75 x 333.48 um
+   * - top margin, die to core
+     - eight placement rows, outline on a 0.54 um step
+     - 2.16 um
+   * - top die
+     -
+     - 268.38 x 338.04 um, 90,723 um2
+
+The lane die is 1.7% and the top die 1.4% below its goal.
+
 Power
 -----
 

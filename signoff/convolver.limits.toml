@@ -78,3 +78,7 @@ ir_drop_pct = 1.8                  # of the 2.5% per rail; the partition takes 0
 [[goal]]
 figure = "bench_lane_msps"         # FIGURE lane_msps: slowest lane's valid outputs per microsecond
 min = 122.88
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: partitions at 57%, channels of 12 um or less (90,723 um2)
+max = 92000

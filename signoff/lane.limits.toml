@@ -30,3 +30,7 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 0.7                  # of the 2.5% per rail; the top takes 1.8
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 2:1 at 57% starting utilization (6,491 um2)
+max = 6600
