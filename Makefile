@@ -7,7 +7,7 @@ include verify.mk
 .PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
   cts-lane global-route-lane fill-lane route-lane gds-lane views-lane final-lane \
   trees-convolver cts-convolver global-route-convolver fill-convolver route-convolver \
-  clock-reports test-clock-reports gds-convolver picture-convolver views-convolver \
+  clock-reports test-clock-reports gds-convolver picture-convolver picture-lane views-convolver \
   gate-lane gate-convolver equivalence check-floorplan check-floorplan-lane check-floorplan-convolver test-check-floorplan \
   test-gate-checks clean FORCE
 
@@ -150,12 +150,21 @@ build/convolver/convolver.gds: build/convolver/gds.inputs
 	  > build/convolver/12_gds.log 2>&1 || { tail -20 build/convolver/12_gds.log; exit 1; }
 	grep -h "^gds:" build/convolver/12_gds.log
 
-# PICTURE
-# The routed top without its supply nets and the two top metals, for the README
-doc/images/convolver.png: build/convolver/11_route.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/convolver/11_route.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.6 \
-	  PICTURE_LEFS="$(call query,convolver,macro_lefs)" \
-	  openroad -exit -no_init flow/picture.tcl > build/convolver/picture.log 2>&1 || { tail -20 build/convolver/picture.log; exit 1; }
+# PICTURES
+# The routed top with its partitions, SRAMs, clock trunk and gates, and the routed
+# lane with the upper levels of its two clock trees. Trunk nets are those with the
+# trunk's non-default rule, and the lane's those with the tree builder's.
+# $(1) level, $(2) options
+picture = mkdir -p build/picture && klayout -zz -rd def=build/$(1)/11_route.def -rd out=$@ \
+  -rd lefs="$(call query,$(1),lefs)" $(2) -r flow/picture.py > build/picture/$(1).log 2>&1 \
+  || { tail -20 build/picture/$(1).log; exit 1; }; grep -h "^picture:" build/picture/$(1).log
+
+doc/images/convolver.png: build/convolver/11_route.def flow/picture.py
+	$(call picture,convolver,-rd blocks=$(call query,convolver,partition) -rd memories=$(call query,convolver,kit_sram) \
+	  -rd gate_pin=GCLK -rd clock_rule=clock_trunk -rd clock_pins=$(call query,convolver,floor_pin_centre_west))
+
+doc/images/lane.png: build/lane/11_route.def flow/picture.py
+	$(call picture,lane,-rd width=700 -rd clock_rule=CTS_NDR_0 -rd clock_pins="$(call query,lane,clock_ports)")
 
 # CLOCK REPORTS
 # The trunk report gives the clock arrival at the partition pins, the SRAM clock pins
@@ -224,6 +233,7 @@ route-convolver: build/convolver/11_route.odb
 gds-convolver: build/convolver/convolver.gds
 views-convolver: $(CONVOLVER_VIEWS)
 picture-convolver: doc/images/convolver.png
+picture-lane: doc/images/lane.png
 gate-lane: build/lane/gate_func.pass build/lane/gate_shift.pass
 gate-convolver: build/convolver/gate_func.pass build/convolver/gate_shift.pass
 
