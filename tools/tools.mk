@@ -1,5 +1,5 @@
 # Every call of the synthesis, layout and equivalence tools, for the Makefile at the root.
-# gatesyn 0.19.0, laypnr 0.25.0, eqcheck 0.14.0; poppy 2026-12-14 is not called yet.
+# gatesyn 0.19.0, laypnr 0.25.0, eqcheck 0.14.0. The simulator poppy is called from sim.mk.
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
