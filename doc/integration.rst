@@ -1,75 +1,677 @@
 Integration notes
 =================
 
-These notes are for the chip team that places four convolvers on the emulator
-die. The block's behaviour at its ports is in ``interface.rst``.
-
-Clocks
-------
-
-- ``core_clk`` (1105.92 MHz) comes from the chip PLL to the west edge at the
-  spine's centre line. The block's own trunk takes it from there, so the chip
-  tree should end at the pin with a sharp edge and no further balancing
-  against the block's flops.
-- ``in_clk`` (307.2 MHz) comes from the probe-interface transport and each
-  ``lane_clk<k>`` (122.88 MHz) from that lane's transmit PHY. They are
-  asynchronous to each other and to ``core_clk``.
-- In shift mode the chip's clock controller drives the 10 ns scan clock onto
-  every clock pin and holds ``scan_en`` at 1, which opens all 13 regional
-  gates.
-
-Resets
-------
-
-Each of the ten reset pins can be asserted at any time, with or without its
-clock, and is synchronized inside the block. A reset must be held for at least
-two cycles of the slowest clock whose FIFO it touches (16.3 ns for a lane
-reset, 6.5 ns otherwise) so that every synchronizer sees it. After release the
-block's logic runs from the fifth rising edge of the domain's clock.
-
-Sender
-------
-
-The probe transport has no back-pressure, so it must keep to the sender rules
-of ``interface.rst``: the sample rate, at most four non-sample beats in a row,
-and segments sent early enough. ``status_ready`` tells software when the core
-accepts beats.
-
-Scan
-----
-
-Each lane has four CORE_CLK chains and one LANE_CLK chain, and the top two
-CORE_CLK chains and one IN_CLK chain, 43 chains in all, each 3,000 flops or
-fewer. SDFH flops have QN only, so a chain inverts the data at every flop. The
-reset synchronizers and the first stage of every data synchronizer are left out.
-
-Pins and views
---------------
+The ``convolver`` block is the channel-emulation core of the emulator chip,
+which carries four of them. Each is a hard macro in ASAP7 that holds the top's
+own logic, 20 SRAMs (``fakeram_256x64``) and eight copies of the hardened
+``lane`` partition, and its core runs at 1105.92 MHz. The block's behaviour at
+its ports is given in the interface note (Convolver interface), and these
+notes cover what the chip needs around it.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - edge
-     - pins
-   * - west
-     - clocks and resets of the core and IN_CLK, probe stream, frame strobe,
-       status, scan
-   * - north
-     - ``lane_clk``, ``lane_rst_n``, ``lane_data`` and ``lane_valid`` of lanes
-       0 to 3, above their lanes
-   * - south
-     - the same for lanes 4 to 7
+   * - item
+     - value
+   * - outline
+     - 268.38 x 338.04 um (90,723 um2), origin at the lower left corner
+   * - contents
+     - 25,776 placed cells of the top, 20 SRAMs, eight lanes of 26,088 cells
+   * - registers
+     - 49,180 (3,980 in the top, 5,650 in each lane), 49,007 of them on 43 scan
+       chains
+   * - signal pins
+     - 501, on the west, north and south edges
+   * - supply
+     - VDD and VSS at 0.7 V, with their pins on the M9 straps
+   * - clock pins
+     - ``core_clk``, ``in_clk``, ``lane_clk0`` to ``lane_clk7``
+   * - layers
+     - signals on M2 to M7, supply mesh on M8 and M9
+   * - power
+     - 227.8 mW at TT with the workload's activity (an estimate, see Views)
 
-The hand-off views are the GDS and LEF of the block and of the lane
-partition, Liberty for the SS, TT and FF corners, the netlist, SPEF and an SDC
-for each mode, built by ``make views``. The block routes to M7 and carries its
-power mesh on M8 and M9. The chip grid should reach the M9 straps on a 50 um
-grid, which is how the block's static drop was analysed.
+Figures in these notes come from two runs on one build. The run top-whole-1
+rebuilt both levels from an empty build folder and signed each off whole (lane
+at 4cb3419, top at 8e41910). The flat run is ``make flat-timing`` on that same
+build, rerun with the mean clock arrivals added to its report. It times the
+routed top with the routed lane in all eight partitions, each level with its
+own SPEF.
+
+Pins
+----
+
+Pin shapes sit on the die edge. Exact positions are in the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 46 36
+
+   * - edge
+     - layer
+     - pins
+     - position
+   * - west
+     - M4
+     - ``core_clk``, ``core_rst_n``, ``in_clk``, ``in_rst_n``, probe stream,
+       ``frame_strobe``, status, ``scan_en``, ``scan_in``, ``scan_out`` (221
+       pins)
+     - y = 2.0 to 226.7 um, ``core_clk`` at y = 169.02 um on the spine's centre
+       line
+   * - north
+     - M5
+     - ``lane_clk<k>``, ``lane_rst_n<k>``, ``lane_data<k>`` and
+       ``lane_valid<k>`` of lanes 0 to 3, 35 pins each
+     - above lane ``k``, at x = 8.6 + 68.93k to 25.5 + 68.93k um
+   * - south
+     - M5
+     - the same for lanes 4 to 7
+     - below lane ``k``, at the x of lane ``k - 4``
+   * - east
+     -
+     - none
+     -
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 22 26
+
+   * - clock
+     - pin
+     - frequency
+     - chip source
+     - reaches
+   * - CORE_CLK
+     - ``core_clk``
+     - 1105.92 MHz (904.2 ps)
+     - chip PLL
+     - all core logic, in the top and in every lane
+   * - IN_CLK
+     - ``in_clk``
+     - 307.2 MHz (3,255 ps)
+     - probe-interface transport
+     - ingest FIFO write side
+   * - LANE_CLK0 to 7
+     - ``lane_clk<k>``
+     - 122.88 MHz (8,138 ps)
+     - lane ``k``'s transmit PHY
+     - lane ``k``'s output FIFO read side and output registers
+   * - SCAN_CLK
+     - all ten
+     - 100 MHz (10 ns), shift only
+     - chip's clock controller
+     - every flop
+
+The functional clocks are asynchronous to each other. The block crosses between
+them only through its own synchronizers and FIFOs, so the chip needs no phase
+relation between them.
+
+``core_clk`` enters on the spine's centre line. The block's own trunk carries
+it to the die centre, where an H-tree splits it to the eight lane gates at the
+partition pins, and a tree tapped from the trunk clocks the top's registers.
+The chip tree therefore ends at the pin, with a sharp edge. ``in_clk`` has a
+tree of its own, delayed to the same mean arrival as the core registers. Each
+``lane_clk`` pin is delayed inside the block to its partition's ``core_clk``
+pin, because shift mode drives one clock onto both.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's port budgets on CORE_CLK, IN_CLK and SCAN_CLK count from the mean
+register clock arrival after the tree, and not from the pin. That mean is taken
+over the top's own rising-edge registers, with each register's arrival midway
+between early and late (clock gates and SRAMs are left out). The chip tree
+should treat ``core_clk`` as a sink with this insertion, so that the chip's
+registers on the strobe and status paths are clocked together with the block's
+registers. The same figure balances the four blocks against each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - from the pin (ps)
+     - SS
+     - FF
+     - run
+   * - ``core_clk``, mean of the top's registers, the point the port budgets
+       count from (TT 256.3)
+     - 341.8
+     - 208.2
+     - top-whole-1, top sign-off
+   * - ``core_clk``, mean of the top's 2,378 registers, midway
+     - 341.2
+     - 207.0
+     - flat run
+   * - ``core_clk``, mean of all 47,050 registers of the block, late
+     - 353.3
+     - 215.4
+     - flat run
+   * - ``core_clk``, mean of all 47,050 registers of the block, midway
+     - 327.4
+     - 200.6
+     - flat run
+   * - ``core_clk``, latest register (limit 595 ps at SS)
+     - 371.6
+     - 226.4
+     - flat run
+   * - ``in_clk``, mean of the top's registers, the point the port budgets count
+       from (TT 252.6)
+     - 341.3
+     - 200.5
+     - top-whole-1, top sign-off
+   * - ``in_clk``, 1,602 registers, mean and latest, late
+     - 367.2, 369.2
+     - 214.5, 216.3
+     - flat run
+   * - ``lane_clk<k>``, 66 registers each, mean by lane, late
+     - 306.3 to 325.1
+     - 181.8 to 193.2
+     - flat run
+   * - ``lane_clk<k>``, latest register of any lane, late
+     - 325.9
+     - 194.2
+     - flat run
+   * - SCAN_CLK in shift, mean of the top's registers
+     - 341.6
+     - 205.1
+     - top-whole-1, top sign-off
+
+Late arrivals carry the 5% late derate of the constraints, and the midway
+figure leaves the derates out. The lanes' registers arrive about 15 ps ahead of
+the top's at SS, so the block's overall mean lies below the budget reference.
+The 44 CORE_CLK port registers lie within 4.1 ps of the mean at every corner,
+and the 1,579 IN_CLK port registers within 2.5 ps (top-whole-1). Shift uses
+the same trees, and the flat run finds the same arrivals in both modes.
+
+The figures assume that each clock pin is driven by a ``BUFx4_ASAP7_75t_R``,
+the driving cell that the constraints put on every input. The Liberty views
+carry the minimum and maximum clock-tree path of each clock pin against input
+slew, for a chip tool that reads them.
+
+Port budgets
+------------
+
+Each budget is an external delay, maximum and minimum, that the block's
+constraints allow outside the pin. The chip must meet the same numbers from its
+side. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it and every
+output with a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 9 20 25
+
+   * - ports
+     - clock
+     - mode
+     - max / min (ps)
+     - counted from
+   * - ``probe_data``, ``probe_type``, ``probe_valid``
+     - IN_CLK
+     - func
+     - in 1,500 / 0
+     - IN_CLK mean arrival
+   * - ``frame_strobe``
+     - CORE_CLK
+     - func
+     - in 360 / 0
+     - CORE_CLK mean arrival
+   * - ``status_*``
+     - CORE_CLK
+     - func
+     - out 400 / 0
+     - CORE_CLK mean arrival
+   * - ``lane_data<k>``, ``lane_valid<k>``
+     - LANE_CLK<k>
+     - func
+     - out 3,700 / 0
+     - edge at the ``lane_clk<k>`` pin
+   * - ``scan_in``, ``scan_out``, chains on CORE_CLK
+     - CORE_CLK
+     - func
+     - 361.7 / 0 (40% of the period)
+     - CORE_CLK mean arrival
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - IN_CLK
+     - func
+     - 1,302 / 0
+     - IN_CLK mean arrival
+   * - ``scan_in``, ``scan_out`` of each lane's LANE_CLK chain
+     - LANE_CLK<k>
+     - func
+     - 3,255.2 / 0
+     - edge at the ``lane_clk<k>`` pin
+   * - every data input and output
+     - SCAN_CLK
+     - shift
+     - 4,000 / 0
+     - SCAN_CLK mean arrival
+   * - ``core_rst_n``, ``in_rst_n``, ``lane_rst_n<k>``
+     - none
+     - both
+     - asynchronous
+     -
+   * - ``scan_en``
+     - none
+     - both
+     - static, 0 in func and 1 in shift
+     -
+
+The top has no LANE_CLK register of its own, so the lane outputs count from the
+pin edge. They leave the lanes' registers about 306 to 326 ps after that edge at
+SS, inside the 4,438 ps left by the budget. A reset pin's wire inside the block
+is bounded to 904 ps and has no hold check.
+
+Resets
+------
+
+Each of the ten reset pins can be asserted at any time, with or without its
+clock running. Assertion acts at once through the asynchronous clear of the
+reset synchronizers and the registers that a reset clears directly. Release is
+synchronized into every domain whose FIFO the reset touches, and the logic runs
+from the fifth rising edge of the domain's clock after it. The release should
+lie at least 100 ps from a rising edge, or the count may be one more.
+
+The testbench applies ``core_rst_n`` for at least 20 IN_CLK cycles (65 ns),
+``in_rst_n`` for at least 10 (33 ns) and each ``lane_rst_n<k>`` for at least
+eight lane cycles (about 65 ns), in traffic and with a clock stopped. Shorter
+pulses have not been simulated, so the chip's reset controller should hold each
+pin at least that long.
+
+Sender
+------
+
+The probe transport has no back-pressure, so it must keep to the sender rules
+of the interface note (Convolver interface, Sender rules): the sample rate, at
+most four non-sample beats in a row, and segments sent early enough.
+``status_ready`` tells software when the core accepts beats.
+
+Placement
+---------
+
+Orientations
+~~~~~~~~~~~~
+
+The pins and the supply mesh follow the kit's preferred directions: M4
+horizontal for the west pins, M5 vertical for the north and south pins, M8
+horizontal and M9 vertical for the mesh. A quarter turn would put each of them
+against its layer's direction, so only R0, its mirrors MX and MY, and R180 are
+allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - orientation
+     - west pins face
+     - lanes 0 to 3 face
+     - lanes 0 to 3 / lanes 4 to 7 placed
+   * - R0, as signed off
+     - west
+     - north
+     - R0 / MX
+   * - MX
+     - west
+     - south
+     - MX / R0
+   * - MY
+     - east
+     - north
+     - MY / R180
+   * - R180
+     - east
+     - south
+     - R180 / MY
+   * - R90, R270, MXR90, MYR90
+     - not allowed
+     -
+     -
+
+The block already places its lanes in two mirror orientations, R0 in the north
+row and MX in the south row, with each partition's spine edge towards the
+spine. A mirror keeps every layer's direction, so the mirrored block meets the
+same rules. Only R0 has been through DRC and LVS.
+
+Keep-out and routing
+~~~~~~~~~~~~~~~~~~~~
+
+The block's own cells stop 2.16 um (eight placement rows) inside its edge. We
+ask for a placement halo of 2.16 um outside every edge as well, the halo that
+the block keeps round its own macros, so that the pin stubs on M4 and M5 can be
+reached.
+
+Nothing of the chip may cross the block. M8 and M9 carry the block's supply
+mesh over the whole die, and the LEF obstructs both there. On M1 to M7 the LEF
+draws the block's own shapes as obstructions, and the gaps between them are not
+free either, because the block was extracted with no neighbour wires. The top
+routes its signals on M2 to M7 and none on M1, M8 or M9. Each lane routes on M2
+to M6 and leaves a third of the M6 tracks to the top.
 
 Power
 -----
 
-The static IR-drop limit of 2.5% per rail is shared as 0.7% inside a lane and
-1.8% across the top. The chip grid's own drop to the M9 straps comes on top of
-these figures.
+Mesh
+~~~~
+
+The block's supply mesh covers the die on M8 and M9, since no signal uses
+those layers. Straps are 2 um wide, the kit's widest, at the wide-metal spacing
+of 1 um, with a VDD and VSS pair every 6 um on each layer. Each rail thus gets
+a third of each layer.
+
+- M9 straps run north to south, from y = 2.15 to 335.89 um, and are the block's
+  supply pins. There are 44 for each rail, VDD centred at x = 8.16 + 6k um and
+  VSS at x = 5.16 + 6k um (k = 0 to 43).
+- M8 straps run east to west at the same width and pitch.
+- Below them, M7 straps (0.544 um wide, 10.8 um pitch) reach the partitions'
+  M6 supply pins, M5 and M6 straps cover the spine, and M5 grids reach the
+  SRAMs' M4 supply pins.
+
+Feed points
+~~~~~~~~~~~
+
+For the static IR analysis the chip's bumps were modelled on a 50 um grid, 35
+sites for each rail in seven rows of five. Each site is a 16 um pad over the
+M9 straps of its rail beneath it, which it feeds with an ideal supply at five
+points 3 um apart along each strap. A pad covers two straps, or three in the
+columns at x = 68.16 and 218.16 um (VDD) and 89.16 and 239.16 um (VSS), which
+makes 420 feed points for each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - rail
+     - site centres, x (um)
+     - site centres, y (um)
+   * - VDD
+     - 17.16, 68.16, 119.16, 167.16, 218.16
+     - 25, 75, 125, 175, 225, 275, 325
+   * - VSS
+     - 38.16, 89.16, 140.16, 188.16, 239.16
+     - 25, 75, 125, 175, 225, 275, 325
+
+The chip grid must provide:
+
+- a supply connection onto the M9 straps at each of these sites or more
+  densely, each at least as strong as a 16 um pad over the straps of its rail
+- the mirrored sites where the block is mirrored
+- its own drop up to the straps, which comes on top of the figures below,
+  since the analysis held the feed points at the ideal supply.
+
+Static drop
+~~~~~~~~~~~
+
+The drop was computed at TT (0.7 V) with the workload's activity. The top counts
+each lane as its abstract, drawing its own run's 17.72 mW at its supply pins,
+and the lane's own run feeds it at its 63 M6 pin shapes. The specification
+shares its 2.5% per rail as 0.7% in a lane and 1.8% in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 10 12
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+     - run
+   * - top, 420 feed points a rail
+     - 0.744% (5.21 mV)
+     - 0.837% (5.86 mV)
+     - 1.8%
+     - top-whole-1
+   * - lane, at its M6 pins
+     - 0.311% (2.17 mV)
+     - 0.327% (2.29 mV)
+     - 0.7%
+     - top-whole-1
+
+The sum of the two worst points, 1.06% on VDD and 1.16% on VSS, bounds the drop
+at any cell inside the block. Each SRAM counts 3 mW on top of what its
+typical-only view gives, a figure set in the plan (Convolver plan, Power) and
+not characterized, so these figures and the power are estimates.
+
+Scan
+----
+
+The block has 43 chains, each within one clock domain. Chain ``j`` runs from
+``scan_in[j]`` to ``scan_out[j]``. The scan flops are SDFH cells, which have QN
+only, so each flop inverts the data. The output polarity below also counts the
+inverters on the chain, and was traced on the routed netlists of both levels
+with the scan test's chain tracer (``tests/scan/trace_chains.py``), with every
+chain found in its listed order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 18 14 22
+
+   * - chain
+     - level
+     - clock
+     - flops
+     - ``scan_out``
+   * - 0
+     - top
+     - CORE_CLK
+     - 1,175
+     - inverted
+   * - 1
+     - top
+     - CORE_CLK
+     - 1,176
+     - same
+   * - 2
+     - top
+     - IN_CLK
+     - 1,592
+     - same
+   * - ``3 + 5k``
+     - lane ``k``, chain 0
+     - CORE_CLK
+     - 1,394
+     - same
+   * - ``4 + 5k``
+     - lane ``k``, chain 1
+     - CORE_CLK
+     - 1,395
+     - inverted
+   * - ``5 + 5k``
+     - lane ``k``, chain 2
+     - CORE_CLK
+     - 1,394
+     - same
+   * - ``6 + 5k``
+     - lane ``k``, chain 3
+     - CORE_CLK
+     - 1,395
+     - inverted
+   * - ``7 + 5k``
+     - lane ``k``, chain 4
+     - LANE_CLK<k>
+     - 55
+     - inverted
+
+The longest chain holds 1,592 flops, so a full load takes 1,592 shift cycles,
+15.9 us at 100 MHz. The flops left out of the chains are the first stages of the
+data synchronizers (12 in the top, 9 in each lane) and the cells with an
+asynchronous set or clear (25 in the top, 8 in each lane). These are the reset
+synchronizers, the lane enable and gate registers, each lane port's enable copy
+and the probe side's live flag. The order of every chain is in the scan
+stitch stage's chain list of each level, which is not among the hand-off
+views.
+
+``make scan`` shifts a walking one and random bits through every chain of the
+routed lane and of the placed top with the lane in each partition, with all
+resets released first.
+
+Shift mode
+~~~~~~~~~~
+
+- The chip's clock controller drives one 10 ns scan clock onto all ten clock
+  pins. The shift constraints time the ten pins as one clock with no skew
+  between them.
+- ``scan_en`` is held at 1 for the whole shift. The shift constraints apply it
+  as case analysis (``scan_en`` = 1, where func applies 0), so every scan flop
+  takes SI.
+- All 13 regional gates (eight lane gates, four bank gates and the trajectory
+  gate) open through their SE pins, which are ``scan_en``. Every lane's
+  partition clock runs in shift, a disabled lane's included.
+- The reset pins stay asynchronous in shift and should be held high while
+  shifting, as in our scan test.
+- Data inputs and outputs take the shift budget of the port table, against the
+  SCAN_CLK mean arrival.
+
+Views
+-----
+
+``make views`` writes the hand-off set of the routed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - the top's layout with the eight lanes merged in, and the SRAMs as black
+       boxes, because the kit has no layout for them
+   * - LEF
+     - outline, the 501 signal pins, VDD and VSS on the M9 straps, and
+       obstructions on M1 to M9
+   * - Liberty
+     - interface timing of the routed block at SS, TT and FF, with the
+       clock-tree path arcs of each clock pin
+   * - netlist
+     - the routed top, which instantiates ``lane`` eight times and
+       ``fakeram_256x64`` 20 times
+   * - SPEF
+     - the route stage's extraction of the top's nets, one file for every
+       corner
+   * - SDC
+     - one stand-alone file for each mode, func and shift
+   * - trunk report
+     - clock arrival at the partition pins, the SRAM clock pins and the top's
+       registers, at SS and FF
+   * - gate-enable report
+     - setup and hold slack of the 13 gate enables in both modes, at SS and FF
+
+Flat timing or gate-level simulation of the block also needs the lane's own
+set, with the lane's SPEF read onto each partition instance as the flat run
+does. Simulation should use the project's SRAM model
+(``models/fakeram_256x64.v``), because the kit's model ORs a write into the old
+word.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 16 40
+
+   * - corner
+     - cells
+     - supply
+     - temperature
+     - used for
+   * - SS
+     - kit SS Liberty
+     - 0.63 V
+     - 100 C
+     - worst setup
+   * - TT
+     - kit TT Liberty
+     - 0.70 V
+     - 25 C
+     - power, drop and clock slew
+   * - FF
+     - kit FF Liberty
+     - 0.77 V
+     - 0 C
+     - worst hold
+
+Sign-off times both modes at all three corners. The cells are the kit's RVT,
+LVT and SLVT libraries. The kit has one set of extraction rules, so the one
+SPEF serves all three corners. The SRAM has a typical view only (0.70 V, 25 C),
+which is used at every corner with a 10% derate, early and late, against 5% on
+every other cell and net.
+
+Estimates
+~~~~~~~~~
+
+These figures rest on the SRAM's typical-only view or on abstracts:
+
+- Every path into, out of or clocked through an SRAM, at every corner,
+  including the SRAM clock pins' lead of about 100 ps over the top's registers
+  at SS. Sign-off marks these paths as estimates.
+- The power of 227.8 mW and the static drop, which add 3 mW to each SRAM.
+- The top's sign-off timing and its Liberty views, which take the lanes as
+  their Liberty views. The flat run times the lanes' insides, but with the
+  route stage's extraction and couplings taken as ground.
+- The top's drop, which takes each lane as its abstract.
+- DRC and LVS, which take the SRAMs as their LEF pins and the lanes, at the top,
+  as traced to their pins. ASAP7 has no LVS deck, so LVS traced the metal to the
+  cells' pins and extracted no devices. The DRC deck ran on sign-off's sample of
+  184 of the top's 918 windows (and three more draws), and 16 rules that stock
+  blocks break too are not judged.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 18 22
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - top sign-off, setup (func SS) / hold (FF)
+     - +82.4 / +18.0 ps
+     - 0 or more
+     - top-whole-1
+   * - flat, setup (func SS) / hold (FF), both inside a lane
+     - +16.1 / +13.2 ps
+     - 0 or more
+     - flat run
+   * - skew across the partition boundary, func / shift (SS)
+     - 19.3 / 55.2 ps
+     - 100 ps
+     - flat run
+   * - spread at the eight partition ``core_clk`` pins (SS)
+     - 2.9 ps
+     - 30 ps
+     - flat run
+   * - clock slew at the top's registers (TT)
+     - 24.6 ps
+     - 60 ps
+     - top-whole-1
+   * - static drop, top, VDD / VSS
+     - 0.744% / 0.837%
+     - 1.8%
+     - top-whole-1
+   * - static drop, lane, VDD / VSS
+     - 0.311% / 0.327%
+     - 0.7%
+     - top-whole-1
+   * - power at TT, workload
+     - 227.8 mW
+     -
+     - top-whole-1
+   * - DRC, judged rules
+     - 0 violations
+     - 0
+     - top-whole-1
+
+Not established
+---------------
+
+- How much skew between the scan clock at the ten clock pins the shift paths
+  tolerate. The shift constraints assume none.
+- DRC and LVS of the mirrored orientations.
+- Reset pulses shorter than those simulated.
+- ATPG and capture timing. Only shift has constraints of its own.
+- The effect of chip wires beside the block's edge on its extraction.
+- Any timing at TT in the flat run, which times SS and FF only.

@@ -494,8 +494,9 @@ on a 50 um grid, and every SRAM counts 3 mW.
 
 The M8 and M9 mesh carries no signals, so it is as dense as the kit allows:
 straps 2 um wide (the widest) at a 6 um pitch on both layers, a third of each
-layer for each rail. A bump is a 16 um pad over the two straps of its rail
-beneath it, and signoff feeds it at five points along each of them.
+layer for each rail. A bump is a 16 um pad over the straps of its rail
+beneath it (two, or three where the pad's edges reach a third), and sign-off
+feeds it at five points along each of them.
 
 Scan
 ----

@@ -313,6 +313,39 @@ line "skew within a partition [ps [most $partition_skews]] ps,\
   [verdict [most $partition_skews] $partition_skew_limit]"
 line "spread at the partition core_clk pins [ps $spread] ps, [limit {spread at the partition pins} $spread $spread_limit]"
 
+# MEAN ARRIVALS
+# Port budgets count from the mean register arrival, midway between early and late,
+# so the chip tree balances against that figure and not against the latest flop.
+proc mean {values} {
+  expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : ""}
+}
+set core_flops [lsort -unique $all_flops]
+line "core_clk mean over [llength $core_flops] flops [ps [mean [lmap flop $core_flops { late $flop }]]] ps late,\
+  [ps [mean [lmap flop $core_flops { midway $flop }]]] ps midway"
+set top_flops [flops_of $core_port]
+detail "core_clk mean over the top's own [llength $top_flops] flops [ps [mean [lmap flop $top_flops { late $flop }]]] ps late,\
+  [ps [mean [lmap flop $top_flops { midway $flop }]]] ps midway"
+
+# The lane_clk pins reach no flop of the top's own, so their flops are found from
+# each partition's pin.
+detail "\nother clocks: flops, mean and latest late arrival (ps)"
+proc arrival_summary {name flops} {
+  set arrivals [lmap flop [lsort -unique $flops] { late $flop }]
+  detail [format "  %-28s %6d %7s %7s" $name [llength $arrivals] [ps [mean $arrivals]] [ps [most $arrivals]]]
+  return $arrivals
+}
+set arrivals [arrival_summary in_clk [flops_of [get_ports in_clk]]]
+line "in_clk to [llength $arrivals] flops, mean [ps [mean $arrivals]] ps, latest [ps [most $arrivals]] ps"
+set lane_means {}
+set lane_arrivals {}
+foreach instance $partitions {
+  set arrivals [arrival_summary $instance/lane_clk [flops_of [get_pins $instance/lane_clk]]]
+  lappend lane_means [mean $arrivals]
+  lappend lane_arrivals {*}$arrivals
+}
+line "lane_clk to [llength $lane_arrivals] flops, mean [ps [least $lane_means]] to [ps [most $lane_means]] ps\
+  by partition, latest [ps [most $lane_arrivals]] ps"
+
 # VERDICT
 foreach failure $failures {
   line "FAIL $failure"

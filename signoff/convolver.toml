@@ -83,8 +83,9 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 
 # POWER
 # Feed points stand for the chip's bumps, one for each rail every 50 um in both
-# directions. A bump is a 16 um pad that lands on the two M9 straps of its rail
-# under it, so each bump is fed at five points 3 um apart along each strap.
+# directions. A bump is a 16 um pad that lands on the M9 straps of its rail under
+# it (two, or three in four columns), and is fed at five points 3 um apart along
+# each strap.
 [power]
 macro_mw.fakeram_256x64 = 3.0
 sources.VDD = [
