@@ -277,18 +277,30 @@ test-gate-checks: build/lane/6_scan_stitch.odb build/convolver/6_scan_stitch.odb
 	@echo "the gate fails each bad case on each planted fault"
 
 # HAND-OFF VIEWS
-# Copies of a routed level's views in build/LEVEL/handoff: abstract, Liberty and SPEF
-# by corner, GDS, netlist and the constraints of each mode. The kit has one set of
-# extraction rules, so the route stage's SPEF serves all three corners.
-.PHONY: views handoff-lane handoff-convolver
+# A routed level's views in build/LEVEL/handoff: abstract, Liberty by corner, GDS,
+# netlist, SPEF and one SDC for each mode, and at the top the clock reports of the
+# same build. The kit has one set of extraction rules, so the route stage's SPEF serves
+# all three corners and is handed off once, under a name that says so. Each SDC
+# stands alone: handoff_sdc.tcl writes it from the committed constraints as they
+# apply to the routed netlist, and keeps beside it what the timer applied
+# (build/handoff_check/sdc) for the read-back check.
+.PHONY: views handoff-lane handoff-convolver handoff-check test-handoff-check-bad
 
+HANDOFF_THREADS ?= 4
+HANDOFF_DIR := build/handoff_check
 handoff_copy = @mkdir -p $(@D) && cp $< $@
 
+# The top's SDC session reads the routed lane's views at SS and FF.
+handoff_sdc_inputs_lane :=
+handoff_sdc_inputs_convolver := build/lane/views/lane_ss.lib build/lane/views/lane_ff.lib
+handoff_reports_lane :=
+handoff_reports_convolver := convolver_clock_trunk.rpt convolver_gate_enables.rpt
+
 # $(1) level. The abstract and Liberty come first, so that a level without them stops
-# before anything else is built.
+# before anything else is built. Files that the list no longer holds are removed.
 define handoff_rules
 handoff_$(1) := $$(addprefix build/$(1)/handoff/,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).gds $(1).v \
-  $(1)_ss.spef $(1)_tt.spef $(1)_ff.spef $(1)_func.sdc $(1)_shift.sdc common.sdc)
+  $(1)_all_corners.spef $(1)_func.sdc $(1)_shift.sdc $(handoff_reports_$(1)))
 
 build/$(1)/handoff/$(1).lef: build/$(1)/views/$(1).lef
 	$$(handoff_copy)
@@ -302,20 +314,98 @@ build/$(1)/handoff/$(1).gds: build/$(1)/$(1).gds
 build/$(1)/handoff/$(1).v: build/$(1)/11_route.v
 	$$(handoff_copy)
 
-build/$(1)/handoff/$(1)_%.spef: build/$(1)/11_route.spef
+build/$(1)/handoff/$(1)_all_corners.spef: build/$(1)/11_route.spef
 	$$(handoff_copy)
 
-build/$(1)/handoff/%.sdc: constraints/%.sdc
-	$$(handoff_copy)
+build/$(1)/handoff/$(1)_%.sdc $(HANDOFF_DIR)/sdc/$(1)_%.sdc: flow/handoff_sdc.tcl constraints/$(1)_%.sdc \
+  build/$(1)/11_route.v build/$(1)/11_route.spef $$(settings_$(1)) $(handoff_sdc_inputs_$(1))
+	@mkdir -p build/$(1)/handoff $(HANDOFF_DIR)/sdc
+	HANDOFF_SDC=build/$(1)/handoff/$(1)_$$*.sdc HANDOFF_APPLIED=$(HANDOFF_DIR)/sdc/$(1)_$$*.sdc FLOW_THREADS=$(HANDOFF_THREADS) \
+	  $$(call layout_run,$(1),flow/handoff_sdc.tcl,$$*,$(HANDOFF_DIR)/sdc/$(1)_$$*.log,) || \
+	  { tail -5 $(HANDOFF_DIR)/sdc/$(1)_$$*.log; exit 1; }
+	@grep -h "^handoff_sdc:" $(HANDOFF_DIR)/sdc/$(1)_$$*.log
 
 handoff-$(1): $$(handoff_$(1))
+	@for file in build/$(1)/handoff/*; do case " $$^ " in *" $$$$file "*) ;; \
+	  *) rm -f $$$$file; echo "handoff-$(1): removed $$$$file";; esac; done
 	@echo "handoff-$(1): $$(words $$^) views in build/$(1)/handoff"
 endef
 
 $(eval $(call handoff_rules,lane))
 $(eval $(call handoff_rules,convolver))
 
+build/convolver/handoff/convolver_clock_trunk.rpt: build/convolver/trunk_report_11_route.rpt
+	$(handoff_copy)
+
+build/convolver/handoff/convolver_gate_enables.rpt: build/convolver/gate_report_11_route.rpt
+	$(handoff_copy)
+
 views: handoff-lane handoff-convolver
+
+# HAND-OFF CHECK
+# Each level, mode and corner is timed in two sessions of its own: the reference on
+# the routed build with the committed constraints, and the read-back on the hand-off
+# folder alone, with the kit's cell and SRAM Liberty and at the top the lane's
+# hand-off Liberty. Worst setup and hold slack must agree within 2 ps, no endpoint
+# may go unconstrained, the timer may say nothing while it reads the SDC, and what it
+# applies must equal what the committed SDC applied.
+HANDOFF_TOLERANCE := 2
+HANDOFF_RUNS := $(foreach level,lane convolver,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
+HANDOFF_SCRIPTS := flow/handoff_timing.tcl $(FLOW_COMMON)
+HANDOFF_APPLIED := $(foreach level,lane convolver,$(foreach mode,func shift,$(HANDOFF_DIR)/sdc/$(level)_$(mode).sdc))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) output folder, $(5) netlist, $(6) SPEF, $(7) SDC,
+# $(8) folder of the lane's Liberty at the top
+handoff_timing = HANDOFF_NETLIST=$(5) HANDOFF_SPEF=$(6) HANDOFF_SDC=$(7) HANDOFF_PARTITION_DIR=$(8) \
+  HANDOFF_RESULT=$(4)/$(1)_$(2)_$(3).txt HANDOFF_APPLIED=$(4)/$(1)_$(2)_$(3).sdc FLOW_THREADS=$(HANDOFF_THREADS) \
+  $(call layout_run,$(1),flow/handoff_timing.tcl,$(2),$(4)/$(1)_$(2)_$(3).log,$(3))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) output folder, $(5) the level's hand-off
+# folder, $(6) the lane's. A session that stops leaves its log and no result, which
+# the comparison fails.
+handoff_readback = mkdir -p $(4) && rm -f $(4)/$(1)_$(2)_$(3).txt && \
+  { $(call handoff_timing,$(1),$(2),$(3),$(4),$(5)/$(1).v,$(5)/$(1)_all_corners.spef,$(5)/$(1)_$(2).sdc,$(6)) || true; }
+
+# $(1) read-back folder, $(2) runs
+handoff_compare = python3 flow/handoff_check.py --reference $(HANDOFF_DIR)/reference --readback $(1) \
+  --applied $(HANDOFF_DIR)/sdc --tolerance $(HANDOFF_TOLERANCE) $(2)
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_check_rules
+$(HANDOFF_DIR)/reference/$(1)_$(2)_$(3).txt: $(HANDOFF_SCRIPTS) constraints/$(1)_$(2).sdc build/$(1)/11_route.v \
+  build/$(1)/11_route.spef $$(settings_$(1)) $(handoff_sdc_inputs_$(1))
+	@mkdir -p $$(@D)
+	$$(call handoff_timing,$(1),$(2),$(3),$$(@D),build/$(1)/11_route.v,build/$(1)/11_route.spef,constraints/$(1)_$(2).sdc,build/lane/views) || \
+	  { tail -5 $$(@D)/$(1)_$(2)_$(3).log; exit 1; }
+
+$(HANDOFF_DIR)/readback/$(1)_$(2)_$(3).log: $(HANDOFF_SCRIPTS) $$(handoff_$(1)) $(if $(filter convolver,$(1)),$$(handoff_lane))
+	$$(call handoff_readback,$(1),$(2),$(3),$$(@D),build/$(1)/handoff,build/lane/handoff)
+endef
+$(foreach run,$(HANDOFF_RUNS),$(eval $(call handoff_check_rules,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(word 3,$(subst _, ,$(run))))))
+
+handoff-check: $(HANDOFF_APPLIED) \
+  $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_DIR)/reference/$(run).txt $(HANDOFF_DIR)/readback/$(run).log)
+	@$(call handoff_compare,$(HANDOFF_DIR)/readback,$(HANDOFF_RUNS))
+
+# Each bad case is a hand-off folder with one view left out or one SDC edited, as
+# the recipe in tests/cases/handoff_bad makes it, read back at one mode and corner.
+# The check must fail each for the reason listed beside it.
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+HANDOFF_BAD_CASES := tests/cases/handoff_bad
+test-handoff-check-bad: handoff-lane handoff-convolver $(HANDOFF_APPLIED) $(HANDOFF_DIR)/reference/lane_func_SS.txt \
+  $(HANDOFF_DIR)/reference/convolver_func_SS.txt
+	@rm -rf $(HANDOFF_BAD)
+	@sh $(HANDOFF_BAD_CASES)/make_cases.sh $(HANDOFF_BAD_CASES) build/lane/handoff build/convolver/handoff $(HANDOFF_BAD)
+	@grep -v "^#" $(HANDOFF_BAD_CASES)/cases.txt | while read -r name level mode corner reason; do \
+	  folder=$(HANDOFF_BAD)/$$name; \
+	  $(call handoff_readback,$${level},$${mode},$${corner},$$folder/result,$$folder/$${level},$$folder/lane); \
+	  if $(call handoff_compare,$$folder/result,$${level}_$${mode}_$${corner}) > $$folder/check.log; then \
+	    echo "the hand-off check passed $$name"; exit 1; fi; \
+	  grep -q "^HANDOFF FAIL" $$folder/check.log && grep -q "FAIL: .*$$reason" $$folder/check.log || \
+	    { echo "the hand-off check failed $$name for another reason"; cat $$folder/check.log; exit 1; }; \
+	  echo "$$name: $$(grep -o 'FAIL: .*' $$folder/check.log | head -1 | cut -c1-160)"; \
+	done
+	@echo "the hand-off check fails each bad folder for its own reason"
 
 clean:
 	rm -rf build/lane build/convolver

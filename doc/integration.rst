@@ -527,7 +527,11 @@ Shift mode
 Views
 -----
 
-``make views`` writes the hand-off set of the routed block.
+``make views`` writes the hand-off set of the routed block in
+``build/convolver/handoff`` and the lane's in ``build/lane/handoff``. ``make
+handoff-check`` reads each folder alone in a fresh timing session and
+reproduces the routed setup and hold slack of both modes at SS and FF within
+2 ps (``runs/handoff-check-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -548,10 +552,13 @@ Views
      - the routed top, which instantiates ``lane`` eight times and
        ``fakeram_256x64`` 20 times
    * - SPEF
-     - the route stage's extraction of the top's nets, one file for every
-       corner
+     - the route stage's extraction of the top's nets, one file that serves all
+       three corners (``convolver_all_corners.spef``)
    * - SDC
-     - one stand-alone file for each mode, func and shift
+     - one stand-alone file for each mode (``convolver_func.sdc``,
+       ``convolver_shift.sdc``), written from the committed constraints as they
+       apply to the routed netlist, with every value a number and each
+       exception's reason beside it
    * - trunk report
      - clock arrival at the partition pins, the SRAM clock pins and the top's
        registers, at SS and FF

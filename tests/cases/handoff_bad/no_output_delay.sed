@@ -1,0 +1,1 @@
+/^set_output_delay -clock LANE_CLK /,/}\]$/d

@@ -1,0 +1,1 @@
+/^set_units /a source constraints/common.sdc
