@@ -21,14 +21,81 @@ test-xcheck-bad:
 
 # CLOCK GATING
 # Six lanes stay disabled from power-up and their partition clock pins must not
-# toggle. Told that lane 5 is disabled too, the check must fail, since it runs.
+# toggle, while lanes 2 and 5 run and match the model. Told that lane 5 is disabled
+# too, the check must fail, since it runs.
+.PHONY: gating-netlist test-gating-netlist-bad
+GATING_DIR := build/gating
+GATING_RUNNING := 2 5
+GATING_BENCH := rtl/convolver_pkg.sv tb/convolver_tb.sv tests/gating/gating_probe.sv
+GATING_RTL := $(filter-out rtl/convolver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+GATING_MODELS := models/fakeram_256x64.v models/asap7_cells.v
+GATING_PLUSARGS := +test=disabled +period_ns=0.9042 +cases=$(abspath tests/cases)
+
+# $(1) run folder, $(2) sources, $(3) a file for wall time and peak memory, if wanted
+define gating_run
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	( $(call bench_simulate,$(1),$(2),convolver_tb,$(GATING_PLUSARGS),$(3)) ) || { tail -20 $(1)/sim.log; exit 1; }
+endef
+
 gating:
-	$(MAKE) -C tests/gating run
+	$(call gating_run,$(GATING_DIR)/rtl,$(GATING_BENCH) $(GATING_RTL) $(GATING_MODELS))
+	python3 tests/gating/check_gating.py $(GATING_DIR)/rtl/sim.log $(GATING_RUNNING)
 
 test-gating-bad:
-	@if $(MAKE) -C tests/gating run RUNNING=2 > build/gating_bad.log 2>&1; then \
+	$(call gating_run,$(GATING_DIR)/rtl_bad,$(GATING_BENCH) $(GATING_RTL) $(GATING_MODELS))
+	@if python3 tests/gating/check_gating.py $(GATING_DIR)/rtl_bad/sim.log 2 > $(GATING_DIR)/rtl_bad/check.log; then \
 	  echo "the gating check passed with a running lane called disabled"; exit 1; fi
-	@grep "lane 5 is disabled but its core_clk pin toggled" build/gating_bad.log
+	@grep "lane 5 is disabled but its core_clk pin toggled" $(GATING_DIR)/rtl_bad/check.log
+
+# The same run on the routed top with the routed lane in every partition. Cell
+# models come from Liberty, but for the clock gates and those in models/. A gated
+# flop must take the data from before its edge, which the order check shows first.
+GATING_NETLIST_RUN := $(GATING_DIR)/netlist
+GATING_CELLS := $(GATING_MODELS) tests/gating/icg_cells.v
+GATING_NETLIST_INPUTS := build/convolver/11_route.v build/lane/11_route.v $(GATING_BENCH) $(GATING_CELLS) \
+  tests/gating/gate_order_tb.sv tests/scan/gen_cells.py tests/scan/liberty.py tests/scan/netlist.py \
+  $(sort $(wildcard tests/cases/disabled/*))
+
+# $(1) run folder, $(2) model of the lane gates' cell
+define gate_order
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@( $(call bench_simulate,$(1),tests/gating/gate_order_tb.sv $(GATING_NETLIST_RUN)/cells.v models/asap7_cells.v $(2),gate_order_tb) ) || \
+	  { tail -20 $(1)/sim.log; exit 1; }
+	@grep "^ERROR\|^ORDER" $(1)/sim.log || { tail -20 $(1)/sim.log; echo "the order check gave no verdict"; exit 1; }
+endef
+
+$(GATING_DIR)/netlist.inputs: private TOOL_VERSIONS = $(SIM_VERSION)
+$(GATING_DIR)/netlist.inputs: FORCE $(GATING_NETLIST_INPUTS)
+	$(stamp)
+
+$(GATING_NETLIST_RUN)/sim.done: $(GATING_DIR)/netlist.inputs
+	@rm -rf $(GATING_NETLIST_RUN)
+	@mkdir -p $(GATING_NETLIST_RUN)/in
+	cp build/convolver/11_route.v $(GATING_NETLIST_RUN)/in/convolver.v
+	cp build/lane/11_route.v $(GATING_NETLIST_RUN)/in/lane.v
+	python3 tests/scan/gen_cells.py $(scan_libs) $(addprefix --model ,$(GATING_CELLS)) \
+	  --output $(GATING_NETLIST_RUN)/cells.v $(GATING_NETLIST_RUN)/in/*.v
+	$(call gate_order,$(GATING_NETLIST_RUN)/order,tests/gating/icg_cells.v)
+	@grep -q "^ORDER PASS" $(GATING_NETLIST_RUN)/order/sim.log || { echo "the cell models let a gated flop take new data"; exit 1; }
+	$(call gating_run,$(GATING_NETLIST_RUN)/top,$(GATING_BENCH) $(GATING_NETLIST_RUN)/in/*.v $(GATING_NETLIST_RUN)/cells.v $(GATING_CELLS),usage.txt)
+	@cat $(GATING_NETLIST_RUN)/top/usage.txt
+	touch $@
+
+gating-netlist: $(GATING_NETLIST_RUN)/sim.done
+	python3 tests/gating/check_gating.py $(GATING_NETLIST_RUN)/top/sim.log $(GATING_RUNNING)
+
+# The netlist run's log with lane 5 called disabled must fail, and so must the
+# order check with a lane gate whose edge comes after its flops have updated.
+test-gating-netlist-bad: $(GATING_NETLIST_RUN)/sim.done
+	@if python3 tests/gating/check_gating.py $(GATING_NETLIST_RUN)/top/sim.log 2 > $(GATING_DIR)/netlist_bad.log; then \
+	  echo "the gating check passed the netlist run with a running lane called disabled"; exit 1; fi
+	@grep "lane 5 is disabled but its core_clk pin toggled" $(GATING_DIR)/netlist_bad.log
+	$(call gate_order,$(GATING_DIR)/order_bad,tests/cases/gating_bad/late_gate.v)
+	@grep -q "^ORDER FAIL" $(GATING_DIR)/order_bad/sim.log && grep -q "gate 0: captured" $(GATING_DIR)/order_bad/sim.log || \
+	  { echo "the order check passed a lane gate whose edge comes late"; exit 1; }
+	@echo "the gating check fails a running lane called disabled, and the order check a late lane gate"
 
 # SCAN SHIFT
 # Every chain of a stitched netlist shifts a walking one and random bits with scan_en
@@ -179,8 +246,10 @@ check:
 # after a failure, but for a level's run without its GDS, and the summary lists each
 # step. A run that ends in SIGNOFF OPEN is not signed off and counts as failed.
 SIGNOFF_LEVELS := lane convolver
-SIGNOFF_SCRIPTS := equivalence scan xcheck gating slvt clock-reports
+SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad slvt clock-reports flat-timing \
+  handoff-check test-handoff-check-bad
 SIGNOFF_LOGS := build/make-signoff
+SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs
 
 # $(1) step, $(2) command
 signoff_step = start=$$(date +%s); if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -188,7 +257,7 @@ signoff_step = start=$$(date +%s); if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; 
 
 # $(1) level
 whole_signoff = grep -q "^PASS  gds-$(1) " $(SIGNOFF_LOGS)/summary.txt || { echo "$(1) has no GDS"; exit 1; }; \
-  signoff run signoff/$(1).toml -j $(FLOW_THREADS) --out build/signoff/$(1) | \
+  signoff run signoff/$(1).toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) | \
   awk '{ print; last = $$0 } END { exit last !~ /^SIGNOFF PASS/ }'
 
 signoff:
