@@ -44,3 +44,7 @@ bench_simulate = cd $(1) && $(if $(5),/usr/bin/time -f "wall time %e s\npeak mem
 
 # Goes into the input stamp of a gate-level run
 SIM_VERSION = poppy --version
+
+# Registers start at 0 instead of X, for netlist runs in which a gate-level mux with
+# an X select gives X where the RTL's if takes the else branch.
+SIM_ZERO_START = --x-initial 0
