@@ -97,6 +97,137 @@ test-gating-netlist-bad: $(GATING_NETLIST_RUN)/sim.done
 	  { echo "the order check passed a lane gate whose edge comes late"; exit 1; }
 	@echo "the gating check fails a running lane called disabled, and the order check a late lane gate"
 
+# Every run of the testbench, with a check bound into each partition: no core_clk
+# edge in the core reset, none on a lane disabled since that reset, and none 22 or
+# more core_clk edges after the take that cleared the lane's enable. Runs go two at
+# a time on four threads each. A sub-make runs them, and its targets have no
+# prerequisites, so it never looks at a layout stage.
+.PHONY: pin-check pin-check-netlist pin-check-netlist-x test-pin-check-bad
+PIN_DIR := build/pincheck
+PIN_BENCH := rtl/convolver_pkg.sv tb/convolver_tb.sv tests/gating/clock_pin_check.sv
+PIN_RUNS := $(shell python3 tests/gating/check_pins.py --runs designs/convolver.json)
+PIN_JUDGE := python3 tests/gating/check_pins.py designs/convolver.json
+
+# A sub-make given no target would build the default goal, so an empty run list stops here.
+pin_runs_known = test -n "$(PIN_RUNS)" || { echo "no bench runs read from designs/convolver.json"; exit 1; }
+
+# $(1) run folder, $(2) sources, $(3) run, $(4) simulator options. The simulator's
+# status is kept for the judge.
+define pin_run
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	( $(call bench_simulate,$(1),$(2),convolver_tb,$(4) +test=$(3) +period_ns=0.9042 +cases=$(abspath tests/cases),usage.txt) ); \
+	  echo $$? > $(1)/status
+endef
+
+$(PIN_DIR)/rtl/%/sim.log:
+	$(call pin_run,$(@D),$(PIN_BENCH) $(GATING_RTL) $(GATING_MODELS),$*)
+
+pin-check:
+	@$(pin_runs_known)
+	@rm -rf $(PIN_DIR)/rtl
+	@$(MAKE) --no-print-directory -j 2 $(foreach run,$(PIN_RUNS),$(PIN_DIR)/rtl/$(run)/sim.log)
+	$(PIN_JUDGE) $(PIN_DIR)/rtl
+
+# The same runs on the routed top with the routed lane in every partition, on the
+# netlists and cell models of the gating run, after its order check. They start
+# with every register at 0. From X, the segments run fails on lane 7, first enabled
+# after power-up: its never-clocked core holds X in the read pointer's copy, and the
+# netlist's mux turns the X select into X where the RTL keeps the old value. That
+# run stays as pin-check-netlist-x, a listed miss outside make signoff.
+PIN_NETLIST := $(PIN_DIR)/netlist
+PIN_NETLIST_X := $(PIN_DIR)/netlist_x
+PIN_CASES := $(foreach run,$(PIN_RUNS),$(sort $(wildcard tests/cases/$(run)/*)))
+PIN_NETLIST_SOURCES := $(PIN_BENCH) $(GATING_NETLIST_RUN)/in/*.v $(GATING_NETLIST_RUN)/cells.v $(GATING_CELLS)
+
+$(PIN_DIR)/netlist.inputs: private TOOL_VERSIONS = $(SIM_VERSION)
+$(PIN_DIR)/netlist.inputs: FORCE $(GATING_DIR)/netlist.inputs $(PIN_BENCH) designs/convolver.json $(PIN_CASES)
+	$(stamp)
+
+$(PIN_NETLIST)/%/sim.log:
+	$(call pin_run,$(@D),$(PIN_NETLIST_SOURCES),$*,$(SIM_ZERO_START))
+
+$(PIN_NETLIST_X)/%/sim.log:
+	$(call pin_run,$(@D),$(PIN_NETLIST_SOURCES),$*,)
+
+# $(1) run folder
+define pin_netlist_runs
+	@$(pin_runs_known)
+	@rm -rf $(1)
+	@$(MAKE) --no-print-directory -j 2 $(foreach run,$(PIN_RUNS),$(1)/$(run)/sim.log)
+	touch $@
+endef
+
+$(PIN_NETLIST)/runs.done: $(PIN_DIR)/netlist.inputs $(GATING_NETLIST_RUN)/sim.done
+	$(call pin_netlist_runs,$(PIN_NETLIST))
+
+$(PIN_NETLIST_X)/runs.done: $(PIN_DIR)/netlist.inputs $(GATING_NETLIST_RUN)/sim.done
+	$(call pin_netlist_runs,$(PIN_NETLIST_X))
+
+pin-check-netlist: $(PIN_NETLIST)/runs.done
+	$(PIN_JUDGE) $(PIN_NETLIST)
+
+pin-check-netlist-x: $(PIN_NETLIST_X)/runs.done
+	$(PIN_JUDGE) $(PIN_NETLIST_X)
+
+# Copies of the RTL, each with one disabled lane's gate held open, must fail the
+# enables run on that lane's pin alone, while the bench still passes: lane 7's
+# enable stuck at 1 in its gate's next state, lane 0's gate register stuck open
+# after the reset, and lane 3's gate cell enabled throughout, in the reset too.
+PIN_BAD := $(PIN_DIR)/bad
+
+# $(1) sed file in tests/cases/pin_check_bad, $(2) lane
+define pin_check_bad
+	@rm -rf $(PIN_BAD)/$(1)
+	@mkdir -p $(PIN_BAD)/$(1)/rtl
+	@cp rtl/*.sv $(PIN_BAD)/$(1)/rtl/
+	@sed -i -f tests/cases/pin_check_bad/$(1).sed $(PIN_BAD)/$(1)/rtl/top_lane_control.sv
+	@if cmp -s rtl/top_lane_control.sv $(PIN_BAD)/$(1)/rtl/top_lane_control.sv; then echo "$(1).sed matched nothing"; exit 1; fi
+	$(call pin_run,$(PIN_BAD)/$(1)/enables,$(patsubst rtl/%,$(PIN_BAD)/$(1)/rtl/%,$(PIN_BENCH) $(GATING_RTL)) $(GATING_MODELS),enables)
+	@if $(PIN_JUDGE) --run enables $(PIN_BAD)/$(1) > $(PIN_BAD)/$(1)/check.log 2>&1; then \
+	  echo "the pin check passed lane $(2)'s gate held open"; exit 1; fi
+	@grep -q "^PIN CHECK FAIL: 1 of 1 runs" $(PIN_BAD)/$(1)/check.log || { cat $(PIN_BAD)/$(1)/check.log; exit 1; }
+	@grep -q "^BENCH PASS" $(PIN_BAD)/$(1)/enables/sim.log && grep -q "^PIN CHECK FAIL" $(PIN_BAD)/$(1)/enables/sim.log || \
+	  { echo "the run with $(1).sed did not end in BENCH PASS and PIN CHECK FAIL"; exit 1; }
+	@! grep "^ERROR" $(PIN_BAD)/$(1)/enables/sim.log | \
+	  grep -v "\(lane $(2)\|lanes\[$(2)\]\.partition\.clock_check\): \(core_clk rose\|further core_clk errors\)" || \
+	  { echo "the run with $(1).sed failed for another reason as well"; exit 1; }
+endef
+
+# $(1) sed file, $(2) lane, $(3) a message that the run must give
+pin_bad_message = grep -m 1 "^ERROR .*lane $(2): $(3)" $(PIN_BAD)/$(1)/enables/sim.log || \
+  { echo "the run with $(1).sed gave no \"lane $(2): $(3)\""; exit 1; }
+
+# The judge must pass the enables run of the plain RTL, and fail its log with the
+# verdict taken out, cut short after the bench's verdict or with a lane line
+# garbled, and the run with a nonzero exit status.
+# $(1) sed file in tests/cases/pin_check_bad, $(2) the judge's message, $(3) exit status
+define pin_judge_bad
+	@rm -rf $(PIN_BAD)/$(1)
+	@mkdir -p $(PIN_BAD)/$(1)/enables
+	@sed -f tests/cases/pin_check_bad/$(1).sed $(PIN_BAD)/plain/enables/sim.log > $(PIN_BAD)/$(1)/enables/sim.log
+	@echo $(3) > $(PIN_BAD)/$(1)/enables/status
+	@if $(PIN_JUDGE) --run enables $(PIN_BAD)/$(1) > $(PIN_BAD)/$(1)/check.log 2>&1; then \
+	  echo "the judge passed the enables log with $(1).sed and status $(3)"; exit 1; fi
+	@grep "^ERROR enables: $(2)" $(PIN_BAD)/$(1)/check.log || { cat $(PIN_BAD)/$(1)/check.log; exit 1; }
+endef
+
+test-pin-check-bad:
+	$(call pin_run,$(PIN_BAD)/plain/enables,$(PIN_BENCH) $(GATING_RTL) $(GATING_MODELS),enables)
+	$(PIN_JUDGE) --run enables $(PIN_BAD)/plain
+	$(call pin_judge_bad,no_verdict,0 pin check verdicts,0)
+	$(call pin_judge_bad,cut_short,0 pin check verdicts,0)
+	$(call pin_judge_bad,garbled,unparsed line,0)
+	$(call pin_judge_bad,garbled,the simulator exited with status 1,1)
+	$(call pin_check_bad,enable_stuck,7)
+	@$(call pin_bad_message,enable_stuck,7,core_clk rose on a lane disabled since the core reset)
+	@$(call pin_bad_message,enable_stuck,7,core_clk rose 22 edges after the lane's enable fell)
+	$(call pin_check_bad,gate_flop_stuck,0)
+	@$(call pin_bad_message,gate_flop_stuck,0,core_clk rose on a lane disabled since the core reset)
+	$(call pin_check_bad,gate_open,3)
+	@$(call pin_bad_message,gate_open,3,core_clk rose during the core reset)
+	@echo "the pin check fails all three open gates, and the judge every broken log"
+
 # SCAN SHIFT
 # Every chain of a stitched netlist shifts a walking one and random bits with scan_en
 # held high: the lane's routed netlist alone, and the top's placed netlist with it in
@@ -246,8 +377,8 @@ check:
 # after a failure, but for a level's run without its GDS, and the summary lists each
 # step. A run that ends in SIGNOFF OPEN is not signed off and counts as failed.
 SIGNOFF_LEVELS := lane convolver
-SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad slvt clock-reports flat-timing \
-  handoff-check test-handoff-check-bad
+SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad pin-check-netlist slvt clock-reports \
+  flat-timing handoff-check test-handoff-check-bad
 SIGNOFF_LOGS := build/make-signoff
 SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs
 

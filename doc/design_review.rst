@@ -8,8 +8,8 @@ changed, and the test or run that covers it. The second round (rows S1 to S4)
 was done on paper only, with nothing run.
 
 Every bench run named below passes in the sign-off command's bench check and in
-the project's own Verilator runs, and so do the gating test and the model's
-unit tests.
+the project's own simulator runs, and so do the gating test, the partition pin
+check and the model's unit tests.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,9 @@ unit tests.
      - A disabled lane's gate stays closed in reset too. The enable registers
        are reset asynchronously, and enabling a lane holds its partition in
        reset for four gated edges.
-     - gating test in ``tests/gating``
+     - gating test in ``tests/gating`` on the RTL and on the routed netlists;
+       partition pin check over every bench run (``make pin-check``,
+       ``pin-check-netlist``)
    * - R5
      - Disabling a lane froze it mid-period, and re-enabling resumed stale sums
        with misaligned gains. Queue words popped while it was disabled were

@@ -107,8 +107,9 @@ What was not run
   left to static timing and sign-off.
 - No start from random state. The run starts from X, and the flops behind a
   disabled lane's gate are never clocked out of it.
-- The other testbench runs (``enables``, ``resets`` and the rest) were not
-  simulated on the netlists.
+- The other testbench runs (``enables``, ``resets`` and the rest) are not part
+  of this run. They run on the same netlists with the partition pin check
+  (run record *Partition clock pin check*).
 - No netlist with a real gating fault, such as a lane gate's enable tied high,
   was simulated. The bad inputs are a wrong lane list and a late gate model.
 - The kit's standard-cell Liberty, from which the cell models are written, is

@@ -28,8 +28,12 @@ The surviving mutants and why no port-level test catches them:
    * - top 19: reset value of the lane's input index
      - equivalent: the index is rewritten at every instant start before use
    * - top 105, 109: a disabled lane's gate left open
-     - visible only at the partition clock pin, which the gating test in
-       ``tests/gating`` probes; it caught both on mutated copies
+     - visible only at the partition clock pin. Our own pin check over every
+       testbench run (``make pin-check``) catches both on mutated RTL copies
+       in the ``enables`` run (``make test-pin-check-bad``, run record
+       *Partition clock pin check*, section Bad inputs). The sign-off bench
+       cannot carry that check, because sign-off rejects a testbench that
+       binds into the design and simulates its mutants flattened
    * - lane 24, 104: cluster 2 loads and rotates in one cycle
      - unreachable: it needs two instants eight cycles apart, and periods are
        never shorter than nine

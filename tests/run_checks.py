@@ -15,6 +15,8 @@ CHECKS = [
     ("four-state check fails on a planted fault", "test-xcheck-bad"),
     ("clock gating of disabled lanes", "gating"),
     ("gating check fails on a wrong lane list", "test-gating-bad"),
+    ("partition clock pins over every testbench run", "pin-check"),
+    ("pin check fails on open lane gates and broken logs", "test-pin-check-bad"),
     ("SLVT check fails on netlists over the share", "test-slvt-bad"),
     ("lane testbench, mutants and coverage in sign-off", "bench-lane"),
     ("top testbench, mutants and coverage in sign-off", "bench-convolver"),

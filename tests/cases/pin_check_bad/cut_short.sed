@@ -1,0 +1,1 @@
+/^BENCH PASS/q

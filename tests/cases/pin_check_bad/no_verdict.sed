@@ -1,0 +1,1 @@
+/^PIN CHECK PASS/d
