@@ -40,7 +40,7 @@ check and the model's unit tests.
        400 ps first set here assumed registers at 550 ps, and failed the SRAMs'
        own input hold once the registers came to about 345 ps.
      - trunk report with SRAM clock-pin latencies; signoff hold at SS and FF
-       (both pass in the top's whole run, top-whole-1)
+       (both pass in the top's whole run of release 1.0)
    * - R3
      - History not written since reset was read as valid data, so a cluster
        with delay 500 put unknown values on the lanes for 500 periods.
@@ -110,14 +110,14 @@ check and the model's unit tests.
      - The trunk uses minimum width with double spacing.
      - trunk nets on M6 and M7 at minimum width with double spacing; signoff
        drc on the top passes on the 184 of 918 windows that it samples
-       (top-whole-1)
+       (release-1.0)
    * - R11
      - The enable-path budgets used optimistic cell figures.
      - low
      - Budgets recomputed with kit figures: a lane gate keeps about 350 ps and
        a bank gate about 255 ps.
      - gate-enable report at SS and FF in both modes: all 13 pass, worst
-       setup +382.0 ps and hold +116.7 ps (top-whole-1)
+       setup +382.0 ps and hold +116.7 ps (release-1.0)
    * - R12
      - Reported: west-edge port registers clocked at 550 ps cannot meet 400 ps
        output and 360 ps input budgets.

@@ -32,12 +32,11 @@ notes cover what the chip needs around it.
    * - power
      - 227.8 mW at TT with the workload's activity (an estimate, see Views)
 
-Figures in these notes come from two runs on one build. The run top-whole-1
-rebuilt both levels from an empty build folder and signed each off whole (lane
-at 4cb3419, top at 8e41910). The flat run is ``make flat-timing`` on that same
-build, rerun with the mean clock arrivals added to its report. It times the
-routed top with the routed lane in all eight partitions, each level with its
-own SPEF.
+Figures in these notes come from release 1.0 (commit 19b2ad2,
+``runs/release-1.0.rst``), which rebuilt both levels from an empty build folder
+and signed each off whole under the release bars. The flat run is the
+``make flat-timing`` step of the same ``make signoff``. It times the routed top
+with the routed lane in all eight partitions, each level with its own SPEF.
 
 Pins
 ----
@@ -141,7 +140,7 @@ registers. The same figure balances the four blocks against each other.
        count from (TT 256.3)
      - 341.8
      - 208.2
-     - top-whole-1, top sign-off
+     - release-1.0, top sign-off
    * - ``core_clk``, mean of the top's 2,378 registers, midway
      - 341.2
      - 207.0
@@ -162,7 +161,7 @@ registers. The same figure balances the four blocks against each other.
        from (TT 252.6)
      - 341.3
      - 200.5
-     - top-whole-1, top sign-off
+     - release-1.0, top sign-off
    * - ``in_clk``, 1,602 registers, mean and latest, late
      - 367.2, 369.2
      - 214.5, 216.3
@@ -178,13 +177,13 @@ registers. The same figure balances the four blocks against each other.
    * - SCAN_CLK in shift, mean of the top's registers
      - 341.6
      - 205.1
-     - top-whole-1, top sign-off
+     - release-1.0, top sign-off
 
 Late arrivals carry the 5% late derate of the constraints, and the midway
 figure leaves the derates out. The lanes' registers arrive about 15 ps ahead of
 the top's at SS, so the block's overall mean lies below the budget reference.
 The 44 CORE_CLK port registers lie within 4.1 ps of the mean at every corner,
-and the 1,579 IN_CLK port registers within 2.5 ps (top-whole-1). Shift uses
+and the 1,579 IN_CLK port registers within 2.5 ps (release-1.0). Shift uses
 the same trees, and the flat run finds the same arrivals in both modes.
 
 The figures assume that each clock pin is driven by a ``BUFx4_ASAP7_75t_R``,
@@ -422,12 +421,12 @@ shares its 2.5% per rail as 0.7% in a lane and 1.8% in the top.
      - 0.744% (5.21 mV)
      - 0.837% (5.86 mV)
      - 1.8%
-     - top-whole-1
+     - release-1.0
    * - lane, at its M6 pins
      - 0.311% (2.17 mV)
      - 0.327% (2.29 mV)
      - 0.7%
-     - top-whole-1
+     - release-1.0
 
 The sum of the two worst points, 1.06% on VDD and 1.16% on VSS, bounds the drop
 at any cell inside the block. Each SRAM counts 3 mW on top of what its
@@ -621,8 +620,8 @@ These figures rest on the SRAM's typical-only view or on abstracts:
 - DRC and LVS, which take the SRAMs as their LEF pins and the lanes, at the top,
   as traced to their pins. ASAP7 has no LVS deck, so LVS traced the metal to the
   cells' pins and extracted no devices. The DRC deck ran on sign-off's sample of
-  184 of the top's 918 windows (and three more draws), and 16 rules that stock
-  blocks break too are not judged.
+  184 of the top's 918 windows (three more draws passed before the release),
+  and 16 rules that stock blocks break too are not judged.
 
 Figures
 -------
@@ -638,7 +637,7 @@ Figures
    * - top sign-off, setup (func SS) / hold (FF)
      - +82.4 / +18.0 ps
      - 0 or more
-     - top-whole-1
+     - release-1.0
    * - flat, setup (func SS) / hold (FF), both inside a lane
      - +16.1 / +13.2 ps
      - 0 or more
@@ -654,23 +653,23 @@ Figures
    * - clock slew at the top's registers (TT)
      - 24.6 ps
      - 60 ps
-     - top-whole-1
+     - release-1.0
    * - static drop, top, VDD / VSS
      - 0.744% / 0.837%
      - 1.8%
-     - top-whole-1
+     - release-1.0
    * - static drop, lane, VDD / VSS
      - 0.311% / 0.327%
      - 0.7%
-     - top-whole-1
+     - release-1.0
    * - power at TT, workload
      - 227.8 mW
      -
-     - top-whole-1
+     - release-1.0
    * - DRC, judged rules
      - 0 violations
      - 0
-     - top-whole-1
+     - release-1.0
 
 Not established
 ---------------

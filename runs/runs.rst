@@ -120,6 +120,18 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 25,776 top, 26,088 lane
      - 27,948 core, top
+   * - release-1.0
+     - 19b2ad2
+     - fresh clone, empty build folder, both levels to GDS and hand-off views,
+       whole sign-off of each with the release bars: SIGNOFF PASS, all 18
+       steps of ``make signoff`` pass
+     - +82.4
+     - 0
+     - +18.0
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 25,776 top, 26,088 lane
+     - 90,723 die, top
 
 Records
 -------
@@ -149,3 +161,15 @@ Records
 - ``top-whole-1.rst``: both levels rebuilt from an empty build folder and
   signed off whole, the lane and then the top (SIGNOFF PASS at 8e41910), with
   flat timing, the trunk and gate reports and the SLVT share on the same build.
+- ``gating-netlist-1.rst``: the disabled case on the routed top with the routed
+  lane in every partition, in the simulator: no edge at the six disabled
+  lanes' pins, lanes 2 and 5 bit-exact to the model.
+- ``handoff-check-1.rst``: stand-alone hand-off SDCs, and each level's hand-off
+  folder timed alone against the routed build within 0.09 ps in both modes at
+  SS and FF.
+- ``pin-check-1.rst``: the partition clock pin check over every testbench run,
+  on the RTL and on the routed netlists, the open-gate mutants it catches, and
+  the X-start failure of ``segments`` on the netlists.
+- ``release-1.0.rst``: release 1.0 at 19b2ad2, ``make signoff`` with the
+  release bars from a fresh clone: both levels SIGNOFF PASS, all 18 steps
+  pass, with the figures and what was not run.
