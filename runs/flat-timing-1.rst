@@ -223,3 +223,12 @@ Not checked
   run.
 - The clock figures in shift come from the same trees as in func, with the
   gates held open by ``scan_en``.
+
+Later additions
+---------------
+
+The report now also prints the mean clock arrival over all flops, late and
+midway between early and late, and the mean and latest arrival on IN_CLK and
+on each partition's LANE_CLK. In release 1.0 (``runs/release-1.0.rst``) it
+gave, at SS, a core_clk mean of 353.3 ps late and 327.4 ps midway over 47,050
+flops, and at FF 215.4 and 200.6 ps. The integration notes use these figures.
