@@ -1,5 +1,7 @@
+include release.mk
 include tools/tools.mk
 include verify.mk
+include eco.mk
 
 .DEFAULT_GOAL := all
 

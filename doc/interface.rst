@@ -378,7 +378,8 @@ CORE_CLK input and output is registered inside the partition at its boundary.
    * - ``core_rst_n``
      - in
      - CORE_CLK
-     - synchronous reset of the core side, driven by a top register
+     - partition reset from a top register, low while the lane is disabled
+       and for its first four gated edges after an enable
    * - ``lane_clk``, ``lane_rst_n``
      - in
      -
@@ -420,9 +421,38 @@ CORE_CLK input and output is registered inside the partition at its boundary.
      - SCAN_CLK
      - chains 0 to 3 on CORE_CLK, chain 4 on LANE_CLK
 
+``core_rst_n`` is registered at the boundary for the core, which is reset
+synchronously. It also clears the output FIFO's handshake register at once, so
+the LANE_CLK side of the FIFO is held in reset whenever the pin is low, even
+while the lane's gate has been closed since power-up.
+
 Cluster ``c``'s field carries input ``i`` of an instant ``c + i`` cycles after
 the cycle with ``spine_first`` high. ``spine_valid`` is high in the eight cycles
 of cluster 0's inputs, so field ``c`` is valid ``c`` cycles after it.
+
+Output FIFO at a start and after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two sides of the output FIFO leave reset in this order, whatever state the
+partition powered up in:
+
+1. While ``core_rst_n`` is low, the LANE_CLK side is held in reset and
+   ``lane_valid`` is low. A lane that has been disabled since power-up is held
+   so from the core reset on.
+2. The core side is reset by the registered ``core_rst_n`` and by
+   ``lane_rst_n``. On the first edge after its reset it has write pointer 0,
+   takes outputs, and takes the read pointer as 0.
+3. The core side lets the LANE_CLK side leave reset only after it has seen
+   that side held, in a sample taken since its own reset began.
+4. The LANE_CLK side leaves reset with read pointer 0 and a copy of the write
+   pointer sampled since the core side's reset, and delivers once it holds two
+   outputs.
+5. The core side uses its copy of the read pointer only once it has seen the
+   LANE_CLK side take step 3.
+
+A ``lane_rst_n`` alone runs the same steps, with the LANE_CLK side also reset by
+its own synchronizer. At a lane's first enable the LANE_CLK side leaves reset
+about 50 ns after the enabling take.
 
 Trajectory transfer
 ~~~~~~~~~~~~~~~~~~~

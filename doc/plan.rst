@@ -279,9 +279,11 @@ Lane enable
   While that copy is low, ``lane_valid`` is low and the read side of the
   output FIFO is drained.
 - A second copy of ``ctrl_enable`` is cleared at once when it falls and closes
-  the lane port. After a core reset it is the only sign of the reset on the
-  LANE_CLK side, because the lane's gate closes at once and the partition never
-  sees ``core_rst_n`` low until the lane is enabled again.
+  the lane port.
+- The partition's ``core_rst_n`` is low whenever the lane is disabled, in a
+  core reset too, and for the first four gated edges after an enable. Besides
+  its registered copy in the core, it clears the output FIFO's ``write_ready``
+  at once, which holds the LANE_CLK side in reset (see Output FIFO resets).
 - ``spine_valid`` and ``spine_first`` are driven for each lane on its own,
   while ``spine_data`` comes from the one launch register. A lane sees instant
   ``m`` only if it was enabled at both ``m`` and ``m - 1``.
@@ -336,16 +338,59 @@ Clocks, modes and resets
   low until the logic behind it is out of reset.
 - A reset pin is also synchronized into every other domain whose FIFO it
   touches (the IN_CLK side sees ``core_rst_n``, the core sees ``in_rst_n`` and
-  each ``lane_rst_n<k>``). A LANE_CLK side learns of a core reset through the
-  fall of ``ctrl_enable``, because the lane's gate closes at once and its
-  partition reset is applied only at the next lane start.
+  each ``lane_rst_n<k>``). A LANE_CLK side learns of a core reset and of a
+  disable through ``write_ready``, which the partition's ``core_rst_n`` clears
+  at once while the lane's gate is closed.
 - Gray pointers cross in three flops, one more than the reset's own
   synchronizer path after its asynchronous stage, so that a receiving side
   sees the other side's reset before it sees that side's pointer return to 0.
-- A lane start resets the core side of the output FIFO for four edges only,
-  while the read side's reset takes up to three ``lane_clk`` edges to land.
-  After its reset the write side therefore takes the read pointer as 0 until
-  its copy of that pointer reads 0.
+
+Output FIFO resets
+------------------
+
+The two sides of a lane's output FIFO leave reset in a fixed order, so that no
+pointer and no copy of a pointer is used before it holds a value from after the
+last reset. This holds for every power-up state, for each reset alone and in
+traffic, and for a lane that is enabled, disabled and enabled again. Release 1.0
+let the core side trust its copy of the read pointer as soon as the copy read
+0, which a read side that was still popping could also show, and it held the
+LANE_CLK side's reset in a core register that a lane disabled since power-up
+had never clocked. Release 1.1 orders the two sides by a handshake.
+
+- The core side (write side) is reset by the registered ``core_rst_n`` and by
+  ``lane_rst_n`` through its synchronizer into CORE_CLK. It takes outputs from
+  the first edge after its reset, and takes the read pointer as 0 until the
+  handshake completes, so the FIFO reads as full only at eight outputs.
+- ``write_ready`` is a core register, cleared at once by the partition's
+  ``core_rst_n`` pin and on every edge of a write-side reset. While it is low,
+  the LANE_CLK side (read side) is held in reset through a reset synchronizer,
+  two DFFASRHQNx1 and two plain flops as for the other resets.
+- The first plain flop of that synchronizer is brought back into CORE_CLK by
+  three flops. During a write-side reset the second and third are loaded with
+  "not held", so the write side judges only samples taken since its reset
+  began.
+- ``write_ready`` rises when the write side is out of reset and such a sample
+  shows the read side held. The first plain flop samples the synchronizer's
+  asynchronous stage, so when it shows the read side held at a sample taken
+  after ``write_ready`` fell, that stage has been low since the ``lane_clk``
+  edge before the sample, and the read side is reset on the next edges until
+  it takes the rise.
+- The write side trusts its copy of the read pointer from the first sample
+  after the rise that shows the read side no longer held. The read side was
+  reset at least one ``lane_clk`` edge before that flop rose and stays in
+  reset for two more edges, so the copy then holds 0.
+- The read side leaves reset two ``lane_clk`` edges after its synchronizer
+  takes the rise. Its copy of the write pointer has then been sampled since
+  the write side's reset.
+
+At a lane's first enable after power-up, the read side has been held since the
+core reset, and ``write_ready`` rises three gated edges after the partition
+reset ends. The read side leaves reset four to five ``lane_clk`` edges later,
+about 50 ns after the enabling take, and delivery starts at two outputs as
+before. In the first cycle after
+any reset ends, the write pointer is 0 and the read pointer is taken as 0 on
+the core side, and on the LANE_CLK side the read pointer is 0, the delivery
+registers are clear and ``lane_valid`` is low.
 
 Timing exceptions
 -----------------
@@ -502,7 +547,10 @@ Scan
 ----
 
 Every flop but the synchronizers' first stages and the reset synchronizers is
-a scan flop (SDFH, which has QN only, so chains invert). Chains stay within one
+a scan flop (SDFH, which has QN only, so chains invert). The four flops that
+release 1.1 adds to each partition by ECO stay off the chains: ``write_ready``
+has an asynchronous set and no scan twin, and the three synchronizer flops of
+its handshake were left out so that every chain keeps its order and length. Chains stay within one
 clock domain and hold 3,000 flops or fewer: four CORE_CLK chains and one
 LANE_CLK chain per partition, two CORE_CLK chains and one IN_CLK chain at the
 top. Flops are swapped after the floorplan and stitched by location after the
