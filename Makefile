@@ -6,7 +6,7 @@ include eco.mk
 .DEFAULT_GOAL := all
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
+.PHONY: gds-convolver-1.1 all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
   cts-lane global-route-lane fill-lane route-lane gds-lane views-lane final-lane \
   trees-convolver cts-convolver global-route-convolver fill-convolver route-convolver \
   clock-reports test-clock-reports gds-convolver picture-convolver picture-lane views-convolver \
@@ -136,8 +136,25 @@ $(eval $(call view_rules,convolver,SS,ss,$(CONVOLVER_BACKEND)))
 $(eval $(call view_rules,convolver,TT,tt,$(CONVOLVER_BACKEND) build/lane/views/lane_tt.lib))
 $(eval $(call view_rules,convolver,FF,ff,$(CONVOLVER_BACKEND)))
 build/convolver/views/convolver.lef: build/convolver/views/convolver_ss.lib ;
-CONVOLVER_VIEWS := build/convolver/views/convolver.lef build/convolver/views/convolver_ss.lib \
-  build/convolver/views/convolver_tt.lib build/convolver/views/convolver_ff.lib
+
+# A later release's top keeps the 1.0 layout and takes the release's lane views.
+# $(1) corner, $(2) its tag
+define release_view_rules
+build/convolver/views$(RELEASE_SUFFIX)_$(1).inputs: FORCE flow/convolver/views.tcl build/convolver/11_route.odb \
+  build/convolver/11_route.spef $$(settings_convolver) flow/backend.tcl $(LANE_VIEW_DIR)/lane_$(2).lib
+	$$(stamp)
+
+$(CONVOLVER_VIEW_DIR)/convolver_$(2).lib: build/convolver/views$(RELEASE_SUFFIX)_$(1).inputs
+	FLOW_LANE_VIEWS=$(LANE_VIEW_DIR) FLOW_VIEW_DIR=$(CONVOLVER_VIEW_DIR) \
+	  $$(call layout_stage,convolver,flow/convolver/views.tcl,views$(RELEASE_SUFFIX)_$(1),,$(1))
+endef
+ifneq ($(RELEASE),1.0)
+$(eval $(call release_view_rules,SS,ss))
+$(eval $(call release_view_rules,TT,tt))
+$(eval $(call release_view_rules,FF,ff))
+$(CONVOLVER_VIEW_DIR)/convolver.lef: $(CONVOLVER_VIEW_DIR)/convolver_ss.lib ;
+endif
+CONVOLVER_VIEWS := $(addprefix $(CONVOLVER_VIEW_DIR)/,convolver.lef convolver_ss.lib convolver_tt.lib convolver_ff.lib)
 
 build/convolver/gds.inputs: FORCE flow/gds.py build/convolver/11_route.def build/lane/lane.gds $(settings_convolver)
 	$(stamp)
@@ -151,6 +168,19 @@ build/convolver/convolver.gds: build/convolver/gds.inputs
 	  -rd blackboxes="$(call query,convolver,gds_blackboxes)" -r flow/gds.py \
 	  > build/convolver/12_gds.log 2>&1 || { tail -20 build/convolver/12_gds.log; exit 1; }
 	grep -h "^gds:" build/convolver/12_gds.log
+
+# A later release's top GDS: the same top layout with the release's lane GDS
+ifneq ($(RELEASE),1.0)
+build/convolver/gds$(RELEASE_SUFFIX).inputs: FORCE flow/gds.py build/convolver/11_route.def $(LANE_GDS) $(settings_convolver)
+	$(stamp)
+
+$(CONVOLVER_GDS): build/convolver/gds$(RELEASE_SUFFIX).inputs
+	klayout -zz -rd def=build/convolver/11_route.def -rd out=$@ -rd tech=$(call query,convolver,kit_layout_tech) \
+	  -rd lefs="$(abspath $(call query,convolver,lefs))" -rd cells="$(call query,convolver,gds) $(LANE_GDS)" \
+	  -rd blackboxes="$(call query,convolver,gds_blackboxes)" -r flow/gds.py \
+	  > build/convolver/12_gds$(RELEASE_SUFFIX).log 2>&1 || { tail -20 build/convolver/12_gds$(RELEASE_SUFFIX).log; exit 1; }
+	grep -h "^gds:" build/convolver/12_gds$(RELEASE_SUFFIX).log
+endif
 
 # PICTURES
 # The routed top with its partitions, SRAMs, clock trunk and gates, and the routed
@@ -179,18 +209,22 @@ CLOCK_REPORTS := trunk_report gate_report
 # $(1) report, $(2) stage, $(3) log
 clock_report = FLOW_STAGE=$(2) $(call layout_run,convolver,flow/convolver/$(1).tcl,,$(3),)
 
+# A release's reports read its lane views. $(1) report
+clock_report_file = build/convolver/$(1)_$(REPORT_STAGE)$(RELEASE_SUFFIX)
+
 define clock_report_rules
-build/convolver/$(1)_$$(REPORT_STAGE).inputs: FORCE flow/convolver/$(1).tcl build/convolver/$$(REPORT_STAGE).odb $$(settings_convolver) $$(CONVOLVER_BACKEND)
+$(call clock_report_file,$(1)).inputs: FORCE flow/convolver/$(1).tcl build/convolver/$$(REPORT_STAGE).odb $$(settings_convolver) \
+  $$(CONVOLVER_BACKEND) $(LANE_VIEW_DIR)/lane_ss.lib $(LANE_VIEW_DIR)/lane_ff.lib
 	$$(stamp)
 
-build/convolver/$(1)_$$(REPORT_STAGE).rpt: build/convolver/$(1)_$$(REPORT_STAGE).inputs
-	$$(call clock_report,$(1),$$(REPORT_STAGE),build/convolver/$(1)_$$(REPORT_STAGE).log) || \
-	  { grep "^$(1):" build/convolver/$(1)_$$(REPORT_STAGE).log; tail -3 build/convolver/$(1)_$$(REPORT_STAGE).log; exit 1; }
-	grep "^$(1):" build/convolver/$(1)_$$(REPORT_STAGE).log
+$(call clock_report_file,$(1)).rpt: $(call clock_report_file,$(1)).inputs
+	FLOW_LANE_VIEWS=$(LANE_VIEW_DIR) FLOW_REPORT=$$@ $$(call clock_report,$(1),$$(REPORT_STAGE),$(call clock_report_file,$(1)).log) || \
+	  { grep "^$(1):" $(call clock_report_file,$(1)).log; tail -3 $(call clock_report_file,$(1)).log; exit 1; }
+	grep "^$(1):" $(call clock_report_file,$(1)).log
 endef
 $(foreach report,$(CLOCK_REPORTS),$(eval $(call clock_report_rules,$(report))))
 
-clock-reports: $(foreach report,$(CLOCK_REPORTS),build/convolver/$(report)_$(REPORT_STAGE).rpt)
+clock-reports: $(foreach report,$(CLOCK_REPORTS),$(call clock_report_file,$(report)).rpt)
 
 # Both must fail on the placed top, which has no trunk yet.
 test-clock-reports: build/convolver/7_place.odb
@@ -234,6 +268,9 @@ fill-convolver: build/convolver/10_fill.odb
 route-convolver: build/convolver/11_route.odb
 gds-convolver: build/convolver/convolver.gds
 views-convolver: $(CONVOLVER_VIEWS)
+ifneq ($(RELEASE),1.0)
+gds-convolver$(RELEASE_SUFFIX): $(CONVOLVER_GDS)
+endif
 picture-convolver: doc/images/convolver.png
 picture-lane: doc/images/lane.png
 gate-lane: build/lane/gate_func.pass build/lane/gate_shift.pass
@@ -279,9 +316,9 @@ test-gate-checks: build/lane/6_scan_stitch.odb build/convolver/6_scan_stitch.odb
 	@echo "the gate fails each bad case on each planted fault"
 
 # HAND-OFF VIEWS
-# A routed level's views in build/LEVEL/handoff: abstract, Liberty by corner, GDS,
-# netlist, SPEF and one SDC for each mode, and at the top the clock reports of the
-# same build. The kit has one set of extraction rules, so the route stage's SPEF serves
+# A routed level's views in build/LEVEL/handoff (handoff-1.1 for release 1.1):
+# abstract, Liberty by corner, GDS, netlist, SPEF and one SDC for each mode, and at
+# the top the clock reports of the same build. The kit has one set of extraction rules, so the route stage's SPEF serves
 # all three corners and is handed off once, under a name that says so. Each SDC
 # stands alone: handoff_sdc.tcl writes it from the committed constraints as they
 # apply to the routed netlist, and keeps beside it what the timer applied
@@ -289,57 +326,68 @@ test-gate-checks: build/lane/6_scan_stitch.odb build/convolver/6_scan_stitch.odb
 .PHONY: views handoff-lane handoff-convolver handoff-check test-handoff-check-bad
 
 HANDOFF_THREADS ?= 4
-HANDOFF_DIR := build/handoff_check
+HANDOFF_DIR := build/handoff_check$(RELEASE_SUFFIX)
 handoff_copy = @mkdir -p $(@D) && cp $< $@
 
-# The top's SDC session reads the routed lane's views at SS and FF.
+# What each level hands off in this release
+handoff_folder_lane := build/lane/handoff$(RELEASE_SUFFIX)
+handoff_folder_convolver := build/convolver/handoff$(RELEASE_SUFFIX)
+handoff_final_lane := build/lane/$(LANE_FINAL)
+handoff_final_convolver := build/convolver/11_route
+handoff_views_lane := $(LANE_VIEW_DIR)
+handoff_views_convolver := $(CONVOLVER_VIEW_DIR)
+handoff_gds_lane := $(LANE_GDS)
+handoff_gds_convolver := $(CONVOLVER_GDS)
+
+# The top's SDC session reads the release's lane views at SS and FF.
 handoff_sdc_inputs_lane :=
-handoff_sdc_inputs_convolver := build/lane/views/lane_ss.lib build/lane/views/lane_ff.lib
+handoff_sdc_inputs_convolver := $(LANE_VIEW_DIR)/lane_ss.lib $(LANE_VIEW_DIR)/lane_ff.lib
 handoff_reports_lane :=
 handoff_reports_convolver := convolver_clock_trunk.rpt convolver_gate_enables.rpt
 
 # $(1) level. The abstract and Liberty come first, so that a level without them stops
 # before anything else is built. Files that the list no longer holds are removed.
 define handoff_rules
-handoff_$(1) := $$(addprefix build/$(1)/handoff/,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).gds $(1).v \
+handoff_$(1) := $$(addprefix $(handoff_folder_$(1))/,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).gds $(1).v \
   $(1)_all_corners.spef $(1)_func.sdc $(1)_shift.sdc $(handoff_reports_$(1)))
 
-build/$(1)/handoff/$(1).lef: build/$(1)/views/$(1).lef
+$(handoff_folder_$(1))/$(1).lef: $(handoff_views_$(1))/$(1).lef
 	$$(handoff_copy)
 
-build/$(1)/handoff/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
+$(handoff_folder_$(1))/$(1)_%.lib: $(handoff_views_$(1))/$(1)_%.lib
 	$$(handoff_copy)
 
-build/$(1)/handoff/$(1).gds: build/$(1)/$(1).gds
+$(handoff_folder_$(1))/$(1).gds: $(handoff_gds_$(1))
 	$$(handoff_copy)
 
-build/$(1)/handoff/$(1).v: build/$(1)/11_route.v
+$(handoff_folder_$(1))/$(1).v: $(handoff_final_$(1)).v
 	$$(handoff_copy)
 
-build/$(1)/handoff/$(1)_all_corners.spef: build/$(1)/11_route.spef
+$(handoff_folder_$(1))/$(1)_all_corners.spef: $(handoff_final_$(1)).spef
 	$$(handoff_copy)
 
-build/$(1)/handoff/$(1)_%.sdc $(HANDOFF_DIR)/sdc/$(1)_%.sdc: flow/handoff_sdc.tcl constraints/$(1)_%.sdc \
-  build/$(1)/11_route.v build/$(1)/11_route.spef $$(settings_$(1)) $(handoff_sdc_inputs_$(1))
-	@mkdir -p build/$(1)/handoff $(HANDOFF_DIR)/sdc
-	HANDOFF_SDC=build/$(1)/handoff/$(1)_$$*.sdc HANDOFF_APPLIED=$(HANDOFF_DIR)/sdc/$(1)_$$*.sdc FLOW_THREADS=$(HANDOFF_THREADS) \
+$(handoff_folder_$(1))/$(1)_%.sdc $(HANDOFF_DIR)/sdc/$(1)_%.sdc: flow/handoff_sdc.tcl constraints/$(1)_%.sdc \
+  $(handoff_final_$(1)).v $(handoff_final_$(1)).spef $$(settings_$(1)) $(handoff_sdc_inputs_$(1))
+	@mkdir -p $(handoff_folder_$(1)) $(HANDOFF_DIR)/sdc
+	HANDOFF_SDC=$(handoff_folder_$(1))/$(1)_$$*.sdc HANDOFF_APPLIED=$(HANDOFF_DIR)/sdc/$(1)_$$*.sdc FLOW_THREADS=$(HANDOFF_THREADS) \
+	  HANDOFF_STAGE=$$(notdir $(handoff_final_$(1))) FLOW_LANE_VIEWS=$(LANE_VIEW_DIR) \
 	  $$(call layout_run,$(1),flow/handoff_sdc.tcl,$$*,$(HANDOFF_DIR)/sdc/$(1)_$$*.log,) || \
 	  { tail -5 $(HANDOFF_DIR)/sdc/$(1)_$$*.log; exit 1; }
 	@grep -h "^handoff_sdc:" $(HANDOFF_DIR)/sdc/$(1)_$$*.log
 
 handoff-$(1): $$(handoff_$(1))
-	@for file in build/$(1)/handoff/*; do case " $$^ " in *" $$$$file "*) ;; \
+	@for file in $(handoff_folder_$(1))/*; do case " $$^ " in *" $$$$file "*) ;; \
 	  *) rm -f $$$$file; echo "handoff-$(1): removed $$$$file";; esac; done
-	@echo "handoff-$(1): $$(words $$^) views in build/$(1)/handoff"
+	@echo "handoff-$(1): $$(words $$^) views in $(handoff_folder_$(1))"
 endef
 
 $(eval $(call handoff_rules,lane))
 $(eval $(call handoff_rules,convolver))
 
-build/convolver/handoff/convolver_clock_trunk.rpt: build/convolver/trunk_report_11_route.rpt
+$(handoff_folder_convolver)/convolver_clock_trunk.rpt: $(call clock_report_file,trunk_report).rpt
 	$(handoff_copy)
 
-build/convolver/handoff/convolver_gate_enables.rpt: build/convolver/gate_report_11_route.rpt
+$(handoff_folder_convolver)/convolver_gate_enables.rpt: $(call clock_report_file,gate_report).rpt
 	$(handoff_copy)
 
 views: handoff-lane handoff-convolver
@@ -374,14 +422,14 @@ handoff_compare = python3 flow/handoff_check.py --reference $(HANDOFF_DIR)/refer
 
 # $(1) level, $(2) mode, $(3) corner
 define handoff_check_rules
-$(HANDOFF_DIR)/reference/$(1)_$(2)_$(3).txt: $(HANDOFF_SCRIPTS) constraints/$(1)_$(2).sdc build/$(1)/11_route.v \
-  build/$(1)/11_route.spef $$(settings_$(1)) $(handoff_sdc_inputs_$(1))
+$(HANDOFF_DIR)/reference/$(1)_$(2)_$(3).txt: $(HANDOFF_SCRIPTS) constraints/$(1)_$(2).sdc $(handoff_final_$(1)).v \
+  $(handoff_final_$(1)).spef $$(settings_$(1)) $(handoff_sdc_inputs_$(1))
 	@mkdir -p $$(@D)
-	$$(call handoff_timing,$(1),$(2),$(3),$$(@D),build/$(1)/11_route.v,build/$(1)/11_route.spef,constraints/$(1)_$(2).sdc,build/lane/views) || \
+	$$(call handoff_timing,$(1),$(2),$(3),$$(@D),$(handoff_final_$(1)).v,$(handoff_final_$(1)).spef,constraints/$(1)_$(2).sdc,$(LANE_VIEW_DIR)) || \
 	  { tail -5 $$(@D)/$(1)_$(2)_$(3).log; exit 1; }
 
 $(HANDOFF_DIR)/readback/$(1)_$(2)_$(3).log: $(HANDOFF_SCRIPTS) $$(handoff_$(1)) $(if $(filter convolver,$(1)),$$(handoff_lane))
-	$$(call handoff_readback,$(1),$(2),$(3),$$(@D),build/$(1)/handoff,build/lane/handoff)
+	$$(call handoff_readback,$(1),$(2),$(3),$$(@D),$(handoff_folder_$(1)),$(handoff_folder_lane))
 endef
 $(foreach run,$(HANDOFF_RUNS),$(eval $(call handoff_check_rules,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(word 3,$(subst _, ,$(run))))))
 
@@ -397,7 +445,7 @@ HANDOFF_BAD_CASES := tests/cases/handoff_bad
 test-handoff-check-bad: handoff-lane handoff-convolver $(HANDOFF_APPLIED) $(HANDOFF_DIR)/reference/lane_func_SS.txt \
   $(HANDOFF_DIR)/reference/convolver_func_SS.txt
 	@rm -rf $(HANDOFF_BAD)
-	@sh $(HANDOFF_BAD_CASES)/make_cases.sh $(HANDOFF_BAD_CASES) build/lane/handoff build/convolver/handoff $(HANDOFF_BAD)
+	@sh $(HANDOFF_BAD_CASES)/make_cases.sh $(HANDOFF_BAD_CASES) $(handoff_folder_lane) $(handoff_folder_convolver) $(HANDOFF_BAD)
 	@grep -v "^#" $(HANDOFF_BAD_CASES)/cases.txt | while read -r name level mode corner reason; do \
 	  folder=$(HANDOFF_BAD)/$$name; \
 	  $(call handoff_readback,$${level},$${mode},$${corner},$$folder/result,$$folder/$${level},$$folder/lane); \

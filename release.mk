@@ -15,6 +15,7 @@ LANE_FINAL := 11_route
 LANE_GDS := build/lane/lane.gds
 LANE_VIEW_DIR := build/lane/views
 CONVOLVER_GDS := build/convolver/convolver.gds
+CONVOLVER_VIEW_DIR := build/convolver/views
 RELEASE_SUFFIX :=
 else ifeq ($(RELEASE),1.1)
 RTL_DIR := $(ECO_RTL_DIR)
@@ -23,6 +24,7 @@ LANE_FINAL := 13_eco
 LANE_GDS := build/lane/lane_1.1.gds
 LANE_VIEW_DIR := build/lane/views_1.1
 CONVOLVER_GDS := build/convolver/convolver_1.1.gds
+CONVOLVER_VIEW_DIR := build/convolver/views_1.1
 RELEASE_SUFFIX := -1.1
 else
 $(error RELEASE must be 1.0 or 1.1)

@@ -25,12 +25,16 @@ foreach corner $handoff_corners {
     read_liberty -corner $corner $lib
   }
 }
-read_verilog $build_dir/11_route.v
+set handoff_stage 11_route
+if {[info exists ::env(HANDOFF_STAGE)]} {
+  set handoff_stage $::env(HANDOFF_STAGE)
+}
+read_verilog $build_dir/$handoff_stage.v
 if {![link_design -no_black_boxes $design_top]} {
   error "handoff sdc: $design_top holds cells that no library defines"
 }
 foreach corner $handoff_corners {
-  read_spef -corner $corner $build_dir/11_route.spef
+  read_spef -corner $corner $build_dir/$handoff_stage.spef
 }
 
 # RECORDER

@@ -24,6 +24,9 @@ if {[llength $enables] != 13} {
 # Worst setup and hold slack at each enable pin, in each mode at SS and FF. An enable
 # that no check reaches fails, as a negative slack does.
 set report $build_dir/gate_report_$stage.rpt
+if {[info exists ::env(FLOW_REPORT)]} {
+  set report $::env(FLOW_REPORT)
+}
 set channel [open $report w]
 set failures 0
 set scenes [lmap scene [sta::scenes] { $scene name }]

@@ -109,11 +109,16 @@ set place_setup_margin 0
 # TIMING VIEWS AFTER PLACEMENT
 # From the clock tree on, the partitions are timed by the routed lane's view of each
 # corner. The placed abstract's LEF stays, because it closes M1 to M5 and the lane's
-# own two thirds of M6 over every partition.
+# own two thirds of M6 over every partition. Steps after the top's layout may take
+# a later release's lane views (FLOW_LANE_VIEWS), which leave the layout as it is.
+set lane_view_dir build/lane/views
+if {[info exists ::env(FLOW_LANE_VIEWS)]} {
+  set lane_view_dir $::env(FLOW_LANE_VIEWS)
+}
 set macro_corner_libs [dict create \
-  SS [list $kit_sram_lib build/lane/views/lane_ss.lib] \
-  TT [list $kit_sram_lib build/lane/views/lane_tt.lib] \
-  FF [list $kit_sram_lib build/lane/views/lane_ff.lib]]
+  SS [list $kit_sram_lib $lane_view_dir/lane_ss.lib] \
+  TT [list $kit_sram_lib $lane_view_dir/lane_tt.lib] \
+  FF [list $kit_sram_lib $lane_view_dir/lane_ff.lib]]
 
 # CLOCK TRUNK
 # Placed buffers carry core_clk from its pin along the spine's centre line to the die

@@ -8,6 +8,9 @@ if {[file exists $build_dir/$stage.spef]} {
 }
 
 set report $build_dir/trunk_report_$stage.rpt
+if {[info exists ::env(FLOW_REPORT)]} {
+  set report $::env(FLOW_REPORT)
+}
 set channel [open $report w]
 set failures {}
 
