@@ -302,8 +302,11 @@ the count may be one more.
    * - ``core_rst_n``
      - Clears the whole core: parser, instant count (history reads as zero
        again), delays (all 0), enables (all lanes disabled), trajectory queues
-       (emptied), slot counter and status. Both sides of the ingest FIFO and of
-       every output FIFO are reset with it, even with their other clock stopped.
+       (emptied), slot counter and status. Both sides of the ingest FIFO are
+       reset with it, even with their other clock stopped. Every lane closes
+       its port at once and restarts with its output FIFO empty: its LANE_CLK
+       side is held while the lane is disabled, and its core side is reset at
+       the lane's next enable.
    * - ``in_rst_n``
      - Resets both sides of the ingest FIFO and returns the parser to idle. An
        open segment is dropped and sets ``status_segment_dropped``, and a lone
@@ -436,23 +439,29 @@ Output FIFO at a start and after a reset
 The two sides of the output FIFO leave reset in this order, whatever state the
 partition powered up in:
 
-1. While ``core_rst_n`` is low, the LANE_CLK side is held in reset and
-   ``lane_valid`` is low. A lane that has been disabled since power-up is held
-   so from the core reset on.
-2. The core side is reset by the registered ``core_rst_n`` and by
-   ``lane_rst_n``. On the first edge after its reset it has write pointer 0,
-   takes outputs, and takes the read pointer as 0.
-3. The core side lets the LANE_CLK side leave reset only after it has seen
-   that side held, in a sample taken since its own reset began.
-4. The LANE_CLK side leaves reset with read pointer 0 and a copy of the write
-   pointer sampled since the core side's reset, and delivers once it holds two
-   outputs.
-5. The core side uses its copy of the read pointer only once it has seen the
-   LANE_CLK side take step 3.
+1. While ``core_rst_n`` is low, ``lane_valid`` and ``lane_data`` are low at
+   once, and the LANE_CLK side's registers are reset from the third
+   ``lane_clk`` edge after the pin fell, for as long as ``lane_clk`` runs.
+2. The core side is reset by the registered ``core_rst_n`` (gated edges 1 to 5
+   of an enable) and by ``lane_rst_n``. On the first edge after its reset it
+   has write pointer 0, takes outputs, and takes the read pointer as 0.
+3. The core side raises ``write_ready`` only after a sample of ``read_held_n``
+   taken after ``write_ready`` fell shows the LANE_CLK side held: on gated edge
+   8 of an enable at the earliest, or on the third core edge after a
+   ``lane_rst_n`` reset.
+4. The LANE_CLK side leaves reset on the fourth ``lane_clk`` edge after
+   ``write_ready`` rises, or the fifth when the rise meets an edge, with read
+   pointer 0 and a copy of the write pointer sampled since the core side's
+   reset. It delivers once it holds two outputs.
+5. The core side sets ``read_reset_seen`` and uses its copy of the read pointer
+   only after a sample taken after ``write_ready`` rose shows ``read_held_n``
+   high, four to five core edges after the third ``lane_clk`` edge of step 4.
 
 A ``lane_rst_n`` alone runs the same steps, with the LANE_CLK side also reset by
-its own synchronizer. At a lane's first enable the LANE_CLK side leaves reset
-about 50 ns after the enabling take.
+its own synchronizer. ``lane_rst_n`` must stay low for at least 1 ns, so that
+both synchronizers take it. CORE_CLK runs whenever a lane is enabled. At a
+lane's first enable the LANE_CLK side leaves reset 30 to 50 ns after the
+enabling take.
 
 Trajectory transfer
 ~~~~~~~~~~~~~~~~~~~

@@ -340,7 +340,10 @@ Clocks, modes and resets
   touches (the IN_CLK side sees ``core_rst_n``, the core sees ``in_rst_n`` and
   each ``lane_rst_n<k>``). A LANE_CLK side learns of a core reset and of a
   disable through ``write_ready``, which the partition's ``core_rst_n`` clears
-  at once while the lane's gate is closed.
+  at once.
+- CORE_CLK runs whenever a lane is enabled. The chip may stop it only in a core
+  reset or with every lane disabled, since a lane's write side can take a reset
+  only on its own edges.
 - Gray pointers cross in three flops, one more than the reset's own
   synchronizer path after its asynchronous stage, so that a receiving side
   sees the other side's reset before it sees that side's pointer return to 0.
@@ -365,32 +368,39 @@ had never clocked. Release 1.1 orders the two sides by a handshake.
   ``core_rst_n`` pin and on every edge of a write-side reset. While it is low,
   the LANE_CLK side (read side) is held in reset through a reset synchronizer,
   two DFFASRHQNx1 and two plain flops as for the other resets.
-- The first plain flop of that synchronizer is brought back into CORE_CLK by
-  three flops. During a write-side reset the second and third are loaded with
-  "not held", so the write side judges only samples taken since its reset
-  began.
+- The first plain flop of that synchronizer (``read_held_n``) is brought back
+  into CORE_CLK by three flops. During a write-side reset the second and third
+  are loaded with "not held", so the write side judges only samples taken
+  after ``write_ready`` fell. A write-side reset lasts at least two core edges
+  (four for the partition reset, two for a ``lane_rst_n`` of the specified
+  width), so the first flop's sample from the reset's last edge is one.
 - ``write_ready`` rises when the write side is out of reset and such a sample
   shows the read side held. The first plain flop samples the synchronizer's
-  asynchronous stage, so when it shows the read side held at a sample taken
-  after ``write_ready`` fell, that stage has been low since the ``lane_clk``
-  edge before the sample, and the read side is reset on the next edges until
-  it takes the rise.
-- The write side trusts its copy of the read pointer from the first sample
-  after the rise that shows the read side no longer held. The read side was
-  reset at least one ``lane_clk`` edge before that flop rose and stays in
-  reset for two more edges, so the copy then holds 0.
-- The read side leaves reset two ``lane_clk`` edges after its synchronizer
-  takes the rise. Its copy of the write pointer has then been sampled since
-  the write side's reset.
+  asynchronous stage, so once it reads held after ``write_ready`` fell, the
+  read side is reset on every ``lane_clk`` edge from the next one until the
+  synchronizer has taken the rise.
+- The write side trusts its copy of the read pointer (``read_reset_seen``)
+  from the first sample after the rise that shows the read side no longer
+  held. The read side was reset at least one ``lane_clk`` edge before that
+  flop rose and stays in reset for two more edges, so the copy then holds 0.
+- The synchronizer's asynchronous stage rises on the second ``lane_clk`` edge
+  that sees ``write_ready`` high, ``read_held_n`` on the third and the read
+  side's reset ends on the fourth, or one edge later when the rise meets an
+  edge. Its copy of the write pointer has then been sampled since the write
+  side's reset.
 
-At a lane's first enable after power-up, the read side has been held since the
-core reset, and ``write_ready`` rises three gated edges after the partition
-reset ends. The read side leaves reset four to five ``lane_clk`` edges later,
-about 50 ns after the enabling take, and delivery starts at two outputs as
-before. In the first cycle after
-any reset ends, the write pointer is 0 and the read pointer is taken as 0 on
-the core side, and on the LANE_CLK side the read pointer is 0, the delivery
-registers are clear and ``lane_valid`` is low.
+While the pin is low, ``lane_valid`` and ``lane_data`` are held low at once,
+and the LANE_CLK registers are reset from the third ``lane_clk`` edge after the
+pin fell, for as long as ``lane_clk`` runs. A lane that has been disabled since
+power-up, with ``lane_clk`` running, therefore has its read side reset. At its
+first enable the partition reset takes gated edges 1 to 4 and the registered
+reset edge 5, and ``write_ready`` rises on gated edge 8, once a ``lane_clk`` edge
+has shown the read side held. The read side leaves reset on the fourth or fifth
+``lane_clk`` edge after that, 30 to 50 ns after the enabling take by these
+counts, and delivery starts at two outputs as before. In the first cycle after
+any reset ends, the write pointer is 0 and the read pointer is taken as 0 on the core
+side, and on the LANE_CLK side the read pointer is 0, the delivery registers
+are clear and ``lane_valid`` is low.
 
 Timing exceptions
 -----------------
@@ -550,7 +560,12 @@ Every flop but the synchronizers' first stages and the reset synchronizers is
 a scan flop (SDFH, which has QN only, so chains invert). The four flops that
 release 1.1 adds to each partition by ECO stay off the chains: ``write_ready``
 has an asynchronous set and no scan twin, and the three synchronizer flops of
-its handshake were left out so that every chain keeps its order and length. Chains stay within one
+its handshake were left out so that every chain keeps its order and length.
+For the same reason ``reset_for_lane_n``, which release 1.1 no longer uses,
+stays in the layout as a scan flop on its chain with no functional load. In
+capture, ``write_ready`` and the two later synchronizer flops hold unknown
+values unless ``core_rst_n`` is held low, so test patterns treat them as X
+sources for ``read_reset_seen`` and the FIFO's full flag. Chains stay within one
 clock domain and hold 3,000 flops or fewer: four CORE_CLK chains and one
 LANE_CLK chain per partition, two CORE_CLK chains and one IN_CLK chain at the
 top. Flops are swapped after the floorplan and stitched by location after the

@@ -35,7 +35,7 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
      .total_q          (sum_q[CLUSTERS-1][LANE_SUM_BITS-1:OUTPUT_SHIFT]),
 diff -ruN a/rtl/lane_output.sv b/rtl/lane_output.sv
 --- a/rtl/lane_output.sv	2026-12-20 18:59:30.871909903 +0000
-+++ b/rtl/lane_output.sv	2026-12-20 19:00:19.083935986 +0000
++++ b/rtl/lane_output.sv	2026-12-20 19:20:22.011407606 +0000
 @@ -5,7 +5,7 @@
    // CORE SIDE
    input  logic                             core_clk,
@@ -45,13 +45,17 @@ diff -ruN a/rtl/lane_output.sv b/rtl/lane_output.sv
    input  logic                             total_valid,
    input  logic signed [LANE_SUM_BITS-OUTPUT_SHIFT-1:0]  total_i,   // lane sum without its fraction bits
    input  logic signed [LANE_SUM_BITS-OUTPUT_SHIFT-1:0]  total_q,
-@@ -55,37 +55,78 @@
+@@ -54,38 +54,81 @@
+   end
  
    // RESETS
-   // Each reset reaches both sides of the FIFO, so that either one alone
+-  // Each reset reaches both sides of the FIFO, so that either one alone
 -  // empties it even while the other clock is stopped.
-+  // empties it even while the other clock is stopped. The write side's resets
-+  // reach the read side through write_ready, which orders the two sides.
++  // Each reset reaches both sides of the FIFO. The write side's resets reach
++  // the read side through write_ready, which orders the two sides. With
++  // lane_clk stopped the read side stays held until it runs again. core_clk
++  // stops only at the lane's gate, with core_rst_n low, so a lane_rst_n never
++  // meets a stopped write side on an enabled lane.
    logic lane_reset_at_core_n;
    logic lane_reset_at_lane_n;
    logic lane_reset_any_n;
@@ -138,7 +142,7 @@ diff -ruN a/rtl/lane_output.sv b/rtl/lane_output.sv
    assign read_reset_n = lane_reset_at_lane_n && core_reset_at_lane_n;
  
    // FIFO
-@@ -95,21 +136,22 @@
+@@ -95,21 +138,22 @@
    logic [2*OUTPUT_BITS-1:0]  fifo_data;
    logic                      read_pop;
  
@@ -173,7 +177,19 @@ diff -ruN a/rtl/lane_output.sv b/rtl/lane_output.sv
    );
  
    // An output that meets a full FIFO is dropped. One produced while the
-@@ -136,10 +178,11 @@
+@@ -123,9 +167,8 @@
+   end
+ 
+   // ENABLE COPIES
+-  // The port copy falls with the enable itself. After a core reset it is the
+-  // only sign of the reset on this side, because the partition clock stops at
+-  // once and reset_for_lane_n keeps its old value until the lane is enabled.
++  // The port copy falls with the enable itself, before write_ready's reset has
++  // passed its synchronizer.
+   logic enable_at_lane;
+   logic enable_at_port;
+ 
+@@ -136,10 +179,11 @@
    );
  
    reset_sync #(.PIPE(0)) enable_port_sync (
@@ -313,7 +329,7 @@ diff -ruN a/rtl/lane_output_fifo.sv b/rtl/lane_output_fifo.sv
 +endmodule
 diff -ruN a/rtl/reset_sync.sv b/rtl/reset_sync.sv
 --- a/rtl/reset_sync.sv	2026-12-20 18:59:30.871996182 +0000
-+++ b/rtl/reset_sync.sv	2026-12-20 19:00:00.031530270 +0000
++++ b/rtl/reset_sync.sv	2026-12-20 19:20:22.011734534 +0000
 @@ -5,7 +5,8 @@
    input  logic clk,
    input  logic reset_n_in,
@@ -328,9 +344,9 @@ diff -ruN a/rtl/reset_sync.sv b/rtl/reset_sync.sv
  
    assign reset_n_out = stage_n[PIPE];
  
-+  // A sample of the synchronizer on this clock. It is low after an edge only if
-+  // the reset was held throughout the cycle before it, so a handshake can tell
-+  // a reset that holds from one that is ending.
++  // A sample of the synchronizer on this clock. Once it reads low, the logic
++  // behind reset_n_out is reset on every edge until the input has been
++  // released, so a handshake can tell a reset that holds from one that is ending.
 +  assign reset_n_first = stage_n[PIPE > 0 ? 1 : 0];
 +
    // This one falls with the assertion itself, so that it can close a port
