@@ -35,10 +35,12 @@ define layout_stage
 endef
 
 # EQUIVALENCE
-# $(1) level, $(2) netlist, $(3) run folder under build/$(1). The reference is the RTL
-# without the scan outputs, the netlist a copy without them, and the scan enable is
-# held at 0. eqcheck takes no path through a link and no input in its own folder, so
-# it runs in the real folder with the inputs one below.
+# $(1) level, $(2) netlist, $(3) run folder under build/$(1), and where the level's
+# settings don't give them, $(4) the RTL folder, $(5) its files and $(6) the stages of
+# its synthesis. The reference is the RTL without the scan outputs, the netlist a copy
+# without them, and the scan enable is held at 0. eqcheck takes no path through a
+# link and no input in its own folder, so it runs in the real folder with the inputs
+# one below.
 EQUIVALENCE_TOOLS := tools/tools.mk tools/strip_ports.py
 
 define prove_equivalence
@@ -48,10 +50,10 @@ define prove_equivalence
 	  $(foreach lib,$(call query,$(1),libs),--lib $(lib)) \
 	  --remove-port $(call query,$(1),scan_out_port) \
 	  --findings build/$(1)/$(3)/in/ref.findings -o build/$(1)/$(3)/in/ref.v \
-	  -y $(call query,$(1),design_rtl_dir) $(call query,$(1),rtl) > build/$(1)/$(3)/ref.log 2>&1 || { cat build/$(1)/$(3)/ref.log; exit 1; }
+	  -y $(or $(4),$(call query,$(1),design_rtl_dir)) $(or $(5),$(call query,$(1),rtl)) > build/$(1)/$(3)/ref.log 2>&1 || { cat build/$(1)/$(3)/ref.log; exit 1; }
 	@python3 tools/strip_ports.py --top $(call query,$(1),design_top) --port $(call query,$(1),scan_out_port) \
 	  $(2) build/$(1)/$(3)/in/net.v
-	@cp -r build/$(1)/stages build/$(1)/$(3)/in/stages
+	@cp -r $(or $(6),build/$(1)/stages) build/$(1)/$(3)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -94,3 +96,31 @@ build/lane/equivalence_route.pass: build/lane/equivalence_route.inputs
 equivalence-place: build/lane/equivalence.pass
 equivalence-route: build/lane/equivalence_route.pass
 equivalence: equivalence-place equivalence-route
+
+# RELEASE 1.1
+# The patched RTL is synthesized in a folder of its own, only for the stages that
+# guide the check of the ECO'd lane against that RTL.
+ECO_SYNTH_DIR := build/eco/synth
+ECO_REFERENCE = $(ECO_RTL_DIR)/convolver_pkg.sv $(ECO_RTL_DIR)/lane.sv
+
+build/eco/synth.inputs: FORCE tools/synth.tcl flow/lane/settings_eco.tcl flow/lane/settings.tcl flow/kit.tcl \
+  flow/design.tcl constraints/lane_func.sdc build/eco/rtl.inputs
+	$(stamp)
+
+build/eco/synth/1_synth.v: build/eco/synth.inputs | build/eco/rtl/.patched
+	@mkdir -p $(ECO_SYNTH_DIR)
+	gatesyn --run-record $(ECO_SYNTH_DIR)/1_synth.run.json tools/synth.tcl flow/lane/settings_eco.tcl $(ECO_SYNTH_DIR) \
+	  > $(ECO_SYNTH_DIR)/1_synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/1_synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(ECO_SYNTH_DIR)/1_synth.log
+
+# The lane after the ECO against the patched RTL
+build/lane/equivalence_eco.inputs: FORCE build/lane/13_eco.v build/eco/synth/1_synth.v build/eco/rtl.inputs $(EQUIVALENCE_TOOLS)
+	$(stamp)
+
+build/lane/equivalence_eco.pass: build/lane/equivalence_eco.inputs
+	$(call prove_equivalence,lane,build/lane/13_eco.v,equivalence_eco,$(ECO_RTL_DIR),$(ECO_REFERENCE),$(ECO_SYNTH_DIR)/stages)
+	touch $@
+
+.PHONY: synth-eco equivalence-eco
+synth-eco: build/eco/synth/1_synth.v
+equivalence-eco: build/lane/equivalence_eco.pass
