@@ -1,7 +1,5 @@
 include release.mk
 include tools/tools.mk
-include verify.mk
-include eco.mk
 
 .DEFAULT_GOAL := all
 
@@ -459,3 +457,8 @@ test-handoff-check-bad: handoff-lane handoff-convolver $(HANDOFF_APPLIED) $(HAND
 
 clean:
 	rm -rf build/lane build/convolver
+
+# CHECKS AND RELEASE 1.1
+# Read last, so that the level settings above are known to their rules.
+include verify.mk
+include eco.mk

@@ -10,12 +10,15 @@ gds = "build/lane/lane_1.1.gds"
 
 # ECO
 # The pins, their order, the outline, the clock tree and every placed cell of
-# the 1.0 database stay. The new flops are the only added clock sinks.
+# the 1.0 database stay. The new flops are the only added clock sinks. The
+# four gates that the change leaves without loads are removed: the all-zero
+# test of the read pointer's copy (_43363_, _25372_) and the two buffers that
+# carried reset_for_lane_n to the read side's synchronizer.
 [frozen]
 start = "build/lane/11_route.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["output_side.write_ready_flop", "output_side.read_held_n_at_write*"]
-reason = "the ECO adds the write_ready flop and its three-flop synchronizer, each a new sink of the core clock tree"
+except = ["output_side.write_ready_flop", "output_side.read_held_n_at_write*", "_43363_", "_25372_", "load_slew2305", "load_slew2306"]
+reason = "the ECO adds the write_ready flop and its three-flop synchronizer as new core clock sinks, and removes the four gates that it leaves without loads"
 
 # The patch needs four flops and about ten gates, and the repair on extracted
 # wires may add hold buffers on the new nets, so 30 bounds the change.

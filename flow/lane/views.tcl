@@ -5,15 +5,18 @@ source flow/common.tcl
 # constraints leave out the port drivers, which the model would count into every arc.
 set corner $::env(FLOW_CORNER)
 set synth_corner $corner
+# The routed 1.0 lane and its folder, unless the environment names a later stage
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "11_route"}]
+set views_dir $build_dir/[expr {[info exists ::env(FLOW_VIEWS)] ? $::env(FLOW_VIEWS) : "views"}]
 set ::views_without_drivers 1
 set ::clock_tree_built 1
 read_views
-read_db $build_dir/11_route.odb
+read_db $build_dir/$stage.odb
 read_constraints
-read_spef $build_dir/11_route.spef
-file mkdir $build_dir/views
+read_spef $build_dir/$stage.spef
+file mkdir $views_dir
 
-set liberty $build_dir/views/${design_top}_[string tolower $corner].lib
+set liberty $views_dir/${design_top}_[string tolower $corner].lib
 write_timing_model -library_name ${design_top}_[string tolower $corner] -cell_name $design_top $liberty
 mark_asynchronous_inputs $liberty $asynchronous_inputs
 puts "views_$corner: $liberty"
@@ -30,8 +33,8 @@ if {$corner eq $view_lef_corner} {
       incr removed
     }
   }
-  write_abstract_lef $build_dir/views/$design_top.lef
-  set cut [cut_obstructions_at_pins $build_dir/views/$design_top.lef $view_pin_clearance]
-  puts "views_$corner: $build_dir/views/$design_top.lef, $removed reserved $reserve_layer bands left open,\
+  write_abstract_lef $views_dir/$design_top.lef
+  set cut [cut_obstructions_at_pins $views_dir/$design_top.lef $view_pin_clearance]
+  puts "views_$corner: $views_dir/$design_top.lef, $removed reserved $reserve_layer bands left open,\
     $cut obstructions cut back from the pins"
 }
