@@ -12,22 +12,54 @@ test-model:
 cases:
 	python3 tests/gen_cases.py
 
-# FOUR-STATE CHECK
-xcheck:
-	$(four_state_check)
+# RELEASE INPUTS
+# The RTL of the release, patched first for 1.1, and the lane's final netlist and
+# SPEF. The top's routed database is the same in both releases.
+RTL_READY := $(if $(filter $(ECO_RTL_DIR),$(RTL_DIR)),$(ECO_RTL_DIR)/.patched)
+RTL_PACKAGE := $(RTL_DIR)/convolver_pkg.sv
+LANE_NETLIST := build/lane/$(LANE_FINAL).v
+LANE_SPEF := build/lane/$(LANE_FINAL).spef
 
-test-xcheck-bad:
-	$(four_state_check_bad)
+# FOUR-STATE CHECK
+# The top from X through its resets, then no output may be unknown on any core edge.
+XCHECK_DIR := build/xcheck$(RELEASE_SUFFIX)
+XCHECK_RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_SOURCES))
+XCHECK_MODELS := models/fakeram_256x64.v models/asap7_cells.v
+
+# $(1) run folder, $(2) sources, $(3) simulator options
+define four_state_check
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	( $(call xcheck_simulate,$(1),$(2) tests/xcheck/xcheck_tb.sv,$(3)) ) || { tail -20 $(1)/sim.log; exit 1; }
+	@grep -q "^XCHECK PASS" $(1)/sim.log || { tail -20 $(1)/sim.log; exit 1; }
+	@grep "^XCHECK" $(1)/sim.log
+endef
+
+xcheck: $(RTL_READY)
+	$(call four_state_check,$(XCHECK_DIR),$(XCHECK_RTL) $(XCHECK_MODELS))
+
+# The same run on a copy of the RTL with a planted fault, which must fail
+XCHECK_BAD := build/xcheck_bad$(RELEASE_SUFFIX)
+
+test-xcheck-bad: $(RTL_READY)
+	@rm -rf $(XCHECK_BAD)
+	@mkdir -p $(XCHECK_BAD)/rtl
+	@cp $(RTL_DIR)/*.sv $(XCHECK_BAD)/rtl/
+	@sed -i -f tests/cases/xcheck_bad/fault.sed $(XCHECK_BAD)/rtl/top_status.sv
+	@if cmp -s $(RTL_DIR)/top_status.sv $(XCHECK_BAD)/rtl/top_status.sv; then echo "the planted fault matched nothing"; exit 1; fi
+	@( $(call xcheck_simulate,$(XCHECK_BAD),$(patsubst $(RTL_DIR)/%,$(XCHECK_BAD)/rtl/%,$(XCHECK_RTL)) $(XCHECK_MODELS) tests/xcheck/xcheck_tb.sv) ); \
+	  if grep -q "^XCHECK FAIL" $(XCHECK_BAD)/sim.log; then grep "^XCHECK" $(XCHECK_BAD)/sim.log; \
+	  else tail -5 $(XCHECK_BAD)/sim.log; echo "the four-state check missed the planted fault"; exit 1; fi
 
 # CLOCK GATING
 # Six lanes stay disabled from power-up and their partition clock pins must not
 # toggle, while lanes 2 and 5 run and match the model. Told that lane 5 is disabled
 # too, the check must fail, since it runs.
 .PHONY: gating-netlist test-gating-netlist-bad
-GATING_DIR := build/gating
+GATING_DIR := build/gating$(RELEASE_SUFFIX)
 GATING_RUNNING := 2 5
-GATING_BENCH := rtl/convolver_pkg.sv tb/convolver_tb.sv tests/gating/gating_probe.sv
-GATING_RTL := $(filter-out rtl/convolver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+GATING_BENCH := $(RTL_PACKAGE) tb/convolver_tb.sv tests/gating/gating_probe.sv
+GATING_RTL := $(filter-out $(RTL_PACKAGE),$(RTL_SOURCES))
 GATING_MODELS := models/fakeram_256x64.v models/asap7_cells.v
 GATING_PLUSARGS := +test=disabled +period_ns=0.9042 +cases=$(abspath tests/cases)
 
@@ -38,22 +70,23 @@ define gating_run
 	( $(call bench_simulate,$(1),$(2),convolver_tb,$(GATING_PLUSARGS),$(3)) ) || { tail -20 $(1)/sim.log; exit 1; }
 endef
 
-gating:
+gating: $(RTL_READY)
 	$(call gating_run,$(GATING_DIR)/rtl,$(GATING_BENCH) $(GATING_RTL) $(GATING_MODELS))
 	python3 tests/gating/check_gating.py $(GATING_DIR)/rtl/sim.log $(GATING_RUNNING)
 
-test-gating-bad:
+test-gating-bad: $(RTL_READY)
 	$(call gating_run,$(GATING_DIR)/rtl_bad,$(GATING_BENCH) $(GATING_RTL) $(GATING_MODELS))
 	@if python3 tests/gating/check_gating.py $(GATING_DIR)/rtl_bad/sim.log 2 > $(GATING_DIR)/rtl_bad/check.log; then \
 	  echo "the gating check passed with a running lane called disabled"; exit 1; fi
 	@grep "lane 5 is disabled but its core_clk pin toggled" $(GATING_DIR)/rtl_bad/check.log
 
-# The same run on the routed top with the routed lane in every partition. Cell
-# models come from Liberty, but for the clock gates and those in models/. A gated
-# flop must take the data from before its edge, which the order check shows first.
+# The same run on the routed top with the release's final lane netlist in every
+# partition. Cell models come from Liberty, but for the clock gates and those in
+# models/. A gated flop must take the data from before its edge, which the order
+# check shows first.
 GATING_NETLIST_RUN := $(GATING_DIR)/netlist
 GATING_CELLS := $(GATING_MODELS) tests/gating/icg_cells.v
-GATING_NETLIST_INPUTS := build/convolver/11_route.v build/lane/11_route.v $(GATING_BENCH) $(GATING_CELLS) \
+GATING_NETLIST_INPUTS := build/convolver/11_route.v $(LANE_NETLIST) $(GATING_BENCH) $(GATING_CELLS) \
   tests/gating/gate_order_tb.sv tests/scan/gen_cells.py tests/scan/liberty.py tests/scan/netlist.py \
   $(sort $(wildcard tests/cases/disabled/*))
 
@@ -74,7 +107,7 @@ $(GATING_NETLIST_RUN)/sim.done: $(GATING_DIR)/netlist.inputs
 	@rm -rf $(GATING_NETLIST_RUN)
 	@mkdir -p $(GATING_NETLIST_RUN)/in
 	cp build/convolver/11_route.v $(GATING_NETLIST_RUN)/in/convolver.v
-	cp build/lane/11_route.v $(GATING_NETLIST_RUN)/in/lane.v
+	cp $(LANE_NETLIST) $(GATING_NETLIST_RUN)/in/lane.v
 	python3 tests/scan/gen_cells.py $(scan_libs) $(addprefix --model ,$(GATING_CELLS)) \
 	  --output $(GATING_NETLIST_RUN)/cells.v $(GATING_NETLIST_RUN)/in/*.v
 	$(call gate_order,$(GATING_NETLIST_RUN)/order,tests/gating/icg_cells.v)
@@ -97,19 +130,49 @@ test-gating-netlist-bad: $(GATING_NETLIST_RUN)/sim.done
 	  { echo "the order check passed a lane gate whose edge comes late"; exit 1; }
 	@echo "the gating check fails a running lane called disabled, and the order check a late lane gate"
 
+# FOUR-STATE CHECK, NETLISTS
+# The four-state check on the netlists and cell models of the gating run. The scan
+# outputs are held at 0, as the RTL ties them, because in the netlist each carries
+# the last flop of a chain, which takes no reset.
+.PHONY: xcheck-netlist test-xcheck-netlist-bad
+XCHECK_NETLIST := build/xcheck_netlist$(RELEASE_SUFFIX)
+XCHECK_NETLIST_CELLS := $(GATING_NETLIST_RUN)/cells.v $(GATING_CELLS) tests/xcheck/scan_out_hold.sv
+
+xcheck-netlist: $(GATING_NETLIST_RUN)/sim.done
+	$(call four_state_check,$(XCHECK_NETLIST),$(RTL_PACKAGE) $(GATING_NETLIST_RUN)/in/*.v $(XCHECK_NETLIST_CELLS),$(SIM_NETLIST))
+
+# The same run with the top's sticky sample error flop taking its own QN at D, so
+# that it never takes its reset, must fail on that one output.
+XCHECK_NETLIST_BAD := build/xcheck_netlist_bad$(RELEASE_SUFFIX)
+
+test-xcheck-netlist-bad: $(GATING_NETLIST_RUN)/sim.done
+	@rm -rf $(XCHECK_NETLIST_BAD)
+	@mkdir -p $(XCHECK_NETLIST_BAD)/in
+	@sed -f tests/cases/xcheck_bad/netlist_fault.sed $(GATING_NETLIST_RUN)/in/convolver.v > $(XCHECK_NETLIST_BAD)/in/convolver.v
+	@if cmp -s $(GATING_NETLIST_RUN)/in/convolver.v $(XCHECK_NETLIST_BAD)/in/convolver.v; then echo "the planted fault matched nothing"; exit 1; fi
+	@( $(call xcheck_simulate,$(XCHECK_NETLIST_BAD),$(RTL_PACKAGE) $(XCHECK_NETLIST_BAD)/in/convolver.v $(GATING_NETLIST_RUN)/in/lane.v \
+	  $(XCHECK_NETLIST_CELLS) tests/xcheck/xcheck_tb.sv,$(SIM_NETLIST)) ); \
+	  grep -q "^XCHECK FAIL" $(XCHECK_NETLIST_BAD)/sim.log || \
+	  { tail -5 $(XCHECK_NETLIST_BAD)/sim.log; echo "the four-state check missed the planted fault"; exit 1; }
+	@grep "^XCHECK" $(XCHECK_NETLIST_BAD)/sim.log
+	@! grep -q "^unknown lane_data" $(XCHECK_NETLIST_BAD)/sim.log && \
+	  [ "$$(grep -m 1 "^unknown control output" $(XCHECK_NETLIST_BAD)/sim.log | sed 's/.*: //' | tr -cd x | wc -c)" = 1 ] || \
+	  { echo "the planted fault did not leave exactly one control output bit unknown"; grep -m 3 "^unknown" $(XCHECK_NETLIST_BAD)/sim.log; exit 1; }
+
 # Every run of the testbench, with a check bound into each partition: no core_clk
 # edge in the core reset, none on a lane disabled since that reset, and none 22 or
 # more core_clk edges after the take that cleared the lane's enable. Runs go two at
 # a time on four threads each. A sub-make runs them, and its targets have no
 # prerequisites, so it never looks at a layout stage.
-.PHONY: pin-check pin-check-netlist pin-check-netlist-x test-pin-check-bad
-PIN_DIR := build/pincheck
-PIN_BENCH := rtl/convolver_pkg.sv tb/convolver_tb.sv tests/gating/clock_pin_check.sv
-PIN_RUNS := $(shell python3 tests/gating/check_pins.py --runs designs/convolver.json)
-PIN_JUDGE := python3 tests/gating/check_pins.py designs/convolver.json
+.PHONY: pin-check pin-check-netlist pin-check-netlist-x test-pin-check-bad test-pin-check-netlist-x-bad
+PIN_DIR := build/pincheck$(RELEASE_SUFFIX)
+PIN_BENCH := $(RTL_PACKAGE) tb/convolver_tb.sv tests/gating/clock_pin_check.sv
+PIN_DESIGN := designs/convolver$(RELEASE_SUFFIX).json
+PIN_RUNS := $(shell python3 tests/gating/check_pins.py --runs $(PIN_DESIGN))
+PIN_JUDGE := python3 tests/gating/check_pins.py $(PIN_DESIGN)
 
 # A sub-make given no target would build the default goal, so an empty run list stops here.
-pin_runs_known = test -n "$(PIN_RUNS)" || { echo "no bench runs read from designs/convolver.json"; exit 1; }
+pin_runs_known = test -n "$(PIN_RUNS)" || { echo "no bench runs read from $(PIN_DESIGN)"; exit 1; }
 
 # $(1) run folder, $(2) sources, $(3) run, $(4) simulator options. The simulator's
 # status is kept for the judge.
@@ -123,25 +186,25 @@ endef
 $(PIN_DIR)/rtl/%/sim.log:
 	$(call pin_run,$(@D),$(PIN_BENCH) $(GATING_RTL) $(GATING_MODELS),$*)
 
-pin-check:
+pin-check: $(RTL_READY)
 	@$(pin_runs_known)
 	@rm -rf $(PIN_DIR)/rtl
 	@$(MAKE) --no-print-directory -j 2 $(foreach run,$(PIN_RUNS),$(PIN_DIR)/rtl/$(run)/sim.log)
 	$(PIN_JUDGE) $(PIN_DIR)/rtl
 
-# The same runs on the routed top with the routed lane in every partition, on the
+# The same runs on the routed top with the release's lane in every partition, on the
 # netlists and cell models of the gating run, after its order check. They start
-# with every register at 0. From X, the segments run fails on lane 7, first enabled
-# after power-up: its never-clocked core holds X in the read pointer's copy, and the
-# netlist's mux turns the X select into X where the RTL keeps the old value. That
-# run stays as pin-check-netlist-x, a listed miss outside make signoff.
+# with every register at 0, and pin-check-netlist-x runs them from X. From X the
+# 1.0 lane fails the segments run on lane 7, first enabled after power-up: its
+# never-clocked core holds X in the read pointer's copy, and the netlist's mux turns
+# the X select into X where the RTL keeps the old value. The 1.1 lane must pass.
 PIN_NETLIST := $(PIN_DIR)/netlist
 PIN_NETLIST_X := $(PIN_DIR)/netlist_x
 PIN_CASES := $(foreach run,$(PIN_RUNS),$(sort $(wildcard tests/cases/$(run)/*)))
 PIN_NETLIST_SOURCES := $(PIN_BENCH) $(GATING_NETLIST_RUN)/in/*.v $(GATING_NETLIST_RUN)/cells.v $(GATING_CELLS)
 
 $(PIN_DIR)/netlist.inputs: private TOOL_VERSIONS = $(SIM_VERSION)
-$(PIN_DIR)/netlist.inputs: FORCE $(GATING_DIR)/netlist.inputs $(PIN_BENCH) designs/convolver.json $(PIN_CASES)
+$(PIN_DIR)/netlist.inputs: FORCE $(GATING_DIR)/netlist.inputs $(PIN_BENCH) $(PIN_DESIGN) $(PIN_CASES)
 	$(stamp)
 
 $(PIN_NETLIST)/%/sim.log:
@@ -170,6 +233,30 @@ pin-check-netlist: $(PIN_NETLIST)/runs.done
 pin-check-netlist-x: $(PIN_NETLIST_X)/runs.done
 	$(PIN_JUDGE) $(PIN_NETLIST_X)
 
+# The bad input is the 1.0 lane in every partition, whatever the release. From X its
+# segments run must fail in the bench alone, on lane 7's undelivered outputs.
+PIN_X_BAD := build/pincheck/netlist_x_bad
+PIN_X_BAD_MESSAGE := lane 7: 660 expected outputs were never delivered
+
+test-pin-check-netlist-x-bad: build/convolver/11_route.v build/lane/11_route.v
+	@rm -rf $(PIN_X_BAD)
+	@mkdir -p $(PIN_X_BAD)/in
+	cp build/convolver/11_route.v $(PIN_X_BAD)/in/convolver.v
+	cp build/lane/11_route.v $(PIN_X_BAD)/in/lane.v
+	python3 tests/scan/gen_cells.py $(scan_libs) $(addprefix --model ,$(GATING_CELLS)) \
+	  --output $(PIN_X_BAD)/cells.v $(PIN_X_BAD)/in/*.v
+	$(call pin_run,$(PIN_X_BAD)/segments,rtl/convolver_pkg.sv tb/convolver_tb.sv tests/gating/clock_pin_check.sv \
+	  $(PIN_X_BAD)/in/*.v $(PIN_X_BAD)/cells.v $(GATING_CELLS),segments,)
+	@if $(PIN_JUDGE) --run segments $(PIN_X_BAD) > $(PIN_X_BAD)/check.log 2>&1; then \
+	  echo "the pin check passed the 1.0 lane from X"; exit 1; fi
+	@cat $(PIN_X_BAD)/check.log
+	@grep -q "^ERROR segments: log: ERROR .* $(PIN_X_BAD_MESSAGE)" $(PIN_X_BAD)/check.log || \
+	  { echo "the 1.0 lane from X gave no \"$(PIN_X_BAD_MESSAGE)\""; exit 1; }
+	@! grep "^ERROR" $(PIN_X_BAD)/check.log | grep -v "$(PIN_X_BAD_MESSAGE)\|bench verdict \['BENCH FAIL'\]" || \
+	  { echo "the 1.0 lane from X failed for another reason as well"; exit 1; }
+	@grep -q "^PIN CHECK PASS" $(PIN_X_BAD)/segments/sim.log || { echo "the 1.0 lane from X failed the pin check itself"; exit 1; }
+	@echo "the pin check fails the 1.0 lane from X on lane 7's undelivered outputs"
+
 # Copies of the RTL, each with one disabled lane's gate held open, must fail the
 # enables run on that lane's pin alone, while the bench still passes: lane 7's
 # enable stuck at 1 in its gate's next state, lane 0's gate register stuck open
@@ -180,10 +267,10 @@ PIN_BAD := $(PIN_DIR)/bad
 define pin_check_bad
 	@rm -rf $(PIN_BAD)/$(1)
 	@mkdir -p $(PIN_BAD)/$(1)/rtl
-	@cp rtl/*.sv $(PIN_BAD)/$(1)/rtl/
+	@cp $(RTL_DIR)/*.sv $(PIN_BAD)/$(1)/rtl/
 	@sed -i -f tests/cases/pin_check_bad/$(1).sed $(PIN_BAD)/$(1)/rtl/top_lane_control.sv
-	@if cmp -s rtl/top_lane_control.sv $(PIN_BAD)/$(1)/rtl/top_lane_control.sv; then echo "$(1).sed matched nothing"; exit 1; fi
-	$(call pin_run,$(PIN_BAD)/$(1)/enables,$(patsubst rtl/%,$(PIN_BAD)/$(1)/rtl/%,$(PIN_BENCH) $(GATING_RTL)) $(GATING_MODELS),enables)
+	@if cmp -s $(RTL_DIR)/top_lane_control.sv $(PIN_BAD)/$(1)/rtl/top_lane_control.sv; then echo "$(1).sed matched nothing"; exit 1; fi
+	$(call pin_run,$(PIN_BAD)/$(1)/enables,$(patsubst $(RTL_DIR)/%,$(PIN_BAD)/$(1)/rtl/%,$(PIN_BENCH) $(GATING_RTL)) $(GATING_MODELS),enables)
 	@if $(PIN_JUDGE) --run enables $(PIN_BAD)/$(1) > $(PIN_BAD)/$(1)/check.log 2>&1; then \
 	  echo "the pin check passed lane $(2)'s gate held open"; exit 1; fi
 	@grep -q "^PIN CHECK FAIL: 1 of 1 runs" $(PIN_BAD)/$(1)/check.log || { cat $(PIN_BAD)/$(1)/check.log; exit 1; }
@@ -212,7 +299,7 @@ define pin_judge_bad
 	@grep "^ERROR enables: $(2)" $(PIN_BAD)/$(1)/check.log || { cat $(PIN_BAD)/$(1)/check.log; exit 1; }
 endef
 
-test-pin-check-bad:
+test-pin-check-bad: $(RTL_READY)
 	$(call pin_run,$(PIN_BAD)/plain/enables,$(PIN_BENCH) $(GATING_RTL) $(GATING_MODELS),enables)
 	$(PIN_JUDGE) --run enables $(PIN_BAD)/plain
 	$(call pin_judge_bad,no_verdict,0 pin check verdicts,0)
@@ -230,10 +317,11 @@ test-pin-check-bad:
 
 # SCAN SHIFT
 # Every chain of a stitched netlist shifts a walking one and random bits with scan_en
-# held high: the lane's routed netlist alone, and the top's placed netlist with it in
-# each partition. The chain lists give the lengths and a trace of the netlist the
+# held high: the release's final lane netlist alone, and the top's placed netlist with
+# it in each partition. The chain lists give the lengths and a trace of the netlist the
 # inversions. Cell models are written from Liberty, but for those in models/.
-SCAN_LANE_NETLIST := build/lane/11_route.v
+SCAN_DIR := build/scan$(RELEASE_SUFFIX)
+SCAN_LANE_NETLIST := $(LANE_NETLIST)
 SCAN_TOP_NETLIST := build/convolver/7_place.v
 SCAN_MODELS := models/asap7_cells.v models/fakeram_256x64.v
 scan_libs = $(addprefix --lib ,$(filter-out build/%,$(call query,lane,libs)))
@@ -262,23 +350,23 @@ endef
 scan_verdict = ! grep -q FAULT $(1)/chains.rpt && grep -q "^SCAN PASS" $(1)/sim.log
 
 scan-lane: $(SCAN_LANE_NETLIST)
-	$(call scan_shift,build/scan/lane,lane,$(SCAN_LANE_NETLIST))
-	@$(call scan_verdict,build/scan/lane) || { cat build/scan/lane/chains.rpt; exit 1; }
+	$(call scan_shift,$(SCAN_DIR)/lane,lane,$(SCAN_LANE_NETLIST))
+	@$(call scan_verdict,$(SCAN_DIR)/lane) || { cat $(SCAN_DIR)/lane/chains.rpt; exit 1; }
 
 scan-convolver: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
-	$(call scan_shift,build/scan/convolver,convolver,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),build/lane/6_scan_stitch.chains)
-	@$(call scan_verdict,build/scan/convolver) || { cat build/scan/convolver/chains.rpt; exit 1; }
+	$(call scan_shift,$(SCAN_DIR)/convolver,convolver,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),build/lane/6_scan_stitch.chains)
+	@$(call scan_verdict,$(SCAN_DIR)/convolver) || { cat $(SCAN_DIR)/convolver/chains.rpt; exit 1; }
 
 # A copy of the lane with the scan inputs of flop 100 of chain 0 and flop 200 of
 # chain 1 swapped must fail on these two chains and pass the other three.
 test-scan-bad: $(SCAN_LANE_NETLIST)
-	@rm -rf build/scan/crossed
-	@mkdir -p build/scan/crossed
+	@rm -rf $(SCAN_DIR)/crossed
+	@mkdir -p $(SCAN_DIR)/crossed
 	python3 tests/scan/cross_chains.py --chains build/lane/6_scan_stitch.chains --swap 0:100 1:200 \
-	  $(SCAN_LANE_NETLIST) build/scan/crossed/lane.v
-	$(call scan_shift,build/scan/lane_bad,lane,build/scan/crossed/lane.v)
-	@if $(call scan_verdict,build/scan/lane_bad); then echo "the scan check passed a netlist with two chains crossed"; exit 1; fi
-	@[ "$$(sed -n 's/^chain \([0-9]*\):.*FAIL$$/\1/p' build/scan/lane_bad/sim.log | tr '\n' ' ')" = "0 1 " ] || \
+	  $(SCAN_LANE_NETLIST) $(SCAN_DIR)/crossed/lane.v
+	$(call scan_shift,$(SCAN_DIR)/lane_bad,lane,$(SCAN_DIR)/crossed/lane.v)
+	@if $(call scan_verdict,$(SCAN_DIR)/lane_bad); then echo "the scan check passed a netlist with two chains crossed"; exit 1; fi
+	@[ "$$(sed -n 's/^chain \([0-9]*\):.*FAIL$$/\1/p' $(SCAN_DIR)/lane_bad/sim.log | tr '\n' ' ')" = "0 1 " ] || \
 	  { echo "the scan check did not fail chains 0 and 1 alone"; exit 1; }
 	@echo "the scan check fails the two crossed chains"
 
@@ -290,8 +378,8 @@ scan: scan-lane scan-convolver test-scan-bad
 slvt_check = python3 flow/check_slvt.py --limit $(call query,convolver,slvt_share_max) \
   --flavor-tags "$(call query,convolver,kit_flavor_tag)" --skip "$(call query,convolver,physical_cells)"
 
-slvt: build/lane/11_route.v build/convolver/11_route.v
-	$(slvt_check) lane=build/lane/11_route.v convolver=build/convolver/11_route.v
+slvt: $(LANE_NETLIST) build/convolver/11_route.v
+	$(slvt_check) lane=$(LANE_NETLIST) convolver=build/convolver/11_route.v
 
 # A lane of two SLVT cells in three, twice in a top of one RVT buffer, must fail
 # both alone and in the chip.
@@ -302,20 +390,20 @@ test-slvt-bad:
 	@grep "^FAIL lane: SLVT 66.7%" build/slvt_bad.log && grep "^FAIL chip: SLVT 57.1%" build/slvt_bad.log
 
 # FLAT TIMING
-# The routed top with the routed lane in all eight partitions, the top's SPEF and
-# the lane's on each partition, timed with the top's constraints in each mode at SS
-# and FF, one session each. Reports are in build/flat/MODE_CORNER.rpt.
-FLAT_DIR := build/flat
+# The routed top with the release's final lane in all eight partitions, the top's
+# SPEF and the lane's on each partition, timed with the top's constraints in each
+# mode at SS and FF, one session each. Reports are in $(FLAT_DIR)/MODE_CORNER.rpt.
+FLAT_DIR := build/flat$(RELEASE_SUFFIX)
 FLAT_RUNS := func_SS shift_SS func_FF shift_FF
 FLAT_PARTITIONS := $(foreach k,0 1 2 3 4 5 6 7,lanes[$(k)].partition)
-FLAT_NETLISTS := build/lane/11_route.v build/convolver/11_route.v
+FLAT_NETLISTS := $(LANE_NETLIST) build/convolver/11_route.v
 FLAT_INPUTS := flow/flat_timing.tcl $(FLOW_COMMON) flow/convolver/settings.tcl $(wildcard constraints/*.sdc) \
-  $(FLAT_NETLISTS) build/convolver/11_route.spef build/lane/11_route.spef
+  $(FLAT_NETLISTS) build/convolver/11_route.spef $(LANE_SPEF)
 
 # $(1) mode, $(2) corner, $(3) output folder, $(4) partitions given the lane's SPEF,
 # $(5) constraints in place of the mode's own
 flat_timing = FLAT_DIR=$(3) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP_PARASITICS=build/convolver/11_route.spef \
-  FLAT_PARTITION_PARASITICS="$(foreach instance,$(4),$(instance)=build/lane/11_route.spef)" $(if $(5),FLAT_SDC=$(5)) \
+  FLAT_PARTITION_PARASITICS="$(foreach instance,$(4),$(instance)=$(LANE_SPEF))" $(if $(5),FLAT_SDC=$(5)) \
   $(call layout_run,convolver,flow/flat_timing.tcl,$(1),$(3)/$(1)_$(2).log,$(2))
 
 # $(1) mode, $(2) corner
@@ -354,11 +442,13 @@ test-flat-timing-bad: $(FLAT_INPUTS)
 
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.
-bench-lane:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/check-lane-bench
+bench-lane: $(filter-out rtl/%,$(RTL_SOURCES))
+	signoff run signoff/lane$(RELEASE_SUFFIX).toml --only lock,design,bench,mutants,coverage -j 6 \
+	  --out build/signoff/check-lane$(RELEASE_SUFFIX)-bench
 
-bench-convolver:
-	signoff run signoff/convolver.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/check-convolver-bench
+bench-convolver: $(filter-out rtl/%,$(RTL_SOURCES))
+	signoff run signoff/convolver$(RELEASE_SUFFIX).toml --only lock,design,bench,mutants,coverage -j 6 \
+	  --out build/signoff/check-convolver$(RELEASE_SUFFIX)-bench
 
 early-lane: build/lane/7_place.def
 	signoff run signoff/lane.toml --early build/lane/7_place.def --out build/signoff/check-lane-early
@@ -376,10 +466,18 @@ check:
 # level's whole sign-off run in turn, then our own scripts. Every step runs even
 # after a failure, but for a level's run without its GDS, and the summary lists each
 # step. A run that ends in SIGNOFF OPEN is not signed off and counts as failed.
+# Release 1.1 builds 1.0 first, applies the ECO to the routed lane, merges the top's
+# GDS again and signs off its own configurations.
 SIGNOFF_LEVELS := lane convolver
+ifeq ($(RELEASE),1.0)
 SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad pin-check-netlist slvt clock-reports \
   flat-timing handoff-check test-handoff-check-bad
-SIGNOFF_LOGS := build/make-signoff
+else
+SIGNOFF_SCRIPTS := equivalence-eco formal-fifo test-formal-fifo-bad scan xcheck gating gating-netlist test-gating-netlist-bad \
+  xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x test-pin-check-netlist-x-bad slvt \
+  clock-reports flat-timing handoff-check test-handoff-check-bad
+endif
+SIGNOFF_LOGS := build/make-signoff$(RELEASE_SUFFIX)
 SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs
 
 # $(1) step, $(2) command
@@ -388,14 +486,14 @@ signoff_step = start=$$(date +%s); if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; 
 
 # $(1) level
 whole_signoff = grep -q "^PASS  gds-$(1) " $(SIGNOFF_LOGS)/summary.txt || { echo "$(1) has no GDS"; exit 1; }; \
-  signoff run signoff/$(1).toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) | \
+  signoff run signoff/$(1)$(RELEASE_SUFFIX).toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)$(RELEASE_SUFFIX) | \
   awk '{ print; last = $$0 } END { exit last !~ /^SIGNOFF PASS/ }'
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for level in $(SIGNOFF_LEVELS); do \
-	  $(call signoff_step,gds-$$level,$(MAKE) gds-$$level); \
+	  $(call signoff_step,gds-$$level,$(MAKE) gds-$$level$(RELEASE_SUFFIX)); \
 	  $(call signoff_step,handoff-$$level,$(MAKE) handoff-$$level); \
 	done
 	@for level in $(SIGNOFF_LEVELS); do $(call signoff_step,signoff-$$level,$(call whole_signoff,$$level)); done

@@ -482,6 +482,14 @@ proc route_touched {} {
 # slack to spare, so a setup miss there stops the stage.
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffers_max 6
+
+# The handshake's first stage takes LANE_CLK data on CORE_CLK. In shift both come
+# from the scan clock, and at the top a partition's lane_clk and core_clk pins
+# arrive up to about 30 ps apart there, which the lane's own constraints do not
+# see (flat timing put this path 30 ps below the lane's figure). It is held to a
+# margin that covers that skew.
+set crossing_hold_margin 45
+set crossing_endpoint [get_pins [[lindex $held_at_write 0] getName]/D]
 proc eco_endpoints {} {
   global new_cells changed
   set pins {}
@@ -502,15 +510,19 @@ proc eco_endpoints {} {
 
 proc repair_eco_paths {} {
   global hold_buffer hold_buffers_max repair_hold_margin repair_setup_margin \
-    targets new_cells added touched_nets stage
+    crossing_hold_margin crossing_endpoint targets new_cells added touched_nets stage
   set buffers {}
   foreach pin [eco_endpoints] {
     set name [get_full_name $pin]
     if {[get_property $pin slack_max] < $repair_setup_margin} {
       error "$name misses setup by [format %.1f [get_property $pin slack_max]] ps"
     }
+    set margin $repair_hold_margin
+    if {$name eq [get_full_name $crossing_endpoint]} {
+      set margin $crossing_hold_margin
+    }
     set count 0
-    while {[set slack [get_property $pin slack_min]] < $repair_hold_margin} {
+    while {[set slack [get_property $pin slack_min]] < $margin} {
       if {$count == $hold_buffers_max} {
         error "$name still misses hold by [format %.1f $slack] ps after $count buffers"
       }
