@@ -83,3 +83,29 @@ LANE_VIEWS_1.1 := build/lane/views_1.1/lane.lef build/lane/views_1.1/lane_ss.lib
 eco-lane: build/lane/13_eco.odb
 gds-lane-1.1: build/lane/lane_1.1.gds
 views-lane-1.1: $(LANE_VIEWS_1.1) build/lane/views_1.1/lane.pins
+
+# TOP LAYOUT
+# Sign-off's frozen check can't take the top's 1.0 layout as the start of the 1.1
+# layout, which is the same file, so the top's own shapes and instances in the 1.1
+# GDS are compared with the 1.0 GDS here. Only the lane's cell may differ.
+gds_compare = klayout -zz -rd before=$(1) -rd after=$(2) -rd changed="$(3)" -r flow/gds_compare.py
+
+.PHONY: frozen-top test-frozen-top-bad
+frozen-top: build/convolver/convolver.gds $(CONVOLVER_GDS)
+	$(call gds_compare,build/convolver/convolver.gds,$(CONVOLVER_GDS),lane)
+
+# It must fail when the lane is not named as changed, and on a top wire moved by
+# 10 database units.
+FROZEN_TOP_BAD := build/frozen_top_bad
+test-frozen-top-bad: build/convolver/convolver.gds $(CONVOLVER_GDS)
+	@mkdir -p $(FROZEN_TOP_BAD)
+	@if $(call gds_compare,build/convolver/convolver.gds,$(CONVOLVER_GDS),) > $(FROZEN_TOP_BAD)/lane.log; then \
+	  echo "the top compare passed a changed lane cell"; exit 1; fi
+	@grep "FAIL cell lane differs" $(FROZEN_TOP_BAD)/lane.log
+	klayout -zz -rd input=$(CONVOLVER_GDS) -rd output=$(FROZEN_TOP_BAD)/moved.gds -rd layer=30 \
+	  -r tests/cases/frozen_top_bad/move_shape.py
+	@if $(call gds_compare,$(CONVOLVER_GDS),$(FROZEN_TOP_BAD)/moved.gds,lane) > $(FROZEN_TOP_BAD)/moved.log; then \
+	  echo "the top compare passed a moved top wire"; exit 1; fi
+	@grep "FAIL convolver's own shapes differ on layers 30/0" $(FROZEN_TOP_BAD)/moved.log
+	@echo "the top compare fails a changed lane cell left unnamed and a moved top wire"
+

@@ -475,7 +475,7 @@ SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-net
 else
 SIGNOFF_SCRIPTS := equivalence-eco formal-fifo test-formal-fifo-bad scan xcheck gating gating-netlist test-gating-netlist-bad \
   xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x test-pin-check-netlist-x-bad slvt \
-  clock-reports flat-timing handoff-check test-handoff-check-bad
+  clock-reports flat-timing handoff-check test-handoff-check-bad frozen-top test-frozen-top-bad
 endif
 SIGNOFF_LOGS := build/make-signoff$(RELEASE_SUFFIX)
 SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs

@@ -10,20 +10,29 @@ def = "build/convolver/11_route.def"
 gds = "build/convolver/convolver_1.1.gds"
 
 # ECO
-# Nothing of the top's own layout changes.
+# The top's final layout is the 1.0 DEF itself, which sign-off refuses as a
+# start ("frozen.start is the final layout itself"). Its ports, netlist and
+# clock tree are compared with the 1.0 netlist here, and its own shapes and
+# instances with those of release 1.0 by make's frozen-top, since placement,
+# pins and wires need a layout as the start.
 [frozen]
-start = "build/convolver/11_route.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+start = "build/convolver/11_route.v"
+keep = ["ports", "netlist", "clock_tree"]
 reason = "the release changes only the lane, which the top takes by its views and GDS"
 
-# The top's database is the 1.0 one, so no cell may be added or moved.
+# The top's database is the 1.0 one, so no cell may be added, removed or
+# resized. That none moved is shown by frozen-top, since the start here is a
+# netlist.
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 # Slack may lose at most 5 ps against release 1.0 (setup +82.4 ps, hold

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run every check of a landing, in order, and count them."""
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -17,6 +18,12 @@ CHECKS = [
     ("gating check fails on a wrong lane list", "test-gating-bad"),
     ("partition clock pins over every testbench run", "pin-check"),
     ("pin check fails on open lane gates and broken logs", "test-pin-check-bad"),
+    ("output FIFO reset order, formal", "formal-fifo"),
+    ("formal reset-order check fails on release 1.0", "test-formal-fifo-bad"),
+    # The same RTL checks on the base release, which make can still rebuild
+    ("four-state outputs after reset, release 1.0", "xcheck RELEASE=1.0"),
+    ("clock gating of disabled lanes, release 1.0", "gating RELEASE=1.0"),
+    ("partition clock pins, release 1.0", "pin-check RELEASE=1.0"),
     ("SLVT check fails on netlists over the share", "test-slvt-bad"),
     ("lane testbench, mutants and coverage in sign-off", "bench-lane"),
     ("top testbench, mutants and coverage in sign-off", "bench-convolver"),
@@ -41,17 +48,17 @@ def main():
         words = target.split()
         if only and words[0] not in only:
             continue
-        log = log_dir / f"{words[0]}.log"
+        log = log_dir / (re.sub(r"[^A-Za-z0-9_.-]+", "_", target) + ".log")
         start = time.time()
         with open(log, "w") as output:
             result = subprocess.run(["make"] + words, stdout=output, stderr=subprocess.STDOUT)
         seconds = time.time() - start
         if result.returncode == 0:
             passed += 1
-            print(f"PASS {words[0]:24s} {seconds:6.0f} s  {name}", flush=True)
+            print(f"PASS {target:28s} {seconds:6.0f} s  {name}", flush=True)
         else:
             failed += 1
-            print(f"FAIL {words[0]:24s} {seconds:6.0f} s  {name}  (log: {log})", flush=True)
+            print(f"FAIL {target:28s} {seconds:6.0f} s  {name}  (log: {log})", flush=True)
             print("".join(log.read_text().splitlines(keepends=True)[-15:]), flush=True)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
