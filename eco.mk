@@ -81,7 +81,8 @@ LANE_VIEWS_1.1 := build/lane/views_1.1/lane.lef build/lane/views_1.1/lane_ss.lib
 
 .PHONY: eco-lane gds-lane-1.1 views-lane-1.1
 eco-lane: build/lane/13_eco.odb
-gds-lane-1.1: build/lane/lane_1.1.gds
+# The lane's sign-off also reads the patched RTL's synthesis netlist.
+gds-lane-1.1: build/lane/lane_1.1.gds build/eco/synth/1_synth.v
 views-lane-1.1: $(LANE_VIEWS_1.1) build/lane/views_1.1/lane.pins
 
 # TOP LAYOUT

@@ -13,6 +13,20 @@ convolver,setup_slack_ns,0.082397
 convolver,synth_cells,14665
 convolver,timed_endpoints,22284
 convolver,wire_length_um,446181
+convolver-1.1,bench_lane_msps,122.88
+convolver-1.1,cell_area_um2,3450.28
+convolver-1.1,core_area_um2,27948.1
+convolver-1.1,die_area_um2,90723.2
+convolver-1.1,excepted_endpoints,2046
+convolver-1.1,exceptions,12
+convolver-1.1,hold_slack_ns,0.018038
+convolver-1.1,max_delays_ns,0.904
+convolver-1.1,period_ns,0.9042
+convolver-1.1,power_mw,227.849
+convolver-1.1,setup_slack_ns,0.082397
+convolver-1.1,synth_cells,14665
+convolver-1.1,timed_endpoints,22284
+convolver-1.1,wire_length_um,446181
 lane,bench_lane_msps,122.88
 lane,cell_area_um2,4112.64
 lane,core_area_um2,6126.66
@@ -27,3 +41,17 @@ lane,setup_slack_ns,0.022508
 lane,synth_cells,23820
 lane,timed_endpoints,22656
 lane,wire_length_um,104326
+lane-1.1,bench_lane_msps,122.88
+lane-1.1,cell_area_um2,4114.69
+lane-1.1,core_area_um2,6126.66
+lane-1.1,die_area_um2,6491.16
+lane-1.1,excepted_endpoints,116
+lane-1.1,exceptions,11
+lane-1.1,hold_slack_ns,0.012931
+lane-1.1,max_delays_ns,0.904
+lane-1.1,period_ns,0.9042
+lane-1.1,power_mw,17.7224
+lane-1.1,setup_slack_ns,0.022508
+lane-1.1,synth_cells,23881
+lane-1.1,timed_endpoints,22666
+lane-1.1,wire_length_um,104381
