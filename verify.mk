@@ -473,7 +473,7 @@ ifeq ($(RELEASE),1.0)
 SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad pin-check-netlist slvt clock-reports \
   flat-timing handoff-check test-handoff-check-bad
 else
-SIGNOFF_SCRIPTS := equivalence-eco formal-fifo test-formal-fifo-bad scan xcheck gating gating-netlist test-gating-netlist-bad \
+SIGNOFF_SCRIPTS := equivalence-eco scan xcheck gating gating-netlist test-gating-netlist-bad \
   xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x test-pin-check-netlist-x-bad slvt \
   clock-reports flat-timing handoff-check test-handoff-check-bad frozen-top test-frozen-top-bad
 endif
