@@ -462,3 +462,4 @@ clean:
 # Read last, so that the level settings above are known to their rules.
 include verify.mk
 include eco.mk
+include tests/formal/formal.mk

@@ -18,6 +18,8 @@ CHECKS = [
     ("gating check fails on a wrong lane list", "test-gating-bad"),
     ("partition clock pins over every testbench run", "pin-check"),
     ("pin check fails on open lane gates and broken logs", "test-pin-check-bad"),
+    ("output FIFO reset order, formal", "formal-fifo"),
+    ("formal reset-order check fails on release 1.0", "test-formal-fifo-bad"),
     # The same RTL checks on the base release, which make can still rebuild
     ("four-state outputs after reset, release 1.0", "xcheck RELEASE=1.0"),
     ("clock gating of disabled lanes, release 1.0", "gating RELEASE=1.0"),
