@@ -5,7 +5,9 @@ The plan was reviewed twice by readers who had no part in it and got only the
 requirements and the plan. They worked concrete cases through it and reported
 faults they could show. Each row gives the failing case, its severity, what
 changed, and the test or run that covers it. The second round (rows S1 to S4)
-was done on paper only, with nothing run.
+was done on paper only, with nothing run. A third round (rows T1 to T8) took
+the reset-order change of release 1.1, with only the specification and the
+change to read, before the change was signed off.
 
 Every bench run named below passes in the sign-off command's bench check and in
 the project's own simulator runs, and so do the gating test, the partition pin
@@ -162,3 +164,97 @@ check and the model's unit tests.
        in a row.
      - bench run ``resets`` (IN_CLK reset empties periods); interface sender
        rules
+
+Release 1.1 reset order
+-----------------------
+
+The reviewer worked the cases of ``plan.rst``, Output FIFO resets, edge by edge
+with either outcome at each synchronizer, and checked them with a simulation of
+its own of the patched output side (random power-up state, random crossing
+delays and recovery outcomes, random enables, ``lane_rst_n`` pulses and
+``lane_clk`` stops; 360 runs, no violation inside the clock model). That
+simulation is not part of the project. Every case of the rule came out clean:
+a first enable after power-up, each reset alone in traffic and idle, enable,
+disable and enable again, a read side still popping when the write side leaves
+reset, a stopped ``lane_clk``, and a reset during a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - CORE_CLK itself stops (not the lane's gate) while a lane is enabled,
+       and ``lane_rst_n`` pulses. Only the read side is reset, and it delivers
+       old outputs again. Release 1.0 behaves the same way.
+     - medium
+     - Outside the clock model. ``plan.rst`` now states that CORE_CLK runs
+       whenever a lane is enabled, and the RTL comment that claimed either
+       reset empties the FIFO with the other clock stopped is corrected. The
+       reviewer's alternative, clearing ``write_ready`` from the lane reset's
+       synchronizer at once, would put logic on an asynchronous set and was
+       not taken.
+     - a rule for the chip (``integration.rst``); no test stops CORE_CLK
+   * - T2
+     - A ``lane_rst_n`` runt of a few tens of ps gives a write-side reset one
+       edge long, so the handshake can judge a sample taken as ``write_ready``
+       fell. No data effect was found, since the same runt resets the read
+       side through its own synchronizer.
+     - low
+     - ``interface.rst`` requires ``lane_rst_n`` low for 1 ns, so every
+       write-side reset lasts two core edges, and ``plan.rst`` derives it.
+     - not covered by a test: the formal check passes with the load that
+       guards this case removed (``runs/formal-fifo-1.rst``)
+   * - T3
+     - The patch drops ``reset_for_lane_n``, a scan flop, so either a chain
+       changes length or the netlist keeps a flop that the RTL lacks.
+     - medium
+     - The flop stays in the layout on its chain with no functional load,
+       stated in ``plan.rst``, Scan.
+     - sign-off frozen and equiv checks; scan shift of every chain of the
+       ECO'd lane
+   * - T4
+     - The new crossing from ``read_held_n`` (LANE_CLK) into CORE_CLK must be
+       bounded.
+     - check
+     - The lane's constraints bound every LANE_CLK to CORE_CLK path by
+       ``set_max_delay`` of one core period already.
+     - sign-off crossings and slack checks of the ECO'd lane
+   * - T5
+     - The shift-mode hold waiver for synchronizer first stages does not fit
+       the new first stage, which drives a gate.
+     - check
+     - The waiver names ``*_sync.stage_q[0]`` only, so the new stage is timed
+       for hold in shift. The ECO buffers its input.
+     - ECO stage report (shift FF hold +12.1 ps); sign-off slack
+   * - T6
+     - ``write_ready`` and the two later synchronizer flops are off the chains,
+       so they are X sources for test patterns.
+     - low
+     - Stated in ``plan.rst``, Scan. The project has no pattern generation.
+     - none
+   * - T7
+     - ``reset_sync`` gains an output, so the top's RTL changes too.
+     - check
+     - The top's instances leave it open and its function is unchanged.
+     - sign-off rtl and equiv checks of the top on the patched RTL
+   * - T8
+     - The specification gave the handshake's timing loosely (``write_ready``
+       rises on gated edge 8, not three edges after the reset; the LANE_CLK side
+       is reset from the third ``lane_clk`` edge, not at once), and no run
+       covered the new orders.
+     - clarity
+     - ``plan.rst`` and ``interface.rst`` give the steps in edges a testbench
+       can check.
+     - the formal check of the reset order; every bench run from X on the
+       routed netlists
+
+The reviewer also noted that ``stat_overflow`` can pulse on a lane's first
+gated edge from stale state, as in release 1.0. The top masks ``stat_*`` with
+the lane's live flag until two edges after the partition reset ends, so the
+pulse never reaches a status bit.
+

@@ -17,9 +17,9 @@ notes cover what the chip needs around it.
    * - outline
      - 268.38 x 338.04 um (90,723 um2), origin at the lower left corner
    * - contents
-     - 25,776 placed cells of the top, 20 SRAMs, eight lanes of 26,088 cells
+     - 25,776 placed cells of the top, 20 SRAMs, eight lanes of 26,103 cells
    * - registers
-     - 49,180 (3,980 in the top, 5,650 in each lane), 49,007 of them on 43 scan
+     - 49,212 (3,980 in the top, 5,654 in each lane), 49,007 of them on 43 scan
        chains
    * - signal pins
      - 501, on the west, north and south edges
@@ -34,9 +34,35 @@ notes cover what the chip needs around it.
 
 Figures in these notes come from release 1.0 (commit 19b2ad2,
 ``runs/release-1.0.rst``), which rebuilt both levels from an empty build folder
-and signed each off whole under the release bars. The flat run is the
-``make flat-timing`` step of the same ``make signoff``. It times the routed top
-with the routed lane in all eight partitions, each level with its own SPEF.
+and signed each off whole under the release bars, unless they name release 1.1.
+The flat run is the ``make flat-timing`` step of the same ``make signoff``. It
+times the routed top with the routed lane in all eight partitions, each level
+with its own SPEF.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the lane's output FIFO, which now orders the resets of
+its two sides by a handshake (``plan.rst``, Output FIFO resets). The change was
+made on the routed 1.0 lane by an ECO (``runs/eco-1.1.rst``), so for the chip:
+
+- The lane's pins, their order and shapes, its outline and its clock tree are
+  as at 1.0, and so are the top's database, netlist, SPEF, pins and outline.
+  The top's placement of the lanes is unchanged.
+- New views: the lane's LEF (same pins and outline), its Liberty at SS, TT and
+  FF, GDS, netlist and SPEF, and the top's Liberty, GDS (merged again with the
+  new lane) and SDC files, written again from the same constraints. The clock
+  trunk and gate-enable reports are written again with the new lane views.
+  All are in ``build/LEVEL/handoff-1.1``.
+- Inside the lane, ``core_rst_n`` now also reaches an asynchronous set, so its
+  hold requirement at SS rose from about 47 to 74 ps and its setup from 25 to
+  47 ps. The top meets both with its slack unchanged.
+- Each lane has 19 cells more and 4 fewer, and four more registers, all off
+  the scan chains. ``reset_for_lane_n`` stays on its chain with no function,
+  so every chain keeps its order and length.
+- Two rules for the chip follow from the change: CORE_CLK must run whenever a
+  lane is enabled (stop it only in a core reset or with every lane disabled),
+  and each ``lane_rst_n`` must stay low for at least 1 ns.
 
 Pins
 ----

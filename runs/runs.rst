@@ -132,6 +132,40 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 25,776 top, 26,088 lane
      - 90,723 die, top
+   * - lane-1.1 (development build)
+     - 520b2f1
+     - ECO of the routed 1.0 lane, whole sign-off of lane-1.1: every check
+       passes but record, whose rows it then wrote
+     - +22.5
+     - 0
+     - +12.9
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 26,103 lane
+     - 6,491 die
+   * - convolver-1.1 (development build)
+     - 7cade09
+     - the 1.0 top with the ECO'd lane, whole sign-off of convolver-1.1: every
+       check passes but levels, which reads the lane run above
+     - +82.4
+     - 0
+     - +18.0
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 25,776 top
+     - 90,723 die, top
+   * - release-1.1
+     - 78a718f
+     - fresh clone, empty build folder, release 1.0 built, ECO applied, whole
+       sign-off of lane-1.1 and convolver-1.1 with the release bars: SIGNOFF
+       PASS, all 24 steps of ``make signoff`` pass
+     - +82.4
+     - 0
+     - +18.0
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 25,776 top, 26,103 lane
+     - 90,723 die, top
 
 Records
 -------
@@ -172,4 +206,11 @@ Records
   the X-start failure of ``segments`` on the netlists.
 - ``release-1.0.rst``: release 1.0 at 19b2ad2, ``make signoff`` with the
   release bars from a fresh clone: both levels SIGNOFF PASS, all 18 steps
+  pass, with the figures and what was not run.
+- ``eco-1.1.rst``: the output FIFO's reset-order fault, its fix, and the ECO
+  on the routed lane, with its figures before and after.
+- ``formal-fifo-1.rst``: the formal check of the output FIFO's reset order,
+  proved on release 1.1 and failing on 1.0.
+- ``release-1.1.rst``: release 1.1 at 78a718f, ``make signoff`` with the
+  release bars from a fresh clone: both levels SIGNOFF PASS, all 24 steps
   pass, with the figures and what was not run.
