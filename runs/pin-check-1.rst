@@ -206,3 +206,10 @@ Weaknesses and what was not run
   simulator only.
 - The check is not part of the sign-off command's runs, for the reasons
   above, so a sign-off pass says nothing about the partition pins.
+
+Later
+-----
+
+The X-start failure was a reset-order fault of the output FIFO, not gate-level
+pessimism. Release 1.1 fixes it, and every X-start run passes on its netlists
+(``runs/eco-1.1.rst``, ``runs/release-1.1.rst``).
