@@ -553,6 +553,134 @@ layer for each rail. A bump is a 16 um pad over the straps of its rail
 beneath it (two, or three where the pad's edges reach a third), and sign-off
 feeds it at five points along each of them.
 
+Lane power (release 2.0)
+------------------------
+
+Release 1.1's lane draws 17.72 mW at the workload (sign-off's power check, TT,
+``test=workload``, mode ``func``). ``runs/power-1.rst`` breaks it down by
+class and by unit from sign-off's per-instance power. Registers draw 9.79 mW,
+the clock tree 2.81 mW and logic 5.12 mW. A register that takes no new value
+still draws 1.16 uW at its clock pin, and one that does about 2 uW. Release 2.0
+aims at 14.18 mW or less (20% below 1.1) with the function, the pins, the
+outline, the latency and every other target of release 1.1 unchanged.
+
+Where it goes
+~~~~~~~~~~~~~
+
+- The four gain rings draw 5.7 mW, and 6.8 mW with their share of the clock
+  tree. Each turns all eight of its entries (512 registers) on every product,
+  although a product uses one pair and each entry takes a new value once per
+  instant. Their registers draw 4.30 mW and their three-way hold, load and
+  turn multiplexers 1.43 mW.
+- The staging file (1,536 registers) takes a new word on 24 cycles of a
+  segment, at least 72 cycles, and holds on every other cycle behind enable
+  multiplexers. It draws 1.78 mW, all at the clock pins, and 2.56 mW with its
+  share of the clock tree.
+- The four multiply-accumulators draw 6.4 mW, and 7.1 mW with the tree. Their
+  registers take a new value on eight cycles of nine. The spine goes to zero in
+  each cluster's idle cycle and back, so the operand registers and the partial
+  products change twice an instant for nothing.
+- The clock tree (160 BUFx12f) draws 2.81 mW, two thirds of it in its wires.
+  It reaches 5,654 registers at every edge.
+- The output FIFO and delivery draw 0.41 mW, the boundary registers 0.49 mW,
+  the rest 0.1 mW. Leakage is 0.013 mW at TT and not worth a change.
+
+Changes
+~~~~~~~
+
+**G1. Gain file as addressed entries behind clock gates.** Each cluster keeps
+its eight gain and slope pairs in place, in entries 0 to 7, and a one-hot
+pointer ``turn`` marks the entry in use. A head register holds the pair in use
+at full precision (20-bit gains, 12-bit slopes), and its upper 12 gain bits
+are the gain operands that 1.1's operand registers held.
+
+- Load (the staged segment takes over): every entry takes its staged pair,
+  the head takes pair 0, ``turn`` points at entry 0 and ``loaded`` rises, as in
+  1.1.
+- Turn (one product), with ``turn`` at entry ``e``: entry ``e`` takes
+  ``ramp(head)``, the head takes entry ``e + 1`` (mod 8) if ``loaded`` and zero
+  gains if not, and ``turn`` moves to ``e + 1``. Slopes never change outside a
+  load, so the slope entries are written only by a load.
+- Reset (``reset_n``): ``turn`` to entry 0, the head's gains to zero,
+  ``loaded`` low, as 1.1's operand registers. The entries have no reset.
+- The head holds what 1.1's ring held at its position 0 and ``turn`` counts
+  turns since the load modulo 8, which is 1.1's ring offset, so the gain
+  operands are those of 1.1 in every cycle. When ``loaded`` is low, the head's
+  gains are zero in both, and the entries differ from 1.1's only until the next
+  load replaces all of them.
+- Clock gates (``clock_gate``, one per enable): entry ``e``'s gains behind
+  ``load | (turn_enable & turn[e])``, where ``turn_enable`` is 1.1's ``rotate``;
+  all slopes of a cluster behind ``load``. Nine gates a cluster, 36 a lane.
+  The test enable of every gate is ``scan_en``, so shift opens them all.
+- Expected: the 1,280 gain registers are clocked on one cycle in nine and the
+  768 slope registers once a segment; the three-way multiplexers become a two-way
+  one (load or ramp) in front of the gain registers and none in front of the
+  slopes; a one-hot 8:1 read multiplexer (64 bits) feeds the head; 160 more
+  ungated registers (heads, less the 96 operand registers) and 32 pointer
+  registers. From 6.8 mW to about 2.0 mW: **saves about 4.8 mW**.
+
+**G2. Staging words behind clock gates.** Each of the 24 staging words gets
+a clock gate enabled by ``accept && word_count == w + 1``, the condition that
+writes it in 1.1, and takes ``word_data`` without a hold multiplexer. Its
+contents are those of 1.1 in every cycle. Test enable ``scan_en``. The length
+and count registers (48) stay as they are. Expected: from 2.56 mW to about
+0.15 mW (24 gates at about 3 uW, the registers' data pins), **saves about
+2.4 mW**, and 1,536 multiplexers fewer.
+
+Together G1 and G2 should bring the lane to about 10.5 mW (-41%), with 60
+clock gates, about 3,580 of the 5,654 registers behind them, and the margin to
+the target to absorb an estimate off by half.
+
+Held in reserve, each with its estimate, for a second attempt if the first
+misses the target:
+
+- **G3.** Hold each multiply-accumulator's operand registers (once, thrice and
+  negated, 78 per cluster) in its idle cycle, behind a gate enabled one cycle
+  ahead of ``busy[c]``: about 0.5 mW. It changes the multiply-accumulator's
+  ports, and its equality with 1.1 holds only under the lane's schedule.
+- **G4.** Smaller cells at the tree's leaves once most leaves sit behind
+  gates, about 0.3 to 0.8 mW, in the layout only.
+- **G5.** The output FIFO's eight entries behind gates: about 0.35 mW. Not
+  taken first, because it is the unit whose reset order release 1.1 proved.
+
+Not taken: the multiply-accumulators' pipeline registers behind gates
+(written on eight cycles of nine; the gate would save a ninth of their clock
+power and sit on the lane's limiting paths), and Vt swaps (leakage is 0.07%
+of the lane's power at TT).
+
+Timing and area
+~~~~~~~~~~~~~~~
+
+- The lane's limiting paths in 1.1 are the complex sums (+22.5 ps at SS,
+  partial products to ``product_i``), then the gain operands into the partial
+  products (+28.5 ps), then the ring's ramp (+32.5 ps, ``acc_q[0]`` to
+  ``acc_q[7]``). G1 keeps the ramp between registers (head to entry ``e``),
+  with eight entries on its output instead of one, and puts the read
+  multiplexer between the entries and the head, off the operand paths. The
+  head's upper bits drive the partial products and the ramp.
+- Gate enables come from registers through at most three gates (``take``
+  through ``load``; ``busy`` and ``turn``; ``word_valid``, ``staged_full`` and
+  ``word_count``), and have the gate's clock, which the tree builder puts ahead
+  of its registers, minus the gate's setup. Each enable is timed at SS and FF in
+  both modes with no exception; the SDC of each mode adds a clock-gating margin.
+- The tree is built through the gates (the builder balances gated branches
+  against the rest). Insertion must stay within 350 ps inside the partition
+  (1.1: 145.5 ps) and skew within 80 ps (1.1: 5.7 ps in func, 43.4 ps in shift).
+- Cells: G2 removes about 1,536 multiplexers; G1 replaces 2,048 three-way
+  multiplexers by 1,280 two-way ones and about 300 read multiplexer cells and adds
+  192 registers and 36 gates. The outline (56.97 x 113.94 um, 67% utilization
+  after the tree in 1.1) stays.
+
+Checks
+~~~~~~
+
+- Each changed unit is shown equal to its 1.1 version at its ports, with
+  ``scan_en`` low, from any state after a reset (a SymbiYosys miter), and the
+  check fails on a wrong copy.
+- The locked testbench, mutants and coverage, gating and partition pin checks,
+  scan shift through every chain with every gate open, the four-state check and
+  the output FIFO's formal check, on the 2.0 RTL and routed netlists.
+
 Scan
 ----
 

@@ -214,3 +214,5 @@ Records
 - ``release-1.1.rst``: release 1.1 at 78a718f, ``make signoff`` with the
   release bars from a fresh clone: both levels SIGNOFF PASS, all 24 steps
   pass, with the figures and what was not run.
+- ``power-1.rst``: the lane's power at the workload in release 1.1, by class
+  and by unit, from the release 1.1 sign-off run's per-instance power.
