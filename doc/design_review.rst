@@ -7,7 +7,9 @@ faults they could show. Each row gives the failing case, its severity, what
 changed, and the test or run that covers it. The second round (rows S1 to S4)
 was done on paper only, with nothing run. A third round (rows T1 to T8) took
 the reset-order change of release 1.1, with only the specification and the
-change to read, before the change was signed off.
+change to read, before the change was signed off. A fourth round (rows P1 to
+P10) took the power proposal of release 2.0 with only the specification, the
+proposal and the power breakdown to read, before any of its RTL was written.
 
 Every bench run named below passes in the sign-off command's bench check and in
 the project's own simulator runs, and so do the gating test, the partition pin
@@ -257,4 +259,101 @@ The reviewer also noted that ``stat_overflow`` can pulse on a lane's first
 gated edge from stale state, as in release 1.0. The top masks ``stat_*`` with
 the lane's live flag until two edges after the partition reset ends, so the
 pulse never reaches a status bit.
+
+Release 2.0 power proposal
+--------------------------
+
+The reviewer worked the proposal of ``plan.rst``, Lane power (release 2.0),
+through a load meeting a turn and an underrun, each reset alone in traffic and
+the first cycle after it, a lane disabled and enabled again (also during a
+segment transfer), scan shift and capture, the gate enables' timing, and the
+budgets, and checked the gain file against a model of its own of the 1.1 ring
+(300 random runs per case: the lane's schedule with empty periods, underruns
+and resets, and free load, turn and reset sequences). That model is not part of
+the project. With the load first, the proposal matched 1.1 in every run; with
+the turn first, or with the operand registers one product behind the ring, it
+failed in every run. The rows below changed the proposal before its RTL was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The proposal made the head both 1.1's ring position 0 and the gain
+       operands. If the operands had trailed position 0 by one product, every
+       input would have taken the next pair's gain.
+     - high
+     - In 1.1 the operand registers copy position 0 at the same edges (load and
+       turn), masked by ``loaded``. The 2.0 proposal keeps those 96 registers,
+       fed from the same read multiplexer as the head, and gives an edge table.
+     - unit miter of the gain file against 1.1; every bench run
+   * - P2
+     - A load and a turn in one cycle had no stated outcome; with the turn first
+       on the pointer, a segment is read rotated.
+     - medium
+     - The load wins on data, head, operands and pointer, as in 1.1, and one
+       ``load`` net drives the data select and the gates. The schedule never
+       raises both; 1.1's assertion stays.
+     - unit miter with free inputs; ``load_outside_use`` in every bench run
+   * - P3
+     - The reset that clears the head and ``turn`` was not named; the output
+       FIFO's write-side reset, which carries ``lane_rst_n``, would zero the
+       gains of a running lane.
+     - medium
+     - The registered partition reset ``reset_n`` only, as in 1.1.
+     - bench run ``resets`` (``lane_rst_n`` alone in traffic); unit miter
+   * - P4
+     - The head's gain bits would have driven both the partial products and
+       the ramp, and the ramp feeds eight entries, on paths with 28.5 and
+       32.5 ps of slack.
+     - medium
+     - Operand registers kept (P1), so the head drives only the ramp. If the
+       ramp misses, its result is registered and written a cycle later.
+     - sign-off slack at SS and FF; ``runs/lane-route-3.rst``
+   * - P5
+     - The top's registers and ``lane_clk`` pin delays were balanced to the
+       1.1 lane's tree; gated branches could move the boundary registers.
+     - medium
+     - Boundary registers' mean arrival within 10 ps of 1.1's, LANE_CLK tree
+       balanced to the new core tree, flat timing with the 2.0 lane decides
+       whether the top keeps its layout.
+     - flat timing; sign-off clocks and slack at both levels
+   * - P6
+     - Short paths into gated registers (``word_data`` into the staging
+       words, staged slopes into the entries) may fail hold at FF.
+     - low
+     - Hold repair as for every path; hold buffer count reported against 1.1.
+     - sign-off hold at FF in both modes; ``runs/lane-route-3.rst``
+   * - P7
+     - The read multiplexer was counted at 300 cells; it needs 800 to 1,300.
+     - clarity
+     - Corrected in the proposal. Area still falls.
+     - synthesis cell count
+   * - P8
+     - Scan was only partly stated: chain lengths change, and the 1.1 decisions
+       for ``write_ready`` and its synchronizer need restating for a lane
+       stitched afresh.
+     - clarity
+     - ``plan.rst`` says which flops join the chains and which stay off.
+     - scan shift through every chain with every gate open
+   * - P9
+     - Plain induction cannot show the gain file equal to 1.1, since between
+       loads the two hold unrelated values.
+     - clarity
+     - The miter asserts the relation of P1 as its invariant (head equals
+       position 0, entry ``turn + k`` equals position ``k``, while
+       ``loaded``).
+     - ``make formal-units``, and its failure on wrong copies
+   * - P10
+     - At half the estimated saving the lane would sit just under the target.
+     - low
+     - The first layout's own power is read before sign-off, and G3 stays
+       ready.
+     - sign-off power of the 2.0 lane; ``runs/power-2.0.rst``
 

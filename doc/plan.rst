@@ -591,33 +591,61 @@ Changes
 **G1. Gain file as addressed entries behind clock gates.** Each cluster keeps
 its eight gain and slope pairs in place, in entries 0 to 7, and a one-hot
 pointer ``turn`` marks the entry in use. A head register holds the pair in use
-at full precision (20-bit gains, 12-bit slopes), and its upper 12 gain bits
-are the gain operands that 1.1's operand registers held.
+at full precision (20-bit gains, 12-bit slopes) and feeds the ramp. The gain
+operand registers of 1.1 stay, with their 1.1 behaviour: each is a copy of the
+head's upper 12 gain bits, zero while ``loaded`` is low, so the head drives
+only the ramp and the operands drive only the partial products.
 
-- Load (the staged segment takes over): every entry takes its staged pair,
-  the head takes pair 0, ``turn`` points at entry 0 and ``loaded`` rises, as in
-  1.1.
-- Turn (one product), with ``turn`` at entry ``e``: entry ``e`` takes
-  ``ramp(head)``, the head takes entry ``e + 1`` (mod 8) if ``loaded`` and zero
-  gains if not, and ``turn`` moves to ``e + 1``. Slopes never change outside a
-  load, so the slope entries are written only by a load.
-- Reset (``reset_n``): ``turn`` to entry 0, the head's gains to zero,
-  ``loaded`` low, as 1.1's operand registers. The entries have no reset.
-- The head holds what 1.1's ring held at its position 0 and ``turn`` counts
-  turns since the load modulo 8, which is 1.1's ring offset, so the gain
-  operands are those of 1.1 in every cycle. When ``loaded`` is low, the head's
-  gains are zero in both, and the entries differ from 1.1's only until the next
-  load replaces all of them.
+.. list-table:: One cluster's edges (load at the end of its idle cycle)
+   :header-rows: 1
+
+   * - edge
+     - entries
+     - head
+     - gain operands
+     - ``turn``
+   * - load
+     - every entry takes its staged pair
+     - staged pair 0
+     - pair 0's gains
+     - entry 0
+   * - turn with ``turn`` at ``e``
+     - entry ``e`` takes ramp(head)
+     - entry ``e + 1`` (mod 8)
+     - entry ``e + 1``'s upper gain bits, or zero while ``loaded`` is low
+     - ``e + 1``
+   * - neither
+     - hold (gates closed)
+     - hold
+     - hold
+     - hold
+
+- Input ``i`` of an instant enters the multiply-accumulator in the cycle in
+  which ``turn`` is at ``i`` and the operands hold pair ``i``'s gains, as in
+  1.1, where the operand registers copy position 0 of the ring at the same
+  edges.
+- A load wins over a turn on the entries' data, the head, the operands and
+  ``turn``, and one ``load`` net drives both the data select and the gates, as
+  in 1.1. The lane's schedule never raises both; an assertion checks it.
+- Reset is the registered partition reset ``reset_n``, never the output FIFO's
+  write-side reset, which also carries ``lane_rst_n``. It sets ``turn`` to entry
+  0, the operands to zero and ``loaded`` low, as in 1.1. Entries and head have
+  no reset. While ``loaded`` is low the operands are zero, and the entries and
+  the head may differ from 1.1's until the next load replaces all of them.
+- Otherwise the head holds what 1.1's ring held at position 0, entry ``turn +
+  k`` (mod 8) what it held at position ``k``, and ``turn`` counts turns since
+  the load modulo 8, which is 1.1's ring offset. A formal miter proves this
+  relation as its induction invariant.
 - Clock gates (``clock_gate``, one per enable): entry ``e``'s gains behind
-  ``load | (turn_enable & turn[e])``, where ``turn_enable`` is 1.1's ``rotate``;
-  all slopes of a cluster behind ``load``. Nine gates a cluster, 36 a lane.
-  The test enable of every gate is ``scan_en``, so shift opens them all.
+  ``load | (rotate & turn[e])``; all slopes of a cluster behind ``load``. Nine
+  gates a cluster, 36 a lane. The test enable of every gate is ``scan_en``, so
+  shift opens them all.
 - Expected: the 1,280 gain registers are clocked on one cycle in nine and the
   768 slope registers once a segment; the three-way multiplexers become a two-way
   one (load or ramp) in front of the gain registers and none in front of the
-  slopes; a one-hot 8:1 read multiplexer (64 bits) feeds the head; 160 more
-  ungated registers (heads, less the 96 operand registers) and 32 pointer
-  registers. From 6.8 mW to about 2.0 mW: **saves about 4.8 mW**.
+  slopes; a one-hot 8:1 read multiplexer (64 bits, about 800 to 1,300 cells)
+  feeds the head and the operands; 256 head and 32 pointer registers are added.
+  From 6.8 mW to about 2.2 mW: **saves about 4.6 mW**.
 
 **G2. Staging words behind clock gates.** Each of the 24 staging words gets
 a clock gate enabled by ``accept && word_count == w + 1``, the condition that
@@ -627,9 +655,11 @@ and count registers (48) stay as they are. Expected: from 2.56 mW to about
 0.15 mW (24 gates at about 3 uW, the registers' data pins), **saves about
 2.4 mW**, and 1,536 multiplexers fewer.
 
-Together G1 and G2 should bring the lane to about 10.5 mW (-41%), with 60
-clock gates, about 3,580 of the 5,654 registers behind them, and the margin to
-the target to absorb an estimate off by half.
+Together G1 and G2 should bring the lane to about 10.5 to 11 mW (-38%), with
+60 clock gates and about 3,580 of the 5,654 registers behind them. Buffers that
+the tree builder adds to balance the gated branches and new hold buffers come on
+top. At half the estimated saving the lane would sit just under the target, so
+the first layout is judged by its own power before sign-off, and G3 stays ready.
 
 Held in reserve, each with its estimate, for a second attempt if the first
 misses the target:
@@ -654,22 +684,36 @@ Timing and area
 - The lane's limiting paths in 1.1 are the complex sums (+22.5 ps at SS,
   partial products to ``product_i``), then the gain operands into the partial
   products (+28.5 ps), then the ring's ramp (+32.5 ps, ``acc_q[0]`` to
-  ``acc_q[7]``). G1 keeps the ramp between registers (head to entry ``e``),
-  with eight entries on its output instead of one, and puts the read
-  multiplexer between the entries and the head, off the operand paths. The
-  head's upper bits drive the partial products and the ramp.
-- Gate enables come from registers through at most three gates (``take``
-  through ``load``; ``busy`` and ``turn``; ``word_valid``, ``staged_full`` and
-  ``word_count``), and have the gate's clock, which the tree builder puts ahead
-  of its registers, minus the gate's setup. Each enable is timed at SS and FF in
-  both modes with no exception; the SDC of each mode adds a clock-gating margin.
+  ``acc_q[7]``). G1 keeps the operand registers and their loads as they are,
+  and the ramp between registers (head to entry ``e``), with eight entries on
+  its output instead of one and no hold multiplexer. If the ramp misses, its
+  result is registered and entry ``e`` is written one cycle later, which the
+  load-first rule already covers.
+- Gate enables come from ungated registers through at most four gates
+  (``take`` through ``load``; ``busy`` and ``turn``; ``word_valid``,
+  ``staged_full`` and the ``word_count`` compare), with about 500 ps to spare at
+  SS. Each enable is timed at SS and FF in both modes with no exception, and the
+  SDC of each mode sets a clock-gating margin.
 - The tree is built through the gates (the builder balances gated branches
   against the rest). Insertion must stay within 350 ps inside the partition
   (1.1: 145.5 ps) and skew within 80 ps (1.1: 5.7 ps in func, 43.4 ps in shift).
+  The top's registers and its ``lane_clk`` pin delays were balanced against the
+  1.1 lane's tree, so the boundary registers' mean clock arrival should stay
+  within 10 ps of 1.1's, the LANE_CLK tree balanced to the new core tree, and
+  flat timing with the 2.0 lane decides whether the top keeps its layout.
+- Short paths into gated registers (``word_data`` into the staging words,
+  staged slopes into the entries) may need hold buffers at FF; 1.1 has 961
+  (0.23 mW). Their count is reported against 1.1.
 - Cells: G2 removes about 1,536 multiplexers; G1 replaces 2,048 three-way
-  multiplexers by 1,280 two-way ones and about 300 read multiplexer cells and adds
-  192 registers and 36 gates. The outline (56.97 x 113.94 um, 67% utilization
-  after the tree in 1.1) stays.
+  multiplexers by 1,280 two-way ones and about 1,000 read multiplexer cells, and
+  adds 288 registers and 36 gates. The outline (56.97 x 113.94 um, 67%
+  utilization after the tree in 1.1) stays.
+- Scan: heads and pointers are core-clock flops on chains 0 to 3, whose lengths
+  change; the gates' latches are on no chain. The lane is stitched afresh, so
+  ``write_ready`` stays off the chains (it has no scan twin), the first stage of
+  its handshake synchronizer stays plain like every first stage, the two later
+  stages join a chain, and ``reset_for_lane_n``, which 1.1 kept for the chains'
+  order, is gone.
 
 Checks
 ~~~~~~
