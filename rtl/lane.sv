@@ -40,10 +40,10 @@ module lane
 
   // BOUNDARY REGISTERS
   // Inputs go straight into these registers. Their users are held in reset
-  // by reset_n, so the registers themselves need none.
+  // by reset_n, so the registers themselves need none. The output side also
+  // takes core_rst_n itself, which clears its write_ready at once.
   logic                   reset_n;
   logic                   check_reset_n;           // for assertions: pin and register both released
-  logic                   reset_for_lane_n;  // copy that only crosses to LANE_CLK
   logic [SPINE_BITS-1:0]  spine_sample;
   logic                   spine_sample_valid;
   logic                   spine_sample_first;
@@ -52,7 +52,6 @@ module lane
 
   always_ff @(posedge core_clk) begin
     reset_n <= core_rst_n;
-    reset_for_lane_n <= core_rst_n;
     spine_sample <= spine_data;
     spine_sample_valid <= spine_valid;
     spine_sample_first <= spine_first;
@@ -110,6 +109,7 @@ module lane
     .clk             (core_clk),
     .reset_n         (reset_n),
     .check_reset_n   (check_reset_n),
+    .test_enable     (scan_en),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .ready           (traj_ready),
@@ -147,6 +147,7 @@ module lane
       .clk          (core_clk),
       .reset_n      (reset_n),
       .check_reset_n (check_reset_n),
+      .test_enable  (scan_en),
       .load         (cluster_load[c]),
       .rotate       (busy[c]),
       .staged_pairs (staged_pairs[c*CLUSTER_PAIR_BITS +: CLUSTER_PAIR_BITS]),
@@ -177,7 +178,7 @@ module lane
   lane_output output_side (
     .core_clk         (core_clk),
     .reset_n          (reset_n),
-    .reset_for_lane_n (reset_for_lane_n),
+    .core_rst_n       (core_rst_n),
     .total_valid      (sum_valid[CLUSTERS-1]),
     .total_i          (sum_i[CLUSTERS-1][LANE_SUM_BITS-1:OUTPUT_SHIFT]),
     .total_q          (sum_q[CLUSTERS-1][LANE_SUM_BITS-1:OUTPUT_SHIFT]),
@@ -190,10 +191,10 @@ module lane
   );
 
   // SCAN
-  // Chains are stitched after placement.
+  // Chains are stitched after placement. scan_en opens every clock gate.
   logic scan_unused;
 
-  assign scan_unused = ^{scan_en, scan_in};
+  assign scan_unused = ^scan_in;
   assign scan_out = '0;
 
   // CHECKS

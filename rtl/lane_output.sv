@@ -5,7 +5,7 @@ module lane_output
   // CORE SIDE
   input  logic                             core_clk,
   input  logic                             reset_n,       // registered core reset
-  input  logic                             reset_for_lane_n,
+  input  logic                             core_rst_n,    // pin: the partition reset, low while the lane is off
   input  logic                             total_valid,
   input  logic signed [LANE_SUM_BITS-OUTPUT_SHIFT-1:0]  total_i,   // lane sum without its fraction bits
   input  logic signed [LANE_SUM_BITS-OUTPUT_SHIFT-1:0]  total_q,
@@ -54,38 +54,81 @@ module lane_output
   end
 
   // RESETS
-  // Each reset reaches both sides of the FIFO, so that either one alone
-  // empties it even while the other clock is stopped.
+  // Each reset reaches both sides of the FIFO. The write side's resets reach
+  // the read side through write_ready, which orders the two sides. With
+  // lane_clk stopped the read side stays held until it runs again. core_clk
+  // stops only at the lane's gate, with core_rst_n low, so a lane_rst_n never
+  // meets a stopped write side on an enabled lane.
   logic lane_reset_at_core_n;
   logic lane_reset_at_lane_n;
   logic lane_reset_any_n;
   logic core_reset_at_lane_n;
   logic core_reset_any_n;
+  logic read_held_n;
   logic write_reset_n;
   logic read_reset_n;
 
   reset_sync lane_reset_core_sync (
-    .clk         (core_clk),
-    .reset_n_in  (lane_rst_n),
-    .reset_n_out (lane_reset_at_core_n),
-    .reset_n_any ()
+    .clk           (core_clk),
+    .reset_n_in    (lane_rst_n),
+    .reset_n_out   (lane_reset_at_core_n),
+    .reset_n_any   (),
+    .reset_n_first ()
   );
 
   reset_sync lane_reset_lane_sync (
-    .clk         (lane_clk),
-    .reset_n_in  (lane_rst_n),
-    .reset_n_out (lane_reset_at_lane_n),
-    .reset_n_any (lane_reset_any_n)
+    .clk           (lane_clk),
+    .reset_n_in    (lane_rst_n),
+    .reset_n_out   (lane_reset_at_lane_n),
+    .reset_n_any   (lane_reset_any_n),
+    .reset_n_first ()
   );
 
-  reset_sync core_reset_lane_sync (
-    .clk         (lane_clk),
-    .reset_n_in  (reset_for_lane_n),
-    .reset_n_out (core_reset_at_lane_n),
-    .reset_n_any (core_reset_any_n)
-  );
+  // WRITE SIDE READY
+  // The read side is held in reset while write_ready is low. After any reset
+  // of the write side, write_ready stays low until samples taken since that
+  // reset show the read side held. It then rises, and the write side trusts
+  // its copy of the read pointer once samples show the read side taking the
+  // rise. Samples from before the reset are replaced by "not held" while it
+  // lasts, so neither step can rest on an old sample. The pin clears
+  // write_ready at once, so that it is defined while the lane's gate has been
+  // closed since power-up, and the read side is held for as long as the lane
+  // is off.
+  logic       write_ready;
+  logic       write_ready_next;
+  logic [2:0] read_held_n_at_write;          // synchronizer, [2] is its output
+  logic       read_reset_taken;
 
   assign write_reset_n = reset_n && lane_reset_at_core_n;
+  assign write_ready_next = write_reset_n && (write_ready || !read_held_n_at_write[2]);
+  assign read_reset_taken = write_ready && read_held_n_at_write[2];
+
+  // The cell has QN only, so it stores the inverse and is set by the pin.
+  DFFASRHQNx1_ASAP7_75t_R write_ready_flop (
+    .CLK    (core_clk),
+    .D      (~write_ready_next),
+    .RESETN (1'b1),
+    .SETN   (core_rst_n),
+    .QN     (write_ready)
+  );
+
+  always_ff @(posedge core_clk) begin
+    read_held_n_at_write[0] <= read_held_n;
+    if (!write_reset_n) begin
+      read_held_n_at_write[2:1] <= 2'b11;
+    end else begin
+      read_held_n_at_write[2:1] <= read_held_n_at_write[1:0];
+    end
+  end
+
+  reset_sync core_reset_lane_sync (
+    .clk           (lane_clk),
+    .reset_n_in    (write_ready),
+    .reset_n_out   (core_reset_at_lane_n),
+    .reset_n_any   (core_reset_any_n),
+    .reset_n_first (read_held_n)
+  );
+
   assign read_reset_n = lane_reset_at_lane_n && core_reset_at_lane_n;
 
   // FIFO
@@ -95,21 +138,22 @@ module lane_output
   logic [2*OUTPUT_BITS-1:0]  fifo_data;
   logic                      read_pop;
 
-  async_fifo #(
+  lane_output_fifo #(
     .WIDTH      (2 * OUTPUT_BITS),
     .DEPTH_LOG2 (DEPTH_LOG2)
   ) fifo (
-    .write_clk    (core_clk),
-    .write_rst_n  (write_reset_n),
-    .write_enable (write_valid),
-    .write_data   (write_data),
-    .full         (fifo_full),
-    .read_clk     (lane_clk),
-    .read_rst_n   (read_reset_n),
-    .read_enable  (read_pop),
-    .read_data    (fifo_data),
-    .empty        (fifo_empty),
-    .level        (fifo_level)
+    .write_clk        (core_clk),
+    .write_rst_n      (write_reset_n),
+    .read_reset_taken (read_reset_taken),
+    .write_enable     (write_valid),
+    .write_data       (write_data),
+    .full             (fifo_full),
+    .read_clk         (lane_clk),
+    .read_rst_n       (read_reset_n),
+    .read_enable      (read_pop),
+    .read_data        (fifo_data),
+    .empty            (fifo_empty),
+    .level            (fifo_level)
   );
 
   // An output that meets a full FIFO is dropped. One produced while the
@@ -123,9 +167,8 @@ module lane_output
   end
 
   // ENABLE COPIES
-  // The port copy falls with the enable itself. After a core reset it is the
-  // only sign of the reset on this side, because the partition clock stops at
-  // once and reset_for_lane_n keeps its old value until the lane is enabled.
+  // The port copy falls with the enable itself, before write_ready's reset has
+  // passed its synchronizer.
   logic enable_at_lane;
   logic enable_at_port;
 
@@ -136,10 +179,11 @@ module lane_output
   );
 
   reset_sync #(.PIPE(0)) enable_port_sync (
-    .clk         (lane_clk),
-    .reset_n_in  (enable),
-    .reset_n_out (enable_at_port),
-    .reset_n_any ()
+    .clk           (lane_clk),
+    .reset_n_in    (enable),
+    .reset_n_out   (enable_at_port),
+    .reset_n_any   (),
+    .reset_n_first ()
   );
 
   // DELIVERY

@@ -1,10 +1,11 @@
-// Staging file for the next gain segment and the length count of the segment in use.
+// Staging file for the next gain segment, its words behind clock gates, and the length count of the segment in use.
 module lane_segment
   import convolver_pkg::*;
 (
   input  logic                          clk,
   input  logic                          reset_n,
   input  logic                          check_reset_n,
+  input  logic                          test_enable,      // scan shift opens every gate
 
   // QUEUE WORDS
   input  logic                          word_valid,
@@ -55,11 +56,19 @@ module lane_segment
     end
   end
 
+  // Each word is written once a segment, so its clock runs only for that write.
   for (genvar word = 0; word < SEGMENT_DATA_WORDS; word++) begin : data_word
-    always_ff @(posedge clk) begin
-      if (accept && word_count == COUNT_BITS'(word + 1)) begin
-        staged_words[word] <= word_data;
-      end
+    logic word_clk;
+
+    clock_gate word_gate (
+      .clk         (clk),
+      .enable      (accept && word_count == COUNT_BITS'(word + 1)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      staged_words[word] <= word_data;
     end
 
     assign staged_pairs[64*word +: 64] = staged_words[word];

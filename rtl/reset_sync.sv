@@ -5,7 +5,8 @@ module reset_sync #(
   input  logic clk,
   input  logic reset_n_in,
   output logic reset_n_out,
-  output logic reset_n_any                    // low while any stage holds the reset
+  output logic reset_n_any,                   // low while any stage holds the reset
+  output logic reset_n_first                  // the first plain flop, or the synchronizer without one
 );
 
   logic first_qn;
@@ -43,6 +44,11 @@ module reset_sync #(
   end
 
   assign reset_n_out = stage_n[PIPE];
+
+  // A sample of the synchronizer on this clock. Once it reads low, the logic
+  // behind reset_n_out is reset on every edge until the input has been
+  // released, so a handshake can tell a reset that holds from one that is ending.
+  assign reset_n_first = stage_n[PIPE > 0 ? 1 : 0];
 
   // This one falls with the assertion itself, so that it can close a port
   // before the logic behind it sees the reset. It rises with reset_n_out and

@@ -34,17 +34,17 @@ opt -fast
 tcl clock_edges.tcl
 
 [files]
-release_1_1: build/eco/rtl/convolver_pkg.sv
-release_1_1: build/eco/rtl/sync_2ff.sv
-release_1_1: build/eco/rtl/reset_sync.sv
-release_1_1: build/eco/rtl/lane_output_fifo.sv
-release_1_1: build/eco/rtl/lane_output.sv
+release_1_1: rtl/convolver_pkg.sv
+release_1_1: rtl/sync_2ff.sv
+release_1_1: rtl/reset_sync.sv
+release_1_1: rtl/lane_output_fifo.sv
+release_1_1: rtl/lane_output.sv
 release_1_1: tests/formal/output_side_1_1.sv
 release_1_0: rtl/convolver_pkg.sv
 release_1_0: rtl/sync_2ff.sv
-release_1_0: rtl/reset_sync.sv
+release_1_0: tests/cases/formal_fifo_1_0/reset_sync.sv
 release_1_0: rtl/async_fifo.sv
-release_1_0: rtl/lane_output.sv
+release_1_0: tests/cases/formal_fifo_1_0/lane_output.sv
 release_1_0: tests/formal/output_side_1_0.sv
 tests/formal/asap7_flop.sv
 tests/formal/output_fifo_check.sv

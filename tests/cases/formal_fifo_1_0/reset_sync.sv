@@ -1,0 +1,52 @@
+// Active-low reset, asserted at once and released on this domain's clock.
+module reset_sync #(
+  parameter int PIPE = 2                      // plain flops after the synchronizer
+) (
+  input  logic clk,
+  input  logic reset_n_in,
+  output logic reset_n_out,
+  output logic reset_n_any                    // low while any stage holds the reset
+);
+
+  logic first_qn;
+  logic second_qn;
+
+  // SYNCHRONIZER
+  // The first stage clears and the second sets, so both outputs of the
+  // QN-only cell come out low in reset without an inverter between them.
+  DFFASRHQNx1_ASAP7_75t_R first (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (reset_n_in),
+    .SETN   (1'b1),
+    .QN     (first_qn)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R second (
+    .CLK    (clk),
+    .D      (first_qn),
+    .RESETN (1'b1),
+    .SETN   (reset_n_in),
+    .QN     (second_qn)
+  );
+
+  // PIPELINE
+  // Plain flops so that the assertion reaches running logic on a clock edge.
+  logic [PIPE:0] stage_n;                     // 0 is the synchronizer's output
+
+  assign stage_n[0] = second_qn;
+
+  for (genvar index = 1; index <= PIPE; index++) begin : pipeline
+    always_ff @(posedge clk) begin
+      stage_n[index] <= stage_n[index-1];
+    end
+  end
+
+  assign reset_n_out = stage_n[PIPE];
+
+  // This one falls with the assertion itself, so that it can close a port
+  // before the logic behind it sees the reset. It rises with reset_n_out and
+  // without a glitch, since each stage rises an edge after the one before.
+  assign reset_n_any = &stage_n;
+
+endmodule
