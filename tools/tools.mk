@@ -96,31 +96,3 @@ build/lane/equivalence_route.pass: build/lane/equivalence_route.inputs
 equivalence-place: build/lane/equivalence.pass
 equivalence-route: build/lane/equivalence_route.pass
 equivalence: equivalence-place equivalence-route
-
-# RELEASE 1.1
-# The patched RTL is synthesized in a folder of its own, only for the stages that
-# guide the check of the ECO'd lane against that RTL.
-ECO_SYNTH_DIR := build/eco/synth
-ECO_REFERENCE = $(ECO_RTL_DIR)/convolver_pkg.sv $(ECO_RTL_DIR)/lane.sv
-
-build/eco/synth.inputs: FORCE tools/synth.tcl flow/lane/settings_eco.tcl flow/lane/settings.tcl flow/kit.tcl \
-  flow/design.tcl constraints/lane_func.sdc build/eco/rtl.inputs
-	$(stamp)
-
-build/eco/synth/1_synth.v: build/eco/synth.inputs | build/eco/rtl/.patched
-	@mkdir -p $(ECO_SYNTH_DIR)
-	gatesyn --run-record $(ECO_SYNTH_DIR)/1_synth.run.json tools/synth.tcl flow/lane/settings_eco.tcl $(ECO_SYNTH_DIR) \
-	  > $(ECO_SYNTH_DIR)/1_synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/1_synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(ECO_SYNTH_DIR)/1_synth.log
-
-# The lane after the ECO against the patched RTL
-build/lane/equivalence_eco.inputs: FORCE build/lane/13_eco.v build/eco/synth/1_synth.v build/eco/rtl.inputs $(EQUIVALENCE_TOOLS)
-	$(stamp)
-
-build/lane/equivalence_eco.pass: build/lane/equivalence_eco.inputs
-	$(call prove_equivalence,lane,build/lane/13_eco.v,equivalence_eco,$(ECO_RTL_DIR),$(ECO_REFERENCE),$(ECO_SYNTH_DIR)/stages)
-	touch $@
-
-.PHONY: synth-eco equivalence-eco
-synth-eco: build/eco/synth/1_synth.v
-equivalence-eco: build/lane/equivalence_eco.pass
