@@ -4,7 +4,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 .DELETE_ON_ERROR:
-.PHONY: gds-convolver-1.1 all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
+.PHONY: gds-lane$(RELEASE_SUFFIX) gds-convolver$(RELEASE_SUFFIX) all synth-lane floorplan-lane place-lane abstract-lane synth-convolver floorplan-convolver place-convolver \
   cts-lane global-route-lane fill-lane route-lane gds-lane views-lane final-lane \
   trees-convolver cts-convolver global-route-convolver fill-convolver route-convolver \
   clock-reports test-clock-reports gds-convolver picture-convolver picture-lane views-convolver \
@@ -120,7 +120,7 @@ LANE_VIEWS := build/lane/views/lane.lef build/lane/views/lane_ss.lib build/lane/
 # The clock trunk and trees, repair on them in a session of its own, global route,
 # fillers and detailed route. From the trees on, the partitions are timed by the
 # routed lane's view of each corner.
-CONVOLVER_BACKEND := flow/backend.tcl build/lane/views/lane_ss.lib build/lane/views/lane_ff.lib
+CONVOLVER_BACKEND := flow/backend.tcl views/lane-1.0/routed/lane_ss.lib views/lane-1.0/routed/lane_ff.lib
 $(eval $(call layout_rules,convolver,8_trees,flow/convolver/cts.tcl,build/convolver/7_place.odb $(CONVOLVER_BACKEND)))
 $(eval $(call layout_rules,convolver,8_cts,flow/convolver/repair.tcl,build/convolver/8_trees.odb $(CONVOLVER_BACKEND)))
 $(eval $(call layout_rules,convolver,9_global_route,flow/global_route.tcl,build/convolver/8_cts.odb $(CONVOLVER_BACKEND)))
@@ -129,13 +129,8 @@ $(eval $(call layout_rules,convolver,11_route,flow/detail_route.tcl,build/convol
 
 build/convolver/11_route.v build/convolver/11_route.spef: build/convolver/11_route.odb ;
 
-# Hand-off views of the routed top, one session a corner
-$(eval $(call view_rules,convolver,SS,ss,$(CONVOLVER_BACKEND)))
-$(eval $(call view_rules,convolver,TT,tt,$(CONVOLVER_BACKEND) build/lane/views/lane_tt.lib))
-$(eval $(call view_rules,convolver,FF,ff,$(CONVOLVER_BACKEND)))
-build/convolver/views/convolver.lef: build/convolver/views/convolver_ss.lib ;
-
-# A later release's top keeps the 1.0 layout and takes the release's lane views.
+# Hand-off views of the routed top, one session a corner, with the release's lane
+# views in the partitions.
 # $(1) corner, $(2) its tag
 define release_view_rules
 build/convolver/views$(RELEASE_SUFFIX)_$(1).inputs: FORCE flow/convolver/views.tcl build/convolver/11_route.odb \
@@ -146,29 +141,16 @@ $(CONVOLVER_VIEW_DIR)/convolver_$(2).lib: build/convolver/views$(RELEASE_SUFFIX)
 	FLOW_LANE_VIEWS=$(LANE_VIEW_DIR) FLOW_VIEW_DIR=$(CONVOLVER_VIEW_DIR) \
 	  $$(call layout_stage,convolver,flow/convolver/views.tcl,views$(RELEASE_SUFFIX)_$(1),,$(1))
 endef
-ifneq ($(RELEASE),1.0)
 $(eval $(call release_view_rules,SS,ss))
 $(eval $(call release_view_rules,TT,tt))
 $(eval $(call release_view_rules,FF,ff))
 $(CONVOLVER_VIEW_DIR)/convolver.lef: $(CONVOLVER_VIEW_DIR)/convolver_ss.lib ;
-endif
 CONVOLVER_VIEWS := $(addprefix $(CONVOLVER_VIEW_DIR)/,convolver.lef convolver_ss.lib convolver_tt.lib convolver_ff.lib)
 
-build/convolver/gds.inputs: FORCE flow/gds.py build/convolver/11_route.def build/lane/lane.gds $(settings_convolver)
-	$(stamp)
-
-# The LEF paths are made absolute, because the DEF reader takes a relative one from
-# the DEF's folder. The lane's abstract then went unread, and the mirrored south row
-# was placed without the lane's height.
-build/convolver/convolver.gds: build/convolver/gds.inputs
-	klayout -zz -rd def=build/convolver/11_route.def -rd out=$@ -rd tech=$(call query,convolver,kit_layout_tech) \
-	  -rd lefs="$(abspath $(call query,convolver,lefs))" -rd cells="$(call query,convolver,gds) $(call query,convolver,macro_gds)" \
-	  -rd blackboxes="$(call query,convolver,gds_blackboxes)" -r flow/gds.py \
-	  > build/convolver/12_gds.log 2>&1 || { tail -20 build/convolver/12_gds.log; exit 1; }
-	grep -h "^gds:" build/convolver/12_gds.log
-
-# A later release's top GDS: the same top layout with the release's lane GDS
-ifneq ($(RELEASE),1.0)
+# The top's GDS: its layout with the release's lane GDS in every partition. The LEF
+# paths are made absolute, because the DEF reader takes a relative one from the DEF's
+# folder. The lane's abstract then went unread, and the mirrored south row was placed
+# without the lane's height.
 build/convolver/gds$(RELEASE_SUFFIX).inputs: FORCE flow/gds.py build/convolver/11_route.def $(LANE_GDS) $(settings_convolver)
 	$(stamp)
 
@@ -178,7 +160,6 @@ $(CONVOLVER_GDS): build/convolver/gds$(RELEASE_SUFFIX).inputs
 	  -rd blackboxes="$(call query,convolver,gds_blackboxes)" -r flow/gds.py \
 	  > build/convolver/12_gds$(RELEASE_SUFFIX).log 2>&1 || { tail -20 build/convolver/12_gds$(RELEASE_SUFFIX).log; exit 1; }
 	grep -h "^gds:" build/convolver/12_gds$(RELEASE_SUFFIX).log
-endif
 
 # PICTURES
 # The routed top with its partitions, SRAMs, clock trunk and gates, and the routed
@@ -204,14 +185,15 @@ doc/images/lane.png: build/lane/11_route.def flow/picture.py
 REPORT_STAGE ?= 11_route
 CLOCK_REPORTS := trunk_report gate_report
 
-# $(1) report, $(2) stage, $(3) log
-clock_report = FLOW_STAGE=$(2) $(call layout_run,convolver,flow/convolver/$(1).tcl,,$(3),)
+# $(1) report, $(2) stage, $(3) log, $(4) level, the top where not given
+clock_report_script = $(if $(filter gate_report,$(1)),flow/gate_report.tcl,flow/convolver/$(1).tcl)
+clock_report = FLOW_STAGE=$(2) $(call layout_run,$(or $(4),convolver),$(call clock_report_script,$(1)),,$(3),)
 
 # A release's reports read its lane views. $(1) report
 clock_report_file = build/convolver/$(1)_$(REPORT_STAGE)$(RELEASE_SUFFIX)
 
 define clock_report_rules
-$(call clock_report_file,$(1)).inputs: FORCE flow/convolver/$(1).tcl build/convolver/$$(REPORT_STAGE).odb $$(settings_convolver) \
+$(call clock_report_file,$(1)).inputs: FORCE $(call clock_report_script,$(1)) build/convolver/$$(REPORT_STAGE).odb $$(settings_convolver) \
   $$(CONVOLVER_BACKEND) $(LANE_VIEW_DIR)/lane_ss.lib $(LANE_VIEW_DIR)/lane_ff.lib
 	$$(stamp)
 
@@ -223,6 +205,19 @@ endef
 $(foreach report,$(CLOCK_REPORTS),$(eval $(call clock_report_rules,$(report))))
 
 clock-reports: $(foreach report,$(CLOCK_REPORTS),$(call clock_report_file,$(report)).rpt)
+
+# The lane's clock gates: slack of each enable in both modes at SS and FF on the
+# routed lane
+build/lane/gate_report.inputs: FORCE flow/gate_report.tcl build/lane/11_route.odb build/lane/11_route.spef $(settings_lane)
+	$(stamp)
+
+build/lane/gate_report.rpt: build/lane/gate_report.inputs
+	FLOW_REPORT=$@ $(call clock_report,gate_report,11_route,build/lane/gate_report.log,lane) || \
+	  { grep "^gate_report:" build/lane/gate_report.log; tail -3 build/lane/gate_report.log; exit 1; }
+	grep "^gate_report: every" build/lane/gate_report.log
+
+.PHONY: lane-gate-report
+lane-gate-report: build/lane/gate_report.rpt
 
 # Both must fail on the placed top, which has no trunk yet.
 test-clock-reports: build/convolver/7_place.odb
@@ -264,11 +259,10 @@ cts-convolver: build/convolver/8_cts.odb
 global-route-convolver: build/convolver/9_global_route.odb
 fill-convolver: build/convolver/10_fill.odb
 route-convolver: build/convolver/11_route.odb
-gds-convolver: build/convolver/convolver.gds
+gds-convolver: $(CONVOLVER_GDS)
 views-convolver: $(CONVOLVER_VIEWS)
-ifneq ($(RELEASE),1.0)
-gds-convolver$(RELEASE_SUFFIX): $(CONVOLVER_GDS)
-endif
+gds-lane$(RELEASE_SUFFIX): gds-lane
+gds-convolver$(RELEASE_SUFFIX): gds-convolver
 picture-convolver: doc/images/convolver.png
 picture-lane: doc/images/lane.png
 gate-lane: build/lane/gate_func.pass build/lane/gate_shift.pass
@@ -458,8 +452,7 @@ test-handoff-check-bad: handoff-lane handoff-convolver $(HANDOFF_APPLIED) $(HAND
 clean:
 	rm -rf build/lane build/convolver
 
-# CHECKS AND RELEASE 1.1
+# CHECKS
 # Read last, so that the level settings above are known to their rules.
 include verify.mk
-include eco.mk
 include tests/formal/formal.mk

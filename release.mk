@@ -1,31 +1,19 @@
 # RELEASE
-# Release 1.1 is the default. RELEASE=1.0 selects the 1.0 RTL and the routed 1.0
-# lane, from which release 1.1 starts, for the same targets and checks.
-RELEASE ?= 1.1
+# Release 2.0 rebuilds the lane from its RTL. The top keeps the layout of releases
+# 1.0 and 1.1, built against the 1.0 lane's abstract and views in views/lane-1.0,
+# and takes the 2.0 lane by its views and GDS. Releases 1.0 and 1.1 are built from
+# their own commits.
+RELEASE ?= 2.0
 
-ECO_PATCH := eco/lane_output_reset_order.patch
-ECO_RTL_DIR := build/eco/rtl
-ECO_RTL_ADDED := lane_output_fifo.sv
-ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv))) $(addprefix $(ECO_RTL_DIR)/,$(ECO_RTL_ADDED))
-
-ifeq ($(RELEASE),1.0)
+ifeq ($(RELEASE),2.0)
 RTL_DIR := rtl
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 LANE_FINAL := 11_route
 LANE_GDS := build/lane/lane.gds
 LANE_VIEW_DIR := build/lane/views
-CONVOLVER_GDS := build/convolver/convolver.gds
-CONVOLVER_VIEW_DIR := build/convolver/views
-RELEASE_SUFFIX :=
-else ifeq ($(RELEASE),1.1)
-RTL_DIR := $(ECO_RTL_DIR)
-RTL_SOURCES := $(sort $(ECO_RTL))
-LANE_FINAL := 13_eco
-LANE_GDS := build/lane/lane_1.1.gds
-LANE_VIEW_DIR := build/lane/views_1.1
-CONVOLVER_GDS := build/convolver/convolver_1.1.gds
-CONVOLVER_VIEW_DIR := build/convolver/views_1.1
-RELEASE_SUFFIX := -1.1
+CONVOLVER_GDS := build/convolver/convolver_2.0.gds
+CONVOLVER_VIEW_DIR := build/convolver/views_2.0
+RELEASE_SUFFIX := -2.0
 else
-$(error RELEASE must be 1.0 or 1.1)
+$(error RELEASE 2.0 is the only one built here; release 1.0 is built from commit 19b2ad2 and release 1.1 from 78a718f)
 endif

@@ -13,9 +13,8 @@ cases:
 	python3 tests/gen_cases.py
 
 # RELEASE INPUTS
-# The RTL of the release, patched first for 1.1, and the lane's final netlist and
-# SPEF. The top's routed database is the same in both releases.
-RTL_READY := $(if $(filter $(ECO_RTL_DIR),$(RTL_DIR)),$(ECO_RTL_DIR)/.patched)
+# The RTL of the release, and the lane's final netlist and SPEF
+RTL_READY :=
 RTL_PACKAGE := $(RTL_DIR)/convolver_pkg.sv
 LANE_NETLIST := build/lane/$(LANE_FINAL).v
 LANE_SPEF := build/lane/$(LANE_FINAL).spef
@@ -440,6 +439,51 @@ test-flat-timing-bad: $(FLAT_INPUTS)
 	  { echo "flat timing at 700 ps stopped for another reason"; tail -5 $(FLAT_BAD)/period/func_SS.log; exit 1; }
 	@echo "flat timing fails a missing partition SPEF and a cut core period"
 
+# TOP LAYOUT
+# The top is rebuilt against the 1.0 lane's views and must come out as the routed
+# DEF of releases 1.0 and 1.1, whose hash both release runs gave. A copy with one
+# cell moved by a site must fail.
+.PHONY: top-layout test-top-layout-bad
+TOP_LAYOUT_SHA256 := c9b92c5a646d4502853de1383be03b5d7ace2edf541077a7a9e673aca4d89e7d
+
+# $(1) DEF
+top_layout_check = echo "$(TOP_LAYOUT_SHA256)  $(1)" | sha256sum --check --status
+
+top-layout: build/convolver/11_route.def
+	@$(call top_layout_check,$<) || { echo "the top's routed DEF differs from that of releases 1.0 and 1.1"; exit 1; }
+	@echo "the top's routed DEF is that of releases 1.0 and 1.1"
+
+test-top-layout-bad: build/convolver/11_route.def
+	@mkdir -p build/top_layout_bad
+	@sed -f tests/cases/top_layout_bad/move_cell.sed $< > build/top_layout_bad/11_route.def
+	@if cmp -s $< build/top_layout_bad/11_route.def; then echo "move_cell.sed matched nothing"; exit 1; fi
+	@if $(call top_layout_check,build/top_layout_bad/11_route.def); then echo "the check passed a moved cell"; exit 1; fi
+	@echo "the top layout check fails a DEF with one cell moved"
+
+# LANE PINS
+# The top's layout keeps its partition slots, so the lane's abstract must give the
+# outline and every pin, in order and shape, as release 1.0's. A copy with one pin
+# moved by a track must fail.
+.PHONY: lane-pins test-lane-pins-bad
+LANE_PINS_BASE := views/lane-1.0/lane.lef
+lef_pins = sed -n '/^  SIZE /p; /^  PIN /,/^  END /p' $(1)
+
+# $(1) LEF, $(2) folder for the lists; one shell command
+lane_pins_check = mkdir -p $(2) && $(call lef_pins,$(LANE_PINS_BASE)) > $(2)/base.pins && \
+  $(call lef_pins,$(1)) > $(2)/lane.pins && test "$$(grep -c '^  PIN ' $(2)/lane.pins)" -gt 0 && \
+  diff $(2)/base.pins $(2)/lane.pins > $(2)/pins.diff
+
+lane-pins: $(LANE_VIEW_DIR)/lane.lef
+	@$(call lane_pins_check,$<,build/lane_pins) || { head -20 build/lane_pins/pins.diff; echo "the lane's outline or pins differ from release 1.0's"; exit 1; }
+	@echo "the lane's outline and $$(grep -c '^  PIN ' build/lane_pins/lane.pins) pins are those of release 1.0"
+
+test-lane-pins-bad: $(LANE_VIEW_DIR)/lane.lef
+	@mkdir -p build/lane_pins_bad
+	@sed -f tests/cases/lane_pins_bad/move_pin.sed $< > build/lane_pins_bad/lane.lef
+	@if cmp -s $< build/lane_pins_bad/lane.lef; then echo "move_pin.sed matched nothing"; exit 1; fi
+	@if ( $(call lane_pins_check,build/lane_pins_bad/lane.lef,build/lane_pins_bad) ); then echo "the pin check passed a moved pin"; exit 1; fi
+	@echo "the pin check fails a lane with one pin moved"
+
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.
 bench-lane: $(filter-out rtl/%,$(RTL_SOURCES))
@@ -451,10 +495,10 @@ bench-convolver: $(filter-out rtl/%,$(RTL_SOURCES))
 	  --out build/signoff/check-convolver$(RELEASE_SUFFIX)-bench
 
 early-lane: build/lane/7_place.def
-	signoff run signoff/lane.toml --early build/lane/7_place.def --out build/signoff/check-lane-early
+	signoff run signoff/lane$(RELEASE_SUFFIX).toml --early build/lane/7_place.def --out build/signoff/check-lane-early
 
 early-convolver: build/convolver/7_place.def
-	signoff run signoff/convolver.toml --early build/convolver/7_place.def --out build/signoff/check-convolver-early
+	signoff run signoff/convolver$(RELEASE_SUFFIX).toml --early build/convolver/7_place.def --out build/signoff/check-convolver-early
 
 # ALL CHECKS
 # Every check runs even when an earlier one fails; the summary line counts them.
@@ -466,17 +510,13 @@ check:
 # level's whole sign-off run in turn, then our own scripts. Every step runs even
 # after a failure, but for a level's run without its GDS, and the summary lists each
 # step. A run that ends in SIGNOFF OPEN is not signed off and counts as failed.
-# Release 1.1 builds 1.0 first, applies the ECO to the routed lane, merges the top's
-# GDS again and signs off its own configurations.
+# The top's layout is rebuilt against the 1.0 lane's views and checked against that
+# of releases 1.0 and 1.1, and takes the 2.0 lane by its views and GDS.
 SIGNOFF_LEVELS := lane convolver
-ifeq ($(RELEASE),1.0)
-SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad pin-check-netlist slvt clock-reports \
-  flat-timing handoff-check test-handoff-check-bad
-else
-SIGNOFF_SCRIPTS := equivalence-eco scan xcheck gating gating-netlist test-gating-netlist-bad \
-  xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x test-pin-check-netlist-x-bad slvt \
-  clock-reports flat-timing handoff-check test-handoff-check-bad frozen-top test-frozen-top-bad
-endif
+SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad \
+  xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x slvt \
+  clock-reports lane-gate-report flat-timing handoff-check test-handoff-check-bad top-layout test-top-layout-bad \
+  lane-pins test-lane-pins-bad formal-units formal-fifo
 SIGNOFF_LOGS := build/make-signoff$(RELEASE_SUFFIX)
 SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs
 

@@ -15,6 +15,13 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/common.sdc
 source /opt/signoff/sdc.tcl
 
+# CLOCK GATES
+# The gain file's entries and the staging words sit behind ICG cells on the core
+# clock. Each enable is timed against its gate's clock pin by the cell's own setup
+# and hold arcs, and the gating check below holds any gate that the netlist forms
+# from plain cells to the same margins.
+set_clock_gating_check -setup 20 -hold 10
+
 # PORTS (SCAN_CLK)
 # core_rst_n is a registered synchronous reset from the top, so it is timed as
 # data here.

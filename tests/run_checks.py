@@ -20,10 +20,8 @@ CHECKS = [
     ("pin check fails on open lane gates and broken logs", "test-pin-check-bad"),
     ("output FIFO reset order, formal", "formal-fifo"),
     ("formal reset-order check fails on release 1.0", "test-formal-fifo-bad"),
-    # The same RTL checks on the base release, which make can still rebuild
-    ("four-state outputs after reset, release 1.0", "xcheck RELEASE=1.0"),
-    ("clock gating of disabled lanes, release 1.0", "gating RELEASE=1.0"),
-    ("partition clock pins, release 1.0", "pin-check RELEASE=1.0"),
+    ("changed lane units equal to release 1.1, formal", "formal-units"),
+    ("unit equality check fails on wrong copies", "test-formal-units-bad"),
     ("SLVT check fails on netlists over the share", "test-slvt-bad"),
     ("lane testbench, mutants and coverage in sign-off", "bench-lane"),
     ("top testbench, mutants and coverage in sign-off", "bench-convolver"),

@@ -6,11 +6,12 @@ set design_top convolver
 set design_rtl_package rtl/convolver_pkg.sv
 set design_rtl_top rtl/convolver.sv
 set design_rtl_dir rtl
-# The placed lane stands in by its abstract: LEF and SS Liberty
+# The placed 1.0 lane stands in by its abstract: LEF and SS Liberty. The top's
+# layout is built against these views in every release.
 set partition lane
 set design_blackboxes [list $partition]
-set macro_lefs [list $kit_sram_lef build/lane/lane.lef]
-set macro_libs [list $kit_sram_lib build/lane/lane_ss.lib]
+set macro_lefs [list $kit_sram_lef views/lane-1.0/lane.lef]
+set macro_libs [list $kit_sram_lib views/lane-1.0/lane_ss.lib]
 set sdc_func constraints/convolver_func.sdc
 set sdc_shift constraints/convolver_shift.sdc
 set clock_ports {core_clk in_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 lane_clk4 lane_clk5 lane_clk6 lane_clk7}
@@ -107,11 +108,11 @@ set place_density 0.6
 set place_setup_margin 0
 
 # TIMING VIEWS AFTER PLACEMENT
-# From the clock tree on, the partitions are timed by the routed lane's view of each
-# corner. The placed abstract's LEF stays, because it closes M1 to M5 and the lane's
-# own two thirds of M6 over every partition. Steps after the top's layout may take
-# a later release's lane views (FLOW_LANE_VIEWS), which leave the layout as it is.
-set lane_view_dir build/lane/views
+# From the clock tree on, the partitions are timed by the routed 1.0 lane's view of
+# each corner. The placed abstract's LEF stays, because it closes M1 to M5 and the
+# lane's own two thirds of M6 over every partition. Steps after the top's layout take
+# the release's lane views (FLOW_LANE_VIEWS), which leave the layout as it is.
+set lane_view_dir views/lane-1.0/routed
 if {[info exists ::env(FLOW_LANE_VIEWS)]} {
   set lane_view_dir $::env(FLOW_LANE_VIEWS)
 }
@@ -126,6 +127,7 @@ set macro_corner_libs [dict create \
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_root_buffer BUFx16f_ASAP7_75t_L
 set lane_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_count 13
 set trunk_spacing 70.0               ;# um between trunk buffers west of the root
 set trunk_layers M6-M7
 set trunk_ndr_width 0.032            ;# the minimum, since 64 nm is illegal on M6 and M7

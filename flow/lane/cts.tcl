@@ -7,6 +7,16 @@ read_constraints
 set_layers
 set_clock_wires
 
+# GATES
+# The RTL's clock gates are RVT cells. The tree is built of LVT cells, and its
+# gates are made LVT as well, which shortens the gated branches.
+set gate_master [[ord::get_db] findMaster $cts_gate_cell]
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # TREES
 # Each clock gets its own tree from its pin, core_clk from the centre of the south
 # edge and lane_clk from the north edge. The skew bound keeps the tree from spending

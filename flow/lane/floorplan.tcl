@@ -18,6 +18,12 @@ set margin $floor_core_margin
 set a $floor_aspect
 set width [expr {(2 * $margin * (1 + $a) + sqrt(pow(2 * $margin * (1 + $a), 2) - 4 * $a * (4 * $margin * $margin - $core_area))) / (2 * $a)}]
 set width [expr {round($width / $floor_outline_step) * $floor_outline_step}]
+
+# The top's partition slots fix the die once it is handed off, and a later release
+# of the lane keeps it, whatever its cell area.
+if {[info exists floor_die_width]} {
+  set width $floor_die_width
+}
 set height [expr {$a * $width}]
 puts [format "lane outline %.3f x %.3f um for %.1f um2 of cells" $width $height $cell_area]
 
@@ -46,12 +52,37 @@ if {[llength $unsided] > 0} {
   error "ports without an edge: $unsided"
 }
 
-place_pin -pin_name $floor_pin_centre -layer $floor_pin_layer_ns \
-  -location [list [expr {$width / 2}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south $floor_pin_centre] -region bottom:*
-set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers $floor_pin_layer_ew -ver_layers $floor_pin_layer_ns \
-  -min_distance $floor_pin_pitch -corner_avoidance $floor_pin_corner
+# Once the lane is handed off, its pins stay where the top's layout expects them:
+# each is placed on the shape that the handed-off abstract gives it.
+if {[info exists floor_pin_abstract]} {
+  set channel [open $floor_pin_abstract r]
+  set pin ""
+  set placed 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      set layer ""
+    } elseif {$pin ne "" && [regexp {^    USE (POWER|GROUND) ;} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^      LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$pin ne "" && [regexp {^        RECT +(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+      place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+      incr placed
+      set pin ""
+    }
+  }
+  close $channel
+  if {$placed != [llength $all_ports]} {
+    error "$floor_pin_abstract places $placed pins, against [llength $all_ports] ports"
+  }
+} else {
+  place_pin -pin_name $floor_pin_centre -layer $floor_pin_layer_ns \
+    -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+  set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south $floor_pin_centre] -region bottom:*
+  set_io_pin_constraint -pin_names $north -region top:*
+  place_pins -hor_layers $floor_pin_layer_ew -ver_layers $floor_pin_layer_ns \
+    -min_distance $floor_pin_pitch -corner_avoidance $floor_pin_corner
+}
 
 # TAPS
 tapcell -distance $floor_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell

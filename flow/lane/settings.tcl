@@ -27,6 +27,7 @@ set floor_utilization 0.57
 set floor_aspect 2.0                 ;# height over width
 set floor_core_margin 1.08           ;# um from die to core, four rows
 set floor_outline_step 0.27         ;# width step, keeps rows and sites whole
+set floor_die_width 56.97            ;# release 1.0's die, which the top's slots fix
 set floor_top_layer M6
 set floor_bottom_layer M2
 set floor_pin_layer_ns M5            ;# vertical pins on north and south edges
@@ -36,6 +37,7 @@ set floor_pins_north {lane_data* lane_valid lane_clk lane_rst_n}
 set floor_pins_south {spine_* traj_* ctrl_* stat_* core_clk core_rst_n scan_*}
 set floor_pin_centre core_clk
 set floor_pin_corner 2.0
+set floor_pin_abstract views/lane-1.0/lane.lef   ;# pins where the handed-off lane has them
 set floor_tap_distance 25
 
 # Third of the M6 tracks kept free for the top, as bands across the whole width in
@@ -75,6 +77,10 @@ set scan_map {
 # First stages of the synchronizers, whose instances the RTL names *_sync
 set scan_exclude_names [list {*_sync.stage_q\[0\]*}]
 
+# CLOCK GATES
+# Nine a cluster in the gain file and one for each of the 24 staging words
+set clock_gate_count 60
+
 # PLACEMENT
 # Steps and reports aim at the timing that sign-off will find after routing
 set place_signoff_aim 1
@@ -88,11 +94,12 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_layers M4-M5
 set cts_max_skew 40
+set cts_gate_cell ICGx4_ASAP7_75t_L
 # LANE_CLK is delayed at its root to arrive about the lead (ps) ahead of the mean of
 # CORE_CLK, well within the 30 ps that sign-off allows port registers around the mean
 set cts_reference_clock CORE_CLK
 set cts_balanced_clock LANE_CLK
-set cts_balance_buffer BUFx4_ASAP7_75t_L
+set cts_balance_buffer BUFx2_ASAP7_75t_L
 set cts_balance_buffers 12
 set cts_balance_lead 15
 

@@ -1,45 +1,20 @@
 include = "signoff/lane.limits.toml"
-design = "designs/lane-1.1.json"
+design = "designs/lane-2.0.json"
 
-# Release 1.1: the routed 1.0 lane with the output FIFO's reset handshake added
-# by ECO. The synthesis netlist is the patched RTL's, for the equivalence check.
+# Release 2.0: the lane synthesized and laid out again from the 2.0 RTL, with the
+# gain file and the staging words behind clock gates.
 [files]
-synth = "build/eco/synth/1_synth.v"
-def = "build/lane/13_eco.def"
-gds = "build/lane/lane_1.1.gds"
+synth = "build/lane/1_synth.v"
+def = "build/lane/11_route.def"
+gds = "build/lane/lane.gds"
 
-# ECO
-# The pins, their order, the outline, the clock tree and every placed cell of
-# the 1.0 database stay. The new flops are the only added clock sinks. The
-# four gates that the change leaves without loads are removed: the all-zero
-# test of the read pointer's copy (_43363_, _25372_) and the two buffers that
-# carried reset_for_lane_n to the read side's synchronizer.
-[frozen]
-start = "build/lane/11_route.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["output_side.write_ready_flop", "output_side.read_held_n_at_write*", "_43363_", "_25372_", "load_slew2305", "load_slew2306"]
-reason = "the ECO adds the write_ready flop and its three-flop synchronizer as new core clock sinks, and removes the four gates that it leaves without loads"
-
-# The patch needs four flops and about ten gates, and the repair on extracted
-# wires may add hold buffers on the new nets, so 30 bounds the change.
+# POWER
+# The release's aim: lane power at the workload 20% below release 1.1's 17.72 mW
+# (same bench run, window, mode and corner), so that eight lanes save 28 mW at the
+# top.
 [[goal]]
-figure = "cells_added"
-max = 30
-
-# An ECO that moves a start cell is no longer an ECO of the 1.0 layout.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The new paths are short and local, so slack may lose at most 5 ps against
-# release 1.0 (setup +22.5 ps, hold +12.9 ps), for coupling on rerouted nets.
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0175
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0079
+figure = "power_mw"
+max = 14.18
 
 # MODES
 [[mode]]

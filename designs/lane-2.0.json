@@ -4,10 +4,11 @@
     "rtl/convolver_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/async_fifo.sv",
+    "rtl/clock_gate.sv",
     "rtl/lane_gain_ring.sv",
     "rtl/lane_mac.sv",
     "rtl/lane_segment.sv",
+    "rtl/lane_output_fifo.sv",
     "rtl/lane_output.sv",
     "rtl/lane.sv"
   ],
@@ -39,7 +40,6 @@
   "bench": {
     "top": "convolver_tb",
     "files": [
-      "rtl/clock_gate.sv",
       "rtl/sram_256x64.sv",
       "rtl/top_async_flop.sv",
       "rtl/top_resets.sv",

@@ -1,50 +1,21 @@
 include = "signoff/convolver.limits.toml"
-design = "designs/convolver-1.1.json"
+design = "designs/convolver-2.0.json"
 patience = 3
 
-# Release 1.1: the top's 1.0 layout, which the ECO leaves as it is, with the
-# ECO'd lane in every partition by its views and GDS.
+# Release 2.0: the top's layout of releases 1.0 and 1.1, rebuilt against the 1.0
+# lane's views (make top-layout compares its DEF), with the 2.0 lane in every
+# partition by its views and GDS.
 [files]
 synth = "build/convolver/1_synth.v"
 def = "build/convolver/11_route.def"
-gds = "build/convolver/convolver_1.1.gds"
+gds = "build/convolver/convolver_2.0.gds"
 
-# ECO
-# The top's final layout is the 1.0 DEF itself, which sign-off refuses as a
-# start ("frozen.start is the final layout itself"). Its ports, netlist and
-# clock tree are compared with the 1.0 netlist here, and its own shapes and
-# instances with those of release 1.0 by make's frozen-top, since placement,
-# pins and wires need a layout as the start.
-[frozen]
-start = "build/convolver/11_route.v"
-keep = ["ports", "netlist", "clock_tree"]
-reason = "the release changes only the lane, which the top takes by its views and GDS"
-
-# The top's database is the 1.0 one, so no cell may be added, removed or
-# resized. That none moved is shown by frozen-top, since the start here is a
-# netlist.
+# POWER
+# Eight lanes at the 2.0 lane's aim save at least 28.3 mW against release 1.1's
+# 227.8 mW at the workload; the top's own logic and the SRAMs' estimate stay.
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Slack may lose at most 5 ps against release 1.0 (setup +82.4 ps, hold
-# +18.0 ps): the partitions' boundary arcs change only where the ECO touched
-# the core_rst_n input.
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0774
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.013
+figure = "power_mw"
+max = 199.5
 
 # MODES
 [[mode]]
@@ -62,9 +33,9 @@ model = ["models/fakeram_256x64.v"]
 
 [[macro]]
 name = "lane"
-lef = "build/lane/views_1.1/lane.lef"
-gds = "build/lane/lane_1.1.gds"
-lib = { slow = "build/lane/views_1.1/lane_ss.lib", typical = "build/lane/views_1.1/lane_tt.lib", fast = "build/lane/views_1.1/lane_ff.lib" }
+lef = "build/lane/views/lane.lef"
+gds = "build/lane/lane.gds"
+lib = { slow = "build/lane/views/lane_ss.lib", typical = "build/lane/views/lane_tt.lib", fast = "build/lane/views/lane_ff.lib" }
 
 # CROSSINGS
 # The lane enable and gate registers and the probe side's live flag are

@@ -8,7 +8,7 @@ if {[file exists $build_dir/$stage.spef]} {
 }
 
 # GATES
-# Every clock gate of the top, found by its gated clock pin, and its enable pin
+# Every clock gate of the level, found by its gated clock pin, and its enable pin
 set enables {}
 foreach inst [[block] getInsts] {
   if {[$inst findITerm GCLK] ne "NULL"} {
@@ -16,8 +16,8 @@ foreach inst [[block] getInsts] {
   }
 }
 set enables [lsort -dictionary -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $enables]
-if {[llength $enables] != 13} {
-  error "found [llength $enables] clock gates, against 13"
+if {[llength $enables] != $clock_gate_count} {
+  error "found [llength $enables] clock gates, against $clock_gate_count"
 }
 
 # SLACK

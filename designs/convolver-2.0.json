@@ -12,6 +12,7 @@
     "rtl/lane_gain_ring.sv",
     "rtl/lane_mac.sv",
     "rtl/lane_segment.sv",
+    "rtl/lane_output_fifo.sv",
     "rtl/lane_output.sv",
     "rtl/lane.sv",
     "rtl/top_ingest.sv",

@@ -1,96 +1,0 @@
-include = "signoff/lane.limits.toml"
-design = "designs/lane.json"
-
-[files]
-synth = "build/lane/1_synth.v"
-def = "build/lane/11_route.def"
-gds = "build/lane/lane.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lane_shift.sdc"]
-
-# PORT BUDGETS
-# The CORE_CLK ports split one core cycle with the top, which keeps 600 ps for
-# its register and up to 150 um of wire.
-[[timing.port]]
-name = ["spine_*", "traj_valid", "traj_data*", "ctrl_enable", "core_rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-
-[[timing.port]]
-name = ["traj_ready", "stat_*"]
-modes = ["func"]
-output_ns = [0.0, 0.6]
-
-[[timing.port]]
-name = ["lane_data*", "lane_valid"]
-modes = ["func"]
-output_ns = [0.0, 3.7]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# The top's SRAM model, for the top's testbench in which the lane is tested
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["lane_rst_n"]
-reason = "asynchronous lane reset pin, synchronized into both clocks of the output FIFO"
-
-[[crossing]]
-scheme = "reset"
-from = ["reset_for_lane_n"]
-reason = "registered copy of the core reset, synchronized into LANE_CLK so that it also empties the read side"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["output_side.fifo.write_gray[*", "output_side.fifo.read_gray[*"]
-stages = 3
-reason = "Gray-coded output FIFO pointers, of which one bit changes at a time"
-
-[[crossing]]
-scheme = "reset"
-from = ["ctrl_enable"]
-to = ["output_side.enable_port_sync.first", "output_side.enable_port_sync.second"]
-reason = "port copy of the lane enable, cleared at once so that the port closes with a core reset even while lane_clk is stopped"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ctrl_enable"]
-reason = "lane enable copy for the delivery side, which changes at most once per instant"
-
-[[crossing]]
-scheme = "qualified"
-from = ["output_side.fifo.storage*"]
-reason = "output FIFO words, read only behind the synchronized write pointer"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
