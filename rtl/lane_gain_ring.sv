@@ -63,8 +63,14 @@ module lane_gain_ring
     .gated_clk   (slope_clk)
   );
 
+  // Each entry's registers are declared in its own block, because registers of
+  // one array on several clocks read as a memory.
   for (genvar entry = 0; entry < INPUTS; entry++) begin : entries
-    logic gain_clk;
+    logic                            gain_clk;
+    logic signed [GAIN_ACC_BITS-1:0] gain_i_q;
+    logic signed [GAIN_ACC_BITS-1:0] gain_q_q;
+    logic signed [GAIN_BITS-1:0]     slope_i_q;
+    logic signed [GAIN_BITS-1:0]     slope_q_q;
 
     clock_gate gain_gate (
       .clk         (clk),
@@ -75,18 +81,23 @@ module lane_gain_ring
 
     always_ff @(posedge gain_clk) begin
       if (load) begin
-        acc_i[entry] <= {staged_pairs[entry*PAIR_BITS+3*GAIN_BITS +: GAIN_BITS], GAIN_FRACTION'(0)};
-        acc_q[entry] <= {staged_pairs[entry*PAIR_BITS+2*GAIN_BITS +: GAIN_BITS], GAIN_FRACTION'(0)};
+        gain_i_q <= {staged_pairs[entry*PAIR_BITS+3*GAIN_BITS +: GAIN_BITS], GAIN_FRACTION'(0)};
+        gain_q_q <= {staged_pairs[entry*PAIR_BITS+2*GAIN_BITS +: GAIN_BITS], GAIN_FRACTION'(0)};
       end else begin
-        acc_i[entry] <= ramped_i;
-        acc_q[entry] <= ramped_q;
+        gain_i_q <= ramped_i;
+        gain_q_q <= ramped_q;
       end
     end
 
     always_ff @(posedge slope_clk) begin
-      slope_i[entry] <= staged_pairs[entry*PAIR_BITS+GAIN_BITS +: GAIN_BITS];
-      slope_q[entry] <= staged_pairs[entry*PAIR_BITS +: GAIN_BITS];
+      slope_i_q <= staged_pairs[entry*PAIR_BITS+GAIN_BITS +: GAIN_BITS];
+      slope_q_q <= staged_pairs[entry*PAIR_BITS +: GAIN_BITS];
     end
+
+    assign acc_i[entry] = gain_i_q;
+    assign acc_q[entry] = gain_q_q;
+    assign slope_i[entry] = slope_i_q;
+    assign slope_q[entry] = slope_q_q;
   end
 
   // READ

@@ -57,8 +57,11 @@ module lane_segment
   end
 
   // Each word is written once a segment, so its clock runs only for that write.
+  // Its register is declared in its own block, because registers of one array
+  // on several clocks read as a memory.
   for (genvar word = 0; word < SEGMENT_DATA_WORDS; word++) begin : data_word
-    logic word_clk;
+    logic        word_clk;
+    logic [63:0] word_q;
 
     clock_gate word_gate (
       .clk         (clk),
@@ -68,8 +71,10 @@ module lane_segment
     );
 
     always_ff @(posedge word_clk) begin
-      staged_words[word] <= word_data;
+      word_q <= word_data;
     end
+
+    assign staged_words[word] = word_q;
 
     assign staged_pairs[64*word +: 64] = staged_words[word];
   end
