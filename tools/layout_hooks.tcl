@@ -11,9 +11,10 @@ proc constraints_hook {} {
 }
 
 # Design rule repair. The scan enable is held by case analysis in functional mode,
-# which would leave it unbuffered, so it is buffered all the same.
-proc repair_design_hook {} {
-  repair_design -case_ports
+# which would leave it unbuffered, so it is buffered all the same. Further options
+# (a slew margin) are passed on.
+proc repair_design_hook {args} {
+  repair_design -case_ports {*}$args
 }
 
 # Routing layers for the given nets, which both routers keep to
