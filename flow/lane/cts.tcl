@@ -70,7 +70,20 @@ while {$gap > $cts_balance_lead} {
 puts [format "balance: %s is %.1f ps before %s after %d buffers" $cts_balanced_clock [clock_gap] $cts_reference_clock $count]
 
 # REPAIR
-repair_design_hook
+# Both modes hold the scan enable by case analysis, which hides the slew of its nets
+# from the repair. Design rules are repaired with the case lifted, with a margin for
+# routing, and the case is set again as the modes give it.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+set_mode func
+repair_design_hook -slew_margin $repair_slew_margin
+set_mode func
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_mode shift
+set_case_analysis 1 [get_ports $scan_enable_port]
+set_mode func
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 

@@ -101,7 +101,7 @@ set cts_reference_clock CORE_CLK
 set cts_balanced_clock LANE_CLK
 set cts_balance_buffer BUFx2_ASAP7_75t_L
 set cts_balance_buffers 12
-set cts_balance_lead 15
+set cts_balance_lead 25
 
 # REPAIR AFTER THE TREE
 # Setup at SS, hold at FF with a margin for the flat timing of the top, which reads
@@ -109,6 +109,7 @@ set cts_balance_lead 15
 set repair_corners {slow SS fast FF}
 set repair_setup_margin 0
 set repair_hold_margin 10
+set repair_slew_margin 15           ;# percent, for the wires that routing adds
 set port_buffer BUFx4_ASAP7_75t_R    ;# on ports that still meet a register or a gate
 
 # GLOBAL ROUTE
