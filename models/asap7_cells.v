@@ -18,6 +18,26 @@ module ICGx4_ASAP7_75t_R (
 
 endmodule
 
+// The LVT twin, which the lane's layout puts in place of the RTL's gates
+module ICGx4_ASAP7_75t_L (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg enable_latch;
+
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
 module DFFASRHQNx1_ASAP7_75t_R (
   output reg  QN,
   input  wire D,
