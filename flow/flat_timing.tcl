@@ -62,7 +62,7 @@ foreach pair $::env(FLAT_PARTITION_PARASITICS) {
 }
 
 # A driver without parasitics fails unless nothing else is on its net, as at the
-# unused carry outputs that the router leaves unwired.
+# unused carry outputs that the router leaves unwired, or it has no net at all.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -77,7 +77,7 @@ foreach line [split $annotation \n] {
   }
   set pin [get_pins $name]
   set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+  if {$net eq "" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
     incr unloaded
   } else {
     lappend missing [get_full_name $pin]

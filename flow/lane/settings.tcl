@@ -110,6 +110,13 @@ set repair_corners {slow SS fast FF}
 set repair_setup_margin 0
 set repair_hold_margin 10
 set repair_slew_margin 15           ;# percent, for the wires that routing adds
+
+# The handshake's first stage, held for the skew between the partition's clock pins
+# at the top in shift
+set crossing_endpoint {output_side.read_held_n_at_write[0]$_DFF_P_/D}
+set crossing_hold_margin 45
+set crossing_hold_buffer BUFx2_ASAP7_75t_R
+set crossing_hold_buffers 6
 set port_buffer BUFx4_ASAP7_75t_R    ;# on ports that still meet a register or a gate
 
 # GLOBAL ROUTE
