@@ -1,0 +1,1 @@
+s/enable_before <= ENA | SE;/enable_before <= ENA | SE | CLK;/

@@ -1,0 +1,1 @@
+s/\.enable      (load),/.enable      (load || rotate),/
