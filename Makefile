@@ -175,7 +175,7 @@ doc/images/convolver.png: build/convolver/11_route.def flow/picture.py
 	  -rd gate_pin=GCLK -rd clock_rule=clock_trunk -rd clock_pins=$(call query,convolver,floor_pin_centre_west))
 
 doc/images/lane.png: build/lane/11_route.def flow/picture.py
-	$(call picture,lane,-rd width=700 -rd clock_rule=CTS_NDR_0 -rd clock_pins="$(call query,lane,clock_ports)")
+	$(call picture,lane,-rd width=700 -rd gate_pin=GCLK -rd clock_rule=CTS_NDR_0 -rd clock_pins="$(call query,lane,clock_ports)")
 
 # CLOCK REPORTS
 # The trunk report gives the clock arrival at the partition pins, the SRAM clock pins
@@ -308,7 +308,7 @@ test-gate-checks: build/lane/6_scan_stitch.odb build/convolver/6_scan_stitch.odb
 	@echo "the gate fails each bad case on each planted fault"
 
 # HAND-OFF VIEWS
-# A routed level's views in build/LEVEL/handoff (handoff-1.1 for release 1.1):
+# A routed level's views in build/LEVEL/handoff-2.0:
 # abstract, Liberty by corner, GDS, netlist, SPEF and one SDC for each mode, and at
 # the top the clock reports of the same build. The kit has one set of extraction rules, so the route stage's SPEF serves
 # all three corners and is handed off once, under a name that says so. Each SDC

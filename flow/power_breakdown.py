@@ -15,6 +15,9 @@ the other way round, if a line of either file is not understood, or if the units
 do not add up to the total.
 
 usage: power_breakdown.py INSTANCES.tsv FINAL.v [--label NAME]
+       [--before INSTANCES.tsv FINAL.v --before-label NAME]
+
+With --before, prints the two runs side by side instead.
 """
 import argparse
 import collections
@@ -38,7 +41,7 @@ def unit_of_register(name):
     m = re.match(r"segment\.staged_words\[(\d+)\]", base)
     if m:
         return f"staging for ring {int(m.group(1)) // STAGED_WORDS_PER_CLUSTER}"
-    m = re.match(r"segment\.staging_gate\[(\d+)\]", base)
+    m = re.match(r"segment\.data_word\[(\d+)\]", base)
     if m:
         return f"staging for ring {int(m.group(1)) // STAGED_WORDS_PER_CLUSTER}"
     if base.startswith("segment."):
@@ -96,31 +99,26 @@ def port_base(net):
     return re.sub(r"\[\d+\]$", "", net)
 
 
-def main():
-    ap = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    ap.add_argument("instances")
-    ap.add_argument("netlist")
-    ap.add_argument("--label", default="")
-    args = ap.parse_args()
-
+def analyse(instances_path, netlist_path):
+    """Units and classes of one run: (units, classes, tree_by_unit, total)."""
     power = {}
-    with open(args.instances) as f:
+    with open(instances_path) as f:
         header = f.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            raise SystemExit(f"power_breakdown: unexpected header in {args.instances}: {header}")
+            raise SystemExit(f"power_breakdown: unexpected header in {instances_path}: {header}")
         for number, line in enumerate(f, 2):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 6:
-                raise SystemExit(f"power_breakdown: line {number} of {args.instances} not understood")
+                raise SystemExit(f"power_breakdown: line {number} of {instances_path} not understood")
             try:
                 values = [float(v) for v in fields[2:]]
             except ValueError:
-                raise SystemExit(f"power_breakdown: line {number} of {args.instances} not understood")
+                raise SystemExit(f"power_breakdown: line {number} of {instances_path} not understood")
             power[fields[0]] = (fields[1], values)
     if not power:
         raise SystemExit("power_breakdown: the instance table is empty")
 
-    instances, ports = parse_netlist(args.netlist)
+    instances, ports = parse_netlist(netlist_path)
     # Fill, decap and tap cells are not in the netlist; they must draw nothing.
     missing = sorted(n for n in set(power) - set(instances)
                      if not (NO_POWER.match(power[n][0]) and power[n][1][3] == 0.0))
@@ -262,8 +260,11 @@ def main():
     if abs(summed - total[3]) > 1e-6 * max(1.0, abs(total[3])) + 1e-9:
         raise SystemExit(f"power_breakdown: units add to {summed*1e3:.4f} mW, the table to {total[3]*1e3:.4f} mW")
 
+    return units, classes, tree_by_unit, total
+
+
+def print_tables(units, classes, tree_by_unit, total, label):
     mw = lambda w: f"{w * 1e3:.3f}"
-    label = f" ({args.label})" if args.label else ""
     print(f"Power by unit{label}, mW")
     print()
     print(".. list-table::")
@@ -286,6 +287,63 @@ def main():
         c = classes.get(k, [0, 0, 0, 0, 0])
         print(f"   * - {k}\n     - {c[0]}\n     - {mw(c[1])}\n     - {mw(c[2])}\n     - {c[3]*1e3:.4f}\n     - {mw(c[4])}")
     print(f"   * - total\n     - {sum(c[0] for c in classes.values())}\n     - {mw(total[0])}\n     - {mw(total[1])}\n     - {total[2]*1e3:.4f}\n     - {mw(total[3])}")
+
+
+
+def print_comparison(before, after, before_label, after_label):
+    """Power by unit and by class of two runs, side by side, in mW."""
+    mw = lambda w: f"{w * 1e3:.3f}"
+    b_units, b_classes, b_tree, b_total = before
+    a_units, a_classes, a_tree, a_total = after
+    names = sorted(set(b_units) | set(a_units),
+                   key=lambda u: -(sum(b_units[u][:3]) if u in b_units else 0.0))
+    print(f"Power by unit, {before_label} and {after_label}, mW (each unit with its tree share by sinks)")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print(f"   * - unit\n     - {before_label}\n     - {after_label}\n     - change")
+    for u in names:
+        if u == "clock tree":
+            continue
+        b = sum(b_units[u][:3]) + b_tree.get(u, 0.0) if u in b_units else 0.0
+        a = sum(a_units[u][:3]) + a_tree.get(u, 0.0) if u in a_units else 0.0
+        change = f"{100 * (a - b) / b:+.0f}%" if b else "new"
+        print(f"   * - {u}\n     - {mw(b)}\n     - {mw(a)}\n     - {change}")
+    print(f"   * - total\n     - {mw(b_total[3])}\n     - {mw(a_total[3])}\n     - {100 * (a_total[3] - b_total[3]) / b_total[3]:+.1f}%")
+    print()
+    print(f"Power by class, {before_label} and {after_label}, mW")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print(f"   * - class\n     - cells, {before_label}\n     - cells, {after_label}\n     - {before_label}\n     - {after_label}\n     - change")
+    for k in ("registers", "clock tree", "logic", "hold buffers"):
+        b = b_classes.get(k, [0, 0, 0, 0, 0])
+        a = a_classes.get(k, [0, 0, 0, 0, 0])
+        change = f"{100 * (a[4] - b[4]) / b[4]:+.0f}%" if b[4] else "new"
+        print(f"   * - {k}\n     - {b[0]}\n     - {a[0]}\n     - {mw(b[4])}\n     - {mw(a[4])}\n     - {change}")
+    for i, k in ((0, "internal"), (1, "switching"), (2, "leakage")):
+        b, a = b_total[i], a_total[i]
+        print(f"   * - {k}\n     - \n     - \n     - {b*1e3:.4f}\n     - {a*1e3:.4f}\n     - {100 * (a - b) / b:+.0f}%")
+
+
+def main():
+    ap = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    ap.add_argument("instances")
+    ap.add_argument("netlist")
+    ap.add_argument("--label", default="")
+    ap.add_argument("--before", nargs=2, metavar=("INSTANCES", "NETLIST"),
+                    help="an earlier run to compare with, unit by unit")
+    ap.add_argument("--before-label", default="before")
+    args = ap.parse_args()
+    after = analyse(args.instances, args.netlist)
+    if args.before:
+        before = analyse(*args.before)
+        print_comparison(before, after, args.before_label, args.label or "after")
+    else:
+        label = f" ({args.label})" if args.label else ""
+        print_tables(*after, label)
 
 
 if __name__ == "__main__":

@@ -27,6 +27,20 @@ convolver-1.1,setup_slack_ns,0.082397
 convolver-1.1,synth_cells,14665
 convolver-1.1,timed_endpoints,22284
 convolver-1.1,wire_length_um,446181
+convolver-2.0,bench_lane_msps,122.88
+convolver-2.0,cell_area_um2,3450.28
+convolver-2.0,core_area_um2,27948.1
+convolver-2.0,die_area_um2,90723.2
+convolver-2.0,excepted_endpoints,2046
+convolver-2.0,exceptions,12
+convolver-2.0,hold_slack_ns,0.011384
+convolver-2.0,max_delays_ns,0.904
+convolver-2.0,period_ns,0.9042
+convolver-2.0,power_mw,178.775
+convolver-2.0,setup_slack_ns,0.082397
+convolver-2.0,synth_cells,14665
+convolver-2.0,timed_endpoints,22284
+convolver-2.0,wire_length_um,446181
 lane,bench_lane_msps,122.88
 lane,cell_area_um2,4112.64
 lane,core_area_um2,6126.66
@@ -55,3 +69,17 @@ lane-1.1,setup_slack_ns,0.022508
 lane-1.1,synth_cells,23881
 lane-1.1,timed_endpoints,22666
 lane-1.1,wire_length_um,104381
+lane-2.0,bench_lane_msps,122.88
+lane-2.0,cell_area_um2,3951.62
+lane-2.0,core_area_um2,6126.66
+lane-2.0,die_area_um2,6491.16
+lane-2.0,excepted_endpoints,116
+lane-2.0,exceptions,11
+lane-2.0,hold_slack_ns,0.006759
+lane-2.0,max_delays_ns,0.904
+lane-2.0,period_ns,0.9042
+lane-2.0,power_mw,11.5767
+lane-2.0,setup_slack_ns,0.037143
+lane-2.0,synth_cells,19023
+lane-2.0,timed_endpoints,23938
+lane-2.0,wire_length_um,102017
