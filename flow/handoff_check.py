@@ -18,7 +18,7 @@ COMMANDS = {
     "set_clock_uncertainty", "set_clock_transition", "set_propagated_clock", "set_case_analysis",
     "set_timing_derate", "set_driving_cell", "set_load", "set_input_transition", "set_input_delay",
     "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path",
-    "set_disable_timing", "set_max_transition", "set_max_capacitance", "set_max_fanout",
+    "set_disable_timing", "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_clock_gating_check",
 }
 QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins", "concat"}
 
