@@ -320,9 +320,11 @@ written.
      - The top's registers and ``lane_clk`` pin delays were balanced to the
        1.1 lane's tree; gated branches could move the boundary registers.
      - medium
-     - Boundary registers' mean arrival within 10 ps of 1.1's, LANE_CLK tree
-       balanced to the new core tree, flat timing with the 2.0 lane decides
-       whether the top keeps its layout.
+     - LANE_CLK tree balanced to the new core tree, and flat timing with the
+       2.0 lane decides whether the top keeps its layout. The 10 ps target on
+       the boundary registers' arrival was not met (27 ps later at SS) and was
+       dropped, since flat timing found over 70 ps of hold and 120 ps of setup
+       on every boundary path.
      - flat timing; sign-off clocks and slack at both levels
    * - P6
      - Short paths into gated registers (``word_data`` into the staging

@@ -39,6 +39,34 @@ The flat run is the ``make flat-timing`` step of the same ``make signoff``. It
 times the routed top with the routed lane in all eight partitions, each level
 with its own SPEF.
 
+Release 2.0
+-----------
+
+Release 2.0 recovers power in the lane (``runs/power-2.0.rst``). The lane was
+synthesized and laid out again from its 2.0 RTL, in which the gain file and the
+segment staging words sit behind 60 clock gates (``plan.rst``, Lane power). Its
+function, latency and interface are those of release 1.1. For the chip:
+
+- The lane at the workload draws 11.58 mW against 17.72 mW (TT), and the top
+  with eight lanes less by the difference (``runs/release-2.0.rst``).
+- The lane's outline, pins, pin order and shapes are those of releases 1.0 and
+  1.1 (``make lane-pins``), and the top's layout is that of releases 1.0 and
+  1.1, rebuilt against the 1.0 lane's views and compared by its DEF (``make
+  top-layout``). The top's netlist, SPEF, pins and outline are unchanged.
+- New views: the lane's LEF (same pins and outline), Liberty at SS, TT and FF,
+  GDS, netlist and SPEF, and the top's Liberty, GDS (merged with the new lane),
+  SDC files and the trunk and gate-enable reports, written again with the new
+  lane views. All are in ``build/LEVEL/handoff-2.0``.
+- Inside a partition the registers are clocked about 27 ps later than in 1.1
+  (clock at the lane's port registers 169 ps at SS against 143 ps), because the
+  tree balances the gated branches. The boundary paths keep over 70 ps of hold
+  and 240 ps of setup at the top in flat timing.
+- Each lane has 5,941 registers (288 more), 60 clock gates and 5,922 scan
+  flops on its five chains, whose lengths changed (1,466 or 1,467 on CORE_CLK,
+  55 on LANE_CLK). Every gate opens in shift through ``scan_en``.
+- The two rules of release 1.1 stand: CORE_CLK runs whenever a lane is enabled,
+  and each ``lane_rst_n`` stays low for at least 1 ns.
+
 Release 1.1
 -----------
 

@@ -698,9 +698,17 @@ Timing and area
   against the rest). Insertion must stay within 350 ps inside the partition
   (1.1: 145.5 ps) and skew within 80 ps (1.1: 5.7 ps in func, 43.4 ps in shift).
   The top's registers and its ``lane_clk`` pin delays were balanced against the
-  1.1 lane's tree, so the boundary registers' mean clock arrival should stay
-  within 10 ps of 1.1's, the LANE_CLK tree balanced to the new core tree, and
-  flat timing with the 2.0 lane decides whether the top keeps its layout.
+  1.1 lane's tree. The review asked for the boundary registers' mean clock
+  arrival within 10 ps of 1.1's; the gated branches put it 27 ps later at SS
+  (169 ps against 143 ps), and flat timing with the 2.0 lane found the boundary
+  paths with over 70 ps of hold and 120 ps of setup, so that target was
+  dropped and flat timing decides whether the top keeps its layout. The
+  LANE_CLK tree stays balanced to the new core tree, about 25 ps ahead of it.
+- The output FIFO's handshake takes LANE_CLK data on a plain CORE_CLK flop
+  (``read_held_n_at_write[0]``). At the top a partition's ``lane_clk`` pin
+  arrives well before its ``core_clk`` pin in shift, which the lane's
+  constraints do not see, so the lane holds that flop's data pin to 45 ps of
+  hold, as release 1.1's ECO did.
 - Short paths into gated registers (``word_data`` into the staging words,
   staged slopes into the entries) may need hold buffers at FF; 1.1 has 961
   (0.23 mW). Their count is reported against 1.1.
@@ -728,20 +736,18 @@ Checks
 Scan
 ----
 
-Every flop but the synchronizers' first stages and the reset synchronizers is
-a scan flop (SDFH, which has QN only, so chains invert). The four flops that
-release 1.1 adds to each partition by ECO stay off the chains: ``write_ready``
-has an asynchronous set and no scan twin, and the three synchronizer flops of
-its handshake were left out so that every chain keeps its order and length.
-For the same reason ``reset_for_lane_n``, which release 1.1 no longer uses,
-stays in the layout as a scan flop on its chain with no functional load. In
-capture, ``write_ready`` and the two later synchronizer flops hold unknown
-values unless ``core_rst_n`` is held low, so test patterns treat them as X
-sources for ``read_reset_seen`` and the FIFO's full flag. Chains stay within one
-clock domain and hold 3,000 flops or fewer: four CORE_CLK chains and one
-LANE_CLK chain per partition, two CORE_CLK chains and one IN_CLK chain at the
-top. Flops are swapped after the floorplan and stitched by location after the
-first global placement.
+Every flop but the synchronizers' first stages, the reset synchronizers and
+``write_ready`` (asynchronous set, no scan twin) is a scan flop (SDFH, which has
+QN only, so chains invert). In capture, ``write_ready`` holds an unknown value
+unless ``core_rst_n`` is held low, so test patterns treat it as an X source for
+the read side's reset and ``read_reset_seen``. Every clock gate takes
+``scan_en`` at its test enable, so shift clocks every flop behind a gate; in
+capture each gate follows its functional enable. Chains stay within one clock
+domain and hold 3,000 flops or fewer: four CORE_CLK chains and one LANE_CLK
+chain per partition, two CORE_CLK chains and one IN_CLK chain at the top. Flops
+are swapped after the floorplan and stitched by location after the first global
+placement. The lane of release 2.0 is stitched afresh, so its chain lengths
+differ from those of releases 1.0 and 1.1.
 
 No chain ends on a stage of a synchronizer. A chain that would end on one ends
 on its last other flop instead, because the scan output would otherwise load a

@@ -166,6 +166,17 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 25,776 top, 26,103 lane
      - 90,723 die, top
+   * - lane-route-3 (run 6)
+     - 81e6d03
+     - GDS and views; whole sign-off of lane-2.0: SIGNOFF PASS, 27 checks,
+       11.58 mW
+     - +37.1
+     - 0
+     - +6.8
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 22,813
+     - 3,951.6
 
 Records
 -------
@@ -216,3 +227,9 @@ Records
   pass, with the figures and what was not run.
 - ``power-1.rst``: the lane's power at the workload in release 1.1, by class
   and by unit, from the release 1.1 sign-off run's per-instance power.
+- ``power-2.0.rst``: the lane's power at the workload in release 2.0 against
+  1.1, by class and by unit, with the changes and their savings.
+- ``lane-route-3.rst``: the lane of release 2.0 laid out again, six runs, with
+  the paths that limit it and flat timing with it.
+- ``formal-units-1.rst``: the changed units of release 2.0 proved equal to
+  release 1.1, and the checks failing on wrong copies.
