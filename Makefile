@@ -291,7 +291,13 @@ test-check-floorplan:
 	@sed -n 's/^FAIL \([^:]*\):.*/\1/p' build/check_floorplan_bad.log | diff - $(bad_case)/expected.txt
 	@while read -r message; do grep -qF "$$message" build/check_floorplan_bad.log || \
 	  { echo "the floorplan check missed: $$message"; exit 1; }; done < $(bad_case)/expected_messages.txt
-	@echo "the floorplan check fails the bad layout on each planted fault"
+	@sed 's/^floor_utilization = .*/&\nfloor_die_width = 60.0/' $(bad_case)/settings.txt > build/check_floorplan_bad_width.txt
+	@if python3 flow/check_floorplan.py --level lane --settings build/check_floorplan_bad_width.txt --floorplan $(bad_case)/layout.def \
+	  --pdn $(bad_case)/layout.def --placed $(bad_case)/layout.def > build/check_floorplan_bad_width.log; then \
+	  echo "the floorplan check passed a die of another width"; exit 1; fi
+	@grep -q "^FAIL die width: .* kept at 60.0 um" build/check_floorplan_bad_width.log || \
+	  { echo "the floorplan check missed the die width"; exit 1; }
+	@echo "the floorplan check fails the bad layout on each planted fault, and on a die of another width"
 
 # Each bad case plants faults in the constraints, or in a stitched database read by a
 # session that never saves it. The gate must fail on each fault.

@@ -233,6 +233,9 @@ class Report:
         else:
             self.failed += 1
 
+    def note(self, detail):
+        print(f"NOTE {detail}")
+
 
 def cell_area(layout, lef, physical):
     area = 0.0
@@ -269,8 +272,19 @@ def check_outline(report, settings, floorplan, lef, physical):
         ratio = height / width
         report.check("outline", abs(ratio - float(aspect)) <= 0.005 * float(aspect),
                      f"die {width:.3f} x {height:.3f} um, height over width {ratio:.3f}, target {aspect}")
+    fixed_width = settings.get("floor_die_width")
+    if fixed_width:
+        # A handed-off die is kept whatever the cell area, so the width is held to
+        # it and the utilization only reported.
+        report.check("die width", abs(width - float(fixed_width)) <= 0.001,
+                     f"{width:.3f} um, kept at {fixed_width} um")
     target = settings.get("floor_utilization")
-    if target:
+    if target and fixed_width:
+        core = settings["core"]
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        utilization = cell_area(floorplan, lef, physical) / core_area
+        report.note(f"utilization {100 * utilization:.1f}% of the core at the floorplan, in the kept die")
+    elif target:
         core = settings["core"]
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         utilization = cell_area(floorplan, lef, physical) / core_area
@@ -646,7 +660,7 @@ def main():
     parser.add_argument("--settings", help="settings of the level, as name=value lines, in place of flow/LEVEL")
     args = parser.parse_args()
 
-    names = ["floor_aspect", "floor_utilization", "floor_pins_north", "floor_pins_south", "floor_pins_east",
+    names = ["floor_aspect", "floor_utilization", "floor_die_width", "floor_pins_north", "floor_pins_south", "floor_pins_east",
              "floor_pins_west", "floor_pin_centre", "floor_top_layer", "macro_orientations", "macro_halo",
              "reserve_layer", "reserve_share", "scan_chains", "scan_max_length", "scan_exclude_names",
              "scan_in_port", "scan_out_port", "physical_cells", "lefs", "partition", "floor_partition_pattern",
