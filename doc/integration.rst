@@ -17,10 +17,11 @@ notes cover what the chip needs around it.
    * - outline
      - 268.38 x 338.04 um (90,723 um2), origin at the lower left corner
    * - contents
-     - 25,776 placed cells of the top, 20 SRAMs, eight lanes of 26,103 cells
+     - 25,776 placed cells of the top, 20 SRAMs, eight lanes of 22,813 cells
+       (release 2.0)
    * - registers
-     - 49,212 (3,980 in the top, 5,654 in each lane), 49,007 of them on 43 scan
-       chains
+     - 51,508 (3,980 in the top, 5,941 in each lane), 51,319 of them on 43 scan
+       chains (release 2.0)
    * - signal pins
      - 501, on the west, north and south edges
    * - supply
@@ -30,11 +31,13 @@ notes cover what the chip needs around it.
    * - layers
      - signals on M2 to M7, supply mesh on M8 and M9
    * - power
-     - 227.8 mW at TT with the workload's activity (an estimate, see Views)
+     - 178.7 mW at TT with the workload's activity (release 2.0; 227.8 mW in
+       release 1.1), an estimate, see Views
 
 Figures in these notes come from release 1.0 (commit 19b2ad2,
 ``runs/release-1.0.rst``), which rebuilt both levels from an empty build folder
-and signed each off whole under the release bars, unless they name release 1.1.
+and signed each off whole under the release bars, unless they name release 1.1
+or 2.0 (commit e208c03, ``runs/release-2.0.rst``).
 The flat run is the ``make flat-timing`` step of the same ``make signoff``. It
 times the routed top with the routed lane in all eight partitions, each level
 with its own SPEF.
@@ -48,7 +51,8 @@ segment staging words sit behind 60 clock gates (``plan.rst``, Lane power). Its
 function, latency and interface are those of release 1.1. For the chip:
 
 - The lane at the workload draws 11.58 mW against 17.72 mW (TT), and the top
-  with eight lanes less by the difference (``runs/release-2.0.rst``).
+  178.7 mW against 227.8 mW, eight times the lane's saving
+  (``runs/power-2.0.rst``). Four convolvers save about 196 mW.
 - The lane's outline, pins, pin order and shapes are those of releases 1.0 and
   1.1 (``make lane-pins``), and the top's layout is that of releases 1.0 and
   1.1, rebuilt against the 1.0 lane's views and compared by its DEF (``make

@@ -5,7 +5,7 @@ Release 2.0 recovers the lane's power by two changes chosen from the breakdown
 of release 1.1 (``runs/power-1.rst``) and reviewed before their RTL was written
 (``doc/design_review.rst``, P1 to P10): the gain file as eight addressed
 entries behind clock gates (G1), and each staging word behind a clock gate
-(G2). The lane at the workload went from 17.72 mW to 11.58 mW, 34.6% less, and
+(G2). The lane at the workload went from 17.72 mW to 11.58 mW, 34.7% less, and
 the target of 14.18 mW is met with 2.6 mW in hand.
 
 Sources
@@ -13,11 +13,10 @@ Sources
 
 - Release 1.1: the lane's whole sign-off in the release 1.1 run
   (``runs/release-1.1.rst``, commit 78a718f).
-- Release 2.0: the lane's whole sign-off of ``signoff/lane-2.0.toml`` on the
-  layout of ``runs/lane-route-3.rst`` (run 5, built at commit 6ff5261),
-  SIGNOFF PASS with 27 checks, recorded in ``runs/signoff.csv``. The release
-  run (``runs/release-2.0.rst``) rebuilt the same layout from a fresh clone and
-  measured it again.
+- Release 2.0: the lane's whole sign-off of ``signoff/lane-2.0.toml`` in the
+  release 2.0 run (``runs/release-2.0.rst``, commit e208c03), SIGNOFF PASS with
+  28 checks, on the layout of ``runs/lane-route-3.rst`` (run 6), which that run
+  rebuilt byte for byte.
 
 Both power checks ran the same bench run (``test=workload``, mode ``func``) in
 the same window, with ``core_clk`` at 0.9042 ns and ``lane_clk`` at 8.138 ns,
@@ -57,7 +56,7 @@ Changes and savings
      - none
      - 0.2 mW more
      - the multiply-accumulators, 0.2 mW more in their logic; more hold
-       buffers (2,133 against 961) draw less than before (0.18 mW)
+       buffers (2,153 against 961) draw less than before (0.18 mW)
 
 Power by unit, 1.1 and 2.0, mW (each unit with its tree share by sinks)
 
@@ -70,11 +69,11 @@ Power by unit, 1.1 and 2.0, mW (each unit with its tree share by sinks)
      - change
    * - multiply-accumulator 3
      - 1.798
-     - 1.840
+     - 1.837
      - +2%
    * - multiply-accumulator 1
      - 1.779
-     - 1.832
+     - 1.833
      - +3%
    * - multiply-accumulator 2
      - 1.777
@@ -82,15 +81,15 @@ Power by unit, 1.1 and 2.0, mW (each unit with its tree share by sinks)
      - +3%
    * - multiply-accumulator 0
      - 1.700
-     - 1.756
+     - 1.755
      - +3%
    * - gain ring 0
      - 1.738
-     - 0.719
+     - 0.717
      - -59%
    * - gain ring 3
      - 1.696
-     - 0.718
+     - 0.717
      - -58%
    * - gain ring 2
      - 1.696
@@ -98,15 +97,15 @@ Power by unit, 1.1 and 2.0, mW (each unit with its tree share by sinks)
      - -57%
    * - gain ring 1
      - 1.667
-     - 0.702
+     - 0.703
      - -58%
    * - boundary registers
      - 0.576
-     - 0.563
-     - -2%
+     - 0.559
+     - -3%
    * - staging for ring 2
      - 0.643
-     - 0.041
+     - 0.042
      - -94%
    * - staging for ring 0
      - 0.644
@@ -135,11 +134,11 @@ Power by unit, 1.1 and 2.0, mW (each unit with its tree share by sinks)
    * - port buffers and output logic
      - 0.009
      - 0.013
-     - +44%
+     - +43%
    * - total
      - 17.722
-     - 11.585
-     - -34.6%
+     - 11.577
+     - -34.7%
 
 Power by class, 1.1 and 2.0, mW
 
@@ -156,7 +155,7 @@ Power by class, 1.1 and 2.0, mW
      - 5654
      - 5941
      - 9.789
-     - 4.977
+     - 4.976
      - -49%
    * - clock tree
      - 162
@@ -166,34 +165,34 @@ Power by class, 1.1 and 2.0, mW
      - -42%
    * - logic
      - 19326
-     - 14412
+     - 14415
      - 4.894
-     - 4.808
+     - 4.804
      - -2%
    * - hold buffers
      - 961
-     - 2133
+     - 2153
      - 0.226
-     - 0.178
-     - -21%
+     - 0.175
+     - -23%
    * - internal
      - 
      - 
      - 11.8804
-     - 7.0825
+     - 7.0777
      - -40%
    * - switching
      - 
      - 
      - 5.8290
-     - 4.4798
+     - 4.4768
      - -23%
    * - leakage
      - 
      - 
      - 0.0131
-     - 0.0224
-     - +71%
+     - 0.0222
+     - +69%
 
 Sign-off's own classes, in mW:
 
@@ -205,28 +204,71 @@ Sign-off's own classes, in mW:
      - 2.0
    * - ``power_mw``
      - 17.722
-     - 11.585
+     - 11.577
    * - ``clock_power_mw``
      - 2.813
      - 1.622
    * - ``sequential_power_mw``
      - 9.789
-     - 4.977
+     - 4.976
    * - ``combinational_power_mw``
      - 5.120
-     - 4.986
+     - 4.979
    * - ``internal_power_mw``
      - 11.880
-     - 7.083
+     - 7.078
    * - ``switching_power_mw``
      - 5.829
-     - 4.480
+     - 4.477
    * - ``leakage_power_mw``
      - 0.013
      - 0.022
 
 Leakage rose by 0.009 mW: more LVT cells (12.6% against 8.9%) and more hold
 buffers. It stays below 0.2% of the total.
+
+The top
+-------
+
+Sign-off's power check of the top (``convolver-1.1`` in the release 1.1 run,
+``convolver-2.0`` in the release 2.0 run) counts each lane with the power of its own run and the
+SRAMs at their fixed estimate of 3 mW each; the top's own logic is simulated
+with the same workload. In mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 2.0
+   * - ``power_mw``
+     - 227.85
+     - 178.73
+   * - ``macro_power_mw`` (eight lanes and 20 SRAMs)
+     - 216.76
+     - 167.59
+   * - ``clock_power_mw`` (the top's own)
+     - 2.620
+     - 2.621
+   * - ``sequential_power_mw``
+     - 3.863
+     - 3.863
+   * - ``combinational_power_mw``
+     - 4.607
+     - 4.649
+   * - ``internal_power_mw``
+     - 18.630
+     - 18.632
+   * - ``switching_power_mw``
+     - 4.807
+     - 4.848
+   * - ``leakage_power_mw``
+     - 2.633
+     - 2.633
+
+The top falls by 49.1 mW (21.6%), eight times the lane's 6.15 mW; its own
+registers, clock and logic are unchanged within 0.05 mW. Four convolvers on the chip save about
+196 mW at the workload.
 
 Other figures
 -------------
@@ -245,11 +287,11 @@ Other figures
    * - cells routed (fill aside), cell area
      -
      - 26,103, 4,114.7 um2
-     - 22,790, 3,950.9 um2
+     - 22,813, 3,951.6 um2
    * - clock gates, hold buffers
      -
      - 0, 961
-     - 60, 2,133
+     - 60, 2,153
    * - SLVT share of cells
      - 28%
      - 4.1%
@@ -257,19 +299,19 @@ Other figures
    * - setup and hold slack, both modes, SS and FF
      - 0 or more
      - +22.5 ps, +12.9 ps
-     - +37.1 ps, +8.0 ps
+     - +37.1 ps, +6.8 ps
    * - clock at the port registers, SS, mean
      -
      - 142.6 ps
-     - 169.2 ps
+     - 168.5 ps
    * - skew at the port registers (CORE_CLK, SS)
      - 45.2 ps
      - 2.8 ps
-     - 2.2 ps
+     - 2.3 ps
    * - clock slew at any register, TT
      - 60 ps
      - 27.0 ps
-     - 32.0 ps
+     - 31.9 ps
    * - static IR drop, VDD and VSS
      - 0.7%
      - 0.31%, 0.33%

@@ -177,6 +177,19 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 22,813
      - 3,951.6
+   * - release-2.0
+     - e208c03
+     - fresh clone, empty build folder, the 2.0 lane built from its RTL, the
+       top against the 1.0 lane's views, whole sign-off of lane-2.0 and
+       convolver-2.0 with the release bars: SIGNOFF PASS, all 28 steps of
+       ``make signoff`` pass
+     - +82.4
+     - 0
+     - +16.8
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 25,776 top, 22,813 lane
+     - 90,723 die, top
 
 Records
 -------
@@ -233,3 +246,7 @@ Records
   the paths that limit it and flat timing with it.
 - ``formal-units-1.rst``: the changed units of release 2.0 proved equal to
   release 1.1, and the checks failing on wrong copies.
+- ``release-2.0.rst``: release 2.0 at e208c03, ``make signoff`` with the
+  release bars from a fresh clone: both levels SIGNOFF PASS, all 28 steps
+  pass, with the figures, the rebuild of release 1.1's lane from its commit,
+  and what was not run.
