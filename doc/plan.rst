@@ -727,7 +727,9 @@ Checks
 ~~~~~~
 
 - Each changed unit is shown equal to its 1.1 version at its ports, with
-  ``scan_en`` low, from any state after a reset (a SymbiYosys miter), and the
+  ``scan_en`` low, by a SymbiYosys miter: the gain ring from any state after a
+  reset, the segment unit from equal states (its staging words have no reset,
+  in 1.1 as in 2.0), and the whole lane over a bounded run from power-up. The
   check fails on a wrong copy.
 - The locked testbench, mutants and coverage, gating and partition pin checks,
   scan shift through every chain with every gate open, the four-state check and
