@@ -1,7 +1,12 @@
 # CLOCKS
-set core_period 904.2
-set in_period 3255
-set lane_period 8138
+# Release 3.0's speed grade: every clock 10% faster than 2.0's 1105.92, 307.2
+# and 122.88 MHz, on the same nine-cycle schedule. Crossings and asynchronous
+# inputs are bounded by one core period at the grade. Port delays stay in
+# nanoseconds: the outside logic is the same.
+set core_period 822.0
+set in_period 2959.3
+set lane_period 7398.2
+set crossing_bound $core_period
 set lanes 8
 
 create_clock -name CORE_CLK -period $core_period [get_ports core_clk]
@@ -83,7 +88,7 @@ foreach {clock period} $chain_clocks {
 # them takes it as data. Its wire must still settle within one core period,
 # and a hold check means nothing there.
 set reset_ports [get_ports {core_rst_n in_rst_n lane_rst_n*}]
-set_max_delay 904 -ignore_clock_latency -from $reset_ports
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CROSSINGS
@@ -92,7 +97,7 @@ set_false_path -hold -from $reset_ports
 # the overflow toggle and the reset synchronizers, and each crossing must
 # arrive within one core period of its launch. Hold has no meaning between
 # unrelated edges.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks {IN_CLK LANE_CLK*}] -to [get_clocks CORE_CLK]
-set_max_delay 904 -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_clocks {IN_CLK LANE_CLK*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {IN_CLK LANE_CLK*}] -to [get_clocks CORE_CLK]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_clocks {IN_CLK LANE_CLK*}]
 set_false_path -hold -from [get_clocks {IN_CLK LANE_CLK*}] -to [get_clocks CORE_CLK]
 set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks {IN_CLK LANE_CLK*}]

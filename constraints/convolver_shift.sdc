@@ -31,9 +31,10 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # RESETS
 # Reset pins stay asynchronous in shift. Their wires are bounded as in
-# functional operation, and a hold check means nothing there.
+# functional operation, by one core period at the grade, and a hold check
+# means nothing there.
 set reset_ports [get_ports {core_rst_n in_rst_n lane_rst_n*}]
-set_max_delay 904 -ignore_clock_latency -from $reset_ports
+set_max_delay 822.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # SYNCHRONIZERS AND INGEST WORDS

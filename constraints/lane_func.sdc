@@ -1,6 +1,10 @@
 # CLOCKS
-set core_period 904.2
-set lane_period 8138
+# Release 3.0's speed grade: every clock 10% faster than 2.0's 1105.92 and
+# 122.88 MHz, on the same nine-cycle schedule. Crossings and asynchronous
+# inputs are bounded by one core period at the grade.
+set core_period 822.0
+set lane_period 7398.2
+set crossing_bound $core_period
 
 create_clock -name CORE_CLK -period $core_period [get_ports core_clk]
 create_clock -name LANE_CLK -period $lane_period [get_ports lane_clk]
@@ -30,15 +34,17 @@ set_clock_gating_check -setup 20 -hold 10
 
 # SPINE, TRAJECTORY AND CONTROL (CORE_CLK)
 # Each of these ports joins a top register to a boundary register of the lane
-# in one core cycle, 877 ps after setup uncertainty. The top keeps 600 ps for
-# its clock to Q and up to 150 um of spine or control wire, and the lane keeps
-# 277 ps between its pin and the boundary register, either way.
+# in one core cycle, 795 ps after setup uncertainty at the grade. The top keeps
+# the outside budget for its clock to Q and up to 150 um of spine or control
+# wire, and the lane the rest between its pin and the boundary register, either
+# way. The split is derived in the plan's speed-grade section.
+set core_port_outside 544
 set outside [at_mean_arrival CORE_CLK]
 set core_inputs [get_ports {spine_data[*] spine_valid spine_first traj_valid traj_data[*] ctrl_enable core_rst_n}]
 set core_outputs [get_ports {traj_ready stat_*}]
-set_input_delay {*}$outside -max 600 $core_inputs
+set_input_delay {*}$outside -max $core_port_outside $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
-set_output_delay {*}$outside -max 600 $core_outputs
+set_output_delay {*}$outside -max $core_port_outside $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # OUTPUT (LANE_CLK)
@@ -69,7 +75,7 @@ set_output_delay {*}$lane_outside -min 0 [get_ports {scan_out[4]}]
 # lane_rst_n is asynchronous and reaches only reset synchronizers, which assert
 # at once and release on their own clock. Its wire must still settle within one
 # core period, and a hold check means nothing there.
-set_max_delay 904 -ignore_clock_latency -from [get_ports lane_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
 # CROSSINGS
@@ -77,7 +83,7 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # Gray pointers and words, the enable copy, the overflow flag and the reset
 # synchronizers, and each crossing must arrive within one core period of its
 # launch. Hold has no meaning between unrelated edges.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks LANE_CLK] -to [get_clocks CORE_CLK]
-set_max_delay 904 -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_clocks LANE_CLK]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks LANE_CLK] -to [get_clocks CORE_CLK]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_clocks LANE_CLK]
 set_false_path -hold -from [get_clocks LANE_CLK] -to [get_clocks CORE_CLK]
 set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks LANE_CLK]

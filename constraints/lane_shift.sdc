@@ -34,8 +34,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # RESETS
 # lane_rst_n stays asynchronous in shift. Its wire is bounded as in functional
-# operation, and a hold check means nothing there.
-set_max_delay 904 -ignore_clock_latency -from [get_ports lane_rst_n]
+# operation, by one core period at the grade, and a hold check means nothing
+# there.
+set_max_delay 822.0 -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
 # SYNCHRONIZERS
