@@ -735,6 +735,141 @@ Checks
   scan shift through every chain with every gate open, the four-state check and
   the output FIFO's formal check, on the 2.0 RTL and routed netlists.
 
+Speed grade (release 3.0)
+-------------------------
+
+Release 3.0 is a faster grade of the same block. Every clock is 10% faster and
+the nine-cycle schedule stays, so each lane delivers 1216.512 / 9 = 135.168
+Msps. The function, the cycle counts, the clock ratios and every other target
+of release 2.0 stay. The limits of the specification bound each period from
+above, so the grade's constraints meet them, and the grade's periods are goals
+of the 3.0 sign-off configurations. The testbench runs at the specification's
+clocks (122.88 Msps), and the grade's throughput follows from the same
+schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - clock
+     - 2.0
+     - 3.0 grade
+     - crossing bound at the grade
+   * - CORE_CLK
+     - 1105.92 MHz, 0.9042 ns
+     - 1216.512 MHz, 0.822 ns
+     - 0.822 ns
+   * - IN_CLK
+     - 307.2 MHz, 3.255 ns
+     - 337.92 MHz, 2.9593 ns
+     - 0.822 ns
+   * - LANE_CLK0 to 7
+     - 122.88 MHz, 8.138 ns
+     - 135.168 MHz, 7.3982 ns
+     - 0.822 ns
+   * - SCAN_CLK
+     - 100 MHz
+     - 100 MHz
+     - 0.822 ns
+
+Uncertainties, derates and the top's port delays (probe 1.5 ns, frame strobe
+360 ps, status 400 ps, lane outputs 3.7 ns) stay in nanoseconds as they were,
+because the outside logic is the same. Latency stays seven core cycles or
+fewer, which is 5.75 ns at the grade.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+``runs/speed-1.rst`` times both routed 2.0 layouts, unchanged, with the grade's
+constraints (sign-off's timing groups, SS and FF with 5% derates), and flat.
+Nothing but two items misses, and the margins are thin:
+
+- Lane, between registers: +4.5 ps at SS, the complex sums of the
+  multiply-accumulators (partial products into ``product_q``). Lane ports:
+  +42.3 ps, trajectory data into its boundary register, with the top's 544 ps
+  (below). Crossing bounds: +11.1 ps, ``ctrl_enable`` into its LANE_CLK
+  synchronizer. Reset recovery: +14.9 ps.
+- Top, between registers +76.6 ps; ports +0.2 ps (``frame_strobe`` into the
+  sequencer's slot and idle registers, behind two hold buffers); partition
+  pins +71.0 ps; SRAM pins +146.4 ps (typical view, 10% derate); 13 gate
+  enables +342.5 ps setup, +126.1 ps hold at FF.
+- The top fails the minimum period of the lane's view (877.9 ps at SS against
+  822 ps). The 2.0 view was written with the 2.0 constraints, so the grade
+  needs a lane laid out and characterized at the grade.
+- Flat: ``frame_strobe`` to the sequencer misses by 18.5 ps. Flat timing counts
+  the port delay from the mean arrival over every flop of the die, which the
+  partitions' flops dominate (380 ps at SS), while the top alone counts it from
+  its own registers. The same path reads 18.7 ps worse flat.
+- Hold at FF is as in 2.0 (lane +11.1 ps, top +16.8 ps), since hold does not
+  depend on the period. Lane gate enables: +296.8 ps setup, +103.7 ps hold.
+
+Port budgets
+~~~~~~~~~~~~
+
+A CORE_CLK port of the lane joins a top register and a lane boundary register
+in one core cycle: 822 - 27 = 795 ps after setup uncertainty. Release 2.0 gave
+the top 600 of 877 ps and the lane 277. At the grade the top keeps the same
+share, 544 ps, and the lane 251 ps. On the 2.0 layouts the lane's worst port
+path (trajectory data to its boundary register) takes 209 ps, which leaves it
+42 ps, and flat timing finds every boundary path of the top with at least
+180 ps of setup at the grade (spine data), so the top's side needs well under
+its 544 ps. ``traj_ready`` and ``stat_*`` leave the lane with the same split.
+Scan ports keep 40% of their clock's period on the outside. Crossing and reset
+bounds are one core period at the grade, 822 ps, in both modes.
+
+Changes
+~~~~~~~
+
+**S1. Synthesis and repair at the grade.** Synthesis, placement and repair
+read the grade's constraints, so the sums and operand paths that set the
+lane's +4.5 ps are sized for 0.822 ns. A first lane run at the grade (lane
+run 1 in ``runs/speed-3.0.rst``) met +107.0 ps between registers, +48.9 ps at
+the ports and +44.5 ps at the crossing bounds at SS. No RTL change is needed,
+so no unit changes its cycle timing and the latency table above stands.
+
+**S2. Port budgets** as derived above, in ``constraints/lane_func.sdc`` and
+in the lane's configuration.
+
+**S3. Crossing holds in shift.** Lane run 1 failed removal at
+``enable_port_sync.second`` (-10.3 ps at SS) and hold at the first stage of
+``enable_sync`` (-2.3 ps at FF), both from ``ctrl_enable`` in shift. The
+flow repairs hold in functional mode, and in shift the port counts from the
+scan clock's mean arrival, which the LANE_CLK synchronizers follow. The list
+of crossing pins that the flow holds to a margin with buffers at the flop
+(2.0: the handshake's first stage, 45 ps) gains the three ``ctrl_enable``
+pins at 15 ps, checked in both modes. Expected: each at +15 ps or more, for
+about 20 ps of the 44.5 ps that the enable's setup bound has.
+
+**S4. The top against the 3.0 lane.** The top is laid out again at the grade
+against the 3.0 lane's abstract and views, so the trunk, the 13 gates and the
+register tap are balanced to the new lane's tree by the same scripts. The
+partition slots, the SRAM rows and the lane's pins stay: no path needs them
+moved. The top's setup repair keeps a 20 ps margin, which covers the 18.7 ps
+that flat timing reads on the top's port paths. Expected: the lane view's
+minimum period near 790 ps (lane run 1's view gives 792.6 ps), and the top
+above +20 ps at SS.
+
+**Not taken.** RTL retiming, useful skew, placing gated registers beside their
+gates, and a wider SLVT share. S1 leaves the lane with over 100 ps between
+registers and the top with 76 ps before repair, so none of them has a path to
+fix. Each stays in reserve should a run miss.
+
+Budgets
+~~~~~~~
+
+- Hold does not change with the period, but faster cells from S1 shorten
+  short paths, so hold buffers may rise. The lane keeps its 10 ps margin at FF
+  and the top its own, and flat timing judges the boundary.
+- SLVT: lane run 1 has 12.2% SLVT cells (limit 28% at each level and over the
+  chip). IR drop grows with the clock and the larger cells: the 2.0 figures at
+  the specification's clocks (lane 0.34%, top 0.82%) have over half of each
+  limit in hand, and sign-off measures the grade's power at the bench's
+  clocks, so the drop it reports is that of the slower clocks. The grade's
+  figure scales power by 1.1 as an estimate.
+- Clock trees are rebuilt at the grade with the same limits: insertion 595 ps
+  pin to flop and 350 ps inside a partition, spread 30 ps at the partition
+  pins, skew 80 ps inside and 100 ps across the boundary in both modes.
+
 Scan
 ----
 
