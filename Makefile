@@ -59,7 +59,7 @@ build/$(1)/1_synth.inputs: FORCE tools/synth.tcl $(wildcard rtl/*.sv) $$(setting
 build/$(1)/1_synth.v: build/$(1)/1_synth.inputs
 	$$(call synthesize,$(1))
 
-$(call layout_rules,$(1),2_floorplan,flow/$(1)/floorplan.tcl,build/$(1)/1_synth.v)
+$(call layout_rules,$(1),2_floorplan,flow/$(1)/floorplan.tcl,build/$(1)/1_synth.v $(wildcard flow/$(1)/pins.txt))
 $(call layout_rules,$(1),3_pdn,flow/$(1)/pdn.tcl,build/$(1)/2_floorplan.odb)
 $(call layout_rules,$(1),4_scan_swap,flow/scan_swap.tcl,build/$(1)/3_pdn.odb)
 $(call layout_rules,$(1),5_global_place,flow/global_place.tcl,build/$(1)/4_scan_swap.odb)
@@ -120,7 +120,7 @@ LANE_VIEWS := build/lane/views/lane.lef build/lane/views/lane_ss.lib build/lane/
 # The clock trunk and trees, repair on them in a session of its own, global route,
 # fillers and detailed route. From the trees on, the partitions are timed by the
 # routed lane's view of each corner.
-CONVOLVER_BACKEND := flow/backend.tcl views/lane-1.0/routed/lane_ss.lib views/lane-1.0/routed/lane_ff.lib
+CONVOLVER_BACKEND := flow/backend.tcl build/lane/views/lane_ss.lib build/lane/views/lane_ff.lib
 $(eval $(call layout_rules,convolver,8_trees,flow/convolver/cts.tcl,build/convolver/7_place.odb $(CONVOLVER_BACKEND)))
 $(eval $(call layout_rules,convolver,8_cts,flow/convolver/repair.tcl,build/convolver/8_trees.odb $(CONVOLVER_BACKEND)))
 $(eval $(call layout_rules,convolver,9_global_route,flow/global_route.tcl,build/convolver/8_cts.odb $(CONVOLVER_BACKEND)))
@@ -314,7 +314,7 @@ test-gate-checks: build/lane/6_scan_stitch.odb build/convolver/6_scan_stitch.odb
 	@echo "the gate fails each bad case on each planted fault"
 
 # HAND-OFF VIEWS
-# A routed level's views in build/LEVEL/handoff-2.0:
+# A routed level's views in build/LEVEL/handoff$(RELEASE_SUFFIX):
 # abstract, Liberty by corner, GDS, netlist, SPEF and one SDC for each mode, and at
 # the top the clock reports of the same build. The kit has one set of extraction rules, so the route stage's SPEF serves
 # all three corners and is handed off once, under a name that says so. Each SDC

@@ -439,43 +439,30 @@ test-flat-timing-bad: $(FLAT_INPUTS)
 	  { echo "flat timing at 700 ps stopped for another reason"; tail -5 $(FLAT_BAD)/period/func_SS.log; exit 1; }
 	@echo "flat timing fails a missing partition SPEF and a cut core period"
 
-# TOP LAYOUT
-# The top is rebuilt against the 1.0 lane's views and must come out as the routed
-# DEF of releases 1.0 and 1.1, whose hash both release runs gave. A copy with one
-# cell moved by a site must fail.
-.PHONY: top-layout test-top-layout-bad
-TOP_LAYOUT_SHA256 := c9b92c5a646d4502853de1383be03b5d7ace2edf541077a7a9e673aca4d89e7d
-
-# $(1) DEF
-top_layout_check = echo "$(TOP_LAYOUT_SHA256)  $(1)" | sha256sum --check --status
-
-top-layout: build/convolver/11_route.def
-	@$(call top_layout_check,$<) || { echo "the top's routed DEF differs from that of releases 1.0 and 1.1"; exit 1; }
-	@echo "the top's routed DEF is that of releases 1.0 and 1.1"
-
-test-top-layout-bad: build/convolver/11_route.def
-	@mkdir -p build/top_layout_bad
-	@sed -f tests/cases/top_layout_bad/move_cell.sed $< > build/top_layout_bad/11_route.def
-	@if cmp -s $< build/top_layout_bad/11_route.def; then echo "move_cell.sed matched nothing"; exit 1; fi
-	@if $(call top_layout_check,build/top_layout_bad/11_route.def); then echo "the check passed a moved cell"; exit 1; fi
-	@echo "the top layout check fails a DEF with one cell moved"
+# SLACK BY CLASS
+# The study's tables of sign-off's timing by kind of path. The script must refuse
+# a folder without tables and a slack line that it cannot read.
+.PHONY: test-slack-classes-bad
+test-slack-classes-bad:
+	@if python3 flow/slack_classes.py tests/cases > /dev/null 2>&1; then echo "slack classes passed a folder without tables"; exit 1; fi
+	@if python3 flow/slack_classes.py tests/cases/slack_classes_bad > /dev/null 2>&1; then \
+	  echo "slack classes passed a broken slack line"; exit 1; fi
+	@echo "slack classes fail a folder without tables and a broken slack line"
 
 # LANE PINS
-# The top's layout keeps its partition slots, so the lane's abstract must give the
-# outline and every pin, in order and shape, as release 1.0's. A copy with one pin
+# The top's partition slots and wiring expect the lane's outline and pins where
+# the pin table has them, in order and shape. A copy of the abstract with one pin
 # moved by a track must fail.
 .PHONY: lane-pins test-lane-pins-bad
-LANE_PINS_BASE := views/lane-1.0/lane.lef
-lef_pins = sed -n '/^  SIZE /p; /^  PIN /,/^  END /p' $(1)
+LANE_PIN_TABLE := flow/lane/pins.txt
 
 # $(1) LEF, $(2) folder for the lists; one shell command
-lane_pins_check = mkdir -p $(2) && $(call lef_pins,$(LANE_PINS_BASE)) > $(2)/base.pins && \
-  $(call lef_pins,$(1)) > $(2)/lane.pins && test "$$(grep -c '^  PIN ' $(2)/lane.pins)" -gt 0 && \
-  diff $(2)/base.pins $(2)/lane.pins > $(2)/pins.diff
+lane_pins_check = mkdir -p $(2) && grep -v '^\#' $(LANE_PIN_TABLE) > $(2)/base.pins && \
+  python3 flow/lane_pin_table.py $(1) > $(2)/lane.pins && diff $(2)/base.pins $(2)/lane.pins > $(2)/pins.diff
 
 lane-pins: $(LANE_VIEW_DIR)/lane.lef
-	@$(call lane_pins_check,$<,build/lane_pins) || { head -20 build/lane_pins/pins.diff; echo "the lane's outline or pins differ from release 1.0's"; exit 1; }
-	@echo "the lane's outline and $$(grep -c '^  PIN ' build/lane_pins/lane.pins) pins are those of release 1.0"
+	@$(call lane_pins_check,$<,build/lane_pins) || { head -20 build/lane_pins/pins.diff; echo "the lane's outline or pins differ from the pin table"; exit 1; }
+	@echo "the lane's outline and $$(grep -c '^pin ' build/lane_pins/lane.pins) pins are those of the pin table"
 
 test-lane-pins-bad: $(LANE_VIEW_DIR)/lane.lef
 	@mkdir -p build/lane_pins_bad
@@ -505,17 +492,34 @@ early-convolver: build/convolver/7_place.def
 check:
 	python3 tests/run_checks.py
 
+# The runner on a list of broken checks must fail each of them, run the others and
+# exit 1, and a list with an unparsed line must stop it before any check runs.
+.PHONY: test-run-checks-bad
+RUN_CHECKS_BAD := tests/cases/run_checks_bad
+run_checks_bad = python3 tests/run_checks.py --makefile $(RUN_CHECKS_BAD)/checks.mk --log-dir build/checks_bad/logs \
+  --threads 3 --timeout 5 --list $(RUN_CHECKS_BAD)/$(1) > build/checks_bad/$(1).log 2>&1
+
+test-run-checks-bad:
+	@rm -rf build/checks_bad
+	@mkdir -p build/checks_bad
+	@if $(call run_checks_bad,checks.txt); then cat build/checks_bad/checks.txt.log; echo "the runner passed broken checks"; exit 1; fi
+	@sed -n 's/^\(PASS\|FAIL\) *\([^ ]*\) .*/\1 \2/p; /^[0-9]* passed, /p' build/checks_bad/checks.txt.log | LC_ALL=C sort | \
+	  diff - $(RUN_CHECKS_BAD)/expected.txt || { cat build/checks_bad/checks.txt.log; exit 1; }
+	@grep -qx "fails: line 20" build/checks_bad/checks.txt.log && ! grep -qx "fails: line 1" build/checks_bad/checks.txt.log || \
+	  { echo "the runner did not show the last 15 lines of a failed log"; exit 1; }
+	@if $(call run_checks_bad,garbled.txt); then echo "the runner took a garbled list"; exit 1; fi
+	@grep "unparsed line 3" build/checks_bad/garbled.txt.log
+	@echo "the runner fails each broken check, and stops on a garbled list"
+
 # SIGN-OFF
 # Every level is built to GDS and its hand-off views, the lane first, then each
 # level's whole sign-off run in turn, then our own scripts. Every step runs even
 # after a failure, but for a level's run without its GDS, and the summary lists each
 # step. A run that ends in SIGNOFF OPEN is not signed off and counts as failed.
-# The top's layout is rebuilt against the 1.0 lane's views and checked against that
-# of releases 1.0 and 1.1, and takes the 2.0 lane by its views and GDS.
 SIGNOFF_LEVELS := lane convolver
 SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad \
   xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x slvt \
-  clock-reports lane-gate-report flat-timing handoff-check test-handoff-check-bad top-layout test-top-layout-bad \
+  clock-reports lane-gate-report flat-timing handoff-check test-handoff-check-bad \
   lane-pins test-lane-pins-bad formal-units formal-fifo
 SIGNOFF_LOGS := build/make-signoff$(RELEASE_SUFFIX)
 SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs

@@ -6,12 +6,11 @@ set design_top convolver
 set design_rtl_package rtl/convolver_pkg.sv
 set design_rtl_top rtl/convolver.sv
 set design_rtl_dir rtl
-# The placed 1.0 lane stands in by its abstract: LEF and SS Liberty. The top's
-# layout is built against these views in every release.
+# The placed lane stands in by its abstract: LEF and SS Liberty
 set partition lane
 set design_blackboxes [list $partition]
-set macro_lefs [list $kit_sram_lef views/lane-1.0/lane.lef]
-set macro_libs [list $kit_sram_lib views/lane-1.0/lane_ss.lib]
+set macro_lefs [list $kit_sram_lef build/lane/lane.lef]
+set macro_libs [list $kit_sram_lib build/lane/lane_ss.lib]
 set sdc_func constraints/convolver_func.sdc
 set sdc_shift constraints/convolver_shift.sdc
 set clock_ports {core_clk in_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 lane_clk4 lane_clk5 lane_clk6 lane_clk7}
@@ -108,11 +107,10 @@ set place_density 0.6
 set place_setup_margin 0
 
 # TIMING VIEWS AFTER PLACEMENT
-# From the clock tree on, the partitions are timed by the routed 1.0 lane's view of
-# each corner. The placed abstract's LEF stays, because it closes M1 to M5 and the
-# lane's own two thirds of M6 over every partition. Steps after the top's layout take
-# the release's lane views (FLOW_LANE_VIEWS), which leave the layout as it is.
-set lane_view_dir views/lane-1.0/routed
+# From the clock tree on, the partitions are timed by the routed lane's view of each
+# corner. The placed abstract's LEF stays, because it closes M1 to M5 and the lane's
+# own two thirds of M6 over every partition.
+set lane_view_dir build/lane/views
 if {[info exists ::env(FLOW_LANE_VIEWS)]} {
   set lane_view_dir $::env(FLOW_LANE_VIEWS)
 }
@@ -171,9 +169,11 @@ set cts_ingest_clock IN_CLK
 set lane_clock_buffer BUFx4_ASAP7_75t_L
 
 # REPAIR AFTER THE TREES
-# Setup at SS and hold at FF, in both modes
+# Setup at SS and hold at FF, in both modes. The setup margin covers flat timing,
+# which reads the top's port paths up to 19 ps worse than the top alone, because
+# the port delays count from the mean arrival over the partitions' flops as well.
 set repair_corners {slow SS fast FF}
-set repair_setup_margin 0
+set repair_setup_margin 20
 set repair_hold_margin 10
 set port_buffer BUFx4_ASAP7_75t_R
 

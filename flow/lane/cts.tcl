@@ -87,27 +87,39 @@ set_mode func
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 
-# HANDSHAKE CROSSING
+# CROSSING HOLDS
 # The output FIFO's handshake takes LANE_CLK data into a plain CORE_CLK flop. In
 # shift both pins carry the scan clock, and at the top a partition's lane_clk pin
 # arrives well before its core_clk pin, which the lane's own constraints do not
-# see: flat timing read this hold about 30 ps below the lane's figure. The flop's
-# data pin is held to a margin that covers that, by buffers at the flop.
-set crossing_pin [get_pins $crossing_endpoint]
-set crossing_flop [[block] findInst [get_name [get_cells -of_objects $crossing_pin]]]
-set added 0
-while {[set slack [get_property $crossing_pin slack_min]] < $crossing_hold_margin} {
-  if {$added == $crossing_hold_buffers} {
-    error "[get_full_name $crossing_pin] still misses its hold margin by [format %.1f [expr {$crossing_hold_margin - $slack}]] ps"
+# see: flat timing read this hold about 30 ps below the lane's figure. The lane
+# enable's port reaches its LANE_CLK synchronizers, whose removal and hold in
+# shift the repair above leaves alone, because it works in functional mode. Each
+# listed pin is held to its margin in both modes by buffers at its flop.
+foreach {pin_name margin} $crossing_holds {
+  set crossing_pin [get_pins $pin_name]
+  set crossing_flop [[block] findInst [get_name [get_cells -of_objects $crossing_pin]]]
+  set added 0
+  foreach mode {func shift} {
+    set_mode $mode
+    while {[set slack [get_property $crossing_pin slack_min]] < $margin} {
+      if {$added == $crossing_hold_buffers} {
+        error "[get_full_name $crossing_pin] still misses its hold margin in $mode by [format %.1f [expr {$margin - $slack}]] ps"
+      }
+      set box [$crossing_flop getBBox]
+      insert_buffer -buffer_cell $crossing_hold_buffer -load_pins $crossing_pin -buffer_name crossing_hold_ \
+        -net_name crossing_hold_ -location [list [um [$box xCenter]] [um [$box yCenter]]]
+      estimate_parasitics -placement
+      incr added
+    }
   }
-  set box [$crossing_flop getBBox]
-  insert_buffer -buffer_cell $crossing_hold_buffer -load_pins $crossing_pin -buffer_name crossing_hold_ \
-    -net_name crossing_hold_ -location [list [um [$box xCenter]] [um [$box yCenter]]]
-  estimate_parasitics -placement
-  incr added
+  set_mode func
+  set func_slack [get_property $crossing_pin slack_min]
+  set_mode shift
+  set shift_slack [get_property $crossing_pin slack_min]
+  set_mode func
+  puts [format "crossing: %s hold %.1f ps in func, %.1f ps in shift, after %d buffers" [get_full_name $crossing_pin] \
+    $func_slack $shift_slack $added]
 }
-puts [format "crossing: %s hold %.1f ps after %d buffers" [get_full_name $crossing_pin] \
-  [get_property $crossing_pin slack_min] $added]
 
 # PORT BUFFERS
 # Repair buffers most inputs. Those that still reach a register or a gate straight

@@ -53,27 +53,22 @@ if {[llength $unsided] > 0} {
 }
 
 # Once the lane is handed off, its pins stay where the top's layout expects them:
-# each is placed on the shape that the handed-off abstract gives it.
-if {[info exists floor_pin_abstract]} {
-  set channel [open $floor_pin_abstract r]
-  set pin ""
+# each is placed on the shape that the pin table gives it.
+if {[info exists floor_pin_table]} {
+  set channel [open $floor_pin_table r]
   set placed 0
   while {[gets $channel line] >= 0} {
-    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
-      set layer ""
-    } elseif {$pin ne "" && [regexp {^    USE (POWER|GROUND) ;} $line]} {
-      set pin ""
-    } elseif {$pin ne "" && [regexp {^      LAYER (\S+) ;} $line -> layer]} {
-    } elseif {$pin ne "" && [regexp {^        RECT +(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
-      place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
-        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-      incr placed
-      set pin ""
+    if {[lindex $line 0] ne "pin"} {
+      continue
     }
+    lassign $line -> pin layer x1 y1 x2 y2
+    place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
   }
   close $channel
   if {$placed != [llength $all_ports]} {
-    error "$floor_pin_abstract places $placed pins, against [llength $all_ports] ports"
+    error "$floor_pin_table places $placed pins, against [llength $all_ports] ports"
   }
 } else {
   place_pin -pin_name $floor_pin_centre -layer $floor_pin_layer_ns \

@@ -37,7 +37,7 @@ set floor_pins_north {lane_data* lane_valid lane_clk lane_rst_n}
 set floor_pins_south {spine_* traj_* ctrl_* stat_* core_clk core_rst_n scan_*}
 set floor_pin_centre core_clk
 set floor_pin_corner 2.0
-set floor_pin_abstract views/lane-1.0/lane.lef   ;# pins where the handed-off lane has them
+set floor_pin_table flow/lane/pins.txt   ;# pins where the handed-off lane has them
 set floor_tap_distance 25
 
 # Third of the M6 tracks kept free for the top, as bands across the whole width in
@@ -111,10 +111,15 @@ set repair_setup_margin 0
 set repair_hold_margin 10
 set repair_slew_margin 15           ;# percent, for the wires that routing adds
 
-# The handshake's first stage, held for the skew between the partition's clock pins
-# at the top in shift
-set crossing_endpoint {output_side.read_held_n_at_write[0]$_DFF_P_/D}
-set crossing_hold_margin 45
+# Hold margins (ps) of crossing pins: the handshake's first stage for the skew
+# between the partition's clock pins at the top in shift, and the lane enable's
+# synchronizers for the few ps that flat timing reads below the lane's own
+set crossing_holds {
+  {output_side.read_held_n_at_write[0]$_DFF_P_/D} 45
+  output_side.enable_port_sync.first/RESETN 15
+  output_side.enable_port_sync.second/SETN 15
+  {output_side.enable_sync.stage_q[0]$_DFF_P_/D} 15
+}
 set crossing_hold_buffer BUFx2_ASAP7_75t_R
 set crossing_hold_buffers 6
 set port_buffer BUFx4_ASAP7_75t_R    ;# on ports that still meet a register or a gate

@@ -1,17 +1,29 @@
 include = "signoff/lane.limits.toml"
-design = "designs/lane-2.0.json"
+design = "designs/lane-3.0.json"
 
-# Release 2.0: the lane synthesized and laid out again from the 2.0 RTL, with the
-# gain file and the staging words behind clock gates.
+# Release 3.0: the 2.0 lane synthesized and laid out again at the speed grade,
+# every clock 10% faster on the same nine-cycle schedule.
 [files]
 synth = "build/lane/1_synth.v"
 def = "build/lane/11_route.def"
 gds = "build/lane/lane.gds"
 
+# SPEED GRADE
+# The grade's periods, 10% shorter than the specification's, so that each lane
+# delivers 135.168 Msps on the same schedule. The testbench runs at the
+# specification's clocks; these bound the constraints' periods.
+[[goal]]
+figure = "period_ns"
+max = 0.822
+
+[[goal]]
+figure = "period_lane_clk_ns"
+max = 7.3982
+
 # POWER
-# The release's aim: lane power at the workload 20% below release 1.1's 17.72 mW
-# (same bench run, window, mode and corner), so that eight lanes save 28 mW at the
-# top.
+# Release 2.0's aim holds at the grade: lane power at the workload within 14.18 mW
+# (20% below release 1.1's 17.72 mW, same bench run, window, mode and corner). The
+# testbench's clocks are the specification's, so the figure is taken at those.
 [[goal]]
 figure = "power_mw"
 max = 14.18
@@ -26,17 +38,17 @@ name = "shift"
 sdc = ["constraints/lane_shift.sdc"]
 
 # PORT BUDGETS
-# The CORE_CLK ports split one core cycle with the top, which keeps 600 ps for
-# its register and up to 150 um of wire.
+# The CORE_CLK ports split one core cycle at the grade with the top, which keeps
+# 544 ps for its register and up to 150 um of wire.
 [[timing.port]]
 name = ["spine_*", "traj_valid", "traj_data*", "ctrl_enable", "core_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.544]
 
 [[timing.port]]
 name = ["traj_ready", "stat_*"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.544]
 
 [[timing.port]]
 name = ["lane_data*", "lane_valid"]

@@ -17,12 +17,12 @@
     {
       "port": "core_clk",
       "period_ns": 0.9042,
-      "target_ns": 0.9042
+      "target_ns": 0.822
     },
     {
       "port": "lane_clk",
       "period_ns": 8.138,
-      "target_ns": 8.138
+      "target_ns": 7.3982
     }
   ],
   "reset": {

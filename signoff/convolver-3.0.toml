@@ -1,18 +1,63 @@
 include = "signoff/convolver.limits.toml"
-design = "designs/convolver-2.0.json"
+design = "designs/convolver-3.0.json"
 patience = 3
 
-# Release 2.0: the top's layout of releases 1.0 and 1.1, rebuilt against the 1.0
-# lane's views (make top-layout compares its DEF), with the 2.0 lane in every
-# partition by its views and GDS.
+# Release 3.0: the top laid out again at the speed grade against the 3.0 lane's
+# views, with that lane in every partition.
 [files]
 synth = "build/convolver/1_synth.v"
 def = "build/convolver/11_route.def"
-gds = "build/convolver/convolver_2.0.gds"
+gds = "build/convolver/convolver_3.0.gds"
+
+# SPEED GRADE
+# The grade's periods, 10% shorter than the specification's, so that each lane
+# delivers 135.168 Msps on the same schedule. The testbench runs at the
+# specification's clocks; these bound the constraints' periods.
+[[goal]]
+figure = "period_ns"
+max = 0.822
+
+[[goal]]
+figure = "period_in_clk_ns"
+max = 2.9593
+
+[[goal]]
+figure = "period_lane_clk0_ns"
+max = 7.3982
+
+[[goal]]
+figure = "period_lane_clk1_ns"
+max = 7.3982
+
+[[goal]]
+figure = "period_lane_clk2_ns"
+max = 7.3982
+
+[[goal]]
+figure = "period_lane_clk3_ns"
+max = 7.3982
+
+[[goal]]
+figure = "period_lane_clk4_ns"
+max = 7.3982
+
+[[goal]]
+figure = "period_lane_clk5_ns"
+max = 7.3982
+
+[[goal]]
+figure = "period_lane_clk6_ns"
+max = 7.3982
+
+[[goal]]
+figure = "period_lane_clk7_ns"
+max = 7.3982
 
 # POWER
-# Eight lanes at the 2.0 lane's aim save at least 28.3 mW against release 1.1's
-# 227.8 mW at the workload; the top's own logic and the SRAMs' estimate stay.
+# Release 2.0's aim holds at the grade: eight lanes at 14.18 mW save at least
+# 28.3 mW against release 1.1's 227.8 mW at the workload, with the top's own logic
+# and the SRAMs' estimate. The testbench's clocks are the specification's, so the
+# figure is taken at those.
 [[goal]]
 figure = "power_mw"
 max = 199.5

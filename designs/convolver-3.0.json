@@ -29,52 +29,52 @@
     {
       "port": "core_clk",
       "period_ns": 0.9042,
-      "target_ns": 0.9042
+      "target_ns": 0.822
     },
     {
       "port": "in_clk",
       "period_ns": 3.255,
-      "target_ns": 3.255
+      "target_ns": 2.9593
     },
     {
       "port": "lane_clk0",
       "period_ns": 8.138,
-      "target_ns": 8.138
+      "target_ns": 7.3982
     },
     {
       "port": "lane_clk1",
       "period_ns": 8.138,
-      "target_ns": 8.138
+      "target_ns": 7.3982
     },
     {
       "port": "lane_clk2",
       "period_ns": 8.138,
-      "target_ns": 8.138
+      "target_ns": 7.3982
     },
     {
       "port": "lane_clk3",
       "period_ns": 8.138,
-      "target_ns": 8.138
+      "target_ns": 7.3982
     },
     {
       "port": "lane_clk4",
       "period_ns": 8.138,
-      "target_ns": 8.138
+      "target_ns": 7.3982
     },
     {
       "port": "lane_clk5",
       "period_ns": 8.138,
-      "target_ns": 8.138
+      "target_ns": 7.3982
     },
     {
       "port": "lane_clk6",
       "period_ns": 8.138,
-      "target_ns": 8.138
+      "target_ns": 7.3982
     },
     {
       "port": "lane_clk7",
       "period_ns": 8.138,
-      "target_ns": 8.138
+      "target_ns": 7.3982
     }
   ],
   "reset": {
