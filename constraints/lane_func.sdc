@@ -40,10 +40,18 @@ set_clock_gating_check -setup 20 -hold 10
 # way. The split is derived in the plan's speed-grade section.
 set core_port_outside 544
 set outside [at_mean_arrival CORE_CLK]
-set core_inputs [get_ports {spine_data[*] spine_valid spine_first traj_valid traj_data[*] ctrl_enable core_rst_n}]
+set core_inputs [get_ports {spine_data[*] spine_valid spine_first traj_valid traj_data[*] core_rst_n}]
 set core_outputs [get_ports {traj_ready stat_*}]
 set_input_delay {*}$outside -max $core_port_outside $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
+
+# The lane enable comes straight from a register of the top's lane control and
+# feeds only the LANE_CLK synchronizers, whose bound of one core period also
+# counts the clock's mean arrival. The top keeps less of its cycle, so that the
+# synchronizers' removal in shift can take hold buffers.
+set enable_port_outside 450
+set_input_delay {*}$outside -max $enable_port_outside [get_ports ctrl_enable]
+set_input_delay {*}$outside -min 0 [get_ports ctrl_enable]
 set_output_delay {*}$outside -max $core_port_outside $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 

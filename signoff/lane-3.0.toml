@@ -41,9 +41,16 @@ sdc = ["constraints/lane_shift.sdc"]
 # The CORE_CLK ports split one core cycle at the grade with the top, which keeps
 # 544 ps for its register and up to 150 um of wire.
 [[timing.port]]
-name = ["spine_*", "traj_valid", "traj_data*", "ctrl_enable", "core_rst_n"]
+name = ["spine_*", "traj_valid", "traj_data*", "core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.544]
+
+# The lane enable comes straight from a register of the top's lane control, and
+# the top keeps 450 ps of the cycle for it.
+[[timing.port]]
+name = ["ctrl_enable"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["traj_ready", "stat_*"]
