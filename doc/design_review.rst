@@ -10,6 +10,9 @@ the reset-order change of release 1.1, with only the specification and the
 change to read, before the change was signed off. A fourth round (rows P1 to
 P10) took the power proposal of release 2.0 with only the specification, the
 proposal and the power breakdown to read, before any of its RTL was written.
+A fifth round (rows V1 to V17) took the speed-grade section of release 3.0
+with only the specification to read, before the grade's layouts were signed
+off, and the checks that its rows propose are still to be run.
 
 Every bench run named below passes in the sign-off command's bench check and in
 the project's own simulator runs, and so do the gating test, the partition pin
@@ -359,3 +362,262 @@ written.
        ready.
      - sign-off power of the 2.0 lane; ``runs/power-2.0.rst``
 
+Release 3.0 speed grade
+-----------------------
+
+The plan's section Speed grade (release 3.0) was worked through on paper before
+the grade's layouts were signed off. Only the specification was read and
+nothing was run, so every figure below is either one the section gives (the 2.0
+layouts timed at the grade, and lane run 1) or arithmetic on those. Each case
+was taken at SS and FF with 5% derates and with the uncertainties of the
+specification, which the grade keeps in picoseconds. On an unchanged layout a
+full-cycle path between registers of one clock therefore loses exactly 904.2 -
+822.0 = 82.2 ps of setup slack and keeps its hold slack, and every step that is
+counted in edges scales with the period. No case changes the function, a cycle
+count or the latency table. The rows are gaps in the section's figures and
+checks, and the last two record worked cases that pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - The figures for the unchanged 2.0 lane disagree. The 2.0 view's minimum
+       period of 877.9 ps puts the lane's worst path at 904.2 - 877.9 =
+       +26.3 ps at the 2.0 period, which is -55.9 ps at the grade and close to
+       1.1's complex sums (+22.5 ps, so -59.7 ps). The section reads +4.5 ps
+       between registers. If the view's figure comes from a path that the
+       lane's own timing groups leave out, that path is missing from the list
+       of misses. Lane run 1 shows a gap of the same kind, since +107.0 ps
+       implies a minimum period of 715 ps and its view gives 792.6 ps. The 1.1
+       gain operands (+28.5 ps) and ramp (+32.5 ps) would read -53.7 and
+       -49.7 ps if unchanged, and no 2.0 figure is given for either.
+     - medium
+     - The run record gives each timing group's 2.0 slack at 0.9042 ns beside
+       its slack at the grade, and names the path behind each view's minimum
+       period. The lane's margin is the smaller of its slack between registers
+       and 822 ps less its view's minimum period (29.4 ps for lane run 1). The
+       reserves that were not taken are judged against that margin.
+     - to be run: sign-off timing of the 2.0 lane at both periods, compared
+       group by group; the limiting path of each lane view's minimum period
+   * - V2
+     - ``frame_strobe`` into the sequencer reads +0.2 ps at the top and
+       -18.5 ps flat. The 20 ps repair margin of K4 leaves 20 - 18.7 = 1.3 ps
+       flat, and only while the die's mean flop arrival stays 18.7 ps behind
+       the top's own registers. K4 rebuilds every tree against a new lane, so
+       that offset will move. The 360 ps input delay, kept in nanoseconds,
+       takes 44% of the grade's cycle (40% at 0.904 ns), and the path already
+       carries two hold buffers that cannot be taken out to gain setup.
+     - medium
+     - Port delays are counted from one reference at both levels and flat,
+       the mean arrival at the port registers as row R12 settled. Failing
+       that, the top's repair margin is set from the offset measured on the
+       3.0 trees plus 10 ps. The same path is reported for hold at FF.
+     - to be run: flat timing at SS and FF of every top port path after K4,
+       with the offset between the two references reported
+   * - V3
+     - K3 costs more of the enable's crossing bound than the 20 ps it
+       assumes. Raising the removal at ``enable_port_sync.second`` from -10.3
+       to +15 ps at SS needs at least 25.3 ps more delay at SS on that pin,
+       which leaves at most 44.5 - 25.3 = 19.2 ps of the bound. The hold at the
+       first stage of ``enable_sync`` (-2.3 ps at FF) needs 17.3 ps at FF,
+       which is more at SS. The timing exceptions exempt every synchronizer's
+       first stage from hold in shift, yet K3 reports such a failure in shift,
+       so either the waiver does not match that stage's name or the figure
+       comes from the other mode. In func the crossings are false paths for
+       hold, so a hold margin "checked in both modes" is checked in shift only.
+     - medium
+     - The buffers are sized at SS for the removal and at FF for the hold, and
+       the bound's slack after them is reported and kept at 10 ps or more.
+       Every synchronizer's first stage is listed with the shift waiver that
+       covers it or the reason it is timed.
+     - to be run: sign-off crossing and slack checks of the 3.0 lane at SS and
+       FF in both modes after K3; a list of first stages against the shift
+       waiver
+   * - V4
+     - No crossing-bound or reset-recovery figure is given for the top, and
+       none for lane run 1, although the 2.0 lane at the grade had only
+       +11.1 ps on a crossing and +14.9 ps of recovery. At the top every bound
+       falls from 904 to 822 ps. This includes the ingest FIFO's 98-bit words
+       read through the 16-entry multiplexer into the head register, and the
+       core reset's path along the trunk to the lane gates' enable registers.
+     - medium
+     - The grade's run records give crossing bounds, recovery and removal at
+       SS and FF for the lane, the top and flat, each with its worst path.
+     - to be run: sign-off crossing and slack checks, recovery and removal
+       included, at both levels and flat
+   * - V5
+     - The specification sets no limit on synchronizer failures, and the grade
+       shortens the resolution time of every synchronizer into CORE_CLK by
+       82.2 ps while the sampling rate rises by 10%. For a settling constant
+       tau the failure rate rises by :math:`1.1\,e^{82.2/\tau}`, about 67
+       times for tau = 20 ps and 4,100 times for 10 ps. Gray pointers and
+       ``read_held_n`` have a third flop. The two-flop paths into CORE_CLK do
+       not (the release of the reset synchronizers, and the overflow flag,
+       whose flop count the plan does not give).
+     - medium
+     - An MTBF limit is stated and computed at SS for every synchronizer into
+       CORE_CLK, from the first stage's slack to the next stage and a settling
+       constant simulated for the flop at SS.
+     - to be run: report of the first stages' slack at SS at the grade, with
+       the MTBF it gives
+   * - V6
+     - K4 rebalances the trunk, the 13 gates and the register tap to the 3.0
+       lane but not the ``lane_clk`` pin delays. These match each partition's
+       ``core_clk`` pin arrival because shift drives one clock onto both pins,
+       and in shift the paths between LANE_CLK and CORE_CLK inside a lane are
+       timed for hold. The handshake's 45 ps margin and the failures of K3
+       come from this relation, and the 3.0 lane's trees move it.
+     - medium
+     - K4 sets each ``lane_clk`` pin delay from the 3.0 lane's ``core_clk`` pin
+       arrival, and flat hold in shift covers every path between LANE_CLK and
+       CORE_CLK of each partition.
+     - to be run: flat hold at FF in shift; sign-off clocks check of the
+       ``lane_clk`` and ``core_clk`` pin arrivals
+   * - V7
+     - Hold does not depend on the period, so the 2.0 layouts keep +11.1 ps in
+       the lane and +16.8 ps at the top at FF. The larger cells of K1 and the
+       rebuilt trees shorten short paths and move the boundary registers'
+       clock, and no hold limit is set across the boundary (2.0 had over 70 ps
+       flat). Read bits of the trajectory SRAMs reach the lanes' trajectory
+       registers (row R2), and the SRAM's typical-only view does not speed up
+       at FF, so the hold of those boundary paths at FF is optimistic.
+     - medium
+     - Flat hold at FF in both modes holds every boundary path to the lane's
+       10 ps margin. The SRAMs' clock-to-Q carries an early derate at FF equal
+       to the standard cells' FF-to-TT delay ratio.
+     - to be run: flat hold at FF in both modes after K4
+   * - V8
+     - The SRAM paths keep +146.4 ps at the grade only on a typical view with a
+       10% derate standing for SS. With SRAM clocks about 100 ps ahead of the
+       registers, addresses and write data get 822 - 100 = 722 ps and read
+       data 922 ps. Nothing checks the SRAM's own minimum cycle and clock pulse
+       widths, which fall to 822 ps and about 411 ps a phase before the gates
+       and delay chains distort the duty cycle.
+     - medium
+     - The SRAMs' minimum period and pulse widths are reported at SS at the
+       grade. The setup slack of SRAM paths is held above the SS delay that
+       the 10% derate leaves out, taken as the SRAM's access and setup times
+       scaled by the standard cells' SS-to-TT delay ratio.
+     - to be run: sign-off minimum period and pulse-width checks on every SRAM
+       clock pin at SS; trunk report of SRAM clock-pin latencies after K4
+   * - V9
+     - Sign-off computes IR drop from the bench's power at the specification's
+       clocks, so a pass on the 3.0 layouts shows the slower clocks. Switching
+       power grows with the clock, so the grade's drop is about 1.1 times the
+       reported one. On the 2.0 figures that is 0.37% of the lane's 0.7% and
+       0.90% of the top's 1.8%, which pass, but no check holds the grade's
+       figure, and the fixed 3 mW per SRAM must grow too. SLVT passes in the
+       lane (12.2% of 28% in lane run 1), and the top's share after K4 is not
+       yet known.
+     - medium
+     - The 3.0 configurations limit the reported drop to the limit divided by
+       1.1 (0.64% in the lane, 1.64% at the top) and count each SRAM at
+       3.3 mW, or power is read with activity at the grade's clocks. The SLVT
+       share is reported at both levels and over the chip.
+     - to be run: sign-off IR and SLVT checks on the 3.0 layouts, judged
+       against 0.64% and 1.64%
+   * - V10
+     - The port split keeps the 2.0 share (600 / 877 x 795 = 543.9 ps),
+       although neither side's delays scale with the period. It takes 26 ps
+       from the lane, whose worst port path stays at 209 ps, and 56 ps from
+       the top. A flat slack of 180 ps on spine data bounds the sum of both
+       sides and does not show that the top needs well under 544 ps. On the
+       figures given the split passes (lane run 1 +48.9 ps at its ports, the
+       top +71.0 ps at its partition pins).
+     - low
+     - The split is derived from each side's measured worst delay, the top
+       getting its worst partition-pin path plus a margin and the lane the
+       rest, and both delays are quoted.
+     - to be run: port reports of both levels after K4, with each side's delay
+       on the worst path
+   * - V11
+     - The trunk's budget table still gives the gate-enable figures at 904 ps.
+       At the grade the plan's derivation gives 822 + 220 - 550 - 27 - 73 -
+       85 - 38 = 269 ps for a lane gate (351 ps before), and the bank gate's
+       255 ps falls by the same 82.2 ps to about 173 ps. Both pass. The 2.0
+       layouts at the grade read +342.5 ps setup and +126.1 ps hold at FF on
+       the 13 gates, and +296.8 ps flat on the lane gates (1.0's +382.0 ps less
+       82.2 ps is 299.8 ps). The 550 ps leaf latency in the derivation is the
+       register arrival that row R2 replaced by about 345 ps, which would give
+       474 ps.
+     - low
+     - The table gives 269 and 173 ps at the grade, and the derivation uses the
+       enable registers' actual clock arrival.
+     - to be run: gate-enable report at SS and FF in both modes after K4
+   * - V12
+     - Scan shift stays at 100 MHz, so shift setup is unchanged, and with every
+       gate open through SE no enable is timed in shift. The grade only
+       tightens the crossing and reset bounds in shift to 822 ps, which func
+       already sets on the same paths. The section says that every clock is
+       10% faster, while SCAN_CLK is not.
+     - low
+     - The section says "every functional clock". The shift bound can stay at
+       one core period.
+     - to be run: sign-off timing in shift at SS and FF on the 3.0 layouts
+   * - V13
+     - Times in nanoseconds elsewhere in the plan were derived at the
+       specification's clocks. The read side leaves reset 30 to 50 ns after
+       the enabling take. The same counts (8 to 9 core periods to gated edge 8,
+       then 3 to 5 LANE_CLK periods) give 31.6 to 48.8 ns at 2.0 and 28.8 to
+       44.4 ns at the grade. The FIFO depths and start levels, the nine-cycle
+       period, the three-period segment transfer and the enable and disable
+       sequences count cycles and the clock ratios stay, so they do not change.
+       The output FIFO is still written once per nine core cycles and read
+       once per ``lane_clk`` cycle, both at 135.168 MHz.
+     - low
+     - Such times are given in edges, or at both sets of clocks.
+     - bench run ``enables`` at the specification's clocks; none at the grade's
+   * - V14
+     - The bench runs at the specification's clocks, so ``FIGURE lane_msps``
+       reads 122.88 Msps and sign-off's power of the workload is that of
+       122.88 Msps. The grade's 135.168 Msps and its power are derived, not
+       measured. Every other target of release 2.0 includes the lane's
+       14.18 mW, which the lane meets at the grade only below 14.18 / 1.1 =
+       12.89 mW at the bench's clocks.
+     - low
+     - The 3.0 configurations state that throughput and power are judged at
+       the specification's clocks and quote the grade's figures as derived.
+       One workload run with the grade's clock periods shows the throughput at
+       the pins.
+     - to be run: bench run ``workload`` with the grade's periods
+   * - V15
+     - ``CLUSTERS`` may be set from 3 to 6, and every figure of the grade is
+       for four clusters. At six the spine carries 50% more data to each lane
+       and the lane has two more multiply-accumulators, and nothing bounds
+       their timing at 822 ps.
+     - low
+     - The section states that the grade holds for four clusters.
+     - none
+   * - V16
+     - Passes. Spine data must go from the launch register to the farthest
+       operand register (about 150 um) in one cycle, 795 ps after setup
+       uncertainty at the grade. Flat timing of the 2.0 layouts at the grade
+       finds at least 180 ps of setup on spine data. The latency table is
+       unchanged in edges, and its worst input (6 edges) takes 4.93 ns against
+       the limit of 7 edges, 5.75 ns.
+     - none
+     - None needed. The spine needs no column register at the grade.
+     - to be run: flat timing at SS after K4; the launch-edge assertion in
+       every bench run
+   * - V17
+     - Passes. The crossings and the reset order hold at the grade, because
+       every bound is one core period and every step is counted in edges. A
+       reset pin reaches the receiving side's asynchronous stage within
+       822 ps, while the sender's pointer returns to 0 on its own second edge,
+       more than one core period after the pin, so the Gray pointers' third
+       flop still lets the receiver see the reset first. The 1 ns minimum
+       width of ``lane_rst_n``, from which the plan derives write-side resets
+       of two core edges, exceeds the core period by 178 ps at the grade
+       against 96 ps before. The core reset follows the trunk (220 ps to the
+       partition pins) to the lane gates' enable registers, about a quarter of
+       its 822 ps.
+     - none
+     - None needed for the function. The margins of V3 to V5 remain.
+     - the output FIFO's formal check and bench run ``resets``, both counted
+       in cycles; to be run: sign-off crossing checks at the grade (V4)

@@ -820,17 +820,17 @@ bounds are one core period at the grade, 822 ps, in both modes.
 Changes
 ~~~~~~~
 
-**S1. Synthesis and repair at the grade.** Synthesis, placement and repair
+**K1. Synthesis and repair at the grade.** Synthesis, placement and repair
 read the grade's constraints, so the sums and operand paths that set the
 lane's +4.5 ps are sized for 0.822 ns. A first lane run at the grade (lane
 run 1 in ``runs/speed-3.0.rst``) met +107.0 ps between registers, +48.9 ps at
 the ports and +44.5 ps at the crossing bounds at SS. No RTL change is needed,
 so no unit changes its cycle timing and the latency table above stands.
 
-**S2. Port budgets** as derived above, in ``constraints/lane_func.sdc`` and
+**K2. Port budgets** as derived above, in ``constraints/lane_func.sdc`` and
 in the lane's configuration.
 
-**S3. Crossing holds in shift.** Lane run 1 failed removal at
+**K3. Crossing holds in shift.** Lane run 1 failed removal at
 ``enable_port_sync.second`` (-10.3 ps at SS) and hold at the first stage of
 ``enable_sync`` (-2.3 ps at FF), both from ``ctrl_enable`` in shift. The
 flow repairs hold in functional mode, and in shift the port counts from the
@@ -840,7 +840,7 @@ of crossing pins that the flow holds to a margin with buffers at the flop
 pins at 15 ps, checked in both modes. Expected: each at +15 ps or more, for
 about 20 ps of the 44.5 ps that the enable's setup bound has.
 
-**S4. The top against the 3.0 lane.** The top is laid out again at the grade
+**K4. The top against the 3.0 lane.** The top is laid out again at the grade
 against the 3.0 lane's abstract and views, so the trunk, the 13 gates and the
 register tap are balanced to the new lane's tree by the same scripts. The
 partition slots, the SRAM rows and the lane's pins stay: no path needs them
@@ -850,14 +850,14 @@ minimum period near 790 ps (lane run 1's view gives 792.6 ps), and the top
 above +20 ps at SS.
 
 **Not taken.** RTL retiming, useful skew, placing gated registers beside their
-gates, and a wider SLVT share. S1 leaves the lane with over 100 ps between
+gates, and a wider SLVT share. K1 leaves the lane with over 100 ps between
 registers and the top with 76 ps before repair, so none of them has a path to
 fix. Each stays in reserve should a run miss.
 
 Budgets
 ~~~~~~~
 
-- Hold does not change with the period, but faster cells from S1 shorten
+- Hold does not change with the period, but faster cells from K1 shorten
   short paths, so hold buffers may rise. The lane keeps its 10 ps margin at FF
   and the top its own, and flat timing judges the boundary.
 - SLVT: lane run 1 has 12.2% SLVT cells (limit 28% at each level and over the

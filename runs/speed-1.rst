@@ -172,9 +172,9 @@ What it means for 3.0
 - The lane needs a view written at the grade, so that its minimum period
   reflects the grade's constraints, and the top must be built against it.
 - The lane's register paths and crossing bound have only a few ps; synthesis
-  and repair at the grade are the first step (plan, S1).
+  and repair at the grade are the first step (plan, K1).
 - The top's ports need about 20 ps more than the top alone shows, for flat
-  timing (plan, S4).
+  timing (plan, K4).
 - Hold does not change with the period.
 
 Not run: the lane and top gate reports, the trunk report and the SLVT and IR
