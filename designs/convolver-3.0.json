@@ -147,7 +147,8 @@
       "+test=segments",
       "+test=enables",
       "+test=strobe",
-      "+test=fifos"
+      "+test=fifos",
+      "+test=full"
     ]
   },
   "spec": "doc/plan.rst",

@@ -67,7 +67,8 @@
       "+test=segments",
       "+test=enables",
       "+test=strobe",
-      "+test=fifos"
+      "+test=fifos",
+      "+test=full"
     ]
   },
   "spec": "doc/plan.rst",

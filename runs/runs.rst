@@ -250,3 +250,6 @@ Records
   release bars from a fresh clone: both levels SIGNOFF PASS, all 28 steps
   pass, with the figures, the rebuild of release 1.1's lane from its commit,
   and what was not run.
+- ``mutants-2.0.rst``: the four unexplained survivors of release 2.0's
+  mutant draw, two equivalent, one left to timing by the specification, and
+  the lane's overflow flag, which the new run ``full`` catches.

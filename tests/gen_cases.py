@@ -16,6 +16,7 @@ PAIRS = 8 * CLUSTERS
 SEGMENT_BEATS = PAIRS // 2
 QUEUE_SEGMENTS = 256 // (1 + 6 * CLUSTERS)
 MIN_LENGTH = 8
+OUTPUT_DEPTH = 8         # outputs that a lane's output FIFO holds
 
 # Event codes in events.hex. Codes 1 to 8 are the ones the bench was specified
 # with, 9 to 13 are added here.
@@ -928,7 +929,50 @@ def fifos():
     return case
 
 
-RUNS = [workload, disabled, resets, delays, segments, enables, strobe, fifos]
+def written(case, k):
+    """Outputs that lane k has written since its partition reset. In a run
+    without lane resets all of them are checked entries after its last epoch
+    start."""
+    entries = case.model.outputs[k]
+    last_epoch = max(i for i, (tag, _) in enumerate(entries) if tag == 1)
+    return len(entries) - last_epoch - 1
+
+
+def full():
+    case = Case('full', 9)
+    case.power_up()
+    case.start_lanes(range(LANES), [200 + 20 * k for k in range(LANES)])
+    case.traffic(20)
+
+    # Each output FIFO is filled to exactly its depth with its clock stopped,
+    # and the clock is started again. No output meets a full FIFO, so all of
+    # them are delivered and no overflow is flagged. The write pointer starts
+    # the first fill at 0 and the second at 12, across its wrap.
+    lanes = range(LANES)
+    for start in (0, OUTPUT_DEPTH + OUTPUT_DEPTH // 2):
+        case.flush()
+        case.traffic((start - written(case, 0) - 2) % (2 * OUTPUT_DEPTH))
+        case.idle(60)
+
+        # two instants after an idle bus leave every FIFO empty
+        case.group(2, 4)
+        case.idle(60)
+        case.delivered(lanes)
+
+        for k in lanes:
+            case.event(LANE_CLOCK_STOP, k)
+        case.idle(4)
+        case.group(OUTPUT_DEPTH, 0)
+        case.idle(100)
+        for k in lanes:
+            case.event(LANE_CLOCK_START, k)
+        case.idle(60)
+        case.delivered(lanes)
+    case.traffic(20)
+    return case
+
+
+RUNS = [workload, disabled, resets, delays, segments, enables, strobe, fifos, full]
 
 
 def main():
