@@ -397,7 +397,8 @@ first enable the partition reset takes gated edges 1 to 4 and the registered
 reset edge 5, and ``write_ready`` rises on gated edge 8, once a ``lane_clk`` edge
 has shown the read side held. The read side leaves reset on the fourth or fifth
 ``lane_clk`` edge after that, 30 to 50 ns after the enabling take by these
-counts, and delivery starts at two outputs as before. In the first cycle after
+counts (28 to 44 ns at the 3.0 grade), and delivery starts at two outputs as
+before. In the first cycle after
 any reset ends, the write pointer is 0 and the read pointer is taken as 0 on the core
 side, and on the LANE_CLK side the read pointer is 0, the delivery registers
 are clear and ``lane_valid`` is low.
@@ -738,8 +739,8 @@ Checks
 Speed grade (release 3.0)
 -------------------------
 
-Release 3.0 is a faster grade of the same block. Every clock is 10% faster and
-the nine-cycle schedule stays, so each lane delivers 1216.512 / 9 = 135.168
+Release 3.0 is a faster grade of the same block. Every functional clock is 10%
+faster, SCAN_CLK stays at 100 MHz, and the nine-cycle schedule stays, so each lane delivers 1216.512 / 9 = 135.168
 Msps. The function, the cycle counts, the clock ratios and every other target
 of release 2.0 stay. The limits of the specification bound each period from
 above, so the grade's constraints meet them, and the grade's periods are goals
@@ -811,11 +812,20 @@ in one core cycle: 822 - 27 = 795 ps after setup uncertainty. Release 2.0 gave
 the top 600 of 877 ps and the lane 277. At the grade the top keeps the same
 share, 544 ps, and the lane 251 ps. On the 2.0 layouts the lane's worst port
 path (trajectory data to its boundary register) takes 209 ps, which leaves it
-42 ps, and flat timing finds every boundary path of the top with at least
-180 ps of setup at the grade (spine data), so the top's side needs well under
-its 544 ps. ``traj_ready`` and ``stat_*`` leave the lane with the same split.
-Scan ports keep 40% of their clock's period on the outside. Crossing and reset
-bounds are one core period at the grade, 822 ps, in both modes.
+42 ps. The top's side is not measured alone, since the top is timed against the
+lane's view, but flat timing finds every boundary path with at least 180 ps of
+setup at the grade (spine data), so the two sides together leave that much.
+``traj_ready`` and ``stat_*`` leave the lane with the same split. Scan ports
+keep 40% of their clock's period on the outside. Crossing and reset bounds are
+one core period at the grade, 822 ps, in both modes.
+
+``ctrl_enable`` is split 450 ps outside and 345 ps inside. It feeds only the
+LANE_CLK synchronizers, and their bound of 822 ps counts the input delay from
+the core clock's mean arrival (about 186 ps at SS), so with 544 ps outside the
+lane had 92 ps for the path and the recovery time at SS in func. In shift the
+same pins need about 60 ps of path at SS for removal, and two hold buffers at
+FF. With 450 ps outside the window is 186 ps wide. The top drives the pin
+straight from a register of its lane control.
 
 Changes
 ~~~~~~~
@@ -832,13 +842,17 @@ in the lane's configuration.
 
 **K3. Crossing holds in shift.** Lane run 1 failed removal at
 ``enable_port_sync.second`` (-10.3 ps at SS) and hold at the first stage of
-``enable_sync`` (-2.3 ps at FF), both from ``ctrl_enable`` in shift. The
-flow repairs hold in functional mode, and in shift the port counts from the
-scan clock's mean arrival, which the LANE_CLK synchronizers follow. The list
-of crossing pins that the flow holds to a margin with buffers at the flop
-(2.0: the handshake's first stage, 45 ps) gains the three ``ctrl_enable``
-pins at 15 ps, checked in both modes. Expected: each at +15 ps or more, for
-about 20 ps of the 44.5 ps that the enable's setup bound has.
+``enable_sync`` (-2.3 ps at FF), both from ``ctrl_enable`` in shift, where the
+port counts from the scan clock's mean arrival and the pins are clocked by the
+LANE_CLK tree. The flow repairs hold in functional mode, where these are
+crossings without a hold check. The list of crossing pins that the flow holds
+to a margin with buffers at the flop (2.0: the handshake's first stage,
+45 ps) gains the three ``ctrl_enable`` pins at 15 ps, judged on the worst
+slack over both modes. Lane run 2 showed that the buffers do not fit in the
+enable's crossing bound with 544 ps outside (recovery -24.6 ps at SS), which
+is why the enable's port gets its own split (above). The first stage of
+``enable_sync`` is exempt from hold in shift only for paths from registers
+(the exception names ``all_registers``), so the hold from the port is timed.
 
 **K4. The top against the 3.0 lane.** The top is laid out again at the grade
 against the 3.0 lane's abstract and views, so the trunk, the 13 gates and the
@@ -850,9 +864,18 @@ minimum period near 790 ps (lane run 1's view gives 792.6 ps), and the top
 above +20 ps at SS.
 
 **Not taken.** RTL retiming, useful skew, placing gated registers beside their
-gates, and a wider SLVT share. K1 leaves the lane with over 100 ps between
+gates, and a wider SLVT share. K1 leaves the lane with over 90 ps between
 registers and the top with 76 ps before repair, so none of them has a path to
 fix. Each stays in reserve should a run miss.
+
+The lane's view gives a minimum period for ``core_clk`` that the top holds
+against its own period. The view's writer takes it from the register paths
+with the setup uncertainty and with the extra pessimism by which the layout
+tool aims its timing at sign-off, so it sits 60 to 70 ps above what the lane's
+sign-off slack implies (2.0: 877.9 ps against 904.2 - 86.7 = 817.5 ps; lane
+run 3: 796.9 ps against 822 - 95.2 = 726.8 ps, and 731.0 ps with that
+pessimism turned off). The view, not the lane's own slack, therefore sets the
+lane's margin at the grade: 25.1 ps in lane run 3.
 
 Budgets
 ~~~~~~~
@@ -868,7 +891,20 @@ Budgets
   figure scales power by 1.1 as an estimate.
 - Clock trees are rebuilt at the grade with the same limits: insertion 595 ps
   pin to flop and 350 ps inside a partition, spread 30 ps at the partition
-  pins, skew 80 ps inside and 100 ps across the boundary in both modes.
+  pins, skew 80 ps inside and 100 ps across the boundary in both modes. Each
+  ``lane_clk`` pin delay is set again by the top's flow from its partition's
+  ``core_clk`` pin arrival with the 3.0 lane's view.
+- Gate enables at the grade: the lane gate's figure of the trunk budget table
+  becomes 822 + 220 - 345 - 27 - 73 - 85 - 38 = 474 ps with the registers'
+  leaf latency of about 345 ps (the table's 350 ps assumed 550 ps and 904 ps),
+  and the bank gate's about 173 ps. The gate reports judge them on the layout.
+- Synchronizers into CORE_CLK lose 82 ps of resolution time. The
+  specification sets no failure-rate limit, so none is checked. Every
+  synchronizer keeps at least two flops, and the Gray pointers and the
+  handshake three.
+- Power and the drop it causes are measured at the testbench's clocks. Dynamic
+  power scales with the clock, so the grade's figure is estimated as 1.1 times
+  the dynamic part, and the drop likewise.
 
 Scan
 ----
@@ -927,6 +963,11 @@ the status bits. Its runs:
    * - fifos
      - output FIFO overflow on every lane (its clock stopped), underflow, the
        start levels of the ingest and output FIFOs, ingest overflow
+   * - full
+     - every output FIFO filled to exactly its depth with its clock stopped,
+       twice, the second time across the write pointer's wrap; every output
+       delivered and no overflow flagged (added in release 3.0; the eight runs
+       above are locked)
 
 A separate test of ours probes inside the design: with six lanes disabled from
 power-up through reset, their partition ``core_clk`` pins never toggle, while
