@@ -513,13 +513,15 @@ foreach {gate loads} $sram_branches {
 
 # LANE CLOCK DELAYS
 # In shift one clock drives every pin, so each partition's lane_clk pin is brought
-# level with its core_clk pin, as the lane's own trees were built.
+# level with its core_clk pin, as the lane's own trees were built. The estimate
+# here reads each lane_clk branch slower than its routed wire, so the target is
+# raised by the difference.
 foreach {buffer lane_pin core_pin} $lane_clock_buffers {
   set port [[lindex [[[$buffer findITerm A] getNet] getBTerms] 0] getName]
   set clock [lmap candidate [all_clocks] {
     expr {[get_name [get_property $candidate sources]] eq $port ? [get_name $candidate] : [continue]}
   }]
-  set target [arrival [pin_of $core_pin] $cts_reference_clock]
+  set target [expr {[arrival [pin_of $core_pin] $cts_reference_clock] + $lane_clock_estimate_excess}]
   lassign [delay_to $buffer [list [pin_of $lane_pin]] $clock $target $cts_balance_tolerance \
     $lane_clock_buffer $cts_delay_buffers $port] count mean
   puts [format "balance: %s reaches its partition at %.1f ps after %d buffers, against %.1f ps" $port $mean $count $target]

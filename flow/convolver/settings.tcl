@@ -167,6 +167,11 @@ set cts_ingest_clock IN_CLK
 # Each lane_clk pin is delayed at SS to its partition's core_clk pin, because shift
 # mode drives one clock onto both and the lane's own trees were balanced that way.
 set lane_clock_buffer BUFx4_ASAP7_75t_L
+# Each branch runs about 230 um from the die edge to its gate and back to the
+# partition, on upper layers once routed. The placement estimate read it 44 to
+# 67 ps slower than routed in the first 3.0 top (187 ps against 121 to 143 ps at
+# SS), and about as much in 2.0.
+set lane_clock_estimate_excess 55
 
 # REPAIR AFTER THE TREES
 # Setup at SS and hold at FF, in both modes. The setup margin covers flat timing,

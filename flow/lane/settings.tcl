@@ -111,11 +111,16 @@ set repair_setup_margin 0
 set repair_hold_margin 10
 set repair_slew_margin 15           ;# percent, for the wires that routing adds
 
-# Hold margins (ps) of crossing pins: the handshake's first stage for the skew
-# between the partition's clock pins at the top in shift, and the lane enable's
-# synchronizers for the few ps that flat timing reads below the lane's own
+# Hold margins (ps) of crossing pins. In shift one clock reaches both of the
+# partition's clock pins by separate trees at the top, so flat timing derates
+# their whole length against each other and reads these holds 30 to 50 ps below
+# the lane's own figure. The handshake's first stage and the read side's reset
+# synchronizer, which write_ready clears, take 45 ps for that, and the lane
+# enable's synchronizers, whose port counts from the mean arrival, 15 ps.
 set crossing_holds {
   {output_side.read_held_n_at_write[0]$_DFF_P_/D} 45
+  output_side.core_reset_lane_sync.first/RESETN 45
+  output_side.core_reset_lane_sync.second/SETN 45
   output_side.enable_port_sync.first/RESETN 15
   output_side.enable_port_sync.second/SETN 15
   {output_side.enable_sync.stage_q[0]$_DFF_P_/D} 15
