@@ -492,8 +492,9 @@ early-convolver: build/convolver/7_place.def
 check:
 	python3 tests/run_checks.py
 
-# The runner on a list of broken checks must fail each of them, run the others and
-# exit 1, and a list with an unparsed line must stop it before any check runs.
+# The runner on a list of broken checks must fail each of them and exit 1, and run
+# the others, one after the other where two would remake a common target. A list
+# with an unparsed line must stop it before any check runs.
 .PHONY: test-run-checks-bad
 RUN_CHECKS_BAD := tests/cases/run_checks_bad
 run_checks_bad = python3 tests/run_checks.py --makefile $(RUN_CHECKS_BAD)/checks.mk --log-dir build/checks_bad/logs \
@@ -507,6 +508,8 @@ test-run-checks-bad:
 	  diff - $(RUN_CHECKS_BAD)/expected.txt || { cat build/checks_bad/checks.txt.log; exit 1; }
 	@grep -qx "fails: line 20" build/checks_bad/checks.txt.log && ! grep -qx "fails: line 1" build/checks_bad/checks.txt.log || \
 	  { echo "the runner did not show the last 15 lines of a failed log"; exit 1; }
+	@grep "^shares-two waited for shares-one" build/checks_bad/logs/shared.txt || \
+	  { echo "the runner did not hold back a check that remakes a running check's target"; exit 1; }
 	@if $(call run_checks_bad,garbled.txt); then echo "the runner took a garbled list"; exit 1; fi
 	@grep "unparsed line 3" build/checks_bad/garbled.txt.log
 	@echo "the runner fails each broken check, and stops on a garbled list"
