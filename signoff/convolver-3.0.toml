@@ -56,8 +56,9 @@ max = 7.3982
 # POWER
 # Release 2.0's aim holds at the grade: eight lanes at 14.18 mW save at least
 # 28.3 mW against release 1.1's 227.8 mW at the workload, with the top's own logic
-# and the SRAMs' estimate. The testbench's clocks are the specification's, so the
-# figure is taken at those.
+# and the SRAMs' estimate. The workload runs the core clock at the grade's period
+# (set under [power] below); the testbench keeps IN_CLK and the lane clocks at the
+# specification's, so instants arrive at 122.88 Msps.
 [[goal]]
 figure = "power_mw"
 max = 199.5
@@ -142,6 +143,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # it (two, or three in four columns), and is fed at five points 3 um apart along
 # each strap.
 [power]
+workload = "test=workload +period_ns=0.822"
 macro_mw.fakeram_256x64 = 3.0
 sources.VDD = [
   ["M9", 14.16, 19.0], ["M9", 14.16, 22.0], ["M9", 14.16, 25.0], ["M9", 14.16, 28.0], ["M9", 14.16, 31.0], ["M9", 20.16, 19.0], ["M9", 20.16, 22.0], ["M9", 20.16, 25.0], ["M9", 20.16, 28.0], ["M9", 20.16, 31.0],

@@ -23,10 +23,14 @@ max = 7.3982
 # POWER
 # Release 2.0's aim holds at the grade: lane power at the workload within 14.18 mW
 # (20% below release 1.1's 17.72 mW, same bench run, window, mode and corner). The
-# testbench's clocks are the specification's, so the figure is taken at those.
+# workload runs the core clock at the grade's period; the testbench keeps IN_CLK
+# and the lane clocks at the specification's, so instants arrive at 122.88 Msps.
 [[goal]]
 figure = "power_mw"
 max = 14.18
+
+[power]
+workload = "test=workload +period_ns=0.822"
 
 # MODES
 [[mode]]
