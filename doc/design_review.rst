@@ -12,7 +12,7 @@ P10) took the power proposal of release 2.0 with only the specification, the
 proposal and the power breakdown to read, before any of its RTL was written.
 A fifth round (rows V1 to V17) took the speed-grade section of release 3.0
 with only the specification to read, before the grade's layouts were signed
-off, and the checks that its rows propose are still to be run.
+off. Its proposals and the runs that covered them are given with each row.
 
 Every bench run named below passes in the sign-off command's bench check and in
 the project's own simulator runs, and so do the gating test, the partition pin
@@ -403,8 +403,12 @@ checks, and the last two record worked cases that pass.
        period. The lane's margin is the smaller of its slack between registers
        and 822 ps less its view's minimum period (29.4 ps for lane run 1). The
        reserves that were not taken are judged against that margin.
-     - to be run: sign-off timing of the 2.0 lane at both periods, compared
-       group by group; the limiting path of each lane view's minimum period
+       Taken: ``runs/speed-1.rst`` tables every group of the 2.0 lane at both
+       periods. The view's figure was traced to the layout tool's own pessimism
+       and the setup uncertainty, not to a path that sign-off leaves out (plan,
+       Speed grade: 2.0 view 877.9 ps against 817.5 ps from sign-off's slack).
+     - ``runs/speed-1.rst``; the 3.0 lane's view at 804.0 ps passes the top's
+       minimum-period items in the 3.0 sign-off
    * - V2
      - ``frame_strobe`` into the sequencer reads +0.2 ps at the top and
        -18.5 ps flat. The 20 ps repair margin of K4 leaves 20 - 18.7 = 1.3 ps
@@ -418,8 +422,10 @@ checks, and the last two record worked cases that pass.
        the mean arrival at the port registers as row R12 settled. Failing
        that, the top's repair margin is set from the offset measured on the
        3.0 trees plus 10 ps. The same path is reported for hold at FF.
-     - to be run: flat timing at SS and FF of every top port path after K4,
-       with the offset between the two references reported
+       Taken: the 20 ps margin, measured after K4. The reference is left as row
+       R12 set it.
+     - flat timing of the 3.0 build: ``frame_strobe`` at +58.0 ps (SS), hold
+       at FF +10.4 ps worst over all paths
    * - V3
      - K3 costs more of the enable's crossing bound than the 20 ps it
        assumes. Raising the removal at ``enable_port_sync.second`` from -10.3
@@ -436,9 +442,12 @@ checks, and the last two record worked cases that pass.
        the bound's slack after them is reported and kept at 10 ps or more.
        Every synchronizer's first stage is listed with the shift waiver that
        covers it or the reason it is timed.
-     - to be run: sign-off crossing and slack checks of the 3.0 lane at SS and
-       FF in both modes after K3; a list of first stages against the shift
-       waiver
+       Taken otherwise: the lane enable's port got its own split (450 ps
+       outside), so the buffers fit, and the bound keeps +62.0 ps. The shift
+       waiver names ``all_registers``, so hold from the port into a first stage
+       stays timed, which is where lane run 1 failed.
+     - lane sign-off in the 3.0 sign-off: crossing bounds +62.0 ps at SS,
+       removal in shift +26.8 ps at FF
    * - V4
      - No crossing-bound or reset-recovery figure is given for the top, and
        none for lane run 1, although the 2.0 lane at the grade had only
@@ -449,8 +458,9 @@ checks, and the last two record worked cases that pass.
      - medium
      - The grade's run records give crossing bounds, recovery and removal at
        SS and FF for the lane, the top and flat, each with its worst path.
-     - to be run: sign-off crossing and slack checks, recovery and removal
-       included, at both levels and flat
+       Taken: ``runs/speed-3.0.rst`` gives the classes for each run.
+     - ``runs/speed-3.0.rst``; both sign-off runs and flat timing of the
+       3.0 build
    * - V5
      - The specification sets no limit on synchronizer failures, and the grade
        shortens the resolution time of every synchronizer into CORE_CLK by
@@ -464,8 +474,10 @@ checks, and the last two record worked cases that pass.
      - An MTBF limit is stated and computed at SS for every synchronizer into
        CORE_CLK, from the first stage's slack to the next stage and a settling
        constant simulated for the flop at SS.
-     - to be run: report of the first stages' slack at SS at the grade, with
-       the MTBF it gives
+       Not taken: the specification sets no failure-rate limit and no settling
+       constant is characterized for the kit's flops. Listed as open in the
+       README.
+     - none
    * - V6
      - K4 rebalances the trunk, the 13 gates and the register tap to the 3.0
        lane but not the ``lane_clk`` pin delays. These match each partition's
@@ -477,8 +489,11 @@ checks, and the last two record worked cases that pass.
      - K4 sets each ``lane_clk`` pin delay from the 3.0 lane's ``core_clk`` pin
        arrival, and flat hold in shift covers every path between LANE_CLK and
        CORE_CLK of each partition.
-     - to be run: flat hold at FF in shift; sign-off clocks check of the
-       ``lane_clk`` and ``core_clk`` pin arrivals
+       Taken: the ``lane_clk`` target adds the routed estimate error (top run
+       2), and the read side's reset synchronizer takes a 45 ps hold margin
+       (lane run 4).
+     - flat timing of the 3.0 build in shift: skew across a partition's two
+       trees 27.6 ps (SS), hold +10.4 ps (FF)
    * - V7
      - Hold does not depend on the period, so the 2.0 layouts keep +11.1 ps in
        the lane and +16.8 ps at the top at FF. The larger cells of K1 and the
@@ -491,7 +506,11 @@ checks, and the last two record worked cases that pass.
      - Flat hold at FF in both modes holds every boundary path to the lane's
        10 ps margin. The SRAMs' clock-to-Q carries an early derate at FF equal
        to the standard cells' FF-to-TT delay ratio.
-     - to be run: flat hold at FF in both modes after K4
+       Taken in part: flat hold at FF in both modes is judged at 0 ps and
+       above, with the lane's own 10 ps margin. No early derate was added for
+       the SRAMs' typical view.
+     - flat timing of the 3.0 build, hold +10.4 ps at FF; SRAM pins +42.8 ps
+       at FF in the top's sign-off
    * - V8
      - The SRAM paths keep +146.4 ps at the grade only on a typical view with a
        10% derate standing for SS. With SRAM clocks about 100 ps ahead of the
@@ -504,8 +523,11 @@ checks, and the last two record worked cases that pass.
        grade. The setup slack of SRAM paths is held above the SS delay that
        the 10% derate leaves out, taken as the SRAM's access and setup times
        scaled by the standard cells' SS-to-TT delay ratio.
-     - to be run: sign-off minimum period and pulse-width checks on every SRAM
-       clock pin at SS; trunk report of SRAM clock-pin latencies after K4
+       Not taken: the SRAM's typical view has no minimum period or pulse-width
+       limit, so nothing can check them. SRAM paths keep +158.7 ps of setup at
+       SS on the 10% derate.
+     - top sign-off in the 3.0 sign-off; the trunk report gives SRAM clock-pin
+       latencies
    * - V9
      - Sign-off computes IR drop from the bench's power at the specification's
        clocks, so a pass on the 3.0 layouts shows the slower clocks. Switching
@@ -520,8 +542,11 @@ checks, and the last two record worked cases that pass.
        1.1 (0.64% in the lane, 1.64% at the top) and count each SRAM at
        3.3 mW, or power is read with activity at the grade's clocks. The SLVT
        share is reported at both levels and over the chip.
-     - to be run: sign-off IR and SLVT checks on the 3.0 layouts, judged
-       against 0.64% and 1.64%
+       Taken otherwise: sign-off runs the workload with the core clock at the
+       grade. The drop at every grade clock is given as an estimate beside
+       sign-off's figure (1.1 times).
+     - lane and top sign-off in the 3.0 sign-off; SLVT check of the same build
+       (lane 12.4%, top 20.5%, chip 13.4%)
    * - V10
      - The port split keeps the 2.0 share (600 / 877 x 795 = 543.9 ps),
        although neither side's delays scale with the period. It takes 26 ps
@@ -534,8 +559,11 @@ checks, and the last two record worked cases that pass.
      - The split is derived from each side's measured worst delay, the top
        getting its worst partition-pin path plus a margin and the lane the
        rest, and both delays are quoted.
-     - to be run: port reports of both levels after K4, with each side's delay
-       on the worst path
+       Taken in part: the split is kept at 544 ps and the lane enable gets 450
+       ps. Each side's delay is not quoted separately, since the top is timed
+       against the lane's view.
+     - lane ports +38.4 ps at SS, top partition pins +51.7 ps, flat boundary
+       +60.9 ps
    * - V11
      - The trunk's budget table still gives the gate-enable figures at 904 ps.
        At the grade the plan's derivation gives 822 + 220 - 550 - 27 - 73 -
@@ -549,7 +577,9 @@ checks, and the last two record worked cases that pass.
      - low
      - The table gives 269 and 173 ps at the grade, and the derivation uses the
        enable registers' actual clock arrival.
-     - to be run: gate-enable report at SS and FF in both modes after K4
+       Taken: the plan gives 474 ps with the registers' actual arrival.
+     - gate reports of the 3.0 build: 13 gates setup +232.8 ps, hold +133.6
+       ps; the lane's 60 gates +170.2 ps, +80.8 ps
    * - V12
      - Scan shift stays at 100 MHz, so shift setup is unchanged, and with every
        gate open through SE no enable is timed in shift. The grade only
@@ -559,7 +589,8 @@ checks, and the last two record worked cases that pass.
      - low
      - The section says "every functional clock". The shift bound can stay at
        one core period.
-     - to be run: sign-off timing in shift at SS and FF on the 3.0 layouts
+       Taken.
+     - lane and top sign-off in shift, 3.0 build
    * - V13
      - Times in nanoseconds elsewhere in the plan were derived at the
        specification's clocks. The read side leaves reset 30 to 50 ns after
@@ -572,6 +603,7 @@ checks, and the last two record worked cases that pass.
        once per ``lane_clk`` cycle, both at 135.168 MHz.
      - low
      - Such times are given in edges, or at both sets of clocks.
+       Taken for the read side's figure in Output FIFO resets.
      - bench run ``enables`` at the specification's clocks; none at the grade's
    * - V14
      - The bench runs at the specification's clocks, so ``FIGURE lane_msps``
@@ -585,7 +617,10 @@ checks, and the last two record worked cases that pass.
        the specification's clocks and quote the grade's figures as derived.
        One workload run with the grade's clock periods shows the throughput at
        the pins.
-     - to be run: bench run ``workload`` with the grade's periods
+       Taken in part: the configurations and the README say so. A workload run
+       at the grade's clocks was not made, because the locked testbench fixes
+       IN_CLK at 3.255 ns and only the core period follows ``+period_ns``.
+     - none; sign-off's power run at the grade's core period
    * - V15
      - ``CLUSTERS`` may be set from 3 to 6, and every figure of the grade is
        for four clusters. At six the spine carries 50% more data to each lane

@@ -41,6 +41,20 @@ convolver-2.0,setup_slack_ns,0.082397
 convolver-2.0,synth_cells,14665
 convolver-2.0,timed_endpoints,22284
 convolver-2.0,wire_length_um,446181
+convolver-3.0,bench_lane_msps,122.88
+convolver-3.0,cell_area_um2,3474.24
+convolver-3.0,core_area_um2,27948.1
+convolver-3.0,die_area_um2,90723.2
+convolver-3.0,excepted_endpoints,2046
+convolver-3.0,exceptions,12
+convolver-3.0,hold_slack_ns,0.016254
+convolver-3.0,max_delays_ns,0.822
+convolver-3.0,period_ns,0.822
+convolver-3.0,power_mw,183.601
+convolver-3.0,setup_slack_ns,0.051664
+convolver-3.0,synth_cells,14556
+convolver-3.0,timed_endpoints,22284
+convolver-3.0,wire_length_um,449899
 lane,bench_lane_msps,122.88
 lane,cell_area_um2,4112.64
 lane,core_area_um2,6126.66
@@ -83,3 +97,17 @@ lane-2.0,setup_slack_ns,0.037143
 lane-2.0,synth_cells,19023
 lane-2.0,timed_endpoints,23938
 lane-2.0,wire_length_um,102017
+lane-3.0,bench_lane_msps,122.88
+lane-3.0,cell_area_um2,3985.31
+lane-3.0,core_area_um2,6126.66
+lane-3.0,die_area_um2,6491.16
+lane-3.0,excepted_endpoints,116
+lane-3.0,exceptions,11
+lane-3.0,hold_slack_ns,0.010323
+lane-3.0,max_delays_ns,0.822
+lane-3.0,period_ns,0.822
+lane-3.0,power_mw,12.1146
+lane-3.0,setup_slack_ns,0.038425
+lane-3.0,synth_cells,19205
+lane-3.0,timed_endpoints,23938
+lane-3.0,wire_length_um,100778
