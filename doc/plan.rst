@@ -323,6 +323,10 @@ Clocks, modes and resets
      - 100 / 8 ps
      - every flop
 
+The periods above are the specification's. Release 3.0 builds a grade with
+every functional clock 10% faster (0.822, 2.9593 and 7.3982 ns), given under
+Speed grade.
+
 - Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and opens
   every regional gate through its SE pin.
 - The clocks are mutually asynchronous. They cross only in the ingest FIFO,

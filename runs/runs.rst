@@ -190,6 +190,28 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 25,776 top, 22,813 lane
      - 90,723 die, top
+   * - lane-3.0 (speed grade, run 4)
+     - e9bfa53
+     - the 2.0 RTL at 0.822 ns; GDS and views; whole sign-off of lane-3.0:
+       SIGNOFF PASS, 27 checks, 12.11 mW
+     - +38.4
+     - 0
+     - +10.3
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 23,353
+     - 3,985.3
+   * - convolver-3.0 (speed grade, run 3)
+     - e9bfa53
+     - laid out again at 0.822 ns against lane-3.0's views; whole sign-off of
+       convolver-3.0: SIGNOFF PASS, 29 checks, 183.6 mW; flat +58.0 / +10.4 ps
+     - +51.7
+     - 0
+     - +16.3
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 25,919 top, 23,353 lane
+     - 90,723 die, top
 
 Records
 -------
@@ -253,3 +275,8 @@ Records
 - ``mutants-2.0.rst``: the four unexplained survivors of release 2.0's
   mutant draw, two equivalent, one left to timing by the specification, and
   the lane's overflow flag, which the new run ``full`` catches.
+- ``speed-1.rst``: the 2.0 layouts timed at the 3.0 grade before any change,
+  by class of path, with what each miss asked of 3.0.
+- ``speed-3.0.rst``: release 3.0 at the speed grade, the lane's four and the
+  top's three runs, the signed-off layouts, figures before and after, and the
+  power at the grade.
