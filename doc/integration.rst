@@ -4,7 +4,8 @@ Integration notes
 The ``convolver`` block is the channel-emulation core of the emulator chip,
 which carries four of them. Each is a hard macro in ASAP7 that holds the top's
 own logic, 20 SRAMs (``fakeram_256x64``) and eight copies of the hardened
-``lane`` partition, and its core runs at 1105.92 MHz. The block's behaviour at
+``lane`` partition. Its core runs at 1105.92 MHz, or at 1216.512 MHz in the
+speed grade of release 3.0. The block's behaviour at
 its ports is given in the interface note (Convolver interface), and these
 notes cover what the chip needs around it.
 
@@ -17,8 +18,8 @@ notes cover what the chip needs around it.
    * - outline
      - 268.38 x 338.04 um (90,723 um2), origin at the lower left corner
    * - contents
-     - 25,776 placed cells of the top, 20 SRAMs, eight lanes of 22,813 cells
-       (release 2.0)
+     - 25,919 placed cells of the top, 20 SRAMs, eight lanes of 23,353 cells
+       (release 3.0)
    * - registers
      - 51,508 (3,980 in the top, 5,941 in each lane), 51,319 of them on 43 scan
        chains (release 2.0)
@@ -31,16 +32,78 @@ notes cover what the chip needs around it.
    * - layers
      - signals on M2 to M7, supply mesh on M8 and M9
    * - power
-     - 178.7 mW at TT with the workload's activity (release 2.0; 227.8 mW in
-       release 1.1), an estimate, see Views
+     - 183.6 mW at TT with the workload's activity and the core clock at
+       the grade (release 3.0; 178.7 mW in release 2.0 at 1105.92 MHz), an
+       estimate, see Views
 
 Figures in these notes come from release 1.0 (commit 19b2ad2,
 ``runs/release-1.0.rst``), which rebuilt both levels from an empty build folder
-and signed each off whole under the release bars, unless they name release 1.1
-or 2.0 (commit e208c03, ``runs/release-2.0.rst``).
+and signed each off whole under the release bars, unless they name release 1.1,
+2.0 (commit e208c03, ``runs/release-2.0.rst``) or 3.0 (commit 5dac717,
+``runs/release-3.0.rst``).
 The flat run is the ``make flat-timing`` step of the same ``make signoff``. It
 times the routed top with the routed lane in all eight partitions, each level
 with its own SPEF.
+
+Release 3.0
+-----------
+
+Release 3.0 is the speed grade of release 2.0: every functional clock is 10%
+faster and the nine-cycle schedule stays, so each lane delivers 135.168 Msps.
+The RTL, the function, the latency in cycles and the interface are those of
+release 2.0. Both levels were laid out again at the grade
+(``runs/speed-3.0.rst``). For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - clock
+     - 2.0
+     - 3.0 grade
+     - uncertainty, setup / hold
+   * - ``core_clk``
+     - 1105.92 MHz, 0.9042 ns
+     - 1216.512 MHz, 0.822 ns
+     - 27 / 8 ps
+   * - ``in_clk``
+     - 307.2 MHz, 3.255 ns
+     - 337.92 MHz, 2.9593 ns
+     - 100 / 8 ps
+   * - ``lane_clk0`` to ``lane_clk7``
+     - 122.88 MHz, 8.138 ns
+     - 135.168 MHz, 7.3982 ns
+     - 250 / 8 ps
+   * - shift clock on every pin
+     - 100 MHz
+     - 100 MHz
+     - 100 / 8 ps
+
+- The port delays at the block's pins are unchanged in nanoseconds (probe
+  1.5 ns, frame strobe 360 ps, status 400 ps, lane outputs 3.7 ns), and
+  crossings and reset pins are bounded by one core period at the grade,
+  822 ps.
+- The outline, the pins and their positions are those of release 2.0 at both
+  levels. The lane's pins stand where its pin table puts them, which is where
+  releases 1.0 to 2.0 have them. Partition slots and SRAM rows are unchanged.
+- Everything inside both levels moved: both were synthesized, placed, clocked
+  and routed again, so the netlists, SPEF, GDS, Liberty views and the SDC
+  files are new, in ``build/LEVEL/handoff-3.0``. The lane's view gives
+  ``core_clk`` a minimum period of 804.0 ps at SS.
+- Clocks at SS: the trunk reaches the partition pins at 207.4 ps (spread
+  3.3 ps), the latest flop at 405.7 ps; inside a partition 196.1 ps from the
+  pin. Each ``lane_clk`` pin is now brought level with its partition's
+  ``core_clk`` pin as routed (they were 60 to 85 ps early on the first 3.0
+  top, and about 50 ps early in 2.0).
+- Power at the workload with the core clock at the grade: 183.6 mW
+  (lane 12.11 mW). The testbench keeps the probe and lane clocks at the
+  specification's rates, so at every grade clock the dynamic part grows by up
+  to 10%, an estimate.
+- Cells: the lane has 23,353 placed cells (22,813 in 2.0) and 12.4% SLVT; the
+  top 20.5% SLVT and 13.4% over the chip.
+- The rules of releases 1.1 and 2.0 stand: CORE_CLK runs whenever a lane is
+  enabled, and each ``lane_rst_n`` stays low for at least 1 ns, which is now
+  178 ps more than a core period.
 
 Release 2.0
 -----------

@@ -212,6 +212,18 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 25,919 top, 23,353 lane
      - 90,723 die, top
+   * - release-3.0
+     - 5dac717
+     - fresh clone, empty build folder, both levels built at the grade, whole
+       sign-off of lane-3.0 and convolver-3.0 with the release bars: SIGNOFF
+       PASS, all 26 steps of ``make signoff`` pass
+     - +51.7
+     - 0
+     - +16.3
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 25,919 top, 23,353 lane
+     - 90,723 die, top
 
 Records
 -------
@@ -280,3 +292,7 @@ Records
 - ``speed-3.0.rst``: release 3.0 at the speed grade, the lane's four and the
   top's three runs, the signed-off layouts, figures before and after, and the
   power at the grade.
+- ``release-3.0.rst``: release 3.0 at 5dac717, ``make signoff`` with the
+  release bars from a fresh clone: both levels SIGNOFF PASS, all 26 steps
+  pass, with the figures, the rebuild of release 2.0's lane from its commit,
+  and what was not run.
