@@ -1,5 +1,5 @@
 include = "signoff/convolver.limits.toml"
-design = "designs/convolver-3.0.json"
+design = "designs/convolver-3.1.json"
 patience = 3
 
 # Release 3.0: the top laid out again at the speed grade against the 3.0 lane's
@@ -7,7 +7,7 @@ patience = 3
 [files]
 synth = "build/convolver/1_synth.v"
 def = "build/convolver/11_route.def"
-gds = "build/convolver/convolver_3.0.gds"
+gds = "build/convolver/convolver_3.1.gds"
 
 # SPEED GRADE
 # The grade's periods, 10% shorter than the specification's, so that each lane

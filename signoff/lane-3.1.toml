@@ -1,5 +1,5 @@
 include = "signoff/lane.limits.toml"
-design = "designs/lane-3.0.json"
+design = "designs/lane-3.1.json"
 
 # Release 3.0: the 2.0 lane synthesized and laid out again at the speed grade,
 # every clock 10% faster on the same nine-cycle schedule.
