@@ -352,6 +352,28 @@ Speed grade.
   synchronizer path after its asynchronous stage, so that a receiving side
   sees the other side's reset before it sees that side's pointer return to 0.
 
+Synchronizer failure rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The emulator chip carries four convolver blocks, which run continuously. Their
+synchronizers together may fail once in 10,000 years at most, at SS (0.63 V,
+100 C) with every clock at the speed grade's period. Each block takes a quarter
+of that rate, and a block's share is split evenly over its synchronizer bits
+(a bus of Gray pointer bits counts each bit, and each of the eight partitions
+counts in full). A bit with the rate
+
+.. math::
+
+   \lambda = f_\mathrm{clock} \, f_\mathrm{data} \, T_w \, e^{-t_r / \tau}
+
+must therefore stay below :math:`1 / (4 N \cdot 10^4` years), where N is the
+number of synchronizer bits in one block. ``f_clock`` is the receiving clock,
+``f_data`` the highest rate at which the interface lets the bit change, ``t_r``
+the time that the routed layout leaves the first stage at SS before the next
+stage's setup, and ``tau`` and ``T_w`` are the settling constant and the
+metastability window of the first stage's cell at SS, from the kit's SPICE
+models. A bit under its share gets a third stage in the RTL.
+
 Output FIFO resets
 ------------------
 
