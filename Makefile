@@ -41,7 +41,7 @@ endef
 
 # $(1) level, $(2) mode
 define gate_rules
-build/$(1)/gate_$(2).inputs: FORCE flow/gate.tcl build/$(1)/6_scan_stitch.odb $$(settings_$(1))
+build/$(1)/gate_$(2).inputs: FORCE flow/gate.tcl build/$(1)/6_spares.odb $$(settings_$(1))
 	$$(stamp)
 
 build/$(1)/gate_$(2).pass: build/$(1)/gate_$(2).inputs
@@ -64,7 +64,8 @@ $(call layout_rules,$(1),3_pdn,flow/$(1)/pdn.tcl,build/$(1)/2_floorplan.odb)
 $(call layout_rules,$(1),4_scan_swap,flow/scan_swap.tcl,build/$(1)/3_pdn.odb)
 $(call layout_rules,$(1),5_global_place,flow/global_place.tcl,build/$(1)/4_scan_swap.odb)
 $(call layout_rules,$(1),6_scan_stitch,flow/scan_stitch.tcl,build/$(1)/5_global_place.odb)
-$(call layout_rules,$(1),7_place,flow/detail_place.tcl,build/$(1)/6_scan_stitch.odb)
+$(call layout_rules,$(1),6_spares,flow/spares.tcl,build/$(1)/6_scan_stitch.odb)
+$(call layout_rules,$(1),7_place,flow/detail_place.tcl,build/$(1)/6_spares.odb)
 
 # GATE
 # Constraints, macros and supplies are checked on the stitched database in each mode,
@@ -299,10 +300,21 @@ test-check-floorplan:
 	  { echo "the floorplan check missed the die width"; exit 1; }
 	@echo "the floorplan check fails the bad layout on each planted fault, and on a die of another width"
 
+# The lane's crossing-hold list with a renamed register must stop the clock tree stage
+.PHONY: test-crossing-holds-bad
+test-crossing-holds-bad: build/lane/7_place.odb
+	@mkdir -p build/crossing_holds_bad
+	@if $(call layout_run,lane,tests/cases/crossing_holds_bad/check.tcl,,build/crossing_holds_bad/check.log,); then \
+	  echo "a crossing-hold name that matches no pin passed"; exit 1; fi
+	@grep -q "crossing hold: 'output_side.read_held_n_at_write_q\[0\]\$$_DFF_P_/D' matches 0 pins, not one" \
+	  build/crossing_holds_bad/check.log || { echo "the crossing-hold check failed for another reason"; \
+	  tail -5 build/crossing_holds_bad/check.log; exit 1; }
+	@echo "a crossing-hold name that matches no pin stops the stage"
+
 # Each bad case plants faults in the constraints, or in a stitched database read by a
 # session that never saves it. The gate must fail on each fault.
 gate_cases := $(wildcard tests/cases/gate_bad/*.tcl)
-test-gate-checks: build/lane/6_scan_stitch.odb build/convolver/6_scan_stitch.odb
+test-gate-checks: build/lane/6_spares.odb build/convolver/6_spares.odb
 	@mkdir -p build/gate_bad
 	@for script in $(gate_cases); do \
 	  name=$$(basename $$script .tcl); log=build/gate_bad/$$name.log; \

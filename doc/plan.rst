@@ -924,13 +924,184 @@ Budgets
   becomes 822 + 220 - 345 - 27 - 73 - 85 - 38 = 474 ps with the registers'
   leaf latency of about 345 ps (the table's 350 ps assumed 550 ps and 904 ps),
   and the bank gate's about 173 ps. The gate reports judge them on the layout.
-- Synchronizers into CORE_CLK lose 82 ps of resolution time. The
-  specification sets no failure-rate limit, so none is checked. Every
-  synchronizer keeps at least two flops, and the Gray pointers and the
-  handshake three.
+- Synchronizers into CORE_CLK lose 82 ps of resolution time. Release 3.0 had
+  no failure-rate limit. Release 3.1 sets one (Synchronizer failure rate) and
+  judges it on its layout. Every synchronizer keeps at least two flops, and the
+  Gray pointers and the handshake three.
 - Power and the drop it causes are measured at the testbench's clocks. Dynamic
   power scales with the clock, so the grade's figure is estimated as 1.1 times
   the dynamic part, and the drop likewise.
+
+Spare cells (release 3.1)
+-------------------------
+
+Release 3.1 is release 3.0 with spare cells in both levels, so that a small
+functional or timing fix after tape-out can be made on the metal and via
+layers alone. The RTL, the pins, the outlines, the partition slots and the SRAM
+rows stay as at 3.0, and every 3.0 target holds at the grade.
+
+Mix
+~~~
+
+The reference is release 1.1's reset-order fix (``runs/eco-1.1.rst``), the one
+functional fix this block has needed. It added one DFFASRHQNx1, three
+DFFHQNx1, two NAND2, one OAI21, one INV, one AND2, one TIEHI and nine BUFx2 for
+hold. An island holds that fix's logic, with NOR2, AOI21 and XOR2 added for the
+dual and parity forms and the AND2 built as NAND2 and INV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - serves
+   * - ``DFFASRHQNx1_ASAP7_75t_R``
+     - 1
+     - a register cleared or set at once, a reset synchronizer stage
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 3
+     - plain registers, the flop that synthesis maps to, a third
+       synchronizer stage
+   * - ``ICGx4_ASAP7_75t_L``
+     - 1
+     - a clock gate, the cell of the lane's gated registers
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - logic
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 1 each
+     - logic
+   * - ``INVx1``
+     - 2
+     - logic, inversion
+   * - ``BUFx2``
+     - 4
+     - hold delay and repeaters
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1
+   * - ``TIELOx1``
+     - 1
+     - the island's tie net, not a spare
+
+Every combinational spare is RVT, the flavour with the least leakage. A fix
+cannot change a cell's threshold voltage, since that is a base layer. The
+reference fix's nine hold buffers take the four of its own island and those of
+the next two. Hold buffers gain from distance, and spare inverter pairs serve
+as delay too.
+
+Reach and spread
+~~~~~~~~~~~~~~~~
+
+A fix that puts a spare at distance D from a path adds about 2D of wire: the
+path's driver reaches out to the spare and the spare drives back. At SS a BUFx2
+adds 3.3 ps and a NAND2x1 6.5 ps per fF, and the signal wire of the kit's
+estimate carries 0.173 fF and 32 ohm per um, so the added wire costs about
+1.7 ps per um of D plus 0.0056 D\ :sup:`2` ps. The reach is the distance whose
+wire fits in the setup margin that release 3.0 left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - 3.0 worst setup
+     - reach D
+     - added wire at D
+   * - lane
+     - +38.4 ps
+     - 16 um
+     - 28.6 ps
+   * - top
+     - +51.7 ps (flat +58.0)
+     - 24 um
+     - 43.9 ps
+
+Every register of a level lies within D of a full island, by Manhattan
+distance to the island's centre. The spare stage runs after the scan stitch
+and before detailed placement, and finds everything by query:
+
+- A grid over the core sizes cells so that half a cell's width plus half its
+  height stays within D less 1 um for legalization: 4 by 7 cells in the lane,
+  12 by 14 at the top.
+- Each grid cell with registers gets an island near the centroid of its
+  registers, at the spot of lowest placed density within a few microns. A
+  micron of distance weighs as much as half a square micron of placed cells.
+- An island stays clear of macros, partitions and their halos, of placement
+  blockages and of other islands, and lies on placement rows. At the top this
+  leaves the spine, the channels between SRAMs and the rows beside the
+  partitions, never a partition slot.
+- An island is 2.0 um wide in six rows, 4.0 um in three, or 1.45 um in eight.
+  The narrowest fits the narrowest channel between two SRAMs' halos (1.49 um),
+  and the widest the four rows between a partition row and its SRAM row.
+- Registers still beyond D less 1 um, as in a channel whose own island had to
+  move out, get an island of their own near their centroid. The stage stops
+  if no island fits within reach of a register.
+
+On the 3.0 placement the stage makes 31 islands in the lane (589 spares and
+31 tie cells, 86 um2, 2.2% of the lane's cell area, utilization from 61.3% to
+about 62.7%) and 66 at the top (1,254 spares and 66 tie cells, 184 um2). The
+top's own cells stood at 25,919 in release 3.0, so with 1,320 more they stay
+under the ceiling of 28,000. The Liberty leakage of an island at TT is about
+3.5 nW, most of it in the LVT clock gate, so the spares add about 0.1 uW to a
+lane and 0.2 uW to the top. The figures of the 3.1 layout are in
+``runs/spares-3.1.rst``.
+
+State
+~~~~~
+
+- Every input of a spare, clock pins included, is on its island's tie net,
+  driven by the island's TIELOx1, never by a rail. Outputs are left open.
+- Spares are added after the scan stitch and are not scan flops, so no chain
+  reaches them. The placement gate accepts their clock pins as unclocked only
+  where they sit on a tie net.
+- Gates, tie cells and tie nets are marked dont-touch, which keeps repair and
+  buffer removal away. Spare flops and the clock gate are not, because the
+  clock tree builder stops on a dont-touch flop. Their clock pins are tied, so
+  the tree does not reach them, and no step removes a cell without a load.
+- Spares are placed, legalized and routed like any cell, so DRC, antenna and
+  LVS checks see them as they see the rest. The tie nets are short and load
+  only gates.
+- Equivalence with the RTL sees cells that drive nothing and registers that
+  nothing reads, which do not change any output.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix on this base changes no cell, moves none and adds none:
+
+1. The RTL is changed and synthesized. The changed registers' fan-in cones are
+   taken from the new netlist and mapped by hand onto the spare types, since
+   no tool computes a functional patch.
+2. Each cone is built from the islands nearest to where its inputs and outputs
+   are. Spare inputs leave the tie net for the patch's nets, spare outputs
+   drive the patch's loads, and the logic that the patch replaces is cut off
+   at its outputs and stays in place without loads.
+3. On the routed database: incremental global routing, the wires of every net
+   whose pins changed removed, and detailed routing. Hold is mended with the
+   spare buffers of nearby islands.
+4. The layers that change are the routing layers and their vias: V1 to V5 and
+   M2 to M6 in the lane, V1 to V6 and M2 to M7 at the top. A connection to a
+   spare's M1 pin changes V1 above it. The front-end layers, M1, and the M8
+   and M9 power mesh stay, because every cell and the rails stay where they
+   are.
+5. Equivalence with the new RTL, sign-off, the views and the GDS are redone.
+   A lane fix changes the lane's GDS, netlist, SPEF and Liberty, and the top's
+   GDS where the lane sits; LEF and pins stay.
+
+Such a release carries a frozen table that ties it to this base:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "the release 3.1 routed DEF of the level"
+   keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+   layers = ["M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]  # the lane; M7 and V6 too at the top
+   reason = "metal-only fix on the spares of release 3.1"
+
+with goals of no cell added and none moved. No fix script exists, because no
+fix does.
 
 Scan
 ----

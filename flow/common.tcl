@@ -139,10 +139,22 @@ proc synchronizer_first_stage {inst} {
 }
 
 # Cell count, threshold voltage shares and utilization, taps counted as signoff does
+# Each crossing-hold pin is named by its synthesized instance and must match exactly
+# one pin, since a renamed register would otherwise lose its margin without a word.
+proc check_crossing_pins {holds} {
+  foreach {pin_name margin} $holds {
+    set found [llength [get_pins -quiet $pin_name]]
+    if {$found != 1} {
+      error "crossing hold: '$pin_name' matches $found pins, not one"
+    }
+  }
+}
+
 proc cell_summary {} {
   global physical_cells
   set counts {}
   set cells 0
+  set spares 0
   set area 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
@@ -151,13 +163,16 @@ proc cell_summary {} {
       continue
     }
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
     if {[regexp {_([A-Z]+)$} [$master getName] -> flavor]} {
       dict incr counts $flavor
     }
   }
   set core [[block] getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set lines [list "cells $cells"]
+  set lines [list "cells $cells" "spare_cells $spares"]
   foreach flavor [lsort [dict keys $counts]] {
     lappend lines [format "cells_%s %d %.1f%%" $flavor [dict get $counts $flavor] [expr {100.0 * [dict get $counts $flavor] / $cells}]]
   }

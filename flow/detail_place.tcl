@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 6_scan_stitch
+open_stage 6_spares
 
 # REPAIR
 # The scan enable and the chain ends are new loads, so design rules come first.

@@ -1,12 +1,13 @@
 source flow/common.tcl
 set mode $::env(FLOW_MODE)
 
-# The gate runs on the stitched database. Before the stitch every scan input is open
-# and every scan output is driven by a tie cell, so about 5,600 SI pins and the scan
-# outputs would show as unconstrained. Excluding them by name would also pass a flop
-# that the stitch left out, so the endpoint check waits for the chains instead.
+# The gate runs on the stitched database with its spare cells. Before the stitch every
+# scan input is open and every scan output is driven by a tie cell, so about 5,600 SI
+# pins and the scan outputs would show as unconstrained. Excluding them by name would
+# also pass a flop that the stitch left out, so the endpoint check waits for the chains
+# instead.
 if {![info exists gate_database]} {
-  set gate_database $build_dir/6_scan_stitch.odb
+  set gate_database $build_dir/6_spares.odb
 }
 
 # Bad cases of the gate's test give their own constraints, report and edits
@@ -81,11 +82,43 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $setup_report]
 set setup_lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*$}]
 close $channel
+
+# Spare flops are unclocked by design: their clock pins sit on their island's tie net.
+# Any other pin under a warning fails it.
+proc spare_tie_pin {inst_name pin_name} {
+  if {![string match spare_* $inst_name]} {
+    return 0
+  }
+  set inst [[block] findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set warnings {}
+set spare_pins 0
 foreach line $setup_lines {
   if {[regexp {^\S} $line]} {
-    lappend failures "$gate_sdc: $line"
+    set warning $line
+    dict set warnings $warning {}
+  } elseif {[regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name] && [spare_tie_pin $inst_name $pin_name]} {
+    incr spare_pins
+  } else {
+    dict lappend warnings $warning [string trim $line]
   }
 }
+dict for {warning others} $warnings {
+  if {$others ne {} || ![string match "*unclocked register/latch pins*" $warning]} {
+    lappend failures "$gate_sdc: $warning [llength $others] not on a spare's tie net, such as [lindex $others 0]"
+  }
+}
+puts "gate_$mode: $spare_pins spare clock pins tied low"
 
 # MACROS
 set core [[block] getCoreArea]

@@ -23,8 +23,9 @@ class Check(NamedTuple):
 # Checks after a placement pass these to make as old files. Every make call would
 # otherwise rerun the input stamps of all the stages below them, and two calls at
 # once can rewrite a stamp that the other is reading, which rebuilds the stage.
-LANE_PLACED = ("build/lane/1_synth.v", "build/lane/6_scan_stitch.odb", "build/lane/7_place.odb")
-TOP_PLACED = ("build/convolver/1_synth.v", "build/convolver/6_scan_stitch.odb", "build/convolver/7_place.odb")
+LANE_PLACED = ("build/lane/1_synth.v", "build/lane/6_scan_stitch.odb", "build/lane/6_spares.odb", "build/lane/7_place.odb")
+TOP_PLACED = ("build/convolver/1_synth.v", "build/convolver/6_scan_stitch.odb", "build/convolver/6_spares.odb",
+              "build/convolver/7_place.odb")
 BOTH_PLACED = ("place-lane", "place-convolver")
 
 # CHECKS
@@ -48,6 +49,7 @@ CHECKS = [
           "scan SCAN_LANE_NETLIST=build/lane/7_place.v", 2, BOTH_PLACED),
     Check("unit equality check fails on wrong copies", "test-formal-units-bad", 2),
     Check("lane placed netlist equal to the RTL", "equivalence-place", 2, ("place-lane",)),
+    Check("crossing-hold names fail when one matches no pin", "test-crossing-holds-bad", 1, ("place-lane",)),
     Check("floorplan and scan targets", "check-floorplan", 1, BOTH_PLACED),
     Check("placement gate fails on bad constraints, macros and supplies", "test-gate-checks", 1, BOTH_PLACED),
     Check("partition clock pins over every testbench run", "pin-check", 5),

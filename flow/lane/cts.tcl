@@ -6,6 +6,7 @@ read_db $build_dir/7_place.odb
 read_constraints
 set_layers
 set_clock_wires
+check_crossing_pins $crossing_holds
 
 # GATES
 # The RTL's clock gates are RVT cells. The tree is built of LVT cells, and its

@@ -87,6 +87,26 @@ set place_signoff_aim 1
 set place_density 0.65
 set place_setup_margin 0
 
+# SPARES
+# One island holds the cells of the reference fix and four buffers for hold
+set spare_mix {
+  DFFASRHQNx1_ASAP7_75t_R 1
+  DFFHQNx1_ASAP7_75t_R 3
+  ICGx4_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 4
+  TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_reach 16.0                ;# um from any register to a full island
+set spare_allowance 1.0              ;# um of the reach kept for legalization
+set spare_row_widths {1.45 2.0 4.0} ;# um: the narrowest fits the narrowest channel between SRAMs, the widest the rows beside the partitions
+
 # CLOCK TREE
 # BUFx12f cells in LVT, with the clock wires estimated on M5
 set cts_buffers {BUFx12f_ASAP7_75t_L}
