@@ -173,10 +173,10 @@ picture = mkdir -p build/picture && klayout -zz -rd def=build/$(1)/11_route.def 
 
 doc/images/convolver.png: build/convolver/11_route.def flow/picture.py
 	$(call picture,convolver,-rd blocks=$(call query,convolver,partition) -rd memories=$(call query,convolver,kit_sram) \
-	  -rd gate_pin=GCLK -rd clock_rule=clock_trunk -rd clock_pins=$(call query,convolver,floor_pin_centre_west))
+	  -rd gate_pin=GCLK -rd clock_rule=clock_trunk -rd clock_pins=$(call query,convolver,floor_pin_centre_west) -rd spares=spare_)
 
 doc/images/lane.png: build/lane/11_route.def flow/picture.py
-	$(call picture,lane,-rd width=700 -rd gate_pin=GCLK -rd clock_rule=CTS_NDR_0 -rd clock_pins="$(call query,lane,clock_ports)")
+	$(call picture,lane,-rd width=700 -rd gate_pin=GCLK -rd clock_rule=CTS_NDR_0 -rd clock_pins="$(call query,lane,clock_ports)" -rd spares=spare_)
 
 # CLOCK REPORTS
 # The trunk report gives the clock arrival at the partition pins, the SRAM clock pins

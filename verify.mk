@@ -388,6 +388,45 @@ test-slvt-bad:
 	  cat build/slvt_bad.log; echo "the SLVT check passed netlists over the limit"; exit 1; fi
 	@grep "^FAIL lane: SLVT 66.7%" build/slvt_bad.log && grep "^FAIL chip: SLVT 57.1%" build/slvt_bad.log
 
+# SPARE CELLS
+# The routed level's spare islands against the island mix, their ties and the reach
+# of the level's settings. The report goes to build/LEVEL/spares.rpt.
+.PHONY: spares-lane spares-convolver test-spares-bad
+SPARES_BAD := tests/cases/spares_bad
+
+# $(1) DEF, $(2) level, $(3) report, $(4) LEF files in place of the level's
+spare_report = python3 flow/spare_report.py --def $(1) --lefs "$(or $(4),$(call query,$(2),lefs))" \
+  --mix "$(call query,$(2),spare_mix)" --tie-cell $(call query,$(2),spare_tie_cell) \
+  --reach $(call query,$(2),spare_reach) --physical "$(call query,$(2),physical_cells)" --report $(3)
+
+spares-lane: build/lane/11_route.def
+	$(call spare_report,$<,lane,build/lane/spares.rpt)
+
+spares-convolver: build/convolver/11_route.def
+	$(call spare_report,$<,convolver,build/convolver/spares.rpt)
+
+# The small good layout must pass with the lane's settings. Each bad case must fail
+# on exactly one check, with the message of expected.txt. A case that names a LEF
+# is the good layout read with that LEF added.
+test-spares-bad:
+	@rm -rf build/spares_bad
+	@mkdir -p build/spares_bad
+	@$(call spare_report,$(SPARES_BAD)/good.def,lane,build/spares_bad/good.rpt) > build/spares_bad/good.log || \
+	  { cat build/spares_bad/good.log; echo "the spare report failed the good layout"; exit 1; }
+	@tail -1 build/spares_bad/good.log
+	@[ -s $(SPARES_BAD)/expected.txt ] || { echo "no bad cases in $(SPARES_BAD)/expected.txt"; exit 1; }
+	@while read -r case message; do \
+	  [ -n "$$message" ] || { echo "unparsed line for $$case in $(SPARES_BAD)/expected.txt"; exit 1; }; \
+	  log=build/spares_bad/$$case.log; def=$(SPARES_BAD)/$$case; lefs="$(call query,lane,lefs)"; \
+	  if [ "$${case##*.}" = lef ]; then def=$(SPARES_BAD)/good.def; lefs="$$lefs $(SPARES_BAD)/$$case"; fi; \
+	  if $(call spare_report,$$def,lane,build/spares_bad/$$case.rpt,$$lefs) > $$log; then \
+	    echo "the spare report passed $$case"; exit 1; fi; \
+	  [ "$$(grep -c '^FAIL ' $$log)" = 1 ] && grep -qF "$$message" $$log || \
+	    { cat $$log; echo "the spare report missed in $$case: $$message"; exit 1; }; \
+	  grep '^FAIL ' $$log; \
+	done < $(SPARES_BAD)/expected.txt
+	@echo "the spare report passes the good layout and fails each of the $$(wc -l < $(SPARES_BAD)/expected.txt) bad cases on its own fault"
+
 # FLAT TIMING
 # The routed top with the release's final lane in all eight partitions, the top's
 # SPEF and the lane's on each partition, timed with the top's constraints in each
@@ -523,7 +562,8 @@ SIGNOFF_LEVELS := lane convolver
 SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad \
   xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x slvt \
   clock-reports lane-gate-report flat-timing handoff-check test-handoff-check-bad \
-  lane-pins test-lane-pins-bad formal-units formal-fifo
+  lane-pins test-lane-pins-bad formal-units formal-fifo spares-lane spares-convolver test-spares-bad \
+  test-crossing-holds-bad
 SIGNOFF_LOGS := build/make-signoff$(RELEASE_SUFFIX)
 SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs
 

@@ -11,6 +11,7 @@ memory_master = globals().get("memories", "")
 clock_rule = globals().get("clock_rule", "")
 gate_pin = globals().get("gate_pin", "")
 clock_pins = globals().get("clock_pins", "").split()
+spare_prefix = globals().get("spares", "")
 image_width = int(globals().get("width", "1400"))
 hidden_layers = {"M8", "M9"}  # supplies only
 
@@ -145,6 +146,11 @@ def outline(name):
 blocks = sorted(name for name, value in components.items() if value[0] == block_master) if block_master else []
 memories = sorted(name for name, value in components.items() if value[0] == memory_master) if memory_master else []
 gates = sorted(set(gate_names))
+islands = {}
+for name in components:
+    match = re.match(rf"{re.escape(spare_prefix)}(\d+)_", name) if spare_prefix else None
+    if match:
+        islands.setdefault(int(match.group(1)), []).append(name)
 if block_master and not blocks:
     fail(f"no instance of {block_master}")
 if memory_master and not memories:
@@ -154,7 +160,8 @@ if gate_pin and not gates:
 if not clock_nets:
     fail(f"no net with {'the rule ' + clock_rule if clock_rule else 'USE CLOCK'}")
 print(f"picture: {len(blocks)} partitions, {len(memories)} SRAMs, {len(gates)} clock gates, "
-      f"{len(clock_nets)} highlighted clock nets, {len(wires)} other wires")
+      f"{len(clock_nets)} highlighted clock nets, {len(wires)} other wires"
+      + (f", {len(islands)} spare islands" if spare_prefix else ""))
 
 # LAYOUT
 # Every kind goes on a layer of its own, in um, and the layers are drawn in this
@@ -170,6 +177,9 @@ styles = {
     "label": dict(frame_color=0x1f3f7a, fill_color=0x1f3f7a, dither_pattern=0),
     "clock": dict(frame_color=0xd7191c, fill_color=0xd7191c, dither_pattern=0),
     "clock label": dict(frame_color=0xd7191c, fill_color=0xd7191c, dither_pattern=0),
+    "spare": dict(frame_color=0x7b1fa2, fill_color=0x7b1fa2, dither_pattern=0),
+    "spare outline": dict(frame_color=0x7b1fa2, dither_pattern=1, width=2),
+    "spare label": dict(frame_color=0x7b1fa2, fill_color=0x7b1fa2, dither_pattern=0),
     "gate": dict(frame_color=0x000000, fill_color=0xf5a300, dither_pattern=0, width=2),
 }
 layout = pya.Layout()
@@ -222,6 +232,19 @@ marker = 9 * pixel
 for name in gates:
     centre = outline(name).center()
     shapes("gate").insert(pya.DBox(centre.x - marker, centre.y - marker, centre.x + marker, centre.y + marker))
+
+# Spare cells are filled, and each island is framed a few pixels wide of its cells
+# and numbered above its frame.
+for index, names in sorted(islands.items()):
+    island = pya.DBox()
+    for name in names:
+        box = outline(name)
+        shapes("spare").insert(box)
+        island += box
+    island = island.enlarged(3 * pixel, 3 * pixel)
+    shapes("spare outline").insert(island)
+    height = 12 * pixel
+    label("spare label", str(index), pya.DPoint(island.left, island.top + height), height, "left")
 
 # Each clock pin is named beside its pin, inside the die.
 for pin in clock_pins:

@@ -7,10 +7,12 @@ the same run. Registers and clock gates go to a unit by their names. Every other
 logic cell goes to the units of the registers that its output reaches through
 logic (its fan-out cone), in equal shares where it reaches several; cells that
 reach only output ports go to the port unit. Clock tree cells are those on the
-nets from the clock pins to the registers' clock pins.
+nets from the clock pins to the registers' clock pins. Spare cells and their tie
+cells (instances named spare_*) are a unit and a class of their own.
 
-Prints the table by unit and by class (register, clock tree, logic), in mW, as
-reStructuredText. Fails if an instance of the table is missing from the netlist or
+Prints the table by unit and by class (register, clock tree, logic, hold buffers,
+spares), in mW, as reStructuredText, and the spares' share of the total and of the
+leakage. Fails if an instance of the table is missing from the netlist or
 the other way round, if a line of either file is not understood, or if the units
 do not add up to the total.
 
@@ -28,6 +30,8 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 CLOCK_PINS = {"CLK"}
 NO_POWER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
+SPARE = re.compile(r"^spare_")
+CLASSES = ("registers", "clock tree", "logic", "hold buffers", "spares")
 STAGED_WORDS_PER_CLUSTER = 6
 
 
@@ -127,6 +131,8 @@ def analyse(instances_path, netlist_path):
         raise SystemExit(f"power_breakdown: {len(missing)} instances of the table not in the netlist "
                          f"({missing[:3]}), {len(extra)} of the netlist not in the table ({extra[:3]})")
 
+    spares = {name for name in instances if SPARE.match(name)}
+
     drivers = {}
     loads = collections.defaultdict(list)
     for name, (cell, conns) in instances.items():
@@ -152,6 +158,8 @@ def analyse(instances_path, netlist_path):
         seen_nets.add(net)
         for name, pin in loads.get(net, []):
             cell = instances[name][0]
+            if name in spares:
+                continue
             if REGISTER.match(cell) and not cell.startswith("ICG"):
                 continue
             if cell.startswith("ICG") and pin != "CLK":
@@ -165,7 +173,7 @@ def analyse(instances_path, netlist_path):
 
     registers = {}
     for name, (cell, _) in instances.items():
-        if REGISTER.match(cell) and not cell.startswith("ICG"):
+        if REGISTER.match(cell) and not cell.startswith("ICG") and name not in spares:
             unit = unit_of_register(name)
             if unit is None:
                 raise SystemExit(f"power_breakdown: register {name} ({cell}) belongs to no unit")
@@ -210,7 +218,7 @@ def analyse(instances_path, netlist_path):
             dcell, dconns = instances[d]
             stack.extend(n for p, n in dconns.items() if p not in OUTPUT_PINS and n)
     for name, (cell, conns) in instances.items():
-        if name in registers or name in clock_cells or NO_POWER.match(cell):
+        if name in registers or name in clock_cells or name in spares or NO_POWER.match(cell):
             continue
         if cell.startswith("ICG"):
             reach[name] = {unit_of_register(name) or "clock tree"}
@@ -228,7 +236,10 @@ def analyse(instances_path, netlist_path):
             total[i] += values[i]
         if name not in instances:
             continue
-        if name in clock_cells:
+        if name in spares:
+            share = {"spare cells": 1.0}
+            kind = "spares"
+        elif name in clock_cells:
             share = {"clock tree": 1.0}
             kind = "clock tree"
             served = sinks_below(name)
@@ -283,11 +294,18 @@ def print_tables(units, classes, tree_by_unit, total, label):
     print("   :header-rows: 1")
     print()
     print("   * - class\n     - cells\n     - internal\n     - switching\n     - leakage\n     - total")
-    for k in ("registers", "clock tree", "logic", "hold buffers"):
+    for k in CLASSES:
         c = classes.get(k, [0, 0, 0, 0, 0])
         print(f"   * - {k}\n     - {c[0]}\n     - {mw(c[1])}\n     - {mw(c[2])}\n     - {c[3]*1e3:.4f}\n     - {mw(c[4])}")
     print(f"   * - total\n     - {sum(c[0] for c in classes.values())}\n     - {mw(total[0])}\n     - {mw(total[1])}\n     - {total[2]*1e3:.4f}\n     - {mw(total[3])}")
+    print()
+    print(spare_share(classes, total, label))
 
+
+def spare_share(classes, total, label):
+    cells, _, _, leakage, power = classes.get("spares", [0, 0.0, 0.0, 0.0, 0.0])
+    return (f"Spares{label}: {cells} cells, {power * 1e6:.3f} uW or {100 * power / total[3]:.3f}% of the total, "
+            f"{leakage * 1e6:.3f} uW or {100 * leakage / total[2]:.3f}% of the leakage")
 
 
 def print_comparison(before, after, before_label, after_label):
@@ -318,14 +336,18 @@ def print_comparison(before, after, before_label, after_label):
     print("   :header-rows: 1")
     print()
     print(f"   * - class\n     - cells, {before_label}\n     - cells, {after_label}\n     - {before_label}\n     - {after_label}\n     - change")
-    for k in ("registers", "clock tree", "logic", "hold buffers"):
+    for k in CLASSES:
         b = b_classes.get(k, [0, 0, 0, 0, 0])
         a = a_classes.get(k, [0, 0, 0, 0, 0])
-        change = f"{100 * (a[4] - b[4]) / b[4]:+.0f}%" if b[4] else "new"
+        change = f"{100 * (a[4] - b[4]) / b[4]:+.0f}%" if b[4] else "new" if a[4] else ""
         print(f"   * - {k}\n     - {b[0]}\n     - {a[0]}\n     - {mw(b[4])}\n     - {mw(a[4])}\n     - {change}")
     for i, k in ((0, "internal"), (1, "switching"), (2, "leakage")):
         b, a = b_total[i], a_total[i]
         print(f"   * - {k}\n     - \n     - \n     - {b*1e3:.4f}\n     - {a*1e3:.4f}\n     - {100 * (a - b) / b:+.0f}%")
+    print()
+    print(spare_share(b_classes, b_total, f" ({before_label})"))
+    print()
+    print(spare_share(a_classes, a_total, f" ({after_label})"))
 
 
 def main():

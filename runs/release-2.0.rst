@@ -1,8 +1,8 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit e208c03. We cloned it into ``/work/release-2.0``, linked
-``build`` to an empty folder, and ran::
+Release 2.0 is commit e208c03. We made a fresh clone of it in the project
+folder, linked ``build`` to an empty folder, and ran::
 
     make signoff SIGNOFF_FLAGS=--release
 

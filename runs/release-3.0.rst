@@ -2,8 +2,8 @@ Release 3.0
 ===========
 
 Release 3.0 is commit 5dac717: the speed grade of release 2.0, with every
-functional clock 10% faster (``runs/speed-3.0.rst``). We cloned it into
-``/work/release-3.0``, linked ``build`` to an empty folder, and ran::
+functional clock 10% faster (``runs/speed-3.0.rst``). We made a fresh clone of
+it in the project folder, linked ``build`` to an empty folder, and ran::
 
     make signoff SIGNOFF_FLAGS=--release
 

@@ -2,8 +2,8 @@ include = "signoff/convolver.limits.toml"
 design = "designs/convolver-3.1.json"
 patience = 3
 
-# Release 3.0: the top laid out again at the speed grade against the 3.0 lane's
-# views, with that lane in every partition.
+# Release 3.1: release 3.0's top with spare islands, laid out again at the speed
+# grade against the 3.1 lane's views, with that lane in every partition.
 [files]
 synth = "build/convolver/1_synth.v"
 def = "build/convolver/11_route.def"

@@ -1,8 +1,8 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane-3.1.json"
 
-# Release 3.0: the 2.0 lane synthesized and laid out again at the speed grade,
-# every clock 10% faster on the same nine-cycle schedule.
+# Release 3.1: release 3.0's lane with spare islands, synthesized and laid out
+# again at the speed grade.
 [files]
 synth = "build/lane/1_synth.v"
 def = "build/lane/11_route.def"

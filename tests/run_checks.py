@@ -64,6 +64,7 @@ CHECKS = [
     Check("SLVT check fails on netlists over the share", "test-slvt-bad", 1),
     Check("check runner fails on broken checks and lists", "test-run-checks-bad", 1),
     Check("slack table fails on a missing or broken timing table", "test-slack-classes-bad", 1),
+    Check("spare report fails on bad spare islands", "test-spares-bad", 1),
 ]
 
 # Layout and synthesis threads of a check, the flow's default where the machine has them
