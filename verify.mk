@@ -394,10 +394,13 @@ test-slvt-bad:
 .PHONY: spares-lane spares-convolver test-spares-bad
 SPARES_BAD := tests/cases/spares_bad
 
-# $(1) DEF, $(2) level, $(3) report, $(4) LEF files in place of the level's
+# $(1) DEF, $(2) level, $(3) report, $(4) LEF files in place of the level's, $(5) mix and
+# $(6) reach in place of the level's
 spare_report = python3 flow/spare_report.py --def $(1) --lefs "$(or $(4),$(call query,$(2),lefs))" \
-  --mix "$(call query,$(2),spare_mix)" --tie-cell $(call query,$(2),spare_tie_cell) \
-  --reach $(call query,$(2),spare_reach) --physical "$(call query,$(2),physical_cells)" --report $(3)
+  --mix "$(or $(5),$(call query,$(2),spare_mix))" --tie-cell $(call query,$(2),spare_tie_cell) \
+  --reach $(or $(6),$(call query,$(2),spare_reach)) --physical "$(call query,$(2),physical_cells)" --report $(3)
+SPARES_BAD_MIX = $(shell cat $(SPARES_BAD)/mix.txt)
+SPARES_BAD_REACH = 16.0
 
 spares-lane: build/lane/11_route.def
 	$(call spare_report,$<,lane,build/lane/spares.rpt)
@@ -405,13 +408,14 @@ spares-lane: build/lane/11_route.def
 spares-convolver: build/convolver/11_route.def
 	$(call spare_report,$<,convolver,build/convolver/spares.rpt)
 
-# The small good layout must pass with the lane's settings. Each bad case must fail
+# The small good layout must pass with the island mix of the cases' own and a reach of
+# 16 um, so that the cases stand apart from the levels' settings. Each bad case must fail
 # on exactly one check, with the message of expected.txt. A case that names a LEF
 # is the good layout read with that LEF added.
 test-spares-bad:
 	@rm -rf build/spares_bad
 	@mkdir -p build/spares_bad
-	@$(call spare_report,$(SPARES_BAD)/good.def,lane,build/spares_bad/good.rpt) > build/spares_bad/good.log || \
+	@$(call spare_report,$(SPARES_BAD)/good.def,lane,build/spares_bad/good.rpt,,$(SPARES_BAD_MIX),$(SPARES_BAD_REACH)) > build/spares_bad/good.log || \
 	  { cat build/spares_bad/good.log; echo "the spare report failed the good layout"; exit 1; }
 	@tail -1 build/spares_bad/good.log
 	@[ -s $(SPARES_BAD)/expected.txt ] || { echo "no bad cases in $(SPARES_BAD)/expected.txt"; exit 1; }
@@ -419,7 +423,7 @@ test-spares-bad:
 	  [ -n "$$message" ] || { echo "unparsed line for $$case in $(SPARES_BAD)/expected.txt"; exit 1; }; \
 	  log=build/spares_bad/$$case.log; def=$(SPARES_BAD)/$$case; lefs="$(call query,lane,lefs)"; \
 	  if [ "$${case##*.}" = lef ]; then def=$(SPARES_BAD)/good.def; lefs="$$lefs $(SPARES_BAD)/$$case"; fi; \
-	  if $(call spare_report,$$def,lane,build/spares_bad/$$case.rpt,$$lefs) > $$log; then \
+	  if $(call spare_report,$$def,lane,build/spares_bad/$$case.rpt,$$lefs,$(SPARES_BAD_MIX),$(SPARES_BAD_REACH)) > $$log; then \
 	    echo "the spare report passed $$case"; exit 1; fi; \
 	  [ "$$(grep -c '^FAIL ' $$log)" = 1 ] && grep -qF "$$message" $$log || \
 	    { cat $$log; echo "the spare report missed in $$case: $$message"; exit 1; }; \

@@ -148,7 +148,8 @@
       "+test=enables",
       "+test=strobe",
       "+test=fifos",
-      "+test=full"
+      "+test=full",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -68,7 +68,8 @@
       "+test=enables",
       "+test=strobe",
       "+test=fifos",
-      "+test=full"
+      "+test=full",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -326,9 +326,9 @@ def check_island(level, index, members, mix, tie_cell):
     else:
         outputs = level.signal_pins(tie, "OUTPUT")
         nets = {level.net_of.get((tie, pin)) for pin in outputs}
-        if nets != {f"spare_{index}_tie"}:
+        if nets != {f"spare_{index}_low"}:
             found = ", ".join(sorted(plain(net) for net in nets if net)) or "no net"
-            faults.append(f"spare_{index}_tie drives {found}, not net spare_{index}_tie")
+            faults.append(f"spare_{index}_tie drives {found}, not net spare_{index}_low")
     cells = {int(key): name for key, name in members.items() if key != "tie"}
     wanted = sum(mix.values())
     found = {}

@@ -313,7 +313,7 @@ set index 0
 foreach island $islands {
   lassign $island x_low y_low x_high y_high shape
   set offsets [lindex $shape 2]
-  set tie_net [odb::dbNet_create [block] spare_${index}_tie]
+  set tie_net [odb::dbNet_create [block] spare_${index}_low]
   set number 0
   foreach master $masters offset $offsets {
     if {$master eq $tie_master} {

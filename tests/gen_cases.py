@@ -972,7 +972,79 @@ def full():
     return case
 
 
-RUNS = [workload, disabled, resets, delays, segments, enables, strobe, fifos, full]
+def restart():
+    case = Case('restart', 10)
+    case.power_up()
+    case.filler = case.delays_filler
+    case.start_lanes([0, 1, 2, 3], [40, 60, 80, 100])
+    case.auto = {0, 1, 2, 3}
+    case.lengths = (40, 80)
+    case.threshold = 150
+    case.traffic(60, slots=2)
+
+    def disable_after_takeover(after):
+        # The idle bus empties a period, so that the core starts again with
+        # eight beats in hand and takes the instants around the disable nine
+        # cycles apart.
+        case.flush(slots=2)
+        case.idle(20)
+        case.traffic(6, slots=0)
+        case.until(case.lane_end[0] + after, slots=0)
+        case.burst(enable_packet(0b1110))
+        case.traffic(4, slots=0)
+
+    def enable_again():
+        case.flush(slots=2)
+        case.burst(enable_packet(0b1111))
+        case.traffic(60, slots=2)
+
+    # Lane 0 off one instant after a takeover. The top reads traj_ready until
+    # the gate closes, so the segment that took over is still freed and not
+    # sent again after the enable. Another segment joins the queue while the
+    # lane is off.
+    disable_after_takeover(1)
+    case.send(case.segment(0, 30))
+    case.traffic(REENABLE_GAP, slots=2)
+    enable_again()
+
+    # Lane 0 off just after its output FIFO has filled with the lane clock
+    # stopped. The gate stays open until the lane has written its output of
+    # the instant before the disable, which meets the full FIFO and sets the
+    # overflow bit. Instants come back to back, so that the last two takes are
+    # nine cycles apart.
+    case.flush(slots=2)
+    case.idle(60)
+    case.group(2, 4)
+    case.idle(60)
+    case.delivered([0])
+    case.event(LANE_CLOCK_STOP, 0)
+    case.idle(4)
+    case.group(OUTPUT_DEPTH + 1, 0)
+    case.burst(enable_packet(0b1110))
+    case.traffic(10, slots=0)
+    case.lane_overflow |= 1
+    case.event(LANE_CLOCK_START, 0)
+    case.traffic(REENABLE_GAP, slots=2)
+    enable_again()
+
+    # Lane 0 off while its next segment is on its way to the lane, at the
+    # takeover that would have used it, and with it staged. Each time the
+    # segment is sent again whole after the enable.
+    for after in (2, 0, 8):
+        disable_after_takeover(after)
+        case.traffic(REENABLE_GAP, slots=2)
+        enable_again()
+
+    # lane 0 off between the two sample beats of an instant
+    case.flush(slots=2)
+    first, second = sample_beats(case.samples())
+    case.burst([first] + enable_packet(0b1110) + [second])
+    case.traffic(REENABLE_GAP + 4, slots=2)
+    enable_again()
+    return case
+
+
+RUNS = [workload, disabled, resets, delays, segments, enables, strobe, fifos, full, restart]
 
 
 def main():

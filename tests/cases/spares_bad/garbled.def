@@ -94,14 +94,14 @@ NETS 14 ;
     - scan_in ( PIN scan_in ) ( data_q\[0\] SI ) + USE SIGNAL ;
     - data_0 ( data_q\[0\] QN ) ( data_q\[1\] D ) + USE SIGNAL ;
     - dout ( data_q\[1\] QN ) ( PIN dout ) + USE SIGNAL ;
-    - spare_0_tie ( spare_0_tie L ) ( spare_0_0 CLK ) ( spare_0_0 D ) ( spare_0_0 RESETN ) ( spare_0_0 SETN )
+    - spare_0_low ( spare_0_tie L ) ( spare_0_0 CLK ) ( spare_0_0 D ) ( spare_0_0 RESETN ) ( spare_0_0 SETN )
       ( spare_0_1 CLK ) ( spare_0_1 D ) ( spare_0_2 CLK ) ( spare_0_2 D ) ( spare_0_3 CLK ) ( spare_0_3 D )
       ( spare_0_4 CLK ) ( spare_0_4 ENA ) ( spare_0_4 SE ) ( spare_0_5 A ) ( spare_0_5 B ) ( spare_0_6 A ) ( spare_0_6 B )
       ( spare_0_7 A ) ( spare_0_7 B ) ( spare_0_8 A ) ( spare_0_8 B ) ( spare_0_9 A1 ) ( spare_0_9 A2 ) ( spare_0_9 B )
       ( spare_0_10 A1 ) ( spare_0_10 A2 ) ( spare_0_10 B ) ( spare_0_11 A ) ( spare_0_11 B ) ( spare_0_12 A )
       ( spare_0_13 A ) ( spare_0_14 A ) ( spare_0_15 A ) ( spare_0_16 A ) ( spare_0_17 A ) + USE SIGNAL ;
     - spare_0_0_qn ( spare_0_0 QN ) + USE SIGNAL ;
-    - spare_1_tie ( spare_1_tie L ) ( spare_1_0 CLK ) ( spare_1_0 D ) ( spare_1_0 RESETN ) ( spare_1_0 SETN )
+    - spare_1_low ( spare_1_tie L ) ( spare_1_0 CLK ) ( spare_1_0 D ) ( spare_1_0 RESETN ) ( spare_1_0 SETN )
       ( spare_1_1 CLK ) ( spare_1_1 D ) ( spare_1_2 CLK ) ( spare_1_2 D ) ( spare_1_3 CLK ) ( spare_1_3 D )
       ( spare_1_4 CLK ) ( spare_1_4 ENA ) ( spare_1_4 SE ) ( spare_1_5 A ) ( spare_1_5 B ) ( spare_1_6 A ) ( spare_1_6 B )
       ( spare_1_7 A ) ( spare_1_7 B ) ( spare_1_8 A ) ( spare_1_8 B ) ( spare_1_9 A1 ) ( spare_1_9 A2 ) ( spare_1_9 B )
