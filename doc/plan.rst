@@ -372,7 +372,7 @@ number of synchronizer bits in one block. ``f_clock`` is the receiving clock,
 the time that the routed layout leaves the first stage at SS before the next
 stage's setup, and ``tau`` and ``T_w`` are the settling constant and the
 metastability window of the first stage's cell at SS, from the kit's SPICE
-models. A bit under its share gets a third stage in the RTL.
+models. A bit whose rate exceeds its share gets a third stage in the RTL.
 
 Output FIFO resets
 ------------------
@@ -947,7 +947,7 @@ The reference is release 1.1's reset-order fix (``runs/eco-1.1.rst``), the one
 functional fix this block has needed. It added one DFFASRHQNx1, three
 DFFHQNx1, two NAND2, one OAI21, one INV, one AND2, one TIEHI and nine BUFx2 for
 hold. An island holds that fix's logic, with NOR2, AOI21 and XOR2 added for the
-dual and parity forms and the AND2 built as NAND2 and INV:
+dual and parity forms:
 
 .. list-table::
    :header-rows: 1
@@ -960,9 +960,11 @@ dual and parity forms and the AND2 built as NAND2 and INV:
      - 1
      - a register cleared or set at once, a reset synchronizer stage
    * - ``DFFHQNx1_ASAP7_75t_R``
-     - 3
-     - plain registers, the flop that synthesis maps to, a third
-       synchronizer stage
+     - 2
+     - plain registers, the flop that synthesis maps to, a synchronizer stage
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register that a fix can stitch into a scan chain
    * - ``ICGx4_ASAP7_75t_L``
      - 1
      - a clock gate, the cell of the lane's gated registers
@@ -980,51 +982,61 @@ dual and parity forms and the AND2 built as NAND2 and INV:
      - hold delay and repeaters
    * - ``TIEHIx1``
      - 1
-     - a constant 1
+     - a constant 1, for an unused set or reset pin
    * - ``TIELOx1``
      - 1
      - the island's tie net, not a spare
 
-Every combinational spare is RVT, the flavour with the least leakage. A fix
-cannot change a cell's threshold voltage, since that is a base layer. The
-reference fix's nine hold buffers take the four of its own island and those of
-the next two. Hold buffers gain from distance, and spare inverter pairs serve
-as delay too.
+The reference fix maps onto one island as follows: its three registers on the
+two DFFHQNx1 and the SDFHx1 (SE on the tie net acts as a plain flop), the AND2
+as a NAND2 and an INV, and the third NAND2 as the OAI21 with one OR input left
+on the tie net. Its nine hold buffers take the four of its own island and
+those of the next two. Hold buffers gain from distance, and spare inverter
+pairs serve as delay too. Every combinational spare is RVT, the flavour of the
+flow's three with the least leakage. A fix cannot change a cell's threshold
+voltage, since that is a base layer.
 
 Reach and spread
 ~~~~~~~~~~~~~~~~
 
 A fix that puts a spare at distance D from a path adds about 2D of wire: the
-path's driver reaches out to the spare and the spare drives back. At SS a BUFx2
-adds 3.3 ps and a NAND2x1 6.5 ps per fF, and the signal wire of the kit's
-estimate carries 0.173 fF and 32 ohm per um, so the added wire costs about
-1.7 ps per um of D plus 0.0056 D\ :sup:`2` ps. The reach is the distance whose
-wire fits in the setup margin that release 3.0 left:
+path's driver reaches out to the spare and the spare drives back. At SS a
+NAND2x1 or any x1 gate adds 6.5 ps per fF, and the signal wire of the kit's
+estimate carries 0.173 fF and 32 ohm per um, so with an x1 gate at each end the
+added wire costs about 2.25 ps per um of D, plus 0.0056 D\ :sup:`2` ps, plus
+about 4 ps for the spare's input pin. The spare's own delay belongs to the
+fix's logic, which the new RTL sets, and is not counted. The reach is the
+distance whose wire fits in the setup margin that release 3.0 left:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 22 30 18 30
 
    * - level
-     - 3.0 worst setup
+     - 3.0 worst setup, sign-off
      - reach D
      - added wire at D
    * - lane
-     - +38.4 ps
-     - 16 um
-     - 28.6 ps
+     - +38.4 ps (a port path)
+     - 14 um
+     - 36.6 ps
    * - top
      - +51.7 ps (flat +58.0)
-     - 24 um
-     - 43.9 ps
+     - 20 um
+     - 51.2 ps
+
+The lane's register paths have more room at sign-off (+83.9 ps in release
+3.0), but the lane's timing view carries the layout tool's extra pessimism,
+and its minimum period left only 18.0 ps under 822 ps. A fix on one of the
+lane's few register paths near that minimum can use only about 5 um of wire,
+or must come with a new view that the top accepts.
 
 Every register of a level lies within D of a full island, by Manhattan
 distance to the island's centre. The spare stage runs after the scan stitch
 and before detailed placement, and finds everything by query:
 
 - A grid over the core sizes cells so that half a cell's width plus half its
-  height stays within D less 1 um for legalization: 4 by 7 cells in the lane,
-  12 by 14 at the top.
+  height stays within D less 1 um for legalization.
 - Each grid cell with registers gets an island near the centroid of its
   registers, at the spot of lowest placed density within a few microns. A
   micron of distance weighs as much as half a square micron of placed cells.
@@ -1039,32 +1051,31 @@ and before detailed placement, and finds everything by query:
   move out, get an island of their own near their centroid. The stage stops
   if no island fits within reach of a register.
 
-On the 3.0 placement the stage makes 31 islands in the lane (589 spares and
-31 tie cells, 86 um2, 2.2% of the lane's cell area, utilization from 61.3% to
-about 62.7%) and 66 at the top (1,254 spares and 66 tie cells, 184 um2). The
-top's own cells stood at 25,919 in release 3.0, so with 1,320 more they stay
-under the ceiling of 28,000. The Liberty leakage of an island at TT is about
-3.5 nW, most of it in the LVT clock gate, so the spares add about 0.1 uW to a
-lane and 0.2 uW to the top. The figures of the 3.1 layout are in
-``runs/spares-3.1.rst``.
+The counts, areas, utilization and leakage of the 3.1 layout are in
+``runs/spares-3.1.rst``. The specification's cell ceilings (52,000 for the
+lane, 28,000 for the top) are judged by sign-off on the synthesized netlist,
+which holds no spare. We keep the top's placed cells, spares and hold buffers
+included, under 28,000 as well.
 
 State
 ~~~~~
 
 - Every input of a spare, clock pins included, is on its island's tie net,
   driven by the island's TIELOx1, never by a rail. Outputs are left open.
-- Spares are added after the scan stitch and are not scan flops, so no chain
-  reaches them. The placement gate accepts their clock pins as unclocked only
-  where they sit on a tie net.
+- Spares are added after the scan stitch, so no chain reaches them. The
+  placement gate accepts their clock pins as unclocked only where they sit on
+  a tie net.
 - Gates, tie cells and tie nets are marked dont-touch, which keeps repair and
   buffer removal away. Spare flops and the clock gate are not, because the
   clock tree builder stops on a dont-touch flop. Their clock pins are tied, so
-  the tree does not reach them, and no step removes a cell without a load.
-- Spares are placed, legalized and routed like any cell, so DRC, antenna and
-  LVS checks see them as they see the rest. The tie nets are short and load
-  only gates.
+  the tree does not reach them, and no step of the flow removes a cell without
+  a load. The spare report counts every island's cells on the routed layout.
+- Spares are placed, legalized and routed like any cell, so the DRC and LVS
+  checks see them as they see the rest. The kit has no antenna rules. The tie
+  nets are short and load only gates.
 - Equivalence with the RTL sees cells that drive nothing and registers that
-  nothing reads, which do not change any output.
+  nothing reads, which change no output. The spares' stuck-at faults cannot be
+  tested and are counted apart in any fault run.
 
 A metal-only fix
 ~~~~~~~~~~~~~~~~
@@ -1075,33 +1086,46 @@ A fix on this base changes no cell, moves none and adds none:
    taken from the new netlist and mapped by hand onto the spare types, since
    no tool computes a functional patch.
 2. Each cone is built from the islands nearest to where its inputs and outputs
-   are. Spare inputs leave the tie net for the patch's nets, spare outputs
-   drive the patch's loads, and the logic that the patch replaces is cut off
-   at its outputs and stays in place without loads.
-3. On the routed database: incremental global routing, the wires of every net
-   whose pins changed removed, and detailed routing. Hold is mended with the
-   spare buffers of nearby islands.
+   are. The fix session clears dont-touch on the spares and tie nets it uses.
+   Spare inputs leave the tie net for the patch's nets, an unused set or reset
+   pin goes to the island's TIEHI, and spare outputs drive the patch's loads.
+   A used spare register takes its RTL register's name and the replaced
+   register a spare's name, so that equivalence, the crossing and hold-margin
+   lists and the scan exclusions still find the live cell. A spare clock gate
+   takes ``scan_en`` at its test enable, and a spare register joins the leaf
+   net of its RTL register's clock gate. The replaced logic is cut off at its
+   outputs and stays in place without loads.
+3. On the routed database, with the fillers in place: incremental global
+   routing, the wires of every net whose pins changed removed, and detailed
+   routing. No command that adds, resizes or moves a cell runs. The router
+   moves neighbouring wires, so unchanged nets are held as special nets from
+   the DEF and the changed nets' wiring is spliced back. The lane's reserved
+   M6 bands are applied again as obstructions. Hold is mended with the spare
+   buffers of nearby islands.
 4. The layers that change are the routing layers and their vias: V1 to V5 and
    M2 to M6 in the lane, V1 to V6 and M2 to M7 at the top. A connection to a
-   spare's M1 pin changes V1 above it. The front-end layers, M1, and the M8
-   and M9 power mesh stay, because every cell and the rails stay where they
-   are.
+   spare's M1 pin adds a V1 on it, whose M1 enclosure must lie inside the pin.
+   The front-end layers, M1, and the M8 and M9 power mesh stay, because every
+   cell and the rails stay where they are.
 5. Equivalence with the new RTL, sign-off, the views and the GDS are redone.
    A lane fix changes the lane's GDS, netlist, SPEF and Liberty, and the top's
-   GDS where the lane sits; LEF and pins stay.
+   GDS where the lane sits. LEF and pins stay.
 
-Such a release carries a frozen table that ties it to this base:
+Such a release carries a frozen table that ties it to this base, with goals of
+no cell added, none removed and none moved:
 
 .. code-block:: toml
 
    [frozen]
    start = "the release 3.1 routed DEF of the level"
    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-   layers = ["M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]  # the lane; M7 and V6 too at the top
+   layers = ["M1"]                       # held with the cells: the cells' own shapes and the rails
+   except = ["spare_*"]                  # spare registers that the fix clocks join the tree
    reason = "metal-only fix on the spares of release 3.1"
 
-with goals of no cell added and none moved. No fix script exists, because no
-fix does.
+We read ``layers`` as the layers that ``base_layers`` holds, from sign-off's
+description of the check. No fix script exists, because no fix does, so
+neither the table nor the procedure has been run.
 
 Scan
 ----

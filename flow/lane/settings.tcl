@@ -88,10 +88,12 @@ set place_density 0.65
 set place_setup_margin 0
 
 # SPARES
-# One island holds the cells of the reference fix and four buffers for hold
+# One island holds the cells of the reference fix and four buffers for hold. One of
+# its flops is a scan flop, which a fix can stitch into a chain.
 set spare_mix {
   DFFASRHQNx1_ASAP7_75t_R 1
-  DFFHQNx1_ASAP7_75t_R 3
+  DFFHQNx1_ASAP7_75t_R 2
+  SDFHx1_ASAP7_75t_R 1
   ICGx4_ASAP7_75t_L 1
   NAND2x1_ASAP7_75t_R 2
   NOR2x1_ASAP7_75t_R 2
@@ -103,7 +105,7 @@ set spare_mix {
   TIEHIx1_ASAP7_75t_R 1
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
-set spare_reach 16.0                ;# um from any register to a full island
+set spare_reach 14.0                ;# um from any register to a full island
 set spare_allowance 1.0              ;# um of the reach kept for legalization
 set spare_row_widths {1.45 2.0 4.0} ;# um: the narrowest fits the narrowest channel between SRAMs, the widest the rows beside the partitions
 
