@@ -131,7 +131,10 @@ Probe bus
 
 A beat is taken on every rising edge of ``in_clk`` at which ``probe_valid`` is
 high and the IN_CLK side is out of reset. There is no back-pressure. A beat that
-arrives with the ingest FIFO full is dropped and sets ``status_ingest_overflow``.
+arrives with the ingest FIFO full is dropped and sets ``status_ingest_overflow``
+three to four core cycles later. A beat dropped less than two core cycles
+before ``in_rst_n`` falls may leave the bit clear, because the reset closes the
+core side's port first.
 
 .. list-table::
    :header-rows: 1

@@ -368,11 +368,16 @@ counts in full). A bit with the rate
 
 must therefore stay below :math:`1 / (4 N \cdot 10^4` years), where N is the
 number of synchronizer bits in one block. ``f_clock`` is the receiving clock,
-``f_data`` the highest rate at which the interface lets the bit change, ``t_r``
-the time that the routed layout leaves the first stage at SS before the next
-stage's setup, and ``tau`` and ``T_w`` are the settling constant and the
-metastability window of the first stage's cell at SS, from the kit's SPICE
-models. A bit whose rate exceeds its share gets a third stage in the RTL.
+``f_data`` the highest rate at which the interface lets the bit change, and
+``tau`` and ``T_w`` are the settling constant and the metastability window of
+the first stage's cell at SS, from the kit's SPICE models. ``t_r`` is the time
+that the routed layout leaves for resolution at SS along the synchronizer's
+chain: the setup slack from each stage to the next, summed up to the flop
+whose output logic first reads. A chain of n flops thus counts n - 1 periods
+less their overheads, which is the usual estimate, since a late output of one
+stage meets the next like a data edge. A bit whose rate exceeds its share gets
+a third stage in the RTL. The ingest overflow toggle, which may change on every
+``in_clk`` edge, crosses in three flops for that reason (release 3.1).
 
 Output FIFO resets
 ------------------

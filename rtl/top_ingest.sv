@@ -137,7 +137,9 @@ module top_ingest
 
   assign ready = ready_q;
 
-  sync_2ff overflow_sync (
+  // The toggle may change on every in_clk edge, so it takes a third flop for its
+  // failure rate at the core clock.
+  sync_2ff #(.STAGES(3)) overflow_sync (
     .clk      (core_clk),
     .data_in  (overflow_toggle_q),
     .data_out (overflow_toggle_at_core)
