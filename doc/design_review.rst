@@ -12,7 +12,11 @@ P10) took the power proposal of release 2.0 with only the specification, the
 proposal and the power breakdown to read, before any of its RTL was written.
 A fifth round (rows V1 to V17) took the speed-grade section of release 3.0
 with only the specification to read, before the grade's layouts were signed
-off. Its proposals and the runs that covered them are given with each row.
+off. Its proposals and the runs that covered them are given with each row. A
+sixth round (rows W1 to W30) took the spare-cell section and the failure-rate
+limit of release 3.1 with only the specification to read, before any layout
+with spares. It was done on paper, with the kit's LEF and Liberty for cell
+facts and nothing run on the design.
 
 Every bench run named below passes in the sign-off command's bench check and in
 the project's own simulator runs, and so do the gating test, the partition pin
@@ -656,3 +660,236 @@ checks, and the last two record worked cases that pass.
      - None needed for the function. The margins of V3 to V5 remain.
      - the output FIFO's formal check and bench run ``resets``, both counted
        in cycles; to be run: sign-off crossing checks at the grade (V4)
+
+Release 3.1 spare cells
+-----------------------
+
+The plan's section Spare cells (release 3.1) and the new limit on the
+synchronizers' failure rate were worked through on paper before any layout
+with spares. Only the specification, sign-off's own description of its checks
+and the kit's LEF and Liberty were read, and nothing was run on the design.
+Rows that say "Taken" changed the section before the 3.1 layouts. Rows whose
+case needs a fix to exist stay open, because no fix exists to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - case and outcome
+     - severity
+     - fix or reason for none
+     - covered by
+   * - W1
+     - Passes. The reach arithmetic reproduces: 2D of wire, the kit's wire
+       estimate, Elmore delay of the two wires, and a grid cell's half width
+       plus half height within D less 1 um.
+     - none
+     - none
+     - the spare stage's grid; spare report on the 3.1 layouts
+   * - W2
+     - The first reach assumed a BUFx2 as the path's driver. An x1 gate
+       (6.5 ps/fF) or a QN-only flop (7.8 ps/fF) drives the added wire, and
+       the spare's input pin adds about 4 ps, so 16 um in the lane cost about
+       41 ps against +38.4 ps.
+     - medium
+     - Reach with an x1 gate at each end and the spare's pin. Taken: 2.25 ps
+       per um plus 4 ps, lane 14 um (36.6 ps), top 20 um (51.2 ps). The
+       spare's own delay stays with the fix's logic.
+     - spare report on the 3.1 layouts (farthest register 12.64 um in the
+       lane, 17.87 um at the top)
+   * - W3
+     - The lane's +38.4 ps is a port path. The lane's view sets its register
+       paths' margin (18.0 ps in release 3.0), which a wire of 16 um exceeds
+       on the view's limiting paths, so the top would refuse the new view.
+     - high
+     - Name the path class behind each margin and derive the reach from the
+       smaller one, or declare the view's limiting paths outside it. Taken in
+       part: the plan names the classes, and says that a fix on a register
+       path near the view's minimum period can use about 5 um of wire or must
+       bring a view that the top accepts. A reach from 18 ps would need about
+       80 islands in the lane.
+     - open; the lane view's minimum period on 3.1 in ``runs/spares-3.1.rst``
+   * - W4
+     - A fix on ``ctrl_enable`` or on a crossing pin with a hold margin sits
+       in a window between removal in shift and recovery in func. A detour of
+       2D helps one and hurts the other.
+     - medium
+     - List those pins apart; a fix on them is judged against their own
+       window. Taken in the plan's fix procedure (step 2 keeps the crossing
+       and hold-margin lists), no trial fix run.
+     - open: no fix exists to run
+   * - W5
+     - Passes. Island areas and utilization reproduce from the LEF, spares
+       never switch, and each island shape fits its rows.
+     - none
+     - none
+     - spare report and sign-off placement on the 3.1 layouts
+   * - W6
+     - A fix session that starts from the database alone may lose the lane's
+       reserved M6 bands and route into the top's tracks.
+     - medium
+     - The bands are applied again as obstructions in the fix session.
+       Taken in the fix procedure (step 3).
+     - open: no fix exists to run
+   * - W7
+     - Passes. About 35 pins on each tie net, no capacitance or fan-out limit
+       on the tie cells, a static net. The kit has no antenna rules, so the
+       antenna check judges nothing here.
+     - none
+     - The plan says the kit has no antenna rules. Taken.
+     - sign-off antenna (N/A) and electrical on the 3.1 layouts
+   * - W8
+     - Passes, with two gaps in the fix procedure: dont-touch must be cleared
+       before a pin leaves the tie net, and an unused set or reset pin of the
+       DFFASRHQNx1 needs the island's TIEHI.
+     - low
+     - Both in step 2. Taken.
+     - open: no fix exists to run
+   * - W9
+     - Passes. A spare register joins its leaf net within D, which adds under
+       2 ps there. Hold is mended with spare buffers.
+     - none
+     - Step 2 names the leaf net. Taken.
+     - open: no fix exists to run
+   * - W10
+     - The frozen table keeps ``clock_tree`` with no exception, so a fix that
+       clocks a spare register fails it as written.
+     - high
+     - Add ``except`` for the spares that a fix clocks. Taken.
+     - open: no fix exists to run
+   * - W11
+     - A spare clock gate's SE sits on the tie net, but every gate's test
+       enable must be ``scan_en``; a new gated branch arrives 25 to 35 ps
+       after its neighbours.
+     - low
+     - Step 2: SE to ``scan_en``, the branch timed in both modes. Taken.
+     - open: no fix exists to run
+   * - W12
+     - A fix that uses a plain spare flop as a register leaves it off every
+       chain.
+     - medium
+     - One flop of each island an SDFHx1, which a fix can stitch. Taken: the
+       mix has two DFFHQNx1 and one SDFHx1.
+     - spare report on the 3.1 layouts (mix checked island by island)
+   * - W13
+     - About 110 stuck-at faults an island can never be tested.
+     - low
+     - Count them apart in any fault run. Taken in the plan; no fault run is
+       part of this release.
+     - open: no fault run
+   * - W14
+     - Passes. Spare registers lie outside every output's cone and their
+       outputs are open.
+     - none
+     - none
+     - sign-off equiv, rtl and structure on the 3.1 layouts, no entry for
+       spares
+   * - W15
+     - After a fix, the replaced register keeps its RTL name while the spare
+       carries a spare's name, so equivalence, the crossing lists and the scan
+       exclusions find a dead cell.
+     - medium
+     - Rename both in the fix. Taken in step 2.
+     - open: no fix exists to run
+   * - W16
+     - Passes. Spares are ordinary cells in LVS, and their leakage does not
+       move the drop.
+     - none
+     - none
+     - sign-off lvs and ir on the 3.1 layouts
+   * - W17
+     - The island's leakage was given as 3.5 nW; the ICGx4 LVT alone leaks
+       about 4.2 nW tied, and the island about 6.6 nW.
+     - low
+     - Correct the figure. Taken: ``runs/spares-3.1.rst`` gives the spares'
+       leakage from sign-off's power run.
+     - power breakdown of the 3.1 power runs
+   * - W18
+     - The top keeps few cells to spare under 28,000, and the plan does not
+       say which count the ceiling applies to.
+     - medium
+     - State the rule and count by class. Taken: sign-off judges the
+       synthesized netlist; we also keep placed cells, spares included, under
+       28,000.
+     - spare report and sign-off placement on the 3.1 top
+   * - W19
+     - Passes with an unstated mapping: the reference fix needs three NAND2
+       and an island has two.
+     - low
+     - The third as the OAI21 with one OR input on the tie net. Taken in the
+       Mix section.
+     - none
+   * - W20
+     - A spare RVT flop launches about 19 ps later than an LVT register.
+     - low
+     - Stated in the Mix section's reason for RVT; a fix on a tight path
+       budgets for it.
+     - none
+   * - W21
+     - A third synchronizer stage builds from the nearest island, but a third
+       reset stage changes counts that the interface gives, and the Gray
+       pointers must then grow by a stage too.
+     - medium
+     - A reset stage comes with a pointer stage and an interface revision.
+       Not needed: no synchronizer is over its share (``runs/mtbf-1.rst``).
+     - failure-rate table on the 3.1 layouts
+   * - W22
+     - The frozen table's ``layers`` can be read as the layers held, which
+       makes the table hold exactly what a fix changes.
+     - high
+     - Settle the meaning from sign-off's description. Taken: the table holds
+       M1 with the cells and says how it reads the key.
+     - open: no fix exists to run
+   * - W23
+     - A new V1 near a pin end can put a few nanometres of M1 outside the pin,
+       so M1 can change. The Floorplan section said partitions route on M1.
+     - medium
+     - Fix vias land with their enclosure inside the pin; the bottom routing
+       layer is M2. Taken in step 4.
+     - open: no fix exists to run
+   * - W24
+     - The usual ECO round removes fillers and may resize cells, and the
+       router moves neighbouring wires and trunks.
+     - medium
+     - Fillers stay, no cell-changing command runs, unchanged nets are held.
+       Taken in step 3.
+     - open: no fix exists to run
+   * - W25
+     - Passes. No fill step and no diode cell exist; resizes are excluded.
+     - none
+     - none
+     - none
+   * - W26
+     - "A bit under its share gets a third stage" reads backwards.
+     - low
+     - "A bit whose rate exceeds its share". Taken.
+     - none
+   * - W27
+     - The reset synchronizers' first stage has a constant D, so its window
+       and settling constant belong to the asynchronous release, and the
+       interface bounds no reset rate.
+     - medium
+     - Characterize the release, and state an assumed reset rate. Taken in
+       the failure-rate study.
+     - ``runs/mtbf-1.rst``
+   * - W28
+     - 3.1 keeps 3.0's RTL, but the remedy for a bit over its share is an RTL
+       change.
+     - medium
+     - The study runs before the spare layout is signed off. Taken: it found
+       no bit over its share.
+     - ``runs/mtbf-1.rst``
+   * - W29
+     - The even split makes each bit's share depend on the number of bits.
+     - low
+     - Judge the block's sum against its quarter as well. Taken: the table
+       gives both.
+     - ``runs/mtbf-1.rst``
+   * - W30
+     - Nothing counts the islands' cells after layout, since spare flops are
+       neither dont-touch nor fixed.
+     - low
+     - A count and position check. Taken: the spare report checks every
+       island's mix on the routed layout.
+     - spare report on the 3.1 layouts

@@ -214,7 +214,9 @@ proc mark_asynchronous_inputs {liberty pins} {
 # The abstract draws the block's own wire beyond a signal pin as an obstruction that
 # abuts the pin, which puts it in the end-of-line keep-out of a parent's wire ending
 # on the pin. The obstructions are cut back by the clearance (um) along the pin's
-# track beyond each end of the pin. The area over the pin itself is left as written.
+# track beyond each end of the pin. An obstruction that lies within a pin is the pin's
+# own metal, and its line end at the block's edge breaks the same keep-out, so it is
+# dropped.
 proc cut_obstructions_at_pins {lef clearance} {
   set tech [[ord::get_db] getTech]
   set channel [open $lef]
@@ -224,6 +226,7 @@ proc cut_obstructions_at_pins {lef clearance} {
   # CUTS
   set length [dbu $clearance]
   set cuts {}
+  set pin_boxes {}
   set pin ""
   foreach line $lines {
     if {[regexp {^  PIN (\S+)} $line -> pin]} {
@@ -238,6 +241,7 @@ proc cut_obstructions_at_pins {lef clearance} {
       continue
     } elseif {$use in {SIGNAL CLOCK} && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
       lassign [lmap value [list $x1 $y1 $x2 $y2] { dbu $value }] x1 y1 x2 y2
+      dict lappend pin_boxes $layer [list $x1 $y1 $x2 $y2]
       if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
         dict lappend cuts $layer [list $x1 [expr {$y1 - $length}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $length}]]
       } else {
@@ -288,6 +292,18 @@ proc cut_obstructions_at_pins {lef clearance} {
       set pieces $kept
     }
     foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      set within 0
+      foreach box [dict get $pin_boxes $layer] {
+        lassign $box left bottom right top
+        if {$x1 >= $left && $x2 <= $right && $y1 >= $bottom && $y2 <= $top} {
+          set within 1
+        }
+      }
+      if {$within} {
+        incr count
+        continue
+      }
       lappend edited "${indent}RECT  [join [lmap value $piece { format %.10g [um $value] }]] ;"
     }
   }

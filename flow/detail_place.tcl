@@ -13,6 +13,14 @@ improve_placement
 check_placement
 global_connect
 
+# Spare islands are firm for this legalization only, and later ones treat them as any
+# cell, since the clock tree builder's legalization fails on a firm cell in its way.
+foreach inst [[block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # THRESHOLD VOLTAGE SHARE
 set slvt 0
 set cells 0

@@ -96,6 +96,32 @@ proc placed_area {x_low y_low x_high y_high} {
   return $area
 }
 
+# Fixed cells, such as taps, by the bins that they touch
+array set fixed {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      lappend fixed($x,$y) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc on_fixed {x_low y_low x_high y_high} {
+  global fixed bin
+  for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+    for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+      if {[info exists fixed($x,$y)] && [overlaps [list $x_low $y_low $x_high $y_high] $fixed($x,$y)]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc overlaps {box boxes} {
   lassign $box x_low y_low x_high y_high
   foreach other $boxes {
@@ -180,16 +206,18 @@ proc on_rows {x_low x_high y_low y_high} {
 # PLACES
 # An island goes to the spot of lowest placed density near its target, clear of the
 # keep-outs and of other islands. A micron of distance weighs as much as half a square
-# micron of placed cells.
+# micron of placed cells, and where islands are firm, covering a tap as much as 10 um
+# of distance.
 set step [dbu 0.5]
 set search [dbu 3.0]
 set search_limit [dbu 24.0]
 set distance_weight [expr {0.5 * $bin}]
+set fixed_penalty [dbu 10.0]
 set islands {}
 
 proc place_island {x_target y_target} {
   global step search search_limit bin distance_weight row_x row_y site_width site_height
-  global shapes keepouts islands
+  global shapes keepouts islands fixed_penalty spare_firm
   for {set reach $search} {$reach <= $search_limit} {set reach [expr {$reach * 2}]} {
     set chosen {}
     set best_score {}
@@ -219,11 +247,12 @@ proc place_island {x_target y_target} {
           if {![on_rows $x_low [lindex $box 2] $y_low [lindex $box 3]] || [overlaps $box $keepouts] || [overlaps $box $islands]} {
             continue
           }
+          set firm [expr {![on_fixed {*}$box]}]
           set score [expr {[placed_area [expr {$x_low - $bin}] [expr {$y_low - $bin}] [expr {[lindex $box 2] + $bin}] \
-            [expr {[lindex $box 3] + $bin}]] + $distance_weight * (abs($dx) + abs($dy))}]
+            [expr {[lindex $box 3] + $bin}]] + $distance_weight * (abs($dx) + abs($dy) + ($firm || !$spare_firm ? 0 : $fixed_penalty))}]
           if {$best_score eq {} || $score < $best_score} {
             set best_score $score
-            set chosen [concat $box [list $shape]]
+            set chosen [concat $box [list $shape $firm]]
           }
         }
       }
@@ -305,13 +334,16 @@ if {[um $farthest] > $spare_reach} {
 }
 
 # CREATION
-# Inputs are tied low by the island's own tie cell, outputs stay open. Gates, ties and
+# Where the level's settings ask for it, islands are firm, so that legalization moves
+# other cells out of them and every island keeps its shape. An island that had to
+# cover a tap is left to legalization. Inputs are tied low by the island's own tie cell, outputs
+# stay open. Gates, ties and
 # tie nets are kept from repair and removal. Flops and the clock gate are not, since
 # the tree builder stops on a dont-touch flop.
 set spares 0
 set index 0
 foreach island $islands {
-  lassign $island x_low y_low x_high y_high shape
+  lassign $island x_low y_low x_high y_high shape firm
   set offsets [lindex $shape 2]
   set tie_net [odb::dbNet_create [block] spare_${index}_low]
   set number 0
@@ -327,7 +359,7 @@ foreach island $islands {
     set y [expr {$y_low + [lindex $offset 1] * $site_height}]
     $inst setOrient $orient($y)
     $inst setLocation [expr {$x_low + [lindex $offset 0]}] $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [expr {$firm && $spare_firm ? "FIRM" : "PLACED"}]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -343,8 +375,9 @@ foreach island $islands {
     }
   }
   $tie_net setDoNotTouch 1
-  puts [format "spares: island %d at (%.2f, %.2f), %.2f x %.2f um" $index [um [expr {($x_low + $x_high) / 2}]] \
-    [um [expr {($y_low + $y_high) / 2}]] [um [expr {$x_high - $x_low}]] [um [expr {$y_high - $y_low}]]]
+  puts [format "spares: island %d at (%.2f, %.2f), %.2f x %.2f um, %s" $index [um [expr {($x_low + $x_high) / 2}]] \
+    [um [expr {($y_low + $y_high) / 2}]] [um [expr {$x_high - $x_low}]] [um [expr {$y_high - $y_low}]] \
+    [expr {$firm && $spare_firm ? "firm" : "legalized"}]]
   incr index
 }
 global_connect

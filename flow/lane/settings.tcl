@@ -108,6 +108,7 @@ set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_reach 14.0                ;# um from any register to a full island
 set spare_allowance 1.0              ;# um of the reach kept for legalization
 set spare_row_widths {1.45 2.0 4.0} ;# um: the narrowest fits the narrowest channel between SRAMs, the widest the rows beside the partitions
+set spare_firm 1                   ;# firm through legalization: islands keep their shape, and fewer cells moved
 
 # CLOCK TREE
 # BUFx12f cells in LVT, with the clock wires estimated on M5
