@@ -473,4 +473,5 @@ clean:
 # CHECKS
 # Read last, so that the level settings above are known to their rules.
 include verify.mk
+include mtbf.mk
 include tests/formal/formal.mk

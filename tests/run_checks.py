@@ -65,6 +65,7 @@ CHECKS = [
     Check("check runner fails on broken checks and lists", "test-run-checks-bad", 1),
     Check("slack table fails on a missing or broken timing table", "test-slack-classes-bad", 1),
     Check("spare report fails on bad spare islands", "test-spares-bad", 1),
+    Check("failure-rate table fails on bad path reports and characterizations", "test-mtbf-bad", 1),
 ]
 
 # Layout and synthesis threads of a check, the flow's default where the machine has them
