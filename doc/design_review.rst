@@ -832,8 +832,10 @@ case needs a fix to exist stay open, because no fix exists to run.
        pointers must then grow by a stage too.
      - medium
      - A reset stage comes with a pointer stage and an interface revision.
-       Not needed: no synchronizer is over its share (``runs/mtbf-1.rst``).
-     - failure-rate table on the 3.1 layouts
+       Not needed: the one bit over its share was the ingest overflow toggle, a
+       data synchronizer whose third flop changes no count of the interface
+       (rows X1 to X9).
+     - failure-rate table on the 3.1 layouts (``runs/mtbf-1.rst``)
    * - W22
      - The frozen table's ``layers`` can be read as the layers held, which
        makes the table hold exactly what a fix changes.
@@ -877,14 +879,20 @@ case needs a fix to exist stay open, because no fix exists to run.
      - 3.1 keeps 3.0's RTL, but the remedy for a bit over its share is an RTL
        change.
      - medium
-     - The study runs before the spare layout is signed off. Taken: it found
-       no bit over its share.
+     - The study runs before the spare layout is signed off. Taken: on the 3.0
+       layouts it found the overflow toggle over its share, which got its third
+       flop in the RTL before the 3.1 layouts, with a review of its own (rows
+       X1 to X9).
      - ``runs/mtbf-1.rst``
    * - W29
-     - The even split makes each bit's share depend on the number of bits.
+     - The even split makes each bit's share depend on the number of bits, and
+       only the first stage's time counts, which is conservative.
      - low
      - Judge the block's sum against its quarter as well. Taken: the table
-       gives both.
+       gives both. The study on the 3.0 layouts then showed that with the first
+       stage alone no two-flop hop into CORE_CLK can meet any share, and that a
+       third stage could not help, so the plan now counts the whole chain, the
+       usual estimate; the limit and the split stay.
      - ``runs/mtbf-1.rst``
    * - W30
      - Nothing counts the islands' cells after layout, since spare flops are
@@ -893,3 +901,81 @@ case needs a fix to exist stay open, because no fix exists to run.
      - A count and position check. Taken: the spare report checks every
        island's mix on the routed layout.
      - spare report on the 3.1 layouts
+
+Release 3.1 overflow synchronizer
+---------------------------------
+
+The third flop on the ingest overflow toggle's synchronizer into CORE_CLK was
+reviewed on paper with only the specification, the interface and the changed
+unit to read, before the 3.1 layouts. T is the core period and P the
+``in_clk`` period (P is 3.6 T), E the ``in_clk`` edge that drops a beat, and c1,
+c2 the core edges after an event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - case and outcome
+     - severity
+     - fix or reason for none
+     - covered by
+   * - X1
+     - Holds. Each toggle gives exactly one overflow pulse. The status bit is
+       set at c4 after E (c5 if the first stage resolves late), one edge later
+       than before.
+     - none
+     - The interface gives three to four core cycles.
+     - bench run ``fifos`` (its overflow), sign-off bench 22 of 22
+   * - X2
+     - Holds. An ``in_rst_n`` pulse with ``in_clk`` running clears the toggle on
+       the first ``in_clk`` edge of the reset, and ``ready_q`` can rise no
+       earlier than c10 after it, while the cleared toggle reaches its seen
+       flop at c4 or c5.
+     - none
+     - none
+     - bench run ``resets``
+   * - X3
+     - Holds. With ``in_clk`` stopped the toggle keeps its value until the clock
+       runs again, and the same margin follows from there.
+     - none
+     - none
+     - bench run ``resets``
+   * - X4
+     - Holds. A ``core_rst_n`` pulse gives the same edges and also clears the
+       status register.
+     - none
+     - none
+     - bench run ``resets``
+   * - X5
+     - A beat dropped less than about one core cycle (two if late) before
+       ``in_rst_n`` falls can now leave the status bit clear, since the reset
+       closes the core side's port before the pulse arrives.
+     - low
+     - Stated in the interface; the sender is already overrunning the FIFO,
+       and an earlier drop of the same burst sets the bit.
+     - none (a timing window, not run)
+   * - X6
+     - Holds, and better than before: an ``in_rst_n`` pulse with CORE_CLK
+       stopped leaves a stale toggle that arrives after ``ready_q`` is low.
+     - none
+     - none
+     - none
+   * - X7
+     - Holds. Drops on consecutive ``in_clk`` edges come through as separate
+       pulses 3.6 T apart, and the bit is sticky.
+     - none
+     - none
+     - bench run ``fifos``
+   * - X8
+     - Holds. The interface gave no latency for the bit, the reset counts and
+       ``status_ready`` stay.
+     - none
+     - none
+     - none
+   * - X9
+     - Holds. The new flop is a later stage and a scan flop, and chains do not
+       end on a synchronizer's stage. The top's CORE_CLK chain gains one flop.
+     - none
+     - The resolution time is taken from a routed build with the third flop.
+     - ``make scan-convolver``; ``runs/mtbf-1.rst``
