@@ -522,7 +522,10 @@ def check_scan(report, settings, layout, lef):
             elif direction == "INPUT":
                 readers.setdefault(net, []).append((inst, pin))
 
+    # Spare scan flops stay off every chain until a fix stitches one in
+    spare = re.compile(r"spare_\d+_\d+$")
     scan_flops = {name for name, entry in layout.components.items() if entry["master"].startswith("SDF")}
+    spare_flops = {name for name in scan_flops if spare.match(plain(name))}
     port_nets = {name: entry["net"] for name, entry in layout.pins.items()}
     problems = []
     stitched = set()
@@ -638,7 +641,10 @@ def check_scan(report, settings, layout, lef):
     for domain in by_domain:
         if domain not in wanted:
             problems.append(f"chains on {domain}, which has none planned")
-    loose = scan_flops - stitched
+    if spare_flops & stitched:
+        problems.append(f"{len(spare_flops & stitched)} spare scan flops in a chain, "
+                        f"such as {plain(sorted(spare_flops & stitched)[0])}")
+    loose = scan_flops - spare_flops - stitched
     if loose:
         problems.append(f"{len(loose)} scan flops in no chain, such as {plain(sorted(loose)[0])}")
     plain_excluded = [name for name, entry in layout.components.items()

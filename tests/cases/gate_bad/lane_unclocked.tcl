@@ -2,7 +2,13 @@
 # pin left open
 proc gate_edit {} {
   set open_net [odb::dbNet_create [block] open_clock]
-  [[[block] findInst spare_0_2] findITerm CLK] connect $open_net
+  [[block] findNet spare_0_low] setDoNotTouch 0
+  foreach inst [[block] getInsts] {
+    if {[string match spare_0_* [$inst getName]] && [string match DFFHQN* [[$inst getMaster] getName]]} {
+      [$inst findITerm CLK] connect $open_net
+      break
+    }
+  }
   foreach inst [[block] getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       [$inst findITerm CLK] disconnect
