@@ -8,13 +8,21 @@ if {[file exists $build_dir/$stage.spef]} {
 }
 
 # GATES
-# Every clock gate of the level, found by its gated clock pin, and its enable pin
+# Every clock gate of the level, found by its gated clock pin, and its enable pin.
+# Spare clock gates gate nothing until a fix uses one.
 set enables {}
+set spare_gates 0
 foreach inst [[block] getInsts] {
-  if {[$inst findITerm GCLK] ne "NULL"} {
-    lappend enables [get_pins "[$inst getName]/ENA"]
+  if {[$inst findITerm GCLK] eq "NULL"} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_gates
+    continue
+  }
+  lappend enables [get_pins "[$inst getName]/ENA"]
 }
+puts "gate_report: $spare_gates spare clock gates left out"
 set enables [lsort -dictionary -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $enables]
 if {[llength $enables] != $clock_gate_count} {
   error "found [llength $enables] clock gates, against $clock_gate_count"
