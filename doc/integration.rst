@@ -45,6 +45,45 @@ The flat run is the ``make flat-timing`` step of the same ``make signoff``. It
 times the routed top with the routed lane in all eight partitions, each level
 with its own SPEF.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with spare cells in both levels, so that a small
+fix after tape-out can be made on the metal and via layers alone. The clocks,
+port delays, outlines, pins, partition slots and SRAM rows are those of
+release 3.0. Both levels were laid out again at the grade, so their netlists,
+SPEF, GDS, Liberty views and SDC files are new, in ``build/LEVEL/handoff-3.1``.
+One RTL change came with it: the ingest overflow toggle crosses into the core
+clock in three flops, so ``status_ingest_overflow`` is set three to four core
+cycles after the dropped beat, one cycle later than before (``doc/interface.rst``,
+Probe bus).
+
+Spare cells:
+
+- An island holds one DFFASRHQNx1, two DFFHQNx1, one SDFHx1, one ICGx4, two
+  NAND2, two NOR2, one AOI21, one OAI21, one XOR2, two INV, four BUFx2 and one
+  TIEHI, and a TIELOx1 whose net ``spare_K_low`` ties every spare input of the
+  island. Spare outputs are open. Spares are named ``spare_K_N`` and the tie
+  cell ``spare_K_tie``, where K is the island.
+- The lane has 42 islands over its core, every register within 14 um of one.
+  The top has 80 islands along the spine, in the channels between the SRAMs
+  and in the rows beside the partition rows, every one of its registers within
+  20 um. Positions, counts and the reach on the routed layouts are listed by
+  ``make spares-lane`` and ``make spares-convolver``
+  (``build/LEVEL/spares.rpt``), and the islands are framed in the pictures.
+- A metal-only fix of the lane changes its routing layers and vias (V1 to V5,
+  M2 to M6), and with them the lane's GDS, netlist, SPEF and Liberty views.
+  Its LEF, pins and outline stay, and the chip merges the new lane GDS. A fix
+  of the top changes V1 to V6 and M2 to M7 of the top's GDS, and its netlist,
+  SPEF and views. The front-end layers, M1 and the M8 and M9 mesh stay. The
+  procedure is in ``doc/plan.rst``, Spare cells.
+
+Synchronizer failure rate: the block's synchronizers fail once in
+1.85 x 10^11 years at SS at the grade's clocks, and the four blocks of the chip
+once in 4.6 x 10^10 years, against the limit of once in 10,000 years
+(``runs/mtbf-1.rst``). The figure assumes each reset pin released no more than
+once a microsecond.
+
 Release 3.0
 -----------
 

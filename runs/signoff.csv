@@ -55,6 +55,20 @@ convolver-3.0,setup_slack_ns,0.051664
 convolver-3.0,synth_cells,14556
 convolver-3.0,timed_endpoints,22284
 convolver-3.0,wire_length_um,449899
+convolver-3.1,bench_lane_msps,122.88
+convolver-3.1,cell_area_um2,3653.97
+convolver-3.1,core_area_um2,27948.1
+convolver-3.1,die_area_um2,90723.2
+convolver-3.1,excepted_endpoints,2046
+convolver-3.1,exceptions,12
+convolver-3.1,hold_slack_ns,0.01785
+convolver-3.1,max_delays_ns,0.822
+convolver-3.1,period_ns,0.822
+convolver-3.1,power_mw,184.556
+convolver-3.1,setup_slack_ns,0.068434
+convolver-3.1,synth_cells,14622
+convolver-3.1,timed_endpoints,22288
+convolver-3.1,wire_length_um,451298
 lane,bench_lane_msps,122.88
 lane,cell_area_um2,4112.64
 lane,core_area_um2,6126.66
@@ -111,3 +125,17 @@ lane-3.0,setup_slack_ns,0.038425
 lane-3.0,synth_cells,19205
 lane-3.0,timed_endpoints,23938
 lane-3.0,wire_length_um,100778
+lane-3.1,bench_lane_msps,122.88
+lane-3.1,cell_area_um2,4116.55
+lane-3.1,core_area_um2,6126.66
+lane-3.1,die_area_um2,6491.16
+lane-3.1,excepted_endpoints,116
+lane-3.1,exceptions,11
+lane-3.1,hold_slack_ns,0.010265
+lane-3.1,max_delays_ns,0.822
+lane-3.1,period_ns,0.822
+lane-3.1,power_mw,12.2022
+lane-3.1,setup_slack_ns,0.052918
+lane-3.1,synth_cells,19205
+lane-3.1,timed_endpoints,23938
+lane-3.1,wire_length_um,101467
