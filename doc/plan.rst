@@ -1055,6 +1055,10 @@ and before detailed placement, and finds everything by query:
 - Registers still beyond D less 1 um, as in a channel whose own island had to
   move out, get an island of their own near their centroid. The stage stops
   if no island fits within reach of a register.
+- In the lane, islands avoid the taps and stay firm through detailed
+  placement, so other cells move out of them. At the top they are legalized
+  with the rest, because firm islands there cost setup and over 300 cells in a
+  trial (``runs/spares-3.1.rst``).
 
 The counts, areas, utilization and leakage of the 3.1 layout are in
 ``runs/spares-3.1.rst``. The specification's cell ceilings (52,000 for the

@@ -296,3 +296,15 @@ Records
   release bars from a fresh clone: both levels SIGNOFF PASS, all 26 steps
   pass, with the figures, the rebuild of release 2.0's lane from its commit,
   and what was not run.
+- ``mutants-3.1.rst``: lane 0 disabled in traffic by the new run ``restart``,
+  which catches every shorter closing count of lane 0, and the 3.1 draw with
+  its survivors.
+- ``mtbf-1.rst``: the synchronizers' failure rate, from SPICE
+  characterization of the first-stage cells and the routed layouts' resolution
+  times, on the 3.0 layouts and on 3.1 with the overflow toggle's third flop.
+- ``spares-3.1.rst``: the spare islands of both levels against the plan, the
+  runs that led to the signed-off layouts, the limiting paths and the figures
+  before and after.
+- ``release-3.1.rst``: release 3.1, ``make signoff`` with the release bars from
+  a fresh clone, with the rebuild of release 3.0's lane from its commit and
+  what was not run.
