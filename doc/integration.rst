@@ -78,6 +78,18 @@ Spare cells:
   SPEF and views. The front-end layers, M1 and the M8 and M9 mesh stay. The
   procedure is in ``doc/plan.rst``, Spare cells.
 
+Timing and power of the 3.1 layouts (``runs/spares-3.1.rst``):
+
+- The lane's view gives ``core_clk`` a minimum period of 801.9 ps at SS.
+- Clocks at SS: the trunk reaches the partition pins at 212.4 ps (spread
+  1.4 ps), the latest flop at 391.0 ps; inside a partition 180.6 ps from the
+  pin.
+- Power at the workload with the core clock at the grade: 184.6 mW (lane
+  12.20 mW). The spares leak 0.28 uW in a lane and 0.53 uW at the top at TT.
+- Cells: the lane has 24,140 placed cells (23,300 without spares) and 11.4%
+  SLVT; the top 26,636 (25,036 without spares) and 18.0% SLVT, 12.2% over the
+  chip.
+
 Synchronizer failure rate: the block's synchronizers fail once in
 1.85 x 10^11 years at SS at the grade's clocks, and the four blocks of the chip
 once in 4.6 x 10^10 years, against the limit of once in 10,000 years
