@@ -5,7 +5,7 @@ The ``convolver`` block is the channel-emulation core of the emulator chip,
 which carries four of them. Each is a hard macro in ASAP7 that holds the top's
 own logic, 20 SRAMs (``fakeram_256x64``) and eight copies of the hardened
 ``lane`` partition. Its core runs at 1105.92 MHz, or at 1216.512 MHz in the
-speed grade of release 3.0. The block's behaviour at
+speed grade of releases 3.0 and 3.1. The block's behaviour at
 its ports is given in the interface note (Convolver interface), and these
 notes cover what the chip needs around it.
 
@@ -18,11 +18,11 @@ notes cover what the chip needs around it.
    * - outline
      - 268.38 x 338.04 um (90,723 um2), origin at the lower left corner
    * - contents
-     - 25,919 placed cells of the top, 20 SRAMs, eight lanes of 23,353 cells
-       (release 3.0)
+     - 26,636 placed cells of the top, 1,600 of them spares, 20 SRAMs, eight
+       lanes of 24,140 cells, 840 of them spares (release 3.1)
    * - registers
-     - 51,508 (3,980 in the top, 5,941 in each lane), 51,319 of them on 43 scan
-       chains (release 2.0)
+     - 51,509 (3,981 in the top, 5,941 in each lane), 51,320 of them on 43 scan
+       chains (release 3.1; spare flops not counted)
    * - signal pins
      - 501, on the west, north and south edges
    * - supply
@@ -32,15 +32,15 @@ notes cover what the chip needs around it.
    * - layers
      - signals on M2 to M7, supply mesh on M8 and M9
    * - power
-     - 183.6 mW at TT with the workload's activity and the core clock at
-       the grade (release 3.0; 178.7 mW in release 2.0 at 1105.92 MHz), an
-       estimate, see Views
+     - 184.6 mW at TT with the workload's activity and the core clock at
+       the grade (release 3.1; 183.6 mW in 3.0, 178.7 mW in release 2.0 at
+       1105.92 MHz), an estimate, see Views
 
 Figures in these notes come from release 1.0 (commit 19b2ad2,
 ``runs/release-1.0.rst``), which rebuilt both levels from an empty build folder
 and signed each off whole under the release bars, unless they name release 1.1,
-2.0 (commit e208c03, ``runs/release-2.0.rst``) or 3.0 (commit 5dac717,
-``runs/release-3.0.rst``).
+2.0 (commit e208c03, ``runs/release-2.0.rst``), 3.0 (commit 5dac717,
+``runs/release-3.0.rst``) or 3.1 (commit ef1c8ea, ``runs/release-3.1.rst``).
 The flat run is the ``make flat-timing`` step of the same ``make signoff``. It
 times the routed top with the routed lane in all eight partitions, each level
 with its own SPEF.
