@@ -224,6 +224,42 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 25,919 top, 23,353 lane
      - 90,723 die, top
+   * - lane-3.1 (spares, ``runs/spares-3.1.rst``)
+     - ef1c8ea
+     - 3.0 lane with 42 spare islands, laid out again at 0.822 ns; GDS and
+       views; whole sign-off of lane-3.1 (``--record``): SIGNOFF PASS,
+       12.20 mW
+     - +52.9
+     - 0
+     - +10.3
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 24,140 (840 spares)
+     - 4,116.5
+   * - convolver-3.1 (spares, ``runs/spares-3.1.rst``)
+     - ef1c8ea
+     - 80 spare islands, laid out again against lane-3.1's views; whole
+       sign-off of convolver-3.1 (``--record``): SIGNOFF PASS, 184.6 mW; flat
+       +58.9 / +10.3 ps
+     - +68.4
+     - 0
+     - +17.9
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 26,636 top (1,600 spares), 24,140 lane
+     - 90,723 die, top
+   * - release-3.1
+     - ef1c8ea
+     - fresh clone, empty build folder, both levels built at the grade with
+       their spares, whole sign-off of lane-3.1 and convolver-3.1 with the
+       release bars: SIGNOFF PASS, all 33 steps of ``make signoff`` pass
+     - +68.4
+     - 0
+     - +17.9
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 26,636 top, 24,140 lane
+     - 90,723 die, top
 
 Records
 -------
