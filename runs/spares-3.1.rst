@@ -179,6 +179,40 @@ The limiting classes are the same as at 3.0, and none lost more than 19 ps.
 The spares add no timed endpoint: the lane times 23,938 endpoints in both
 releases.
 
+Within the 3.1 run, the spare stage itself
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage logs of the release run (``runs/release-3.1.rst``) give the flow's
+own worst setup slack at its aim, which reads more pessimistically than
+sign-off, just before the spare stage, just after it, and after detailed
+placement with its repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - stage
+     - lane
+     - top
+   * - ``6_scan_stitch``, no spares
+     - -38.4 ps, ``spine_sample[87]`` to ``cluster[3].mac.thrice_i[11]``
+     - -944.8 ps, ``history.hold_q[592]`` to ``scan_out[1]``
+   * - ``6_spares``, islands placed
+     - -40.8 ps, the same path
+     - -941.3 ps, the same path
+   * - ``7_place``, repaired and legal
+     - +27.2 ps, ``cluster[3].mac.once_q[2]`` to
+       ``cluster[3].mac.qi_low[17]``
+     - -34.9 ps, ``history.hold_q[592]`` to ``scan_out[1]``
+   * - ``11_route``
+     - +19.8 ps
+     - -13.8 ps (sign-off: +68.4 ps)
+
+Placing the islands moved the lane's worst path by 2.4 ps and the top's by
+3.5 ps the other way; the same paths lead before and after, and the repair of
+detailed placement settles both. Both stages come after the scan stitch and
+before that repair, so their figures stand far below the routed ones.
+
 Before and after
 ----------------
 
