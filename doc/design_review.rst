@@ -16,7 +16,9 @@ off. Its proposals and the runs that covered them are given with each row. A
 sixth round (rows W1 to W30) took the spare-cell section and the failure-rate
 limit of release 3.1 with only the specification to read, before any layout
 with spares. It was done on paper, with the kit's LEF and Liberty for cell
-facts and nothing run on the design.
+facts and nothing run on the design. A seventh round (rows Y1 to Y18) took the
+clear mask of release 3.2 with only the interface and the change to read,
+before any of its RTL was written.
 
 Every bench run named below passes in the sign-off command's bench check and in
 the project's own simulator runs, and so do the gating test, the partition pin
@@ -979,3 +981,126 @@ c2 the core edges after an event.
      - none
      - The resolution time is taken from a routed build with the third flop.
      - ``make scan-convolver``; ``runs/mtbf-1.rst``
+
+Release 3.2 clear mask
+----------------------
+
+The reviewer worked nine given cases and nine more of their own through the
+interface with the change applied, without the RTL, the model or the bench.
+Rows that say "Taken" changed the interface before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - row
+     - case and outcome
+     - severity
+     - change
+     - covering test
+   * - Y1
+     - Zero mask. Holds: every sticky bit clears in the parse cycle and the
+       non-sticky outputs stay. The text did not say that an event in the cycle
+       of a zero-mask clear is kept.
+     - low
+     - Taken: the interface says so, as 3.1 did in its RTL.
+     - run ``clear_mask`` (zero mask from all five global bits set)
+   * - Y2
+     - One bit named. Holds: only the named bit clears.
+     - none
+     - none
+     - run ``clear_mask`` (each global bit alone; lane bits 1 to 6 alone)
+   * - Y3
+     - All 21 bits named. Holds, the same as a zero mask.
+     - none
+     - Taken: the interface says so.
+     - run ``clear_mask`` (full mask)
+   * - Y4
+     - A named bit whose event arrives in the clear's cycle. Holds at the
+       register, but a test cannot aim most events at the parse cycle, and the
+       text did not say from which edge the outputs are low.
+     - low
+     - Taken: outputs are low from the first edge after the parse.
+     - run ``clear_mask`` (segment dropped by the clear header, named)
+   * - Y5
+     - An unnamed bit whose event arrives in the clear's cycle. Holds.
+     - none
+     - none
+     - run ``clear_mask`` (segment dropped by the clear header, unnamed)
+   * - Y6
+     - A clear in the first cycle after the core reset ends. Holds, but no beat
+       can be parsed before the fifth ``in_clk`` edge after both resets, so the
+       case is the first beat after the reset.
+     - low
+     - none: the reset section already gives the first accepted beat
+     - run ``clear_mask`` (a clear as the first beat after each core reset)
+   * - Y7
+     - A clear in the first cycle after an IN_CLK reset. Undefined in the text
+       for the segment drop that the reset sets.
+     - low
+     - none: the reset section says that the reset drops an open segment and
+       sets the bit, and sticky bits survive it
+     - run ``clear_mask`` (a clear as the first beat after the IN_CLK reset)
+   * - Y8
+     - A clear of a disabled lane's bits. The register clear holds; whether a
+       disabled lane can set its bits again after the clear is not stated.
+     - medium
+     - Not taken: the mask changes no lane behaviour, and the 3.1 rules for a
+       disabled lane stand.
+     - run ``clear_mask`` (lane 7 disabled after a zero-mask clear, bits stay
+       clear to the end)
+   * - Y9
+     - A clear that meets an underrun in the model's window. Only "either" can
+       be expected.
+     - medium
+     - Taken: the underrun section says the bit is high for at least one cycle
+       at or after the underrun.
+     - none: the run keeps its clears eight instants from any underrun
+   * - Y10
+     - The stream-order section said every packet takes effect at the next
+       instant, which contradicts a clear at the parse.
+     - high
+     - Taken: the section excepts the clear, which acts at the parse as in
+       every release.
+     - every run with a clear
+   * - Y11
+     - Bits set by beats next to the clear. Undefined in the text.
+     - high
+     - Taken: beats are parsed one a cycle in stream order and set their bits
+       in that cycle.
+     - none: no run puts an error beat right before or after a clear
+   * - Y12
+     - The segment drop caused by the clear header itself.
+     - medium
+     - Taken: the drop is kept whatever the mask.
+     - run ``clear_mask``
+   * - Y13
+     - A 3.1 sender that left other fields in [20:0] now gets a partial clear.
+     - medium
+     - Taken: the interface says so.
+     - run ``clear_mask`` (junk above bit 20 with a zero mask and with one bit)
+   * - Y14
+     - Bits [91:21] are ignored without a report.
+     - low
+     - Taken: they must be sent as zero.
+     - run ``clear_mask``
+   * - Y15
+     - A controller that read nothing set and sends a zero mask clears all.
+     - medium
+     - Taken: such a controller sends no clear.
+     - none
+   * - Y16
+     - ``status_ready`` and the lane enables. Holds.
+     - none
+     - none
+     - every run with a clear
+   * - Y17
+     - A clear dropped at a full FIFO or lost to a reset.
+     - low
+     - Taken: it clears nothing.
+     - none
+   * - Y18
+     - The sentence under the port table left out the zero mask.
+     - low
+     - Taken.
+     - none

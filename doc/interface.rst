@@ -118,7 +118,9 @@ and the scan widths come from ``convolver_pkg``.
      - SCAN_CLK
      - chain outputs
 
-Sticky status bits are cleared by the core reset and by a clear-status packet.
+Sticky status bits are cleared by the core reset and by a clear-status packet,
+which clears the bits that its mask names, or every sticky bit where its mask
+is zero (Clear mask, below).
 Each status output comes straight from a register.
 
 Scan chain ``j`` of the top uses ``scan_in[j]`` and ``scan_out[j]``. Chains 0
@@ -187,10 +189,69 @@ Packets
      - lane in [90:88], length in sample periods in [15:0]; ``4 * CLUSTERS`` payload beats follow
    * - 4
      - clear status
-     - clears every sticky status bit when it is parsed; no payload
+     - clear mask in [20:0], laid out below; clears the sticky status bits that
+       the mask names when it is parsed, or every sticky bit where the mask is
+       zero; no payload
 
 Other opcodes are ignored and set ``status_packet_error``. Header bits not named
 above are ignored.
+
+Clear mask
+~~~~~~~~~~
+
+From release 3.2, bit ``b`` of a clear-status header's [20:0] names one sticky
+status bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - header bits
+     - sticky status bit
+   * - [0]
+     - ``status_strobe_error``
+   * - [1]
+     - ``status_sample_error``
+   * - [2]
+     - ``status_packet_error``
+   * - [3]
+     - ``status_segment_dropped``
+   * - [4]
+     - ``status_ingest_overflow``
+   * - [12:5]
+     - ``status_underrun[7:0]``, lane ``k`` in bit ``5 + k``
+   * - [20:13]
+     - ``status_lane_overflow[7:0]``, lane ``k`` in bit ``13 + k``
+
+A clear-status packet clears exactly the sticky bits that its mask names, in the
+cycle in which it is parsed, and leaves every other sticky bit as it is. A
+packet whose mask is zero clears every sticky bit, as every clear-status packet
+did up to release 3.1, so a sender that leaves [20:0] at zero sees no change.
+A mask of all ones has the same effect as a zero mask. The named outputs are low
+from the first rising ``core_clk`` edge after the parse. An event that sets a
+sticky bit in the cycle in which a clear is parsed is kept, whether or not the
+mask names that bit, and for a zero mask too, as before. ``status_ready`` and
+``status_lane_enabled`` are not sticky and no mask bit touches them.
+
+Sticky bits that beats set (``status_sample_error``, ``status_packet_error``,
+and ``status_segment_dropped`` for a header or a length) are set in the cycle
+in which that beat is parsed, and beats are parsed one a cycle in stream
+order. A clear therefore clears a named bit set by any beat before it and
+keeps one set by any beat after it. A clear-status header that arrives while
+a segment is open drops that segment in its own cycle, so the
+``status_segment_dropped`` that it causes is kept whatever the mask.
+
+Bits [91:21] must be sent as zero. The block ignores them and reports nothing.
+Up to release 3.1, bits [20:0] of a clear-status header were ignored too, so a
+sender that left other fields there now gets a partial clear and must send
+them as zero to clear every bit. A clear that is dropped at a full ingest FIFO
+or lost to a reset clears nothing.
+
+The controller reads the status ports, then sends a clear whose mask names the
+bits that it read as set. An event that sets another bit between the read and
+the parse is then kept for the next read, where up to release 3.1 it was
+cleared unseen. A controller that read no sticky bit as set sends no clear,
+since a zero mask clears every bit.
 
 Payload beat ``b`` of a segment carries pair ``2b`` in [47:0] and pair ``2b+1``
 in [95:48]. Pair ``p = 8c + i`` is the gain of input ``i`` in cluster ``c``. A
@@ -200,8 +261,9 @@ in [11:0], each a 12-bit two's complement number.
 Stream order
 ~~~~~~~~~~~~
 
-Every packet takes effect at the first instant that completes after its last
-beat. Delays and enables set by a packet apply to that instant and to every
+Every packet other than clear status takes effect at the first instant that
+completes after its last beat. A clear-status packet takes effect in the core
+cycle in which it is parsed, as in every release. Delays and enables set by a packet apply to that instant and to every
 later one. A segment joins its lane's queue at that point too. Outputs therefore
 depend only on the order of beats on the bus, never on clock phases or on how
 long the core took to drain the FIFO.
@@ -285,6 +347,11 @@ expired segment's gains with its slopes, sets ``status_underrun[k]``, and takes
 the successor at the first instant after it is staged. The instant at which a
 late segment takes over depends on timing, so outputs after an underrun are
 not defined by stream order until the lane is restarted.
+
+The cycle in which ``status_underrun[k]`` is set depends on timing too. A clear
+that names the bit near an underrun may or may not clear it, but the bit is
+high for at least one core cycle at or after the underrun, before the clear or
+after it.
 
 Resets
 ------
