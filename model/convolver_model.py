@@ -16,6 +16,18 @@ GAIN_MAX = (1 << 19) - 1
 MASK48 = (1 << 48) - 1
 MASK64 = (1 << 64) - 1
 
+# clear-status mask
+CLEAR_STROBE_ERROR = 1 << 0
+CLEAR_SAMPLE_ERROR = 1 << 1
+CLEAR_PACKET_ERROR = 1 << 2
+CLEAR_SEGMENT_DROPPED = 1 << 3
+CLEAR_INGEST_OVERFLOW = 1 << 4
+CLEAR_UNDERRUN = 5           # lane k in bit 5 + k
+CLEAR_LANE_OVERFLOW = 13     # lane k in bit 13 + k
+CLEAR_ALL = (1 << 21) - 1
+CLEAR_ERRORS = {'sample_error': CLEAR_SAMPLE_ERROR, 'packet_error': CLEAR_PACKET_ERROR,
+                'segment_dropped': CLEAR_SEGMENT_DROPPED}
+
 CHECK, EPOCH, RESYNC, UNCHECKED = 0, 1, 2, 3
 
 
@@ -81,8 +93,13 @@ def enable_packet(mask):
     return [header(2, mask & 0xFF)]
 
 
-def clear_packet():
-    return [header(4)]
+def clear_packet(mask=0):
+    return [header(4, mask & CLEAR_ALL)]
+
+
+def cleared(mask):
+    """The sticky bits that a clear-status header clears, in the layout of its mask."""
+    return mask & CLEAR_ALL or CLEAR_ALL
 
 
 def segment_packet(lane, length, pairs):
@@ -218,9 +235,8 @@ class Convolver:
             self.payload(data)
 
     def header(self, data):
-        if self.open is not None:
-            self.errors['segment_dropped'] = 1
-            self.open = None
+        interrupted = self.open is not None
+        self.open = None
 
         opcode = data >> 92 & 0xF
         if opcode == 1:
@@ -235,9 +251,14 @@ class Convolver:
                 self.errors['segment_dropped'] = 1
             self.open = [lane, length, keep, 0, 0]
         elif opcode == 4:
-            self.clear_status()
+            self.clear_status(data)
         else:
             self.errors['packet_error'] = 1
+
+        # The drop of an interrupted segment lands in the cycle in which the
+        # header is parsed, so it survives a clear carried by that header.
+        if interrupted:
+            self.errors['segment_dropped'] = 1
 
     def payload(self, data):
         lane, length, keep, bits, beats = self.open
@@ -272,14 +293,20 @@ class Convolver:
             raise AmbiguousSchedule(f'lane {k}: room check at instant {here} races a queue free')
         return fits
 
-    def clear_status(self):
+    def clear_status(self, mask=0):
+        named = cleared(mask)
+        lanes = named >> CLEAR_UNDERRUN & 0xFF
         for k, lane in enumerate(self.lanes):
+            if not lanes >> k & 1:
+                continue
             if lane.underrun_at is not None and self.instant <= lane.underrun_at + UNDERRUN_WINDOW:
                 raise AmbiguousSchedule(f'lane {k}: status clear races the underrun at {lane.underrun_at}')
             if lane.enabled and lane.loose:
                 raise AmbiguousSchedule(f'lane {k}: status clear while takeovers are loose')
-        self.errors = dict.fromkeys(self.errors, 0)
-        self.underrun = 0
+        for name, bit in CLEAR_ERRORS.items():
+            if named & bit:
+                self.errors[name] = 0
+        self.underrun &= ~lanes
 
     # SEQUENCER
 

@@ -8,7 +8,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
-from convolver_model import AmbiguousSchedule, Convolver  # noqa: E402
+from convolver_model import (CLEAR_ALL, CLEAR_INGEST_OVERFLOW, CLEAR_LANE_OVERFLOW,  # noqa: E402
+                             CLEAR_PACKET_ERROR, CLEAR_SAMPLE_ERROR, CLEAR_SEGMENT_DROPPED,
+                             CLEAR_STROBE_ERROR, CLEAR_UNDERRUN, START_LENGTH, AmbiguousSchedule,
+                             Convolver, cleared)
 
 LANES = 8
 CLUSTERS = 4
@@ -81,8 +84,8 @@ def enable_packet(mask):
     return [header(2, mask)]
 
 
-def clear_packet():
-    return [header(4)]
+def clear_packet(mask=0):
+    return [header(4, mask)]
 
 
 def pair_bits(pair):
@@ -196,9 +199,12 @@ class Case:
                 room = len(self.lane_queue[lane]) < QUEUE_SEGMENTS
                 self.open_segment = [lane, length, 0, length >= MIN_LENGTH and room]
             elif opcode == 4:
-                self.strobe_error = 0
-                self.lane_overflow = 0
-                self.ingest_overflow = 0
+                named = cleared(data)
+                if named & CLEAR_STROBE_ERROR:
+                    self.strobe_error = 0
+                if named & CLEAR_INGEST_OVERFLOW:
+                    self.ingest_overflow = 0
+                self.lane_overflow &= ~(named >> CLEAR_LANE_OVERFLOW)
         elif self.open_segment is not None:
             self.open_segment[2] += 1
             if self.open_segment[2] == SEGMENT_BEATS:
@@ -379,7 +385,10 @@ class Case:
         self.accept_from = len(self.rows) + 4
         self.release(first or sample_beats(self.samples()))
 
-    def pulse_core_reset(self, cycles, first=None, stopped_lane=None):
+    def pulse_core_reset(self, cycles, first=None, stopped_lane=None, late_strobe=False):
+        """With `late_strobe`, the strobe comes one cycle late in the first period
+        after the release, so that its bit is set before the first accepted beat
+        is parsed."""
         self.flush()
         if stopped_lane is not None:
             self.event(LANE_CLOCK_STOP, stopped_lane)
@@ -393,6 +402,8 @@ class Case:
         self.strobe_error = 0
         self.lane_overflow = 0
         self.ingest_overflow = 0
+        if late_strobe:
+            self.strobe(STROBE_LATE)
         for _ in range(max(cycles, 20)):
             self.cycle(self.junk())
         self.core_reset = False
@@ -1044,7 +1055,162 @@ def restart():
     return case
 
 
-RUNS = [workload, disabled, resets, delays, segments, enables, strobe, fifos, full, restart]
+def clear_mask():
+    case = Case('clear_mask', 11)
+    case.power_up()
+    case.traffic(20)
+
+    def clear(mask):
+        case.burst(clear_packet(mask))
+        case.traffic(10)
+        case.check_status()
+
+    def overflow_ingest():
+        # Sample beats back to back outrun the core, which drops some of them at
+        # the full ingest FIFO. Which ones depends on timing, so the model is not
+        # fed. With every lane disabled and all delays 0 nothing but the sample
+        # error can show the loss, and the next instant starts with two type-0
+        # beats in case a lone one was left held.
+        if case.enabled or case.enable_next:
+            raise ScheduleError(f'{case.name}: ingest overflow with a lane enabled')
+        case.flush()
+        case.fed = False
+        for _ in range(60):
+            for beat in sample_beats(case.samples()):
+                case.cycle(beat)
+        case.fed = True
+        case.ingest_overflow = 1
+        case.idle(60)
+        first, second = sample_beats(case.samples())
+        case.burst([first, first, second])
+
+    def set_global(bit):
+        if bit == CLEAR_STROBE_ERROR:
+            case.strobe(STROBE_EARLY)
+        elif bit == CLEAR_SAMPLE_ERROR:
+            case.burst(sample_beats(case.samples())[1:])
+        elif bit == CLEAR_PACKET_ERROR:
+            case.burst([header(7)])
+        elif bit == CLEAR_SEGMENT_DROPPED:
+            case.burst(segment_packet(0, 5, case.pairs()))
+        else:
+            overflow_ingest()
+        case.traffic(10)
+
+    def set_globals():
+        for bit in (CLEAR_INGEST_OVERFLOW, CLEAR_STROBE_ERROR, CLEAR_SAMPLE_ERROR,
+                    CLEAR_PACKET_ERROR, CLEAR_SEGMENT_DROPPED):
+            set_global(bit)
+        case.check_status()
+
+    def interrupted(mask):
+        case.burst(segment_packet(0, 50, case.pairs())[:4] + clear_packet(mask))
+        case.traffic(10)
+        case.check_status()
+
+    # a clear in the first accepted beat after a core reset
+    for mask in (CLEAR_SAMPLE_ERROR, CLEAR_STROBE_ERROR):
+        first = clear_packet(mask) + sample_beats(case.samples())
+        case.pulse_core_reset(24, first=first, late_strobe=True)
+        case.traffic(10)
+        case.check_status()
+
+    # a clear in the first accepted beat after an IN_CLK reset, which dropped
+    # an open segment
+    case.strobe(STROBE_EARLY)
+    case.burst([header(7)] + sample_beats(case.samples())[1:])
+    case.traffic(10)
+    case.check_status()
+    case.cycle(header(3, 40))
+    for _ in range(6):
+        case.cycle((3, case.random.getrandbits(96)))
+    case.idle(32)
+    case.pulse_in_reset(10, first=clear_packet(CLEAR_SEGMENT_DROPPED | CLEAR_PACKET_ERROR)
+                        + sample_beats(case.samples()))
+    case.traffic(10)
+    case.check_status()
+
+    # each single bit cleared alone with the other four set, after a clear
+    # that names every lane bit and none of them
+    set_globals()
+    clear(0xffff << CLEAR_UNDERRUN)
+    for bit in (CLEAR_STROBE_ERROR, CLEAR_SAMPLE_ERROR, CLEAR_PACKET_ERROR, CLEAR_SEGMENT_DROPPED):
+        clear(bit)
+        set_global(bit)
+        case.check_status()
+    clear(CLEAR_INGEST_OVERFLOW)
+
+    # zero mask, full mask, a zero mask under unnamed header bits, and a mask
+    # under unnamed header bits
+    junk = case.random.getrandbits(71) << 21 | 1 << 91
+    for mask in (0, CLEAR_ALL, junk):
+        set_globals()
+        clear(mask)
+    set_globals()
+    clear(junk | CLEAR_PACKET_ERROR)
+
+    # A header in an open segment drops it in the cycle in which the header is
+    # parsed. The clear keeps that drop whether it names the bit or not.
+    clear(CLEAR_SEGMENT_DROPPED)
+    set_global(CLEAR_PACKET_ERROR)
+    interrupted(CLEAR_PACKET_ERROR)
+    interrupted(CLEAR_SEGMENT_DROPPED | CLEAR_SAMPLE_ERROR)
+    set_global(CLEAR_SAMPLE_ERROR)
+    interrupted(0)
+
+    # Lane 7's two lane bits are cleared by a zero mask and never set again,
+    # so the final word shows whether a zero mask reaches both lane fields.
+    case.start_lanes([7], [30])
+    underrun = case.model.lanes[7].start + START_LENGTH + 30
+    case.stop_lane_clock(7, 14, lead=6)
+    case.idle(30)
+    case.until(underrun + 8)
+    clear(0)
+    case.burst(enable_packet(0))
+    case.traffic(10)
+
+    # The other lane bits are set one at a time, with the five single bits set
+    # throughout. Lane 0's two bits stay set to the end, and each clear after
+    # one of them names every lane bit that is clear at the time but lane 7's.
+    # Each of the twelve bits that follow is cleared alone before the next one
+    # is set. The final word thus shows a mask bit that misses its own bit or
+    # clears another, and a clear that reaches beyond its mask.
+    set_globals()
+    lengths = [16] + [66 + 16 * k for k in range(6)]
+    case.start_lanes(range(7), lengths)
+    underruns = [case.model.lanes[k].start + START_LENGTH + lengths[k] for k in range(7)]
+    fields = 0x7f7f << CLEAR_UNDERRUN
+
+    def lane_bits():
+        return case.model.underrun << CLEAR_UNDERRUN | case.lane_overflow << CLEAR_LANE_OVERFLOW
+
+    def set_underrun(k):
+        case.until(underruns[k] + 8)
+        if not lane_bits() >> (CLEAR_UNDERRUN + k) & 1:
+            raise ScheduleError(f'{case.name}: lane {k} did not underrun at {underruns[k]}')
+
+    def set_overflow(k):
+        if any(case.instants <= u < case.instants + 30 for u in underruns):
+            raise ScheduleError(f'{case.name}: lane {k} overflow meets an underrun')
+        case.stop_lane_clock(k, 14, lead=6)
+        case.idle(30)
+
+    set_underrun(0)
+    clear(fields & ~lane_bits())
+    set_overflow(0)
+    clear(fields & ~lane_bits())
+    for k in range(1, 7):
+        set_underrun(k)
+        clear(1 << (CLEAR_UNDERRUN + k))
+    for k in range(1, 7):
+        set_overflow(k)
+        clear(1 << (CLEAR_LANE_OVERFLOW + k))
+    clear(0x1f)
+    return case
+
+
+RUNS = [workload, disabled, resets, delays, segments, enables, strobe, fifos, full, restart,
+        clear_mask]
 
 
 def main():

@@ -1,9 +1,11 @@
 import pytest
 
 from model import convolver_model
-from model.convolver_model import (AmbiguousSchedule, Convolver, clear_packet, delay_packet,
-                                   enable_packet, header, sample_beats, segment_packet,
-                                   segment_words, signed)
+from model.convolver_model import (CLEAR_ALL, CLEAR_INGEST_OVERFLOW, CLEAR_LANE_OVERFLOW,
+                                   CLEAR_PACKET_ERROR, CLEAR_SAMPLE_ERROR, CLEAR_SEGMENT_DROPPED,
+                                   CLEAR_STROBE_ERROR, CLEAR_UNDERRUN, AmbiguousSchedule, Convolver,
+                                   clear_packet, delay_packet, enable_packet, header, sample_beats,
+                                   segment_packet, segment_words, signed)
 
 PAIRS = 32
 ZERO = [(0, 0)] * 8
@@ -368,6 +370,104 @@ def test_clear_status_while_takeovers_are_loose():
     feed(model, clear_packet() + segment_packet(0, 8, probe((50, 0))))
     with pytest.raises(AmbiguousSchedule):
         run(model, ZERO, 1)
+
+
+# CLEAR MASK
+
+ERRORS = {'sample_error': CLEAR_SAMPLE_ERROR, 'packet_error': CLEAR_PACKET_ERROR,
+          'segment_dropped': CLEAR_SEGMENT_DROPPED}
+
+
+def all_errors():
+    # Lane 1's segment is too short and dropped, so lane 1 underruns at instant 9
+    # and lane 0 at 17.
+    model = Convolver()
+    feed(model, segment_packet(0, 8, probe((0, 0))) + segment_packet(1, 5, probe((0, 0))))
+    feed(model, enable_packet(0b11) + [header(7)] + sample_beats(ZERO)[1:])
+    run(model, ZERO, 20)
+    assert model.status == {'sample_error': 1, 'packet_error': 1, 'segment_dropped': 1,
+                            'underrun': 0b11, 'lane_enabled': 0b11}
+    return model
+
+
+@pytest.mark.parametrize('name', sorted(ERRORS))
+def test_clear_mask_names_one_error(name):
+    model = all_errors()
+    feed(model, clear_packet(ERRORS[name]))
+    expected = dict.fromkeys(ERRORS, 1)
+    expected[name] = 0
+    assert model.status == dict(expected, underrun=0b11, lane_enabled=0b11)
+
+
+@pytest.mark.parametrize('lane', [0, 1])
+def test_clear_mask_names_one_underrun(lane):
+    model = all_errors()
+    feed(model, clear_packet(1 << (CLEAR_UNDERRUN + lane)))
+    expected = dict.fromkeys(ERRORS, 1) | {'underrun': 0b11 ^ 1 << lane, 'lane_enabled': 0b11}
+    assert model.status == expected
+
+
+@pytest.mark.parametrize('mask', [0, CLEAR_ALL, 1 << 21, 1 << 91 | 1 << 40])
+def test_zero_and_full_mask_clear_everything(mask):
+    model = all_errors()
+    feed(model, [header(4, mask)])
+    assert model.status == dict.fromkeys(ERRORS, 0) | {'underrun': 0, 'lane_enabled': 0b11}
+
+
+def test_mask_bits_of_other_status_leave_the_model_alone():
+    model = all_errors()
+    others = (CLEAR_STROBE_ERROR | CLEAR_INGEST_OVERFLOW | 0xFF << CLEAR_LANE_OVERFLOW
+              | 0xFC << CLEAR_UNDERRUN)
+    feed(model, [header(4, others | 1 << 60)])
+    assert model.status == dict.fromkeys(ERRORS, 1) | {'underrun': 0b11, 'lane_enabled': 0b11}
+
+
+@pytest.mark.parametrize('mask', [0, CLEAR_SEGMENT_DROPPED, CLEAR_PACKET_ERROR, CLEAR_ALL])
+def test_clear_keeps_the_drop_of_the_segment_it_interrupts(mask):
+    model = Convolver()
+    beats = segment_packet(0, 100, probe((0, 0)))
+    feed(model, [header(7)] + segment_packet(0, 5, probe((0, 0))) + beats[:3])
+    feed(model, clear_packet(mask))
+    named = mask or CLEAR_ALL
+    assert model.status['segment_dropped'] == 1
+    assert model.status['packet_error'] == (0 if named & CLEAR_PACKET_ERROR else 1)
+    feed(model, [(3, 0)])
+    assert model.status['packet_error'] == 1
+
+
+@pytest.mark.parametrize('here', [10, 11])
+def test_clear_that_leaves_out_a_racing_underrun(here):
+    model = started()
+    run(model, ZERO, here)
+    feed(model, clear_packet(CLEAR_ALL ^ 1 << CLEAR_UNDERRUN))
+    assert model.status['underrun'] == 1
+    with pytest.raises(AmbiguousSchedule):
+        feed(model, clear_packet(1 << CLEAR_UNDERRUN))
+
+
+def test_clear_that_leaves_out_a_loose_lane():
+    model = started()
+    run(model, ZERO, 12)
+    feed(model, segment_packet(0, 8, probe((50, 0))))
+    run(model, ZERO, 2)
+    feed(model, clear_packet(CLEAR_ALL ^ 1 << CLEAR_UNDERRUN))
+    run(model, ZERO, 20)
+    assert model.status['underrun'] == 1
+    with pytest.raises(AmbiguousSchedule):
+        feed(model, clear_packet(1 << CLEAR_UNDERRUN))
+
+
+@pytest.mark.parametrize('lane, ambiguous', [(0, True), (1, False)])
+def test_late_segment_after_a_masked_clear(lane, ambiguous):
+    model = started()
+    run(model, ZERO, 12)
+    feed(model, clear_packet(1 << (CLEAR_UNDERRUN + lane)) + segment_packet(0, 8, probe((50, 0))))
+    if ambiguous:
+        with pytest.raises(AmbiguousSchedule):
+            run(model, ZERO, 1)
+    else:
+        run(model, ZERO, 1)
+        assert tags(model)[-1] == 3 and model.status['underrun'] == 1
 
 
 def test_entry_tags():
