@@ -134,8 +134,8 @@ build/convolver/11_route.v build/convolver/11_route.spef: build/convolver/11_rou
 # views in the partitions.
 # $(1) corner, $(2) its tag
 define release_view_rules
-build/convolver/views$(RELEASE_SUFFIX)_$(1).inputs: FORCE flow/convolver/views.tcl build/convolver/11_route.odb \
-  build/convolver/11_route.spef $$(settings_convolver) flow/backend.tcl $(LANE_VIEW_DIR)/lane_$(2).lib
+build/convolver/views$(RELEASE_SUFFIX)_$(1).inputs: FORCE flow/convolver/views.tcl build/convolver/$(CONVOLVER_FINAL).odb \
+  build/convolver/$(CONVOLVER_FINAL).spef $$(settings_convolver) flow/backend.tcl $(LANE_VIEW_DIR)/lane_$(2).lib
 	$$(stamp)
 
 $(CONVOLVER_VIEW_DIR)/convolver_$(2).lib: build/convolver/views$(RELEASE_SUFFIX)_$(1).inputs
@@ -152,11 +152,11 @@ CONVOLVER_VIEWS := $(addprefix $(CONVOLVER_VIEW_DIR)/,convolver.lef convolver_ss
 # paths are made absolute, because the DEF reader takes a relative one from the DEF's
 # folder. The lane's abstract then went unread, and the mirrored south row was placed
 # without the lane's height.
-build/convolver/gds$(RELEASE_SUFFIX).inputs: FORCE flow/gds.py build/convolver/11_route.def $(LANE_GDS) $(settings_convolver)
+build/convolver/gds$(RELEASE_SUFFIX).inputs: FORCE flow/gds.py build/convolver/$(CONVOLVER_FINAL).def $(LANE_GDS) $(settings_convolver)
 	$(stamp)
 
 $(CONVOLVER_GDS): build/convolver/gds$(RELEASE_SUFFIX).inputs
-	klayout -zz -rd def=build/convolver/11_route.def -rd out=$@ -rd tech=$(call query,convolver,kit_layout_tech) \
+	klayout -zz -rd def=build/convolver/$(CONVOLVER_FINAL).def -rd out=$@ -rd tech=$(call query,convolver,kit_layout_tech) \
 	  -rd lefs="$(abspath $(call query,convolver,lefs))" -rd cells="$(call query,convolver,gds) $(LANE_GDS)" \
 	  -rd blackboxes="$(call query,convolver,gds_blackboxes)" -r flow/gds.py \
 	  > build/convolver/12_gds$(RELEASE_SUFFIX).log 2>&1 || { tail -20 build/convolver/12_gds$(RELEASE_SUFFIX).log; exit 1; }
@@ -183,7 +183,7 @@ doc/images/lane.png: build/lane/11_route.def flow/picture.py
 # and the top's flops, and the gate report the slack of the 13 gate enables. Both
 # read the routed top unless REPORT_STAGE names another stage, and fail on a figure
 # past its limit.
-REPORT_STAGE ?= 11_route
+REPORT_STAGE ?= $(CONVOLVER_FINAL)
 CLOCK_REPORTS := trunk_report gate_report
 
 # $(1) report, $(2) stage, $(3) log, $(4) level, the top where not given
@@ -343,7 +343,7 @@ handoff_copy = @mkdir -p $(@D) && cp $< $@
 handoff_folder_lane := build/lane/handoff$(RELEASE_SUFFIX)
 handoff_folder_convolver := build/convolver/handoff$(RELEASE_SUFFIX)
 handoff_final_lane := build/lane/$(LANE_FINAL)
-handoff_final_convolver := build/convolver/11_route
+handoff_final_convolver := build/convolver/$(CONVOLVER_FINAL)
 handoff_views_lane := $(LANE_VIEW_DIR)
 handoff_views_convolver := $(CONVOLVER_VIEW_DIR)
 handoff_gds_lane := $(LANE_GDS)
@@ -472,6 +472,7 @@ clean:
 
 # CHECKS
 # Read last, so that the level settings above are known to their rules.
+include eco.mk
 include verify.mk
 include mtbf.mk
 include tests/formal/formal.mk

@@ -17,6 +17,8 @@ MTBF_CELLS := DFFHQNx1_ASAP7_75t_R:data:2:70 DFFHQNx2_ASAP7_75t_R:data:5:70 DFFH
 # The routed levels. A study of another build names its folders here.
 MTBF_INPUT_lane ?= build/lane
 MTBF_INPUT_convolver ?= build/convolver
+MTBF_STAGE_lane := $(LANE_FINAL)
+MTBF_STAGE_convolver := $(CONVOLVER_FINAL)
 MTBF_LANE_VIEWS ?= $(LANE_VIEW_DIR)
 
 # CHARACTERIZATION
@@ -41,10 +43,10 @@ MTBF_SETTINGS = flow/$(1)/settings.tcl $(FLOW_COMMON) $(wildcard constraints/*.s
 
 # $(1) level, $(2) further inputs
 define mtbf_path_rules
-$(MTBF_DIR)/paths_$(1).txt: flow/mtbf/paths.tcl $(MTBF_SETTINGS) $(MTBF_INPUT_$(1))/11_route.v \
-  $(MTBF_INPUT_$(1))/11_route.spef $(2)
+$(MTBF_DIR)/paths_$(1).txt: flow/mtbf/paths.tcl $(MTBF_SETTINGS) $(MTBF_INPUT_$(1))/$(MTBF_STAGE_$(1)).v \
+  $(MTBF_INPUT_$(1))/$(MTBF_STAGE_$(1)).spef $(2)
 	@mkdir -p $(MTBF_DIR)
-	MTBF_INPUT=$(MTBF_INPUT_$(1)) MTBF_REPORT=$$@ FLOW_LANE_VIEWS=$(MTBF_LANE_VIEWS) FLOW_THREADS=$(MTBF_THREADS) \
+	MTBF_INPUT=$(MTBF_INPUT_$(1)) MTBF_STAGE=$(MTBF_STAGE_$(1)) MTBF_REPORT=$$@ FLOW_LANE_VIEWS=$(MTBF_LANE_VIEWS) FLOW_THREADS=$(MTBF_THREADS) \
 	  $$(call layout_run,$(1),flow/mtbf/paths.tcl,func,$(MTBF_DIR)/paths_$(1).log,SS) || \
 	  { tail -5 $(MTBF_DIR)/paths_$(1).log; exit 1; }
 	@grep -h "^mtbf paths:" $(MTBF_DIR)/paths_$(1).log
@@ -91,7 +93,7 @@ test-mtbf-paths-bad: $(MTBF_INPUT_lane)/11_route.v $(MTBF_INPUT_lane)/11_route.s
 	@ln -s "$$(realpath $(MTBF_INPUT_lane)/11_route.v)" build/mtbf_paths_bad/no_spef/11_route.v
 	@for case in spef_gap:"has no parasitics" no_spef:"missing .*11_route.spef"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; folder=build/mtbf_paths_bad/$$name; \
-	  if MTBF_INPUT=$$folder MTBF_REPORT=$$folder/paths.txt FLOW_THREADS=$(MTBF_THREADS) \
+	  if MTBF_INPUT=$$folder MTBF_STAGE=11_route MTBF_REPORT=$$folder/paths.txt FLOW_THREADS=$(MTBF_THREADS) \
 	    $(call layout_run,lane,flow/mtbf/paths.tcl,func,$$folder/paths.log,SS); then \
 	    echo "the path session passed $$name"; exit 1; fi; \
 	  grep -q "mtbf paths: .*$$reason" $$folder/paths.log || \

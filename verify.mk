@@ -14,10 +14,10 @@ cases:
 
 # RELEASE INPUTS
 # The RTL of the release, and the lane's final netlist and SPEF
-RTL_READY :=
 RTL_PACKAGE := $(RTL_DIR)/convolver_pkg.sv
 LANE_NETLIST := build/lane/$(LANE_FINAL).v
 LANE_SPEF := build/lane/$(LANE_FINAL).spef
+CONVOLVER_NETLIST := build/convolver/$(CONVOLVER_FINAL).v
 
 # FOUR-STATE CHECK
 # The top from X through its resets, then no output may be unknown on any core edge.
@@ -85,7 +85,7 @@ test-gating-bad: $(RTL_READY)
 # check shows first.
 GATING_NETLIST_RUN := $(GATING_DIR)/netlist
 GATING_CELLS := $(GATING_MODELS) tests/gating/icg_cells.v
-GATING_NETLIST_INPUTS := build/convolver/11_route.v $(LANE_NETLIST) $(GATING_BENCH) $(GATING_CELLS) \
+GATING_NETLIST_INPUTS := $(CONVOLVER_NETLIST) $(LANE_NETLIST) $(GATING_BENCH) $(GATING_CELLS) \
   tests/gating/gate_order_tb.sv tests/scan/gen_cells.py tests/scan/liberty.py tests/scan/netlist.py \
   $(sort $(wildcard tests/cases/disabled/*))
 
@@ -105,7 +105,7 @@ $(GATING_DIR)/netlist.inputs: FORCE $(GATING_NETLIST_INPUTS)
 $(GATING_NETLIST_RUN)/sim.done: $(GATING_DIR)/netlist.inputs
 	@rm -rf $(GATING_NETLIST_RUN)
 	@mkdir -p $(GATING_NETLIST_RUN)/in
-	cp build/convolver/11_route.v $(GATING_NETLIST_RUN)/in/convolver.v
+	cp $(CONVOLVER_NETLIST) $(GATING_NETLIST_RUN)/in/convolver.v
 	cp $(LANE_NETLIST) $(GATING_NETLIST_RUN)/in/lane.v
 	python3 tests/scan/gen_cells.py $(scan_libs) $(addprefix --model ,$(GATING_CELLS)) \
 	  --output $(GATING_NETLIST_RUN)/cells.v $(GATING_NETLIST_RUN)/in/*.v
@@ -321,7 +321,7 @@ test-pin-check-bad: $(RTL_READY)
 # inversions. Cell models are written from Liberty, but for those in models/.
 SCAN_DIR := build/scan$(RELEASE_SUFFIX)
 SCAN_LANE_NETLIST := $(LANE_NETLIST)
-SCAN_TOP_NETLIST := build/convolver/7_place.v
+SCAN_TOP_NETLIST := $(if $(filter 3.1,$(RELEASE)),build/convolver/7_place.v,$(CONVOLVER_NETLIST))
 SCAN_MODELS := models/asap7_cells.v models/fakeram_256x64.v
 scan_libs = $(addprefix --lib ,$(filter-out build/%,$(call query,lane,libs)))
 
@@ -377,8 +377,8 @@ scan: scan-lane scan-convolver test-scan-bad
 slvt_check = python3 flow/check_slvt.py --limit $(call query,convolver,slvt_share_max) \
   --flavor-tags "$(call query,convolver,kit_flavor_tag)" --skip "$(call query,convolver,physical_cells)"
 
-slvt: $(LANE_NETLIST) build/convolver/11_route.v
-	$(slvt_check) lane=$(LANE_NETLIST) convolver=build/convolver/11_route.v
+slvt: $(LANE_NETLIST) $(CONVOLVER_NETLIST)
+	$(slvt_check) lane=$(LANE_NETLIST) convolver=$(CONVOLVER_NETLIST)
 
 # A lane of two SLVT cells in three, twice in a top of one RVT buffer, must fail
 # both alone and in the chip.
@@ -405,7 +405,7 @@ SPARES_BAD_REACH = 16.0
 spares-lane: build/lane/11_route.def
 	$(call spare_report,$<,lane,build/lane/spares.rpt)
 
-spares-convolver: build/convolver/11_route.def
+spares-convolver: build/convolver/$(CONVOLVER_FINAL).def
 	$(call spare_report,$<,convolver,build/convolver/spares.rpt)
 
 # The small good layout must pass with the island mix of the cases' own and a reach of
@@ -438,13 +438,13 @@ test-spares-bad:
 FLAT_DIR := build/flat$(RELEASE_SUFFIX)
 FLAT_RUNS := func_SS shift_SS func_FF shift_FF
 FLAT_PARTITIONS := $(foreach k,0 1 2 3 4 5 6 7,lanes[$(k)].partition)
-FLAT_NETLISTS := $(LANE_NETLIST) build/convolver/11_route.v
+FLAT_NETLISTS := $(LANE_NETLIST) $(CONVOLVER_NETLIST)
 FLAT_INPUTS := flow/flat_timing.tcl $(FLOW_COMMON) flow/convolver/settings.tcl $(wildcard constraints/*.sdc) \
-  $(FLAT_NETLISTS) build/convolver/11_route.spef $(LANE_SPEF)
+  $(FLAT_NETLISTS) build/convolver/$(CONVOLVER_FINAL).spef $(LANE_SPEF)
 
 # $(1) mode, $(2) corner, $(3) output folder, $(4) partitions given the lane's SPEF,
 # $(5) constraints in place of the mode's own
-flat_timing = FLAT_DIR=$(3) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP_PARASITICS=build/convolver/11_route.spef \
+flat_timing = FLAT_DIR=$(3) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP_PARASITICS=build/convolver/$(CONVOLVER_FINAL).spef \
   FLAT_PARTITION_PARASITICS="$(foreach instance,$(4),$(instance)=$(LANE_SPEF))" $(if $(5),FLAT_SDC=$(5)) \
   $(call layout_run,convolver,flow/flat_timing.tcl,$(1),$(3)/$(1)_$(2).log,$(2))
 
@@ -517,18 +517,18 @@ test-lane-pins-bad: $(LANE_VIEW_DIR)/lane.lef
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.
 bench-lane: $(filter-out rtl/%,$(RTL_SOURCES))
-	signoff run signoff/lane$(RELEASE_SUFFIX).toml --only lock,design,bench,mutants,coverage -j 6 \
+	signoff run $(LANE_CONFIG) --only lock,design,bench,mutants,coverage -j 6 \
 	  --out build/signoff/check-lane$(RELEASE_SUFFIX)-bench
 
 bench-convolver: $(filter-out rtl/%,$(RTL_SOURCES))
-	signoff run signoff/convolver$(RELEASE_SUFFIX).toml --only lock,design,bench,mutants,coverage -j 6 \
+	signoff run $(CONVOLVER_CONFIG) --only lock,design,bench,mutants,coverage -j 6 \
 	  --out build/signoff/check-convolver$(RELEASE_SUFFIX)-bench
 
 early-lane: build/lane/7_place.def
-	signoff run signoff/lane$(RELEASE_SUFFIX).toml --early build/lane/7_place.def --out build/signoff/check-lane-early
+	signoff run $(LANE_CONFIG) --early build/lane/7_place.def --out build/signoff/check-lane-early
 
 early-convolver: build/convolver/7_place.def
-	signoff run signoff/convolver$(RELEASE_SUFFIX).toml --early build/convolver/7_place.def --out build/signoff/check-convolver-early
+	signoff run $(CONVOLVER_CONFIG) --early build/convolver/7_place.def --out build/signoff/check-convolver-early
 
 # ALL CHECKS
 # Every check runs even when an earlier one fails; the summary line counts them.
@@ -575,9 +575,11 @@ SIGNOFF_FLAGS ?=                  # --release applies the release bars to both w
 signoff_step = start=$$(date +%s); if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
   printf '%s  %-20s %6d s\n' $$verdict $(1) $$(($$(date +%s) - start)) | tee -a $(SIGNOFF_LOGS)/summary.txt
 
-# $(1) level
+# $(1) level, each run under the configuration of its release
+SIGNOFF_CONFIGS := lane=$(LANE_CONFIG) convolver=$(CONVOLVER_CONFIG)
 whole_signoff = grep -q "^PASS  gds-$(1) " $(SIGNOFF_LOGS)/summary.txt || { echo "$(1) has no GDS"; exit 1; }; \
-  signoff run signoff/$(1)$(RELEASE_SUFFIX).toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)$(RELEASE_SUFFIX) | \
+  config=$$(for pair in $(SIGNOFF_CONFIGS); do case $$pair in $(1)=*) echo $${pair\#*=};; esac; done); \
+  signoff run $$config -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$(basename $$config .toml) | \
   awk '{ print; last = $$0 } END { exit last !~ /^SIGNOFF PASS/ }'
 
 signoff:

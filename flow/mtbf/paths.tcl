@@ -10,8 +10,8 @@ if {$corner ne "SS"} {
 set synth_corner $corner
 set input_dir $::env(MTBF_INPUT)
 set report_file $::env(MTBF_REPORT)
-set netlist $input_dir/11_route.v
-set parasitics $input_dir/11_route.spef
+set netlist $input_dir/$::env(MTBF_STAGE).v
+set parasitics $input_dir/$::env(MTBF_STAGE).spef
 
 # A partition is read by its routed views of the same corner.
 if {[info exists macro_corner_libs]} {
