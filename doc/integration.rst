@@ -843,6 +843,23 @@ Figures
      - 0
      - release-1.0
 
+Clear mask
+----------
+
+Release 3.2 is to give the clear-status packet a mask of the sticky bits that
+it clears, in header bits [20:0] (Convolver interface, Clear mask). It is not
+made: its metal-only fix on the 3.1 top misses the grade's period
+(``runs/eco-3.2.rst``), so the 3.1 block, its views and its GDS stand. For the
+chip's controller:
+
+- On 3.1 every clear-status packet clears every sticky bit, whatever its
+  header bits. A controller written for 3.2 can send masks to 3.1 and sees all
+  bits cleared.
+- On 3.2 a sender must send [20:0] as zero to clear every bit, and [91:21] as
+  zero always. A controller that read no sticky bit as set sends no clear.
+- The fix, when made, changes only the top's routing layers and vias. The pins,
+  the LEF, the outline and the lane stay as at 3.1.
+
 Not established
 ---------------
 

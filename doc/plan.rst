@@ -1133,8 +1133,36 @@ no cell added, none removed and none moved:
    reason = "metal-only fix on the spares of release 3.1"
 
 We read ``layers`` as the layers that ``base_layers`` holds, from sign-off's
-description of the check. No fix script exists, because no fix does, so
-neither the table nor the procedure has been run.
+description of the check. The first fix (release 3.2, below) confirmed that
+reading, but sign-off counts a V1 on a spare's M1 pin as a change of M1, so a
+fix on these spares holds the power mesh layers (M8 and M9) instead of M1. A
+spare flop that takes its RTL register's name counts as one cell removed and
+one added, and goes under ``except`` by its spare name.
+
+Clear mask (release 3.2)
+------------------------
+
+A clear-status packet names the sticky bits that it clears, so that the
+controller clears exactly the bits that it has read (``interface.rst``, Clear
+mask). The RTL change is ``eco/status_clear_mask.patch``: ``top_status`` clears
+bit ``b`` on ``clear & mask[b]``, and the parser gives the mask as all ones
+where the header's [20:0] is zero.
+
+The fix is made on the routed 3.1 top by the procedure above
+(``flow/convolver/eco_plan.py`` and the ``13_eco`` stage): each sticky
+register keeps its branch of the clear tree and takes
+``OAI21(m, zero, clear)`` from spares beside its gate, the zero test is formed
+near the head registers, partly from the length check's own zero tests, and
+spare buffers carry it and the mask bits to the gates. Only the routing layers
+M2 to M7 and their vias, with V1 on the spares' pins, change.
+
+The fix does not meet the grade: the spares are x1 gates and BUFx2 in islands
+20 to 40 um apart, and the new paths span up to 165 um from the head registers
+to the sticky registers, so the worst sticky register misses setup by 1,024 ps
+and none of seven forms of the plan came within 260 ps (``runs/eco-3.2.rst``).
+Release 3.2 is therefore not made. A clear that acts a cycle or two after its
+parse, or a release that lays the top out again, would each need a decision
+on the interface or the tape-out first.
 
 Scan
 ----
@@ -1198,6 +1226,16 @@ the status bits. Its runs:
        twice, the second time across the write pointer's wrap; every output
        delivered and no overflow flagged (added in release 3.0; the eight runs
        above are locked)
+   * - restart
+     - lane 0 disabled and enabled again six times in traffic, checked
+       bit-exact while it runs (added in release 3.1)
+   * - clear_mask
+     - clear-status packets with masks: each global bit cleared alone while
+       the others are set, zero and full masks, bits above the mask, a segment
+       dropped by the clear header itself with its bit named and unnamed, a
+       clear as the first beat after each reset, and lane bits by mask, seen
+       in the final status word (added in release 3.2; it fails on the 3.1
+       RTL)
 
 A separate test of ours probes inside the design: with six lanes disabled from
 power-up through reset, their partition ``core_clk`` pins never toggle, while

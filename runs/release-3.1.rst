@@ -133,7 +133,8 @@ Figures
 
 Our own steps of the same run: flat timing setup +58.9 ps and hold +10.3 ps
 at worst (SS and FF, both modes), skew across the boundary 16.7 ps and inside
-a partition 21.8 ps at most; trunk 212.4 ps to the partition pins, spread
+a partition 21.8 ps at most, both in shift at FF (in func 12.1 and 17.0 ps, at
+SS); trunk 212.4 ps to the partition pins, spread
 1.4 ps, 391.0 ps to any flop; the 13 gate enables at +258.5 ps setup and
 +122.5 ps hold at worst, the lane's 60 at +207.4 and +77.7 ps (the 80 and 42
 spare clock gates left out and counted); SLVT lane 11.4%, top 18.0%, chip
