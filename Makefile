@@ -166,14 +166,16 @@ $(CONVOLVER_GDS): build/convolver/gds$(RELEASE_SUFFIX).inputs
 # The routed top with its partitions, SRAMs, clock trunk and gates, and the routed
 # lane with the upper levels of its two clock trees. Trunk nets are those with the
 # trunk's non-default rule, and the lane's those with the tree builder's.
-# $(1) level, $(2) options
-picture = mkdir -p build/picture && klayout -zz -rd def=build/$(1)/11_route.def -rd out=$@ \
+# $(1) level, $(2) options, $(3) the stage where not the routed one
+picture = mkdir -p build/picture && klayout -zz -rd def=build/$(1)/$(or $(3),11_route).def -rd out=$@ \
   -rd lefs="$(call query,$(1),lefs)" $(2) -r flow/picture.py > build/picture/$(1).log 2>&1 \
   || { tail -20 build/picture/$(1).log; exit 1; }; grep -h "^picture:" build/picture/$(1).log
 
+CONVOLVER_PICTURE = -rd blocks=$(call query,convolver,partition) -rd memories=$(call query,convolver,kit_sram) \
+  -rd gate_pin=GCLK -rd clock_rule=clock_trunk -rd clock_pins=$(call query,convolver,floor_pin_centre_west) -rd spares=spare_
+
 doc/images/convolver.png: build/convolver/11_route.def flow/picture.py
-	$(call picture,convolver,-rd blocks=$(call query,convolver,partition) -rd memories=$(call query,convolver,kit_sram) \
-	  -rd gate_pin=GCLK -rd clock_rule=clock_trunk -rd clock_pins=$(call query,convolver,floor_pin_centre_west) -rd spares=spare_)
+	$(call picture,convolver,$(CONVOLVER_PICTURE))
 
 doc/images/lane.png: build/lane/11_route.def flow/picture.py
 	$(call picture,lane,-rd width=700 -rd gate_pin=GCLK -rd clock_rule=CTS_NDR_0 -rd clock_pins="$(call query,lane,clock_ports)" -rd spares=spare_)

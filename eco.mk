@@ -63,3 +63,10 @@ eco-convolver: build/convolver/13_eco.odb
 .PHONY: bench-eco
 bench-eco: $(ECO_RTL_DIR)/.patched
 	signoff run signoff/convolver-3.2.toml --only lock,design,bench -j 6 --out build/signoff/check-convolver-3.2-ci
+
+# The fixed top with the islands whose spares the plan uses framed apart
+.PHONY: picture-eco
+doc/images/convolver-eco-3.2.png: build/convolver/13_eco.def build/convolver/13_eco.plan flow/picture.py
+	$(call picture,convolver,$(CONVOLVER_PICTURE) -rd used=build/convolver/13_eco.plan,13_eco)
+
+picture-eco: doc/images/convolver-eco-3.2.png

@@ -12,6 +12,7 @@ clock_rule = globals().get("clock_rule", "")
 gate_pin = globals().get("gate_pin", "")
 clock_pins = globals().get("clock_pins", "").split()
 spare_prefix = globals().get("spares", "")
+used_file = globals().get("used", "")
 image_width = int(globals().get("width", "1400"))
 hidden_layers = {"M8", "M9"}  # supplies only
 
@@ -151,6 +152,15 @@ for name in components:
     match = re.match(rf"{re.escape(spare_prefix)}(\d+)_", name) if spare_prefix else None
     if match:
         islands.setdefault(int(match.group(1)), []).append(name)
+# A fix's plan names the spares that it uses: their islands are framed apart
+used = set()
+if used_file:
+    used = set(re.findall(r"\bspare_\d+_\d+\b", open(used_file).read()))
+    if not used:
+        fail(f"{used_file} names no spare")
+    if not used <= set(components):
+        fail(f"{used_file} names spares that the layout lacks")
+used_islands = {index for index, names in islands.items() if used & set(names)}
 if block_master and not blocks:
     fail(f"no instance of {block_master}")
 if memory_master and not memories:
@@ -161,7 +171,8 @@ if not clock_nets:
     fail(f"no net with {'the rule ' + clock_rule if clock_rule else 'USE CLOCK'}")
 print(f"picture: {len(blocks)} partitions, {len(memories)} SRAMs, {len(gates)} clock gates, "
       f"{len(clock_nets)} highlighted clock nets, {len(wires)} other wires"
-      + (f", {len(islands)} spare islands" if spare_prefix else ""))
+      + (f", {len(islands)} spare islands" if spare_prefix else "")
+      + (f", {len(used)} spares used in {len(used_islands)} of them" if used_file else ""))
 
 # LAYOUT
 # Every kind goes on a layer of its own, in um, and the layers are drawn in this
@@ -179,6 +190,7 @@ styles = {
     "clock label": dict(frame_color=0xd7191c, fill_color=0xd7191c, dither_pattern=0),
     "spare": dict(frame_color=0x7b1fa2, fill_color=0x7b1fa2, dither_pattern=0),
     "spare outline": dict(frame_color=0x7b1fa2, dither_pattern=1, width=2),
+    "used outline": dict(frame_color=0xe65100, dither_pattern=1, width=4),
     "spare label": dict(frame_color=0x7b1fa2, fill_color=0x7b1fa2, dither_pattern=0),
     "gate": dict(frame_color=0x000000, fill_color=0xf5a300, dither_pattern=0, width=2),
 }
@@ -242,7 +254,7 @@ for index, names in sorted(islands.items()):
         shapes("spare").insert(box)
         island += box
     island = island.enlarged(3 * pixel, 3 * pixel)
-    shapes("spare outline").insert(island)
+    shapes("used outline" if index in used_islands else "spare outline").insert(island)
     height = 12 * pixel
     label("spare label", str(index), pya.DPoint(island.left, island.top + height), height, "left")
 
