@@ -70,3 +70,24 @@ doc/images/convolver-eco-3.2.png: build/convolver/13_eco.def build/convolver/13_
 	$(call picture,convolver,$(CONVOLVER_PICTURE) -rd used=build/convolver/13_eco.plan,13_eco)
 
 picture-eco: doc/images/convolver-eco-3.2.png
+
+# The plan must stop on a spare whose input has left its tie net, and the splice on a
+# routed DEF that moved a cell.
+ECO_BAD := build/eco_bad
+.PHONY: test-eco-bad
+test-eco-bad: build/convolver/11_route.v build/convolver/11_route.def
+	@rm -rf $(ECO_BAD)
+	@mkdir -p $(ECO_BAD)
+	@sed -f tests/cases/eco_bad/loaded_spare.sed build/convolver/11_route.v > $(ECO_BAD)/loaded.v
+	@if cmp -s build/convolver/11_route.v $(ECO_BAD)/loaded.v; then echo "the loaded spare matched nothing"; exit 1; fi
+	@if python3 flow/convolver/eco_plan.py --netlist $(ECO_BAD)/loaded.v --def build/convolver/11_route.def \
+	  --out $(ECO_BAD)/loaded.plan > $(ECO_BAD)/loaded.log 2>&1; then echo "the plan took a spare off its tie net"; exit 1; fi
+	@grep "spare spare_0_8 is not free" $(ECO_BAD)/loaded.log
+	@sed -f tests/cases/eco_bad/moved_cell.sed build/convolver/11_route.def > $(ECO_BAD)/moved.def
+	@if cmp -s build/convolver/11_route.def $(ECO_BAD)/moved.def; then echo "the moved cell matched nothing"; exit 1; fi
+	@printf '%s\n' spare_0_low > $(ECO_BAD)/nets
+	@if python3 flow/convolver/eco_splice.py --edited build/convolver/11_route.def --routed $(ECO_BAD)/moved.def \
+	  --nets $(ECO_BAD)/nets --out $(ECO_BAD)/moved_out.def > $(ECO_BAD)/moved.log 2>&1; then \
+	  echo "the splice took a routed DEF with a cell moved"; exit 1; fi
+	@grep "places its components otherwise" $(ECO_BAD)/moved.log
+	@echo "the plan stops on a spare off its tie net, and the splice on a moved cell"
