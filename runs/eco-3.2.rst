@@ -246,13 +246,48 @@ A metal-only fix on these spares can't bring a 21-bit zero test to registers
 130 to 165 um away within one cycle at 822 ps, and none of the seven forms came
 within 260 ps.
 
+The top laid out again
+----------------------
+
+To see whether the patched RTL itself meets the grade, we laid the top out
+again from it, every layer new, in a scratch clone of commit 01bbdf8 with the
+patch applied to ``rtl/`` and the 3.1 lane's build copied in, by ``make
+route-convolver``, and ran ``signoff run signoff/convolver-3.1.toml --only
+timing`` on the result. This is not a metal-only fix: it changes every mask of
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - top laid out again
+     - release 3.1
+   * - flow, 9_global_route / 11_route worst setup (ps)
+     - -40.8 / -3.1
+     - -50.9 / -13.8
+   * - sign-off setup, func SS / shift SS (ps)
+     - +63.7 / +551.6
+     - +68.4 / +537.9
+   * - sign-off hold, func FF (ps)
+     - +16.5
+     - +17.9
+   * - sign-off timing group
+     - slack, corners, clocks, electrical, parasitics, sdc, constrained and
+       exceptions pass
+     - the same
+
+Nothing else of sign-off was run on it. Its spare stage placed the islands anew
+(79 islands, 1,501 spares and 79 tie cells).
+
 What is open
 ------------
 
 - The fix is not made. It needs a decision that this work can't take alone:
   either the interface lets a clear act one or two cycles after its parse, which
   changes 3.1's timing of a clear and needs its own review, or release 3.2
-  changes base layers, with the top laid out again from the patched RTL.
+  changes every layer of the top, laid out again from the patched RTL, which
+  met the grade in the trial above.
 - Sign-off's frozen check reads ``layers`` as layers held, and a V1 on a spare's
   M1 pin counts as M1: a trial with the plan's table, which held M1, failed on
   209 such vias. The 3.2 configuration holds the power mesh layers instead.
