@@ -37,8 +37,7 @@ endef
 # EQUIVALENCE
 # $(1) level, $(2) netlist, $(3) run folder under build/$(1), and where the level's
 # settings don't give them, $(4) the RTL folder, $(5) its files and $(6) the stages of
-# its synthesis, and $(7) further lines of the job. The reference is the RTL without
-# the scan outputs, the netlist a copy
+# its synthesis. The reference is the RTL without the scan outputs, the netlist a copy
 # without them, and the scan enable is held at 0. eqcheck takes no path through a
 # link and no input in its own folder, so it runs in the real folder with the inputs
 # one below.
@@ -61,7 +60,7 @@ define prove_equivalence
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(call query,$(1),design_top)'" \
 	  "verilog_design2_top: '$(call query,$(1),design_top)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call query,$(1),libs),$(or $(realpath $(lib)),$(lib))))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(call query,$(1),libs))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
@@ -72,7 +71,7 @@ define prove_equivalence
 	  "threads: $(FLOW_THREADS)" \
 	  "budget_wall_s: 1200" \
 	  "report_json: 'report.json'" \
-	  $(7) > build/$(1)/$(3)/job.yaml
+	  > build/$(1)/$(3)/job.yaml
 	@cd "$$(realpath build/$(1)/$(3))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep "Verdict" eqcheck.log; exit $$status
 endef
@@ -97,45 +96,3 @@ build/lane/equivalence_route.pass: build/lane/equivalence_route.inputs
 equivalence-place: build/lane/equivalence.pass
 equivalence-route: build/lane/equivalence_route.pass
 equivalence: equivalence-place equivalence-route
-
-# RELEASE 3.2
-# The patched RTL is synthesized in a folder of its own: its netlist is sign-off's
-# reference for the fixed top, and its stages guide the fixed top's proof.
-ECO_SYNTH_DIR := build/eco/synth
-
-build/eco/synth.inputs: FORCE tools/synth.tcl flow/convolver/settings_eco.tcl $(settings_convolver) build/eco/rtl.inputs
-	$(stamp)
-
-$(ECO_SYNTH_DIR)/1_synth.v: build/eco/synth.inputs | $(ECO_RTL_DIR)/.patched
-	@mkdir -p $(ECO_SYNTH_DIR)
-	gatesyn --run-record $(ECO_SYNTH_DIR)/1_synth.run.json tools/synth.tcl flow/convolver/settings_eco.tcl $(ECO_SYNTH_DIR) \
-	  > $(ECO_SYNTH_DIR)/1_synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/1_synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(ECO_SYNTH_DIR)/1_synth.log
-
-# The fixed top against the patched RTL, and the 3.1 top against it, which must fail
-ECO_REFERENCE = $(ECO_RTL_DIR)/convolver_pkg.sv $(ECO_RTL_DIR)/convolver.sv
-
-# The top's registers are matched from a reset of every domain, which the job must name
-ECO_RESETS := core_rst_n in_rst_n $(foreach k,0 1 2 3 4 5 6 7,lane_rst_n$(k))
-ECO_JOB := "reset: {$(subst =,: ,$(subst $(space),$(comma) ,$(addsuffix =0,$(ECO_RESETS))))}" "reset_cycles: 8"
-
-build/convolver/equivalence_eco.inputs: FORCE build/convolver/13_eco.v $(ECO_SYNTH_DIR)/1_synth.v build/eco/rtl.inputs $(EQUIVALENCE_TOOLS)
-	$(stamp)
-
-build/convolver/equivalence_eco.pass: build/convolver/equivalence_eco.inputs
-	$(call prove_equivalence,convolver,build/convolver/13_eco.v,equivalence_eco,$(ECO_RTL_DIR),$(ECO_REFERENCE),$(ECO_SYNTH_DIR)/stages,$(ECO_JOB))
-	touch $@
-
-.PHONY: synth-eco equivalence-eco test-equivalence-eco-bad
-synth-eco: $(ECO_SYNTH_DIR)/1_synth.v
-equivalence-eco: build/convolver/equivalence_eco.pass
-
-test-equivalence-eco-bad: build/convolver/11_route.v $(ECO_SYNTH_DIR)/1_synth.v
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-eco-3.1-run > build/convolver/equivalence_eco_bad.log 2>&1; then \
-	  echo "the 3.1 top passed as equal to the patched RTL"; exit 1; fi
-	@grep "Verdict" build/convolver/equivalence_eco_bad.log || { tail -5 build/convolver/equivalence_eco_bad.log; exit 1; }
-	@echo "the 3.1 top is not equal to the patched RTL"
-
-.PHONY: equivalence-eco-3.1-run
-equivalence-eco-3.1-run:
-	$(call prove_equivalence,convolver,build/convolver/11_route.v,equivalence_eco_bad,$(ECO_RTL_DIR),$(ECO_REFERENCE),$(ECO_SYNTH_DIR)/stages,$(ECO_JOB))
