@@ -474,7 +474,6 @@ clean:
 
 # CHECKS
 # Read last, so that the level settings above are known to their rules.
-include eco.mk
 include verify.mk
 include mtbf.mk
 include tests/formal/formal.mk

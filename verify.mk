@@ -321,7 +321,7 @@ test-pin-check-bad: $(RTL_READY)
 # inversions. Cell models are written from Liberty, but for those in models/.
 SCAN_DIR := build/scan$(RELEASE_SUFFIX)
 SCAN_LANE_NETLIST := $(LANE_NETLIST)
-SCAN_TOP_NETLIST := $(if $(filter 3.1,$(RELEASE)),build/convolver/7_place.v,$(CONVOLVER_NETLIST))
+SCAN_TOP_NETLIST := build/convolver/7_place.v
 SCAN_MODELS := models/asap7_cells.v models/fakeram_256x64.v
 scan_libs = $(addprefix --lib ,$(filter-out build/%,$(call query,lane,libs)))
 

@@ -1,28 +1,28 @@
 {
   "top": "convolver",
   "files": [
-    "build/eco/rtl/convolver_pkg.sv",
-    "build/eco/rtl/sync_2ff.sv",
-    "build/eco/rtl/reset_sync.sv",
-    "build/eco/rtl/async_fifo.sv",
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/sram_256x64.sv",
-    "build/eco/rtl/top_async_flop.sv",
-    "build/eco/rtl/top_resets.sv",
-    "build/eco/rtl/lane_gain_ring.sv",
-    "build/eco/rtl/lane_mac.sv",
-    "build/eco/rtl/lane_segment.sv",
-    "build/eco/rtl/lane_output_fifo.sv",
-    "build/eco/rtl/lane_output.sv",
-    "build/eco/rtl/lane.sv",
-    "build/eco/rtl/top_ingest.sv",
-    "build/eco/rtl/top_parser.sv",
-    "build/eco/rtl/top_sequencer.sv",
-    "build/eco/rtl/top_history.sv",
-    "build/eco/rtl/top_queues.sv",
-    "build/eco/rtl/top_lane_control.sv",
-    "build/eco/rtl/top_status.sv",
-    "build/eco/rtl/convolver.sv"
+    "rtl/convolver_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/async_fifo.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/top_async_flop.sv",
+    "rtl/top_resets.sv",
+    "rtl/lane_gain_ring.sv",
+    "rtl/lane_mac.sv",
+    "rtl/lane_segment.sv",
+    "rtl/lane_output_fifo.sv",
+    "rtl/lane_output.sv",
+    "rtl/lane.sv",
+    "rtl/top_ingest.sv",
+    "rtl/top_parser.sv",
+    "rtl/top_sequencer.sv",
+    "rtl/top_history.sv",
+    "rtl/top_queues.sv",
+    "rtl/top_lane_control.sv",
+    "rtl/top_status.sv",
+    "rtl/convolver.sv"
   ],
   "inc": [],
   "clocks": [

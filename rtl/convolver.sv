@@ -153,6 +153,7 @@ module convolver
   logic                                packet_error;
   logic                                segment_dropped;
   logic                                clear_status;
+  logic [4+2*LANES:0]                  clear_mask;
 
   top_parser parser (
     .core_clk        (core_clk),
@@ -175,7 +176,8 @@ module convolver
     .sample_error    (sample_error),
     .packet_error    (packet_error),
     .segment_dropped (segment_dropped),
-    .clear_status    (clear_status)
+    .clear_status    (clear_status),
+    .clear_mask      (clear_mask)
   );
 
   // SEQUENCER
@@ -291,6 +293,7 @@ module convolver
     .core_reset_n           (core_reset_n),
     .in_copy_reset_n        (in_copy_reset_n),
     .clear                  (clear_status),
+    .clear_mask             (clear_mask),
     .strobe_error           (strobe_error),
     .sample_error           (sample_error),
     .packet_error           (packet_error),

@@ -32,7 +32,8 @@ module top_parser
   output logic                                sample_error,
   output logic                                packet_error,
   output logic                                segment_dropped,
-  output logic                                clear_status
+  output logic                                clear_status,
+  output logic [4+2*LANES:0]                  clear_mask     // sticky bits that a clear names
 );
 
   localparam int ROOM_LIMIT = 256 - SEGMENT_WORDS;
@@ -110,6 +111,9 @@ module top_parser
 
   assign known_opcode = (opcode >= 4'd1) & (opcode <= 4'd4);
   assign clear_status = header & (opcode == 4'd4);
+
+  // A zero mask clears every sticky bit, as before the mask was defined.
+  assign clear_mask = (head_data[4+2*LANES:0] == '0) ? '1 : head_data[4+2*LANES:0];
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin

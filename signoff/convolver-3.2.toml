@@ -2,51 +2,13 @@ include = "signoff/convolver.limits.toml"
 design = "designs/convolver-3.2.json"
 patience = 3
 
-# Release 3.2: the routed 3.1 top with the clear mask, made on its spares by a
-# metal-only fix. The synthesis netlist is the patched RTL's, for equivalence.
+# Release 3.2: the top with the clear mask, laid out again from its RTL at the
+# speed grade with release 3.1's floorplan, pins, grid, trunk, gates and spare
+# plan, against the 3.1 lane's views, with that lane in every partition.
 [files]
-synth = "build/eco/synth/1_synth.v"
-def = "build/convolver/13_eco.def"
+synth = "build/convolver/1_synth.v"
+def = "build/convolver/11_route.def"
 gds = "build/convolver/convolver_3.2.gds"
-
-# FIX
-# Every cell of 3.1 stays where it is, with its size: only wires and vias change.
-# The layers held are those of the power mesh, above the signal layers. M1 is not
-# held, because each new connection to a spare's M1 pin adds a V1 there, which
-# counts as M1.
-[frozen]
-start = "build/convolver/11_route.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M8", "M9"]
-reason = "metal-only fix on the spares of release 3.1: the clear mask of release 3.2"
-
-# A metal-only fix adds, removes, resizes and moves no cell.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Slack may lose at most 10 ps of setup and 5 ps of hold against release 3.1
-# (setup +68.4 ps, hold +17.9 ps at sign-off), for the detours through the
-# spares and coupling on rerouted nets.
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0584
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0129
 
 # SPEED GRADE
 # The grade's periods, 10% shorter than the specification's, so that each lane

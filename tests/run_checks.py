@@ -43,7 +43,6 @@ CHECKS = [
     Check("top constraints and taps", "early-convolver", 2, ("place-convolver",)),
     Check("lane constraints and taps", "early-lane", 2, ("place-lane",)),
     Check("lane testbench, mutants and coverage in sign-off", "bench-lane", 4),
-    Check("clear mask: lock, design and testbench of the 3.2 configuration on the patched RTL", "bench-eco", 4),
     # CI shifts the placed lane netlist, whose chains are those of the routed one,
     # so that it does not wait for the lane's routing.
     Check("scan shift of all chains, and its failure on crossed chains",
