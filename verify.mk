@@ -492,27 +492,43 @@ test-slack-classes-bad:
 	  echo "slack classes passed a broken slack line"; exit 1; fi
 	@echo "slack classes fail a folder without tables and a broken slack line"
 
-# LANE PINS
+# PINS
 # The top's partition slots and wiring expect the lane's outline and pins where
-# the pin table has them, in order and shape. A copy of the abstract with one pin
-# moved by a track must fail.
-.PHONY: lane-pins test-lane-pins-bad
+# the lane's pin table has them, in order and shape, and the chip expects the top's
+# where release 3.1 put them. A copy of either abstract with one pin moved by a
+# track must fail.
+.PHONY: lane-pins convolver-pins test-lane-pins-bad test-convolver-pins-bad
 LANE_PIN_TABLE := flow/lane/pins.txt
+CONVOLVER_PIN_TABLE := flow/convolver/pins.txt
 
-# $(1) LEF, $(2) folder for the lists; one shell command
-lane_pins_check = mkdir -p $(2) && grep -v '^\#' $(LANE_PIN_TABLE) > $(2)/base.pins && \
-  python3 flow/lane_pin_table.py $(1) > $(2)/lane.pins && diff $(2)/base.pins $(2)/lane.pins > $(2)/pins.diff
+# $(1) LEF, $(2) folder for the lists, $(3) pin table; one shell command
+pins_check = mkdir -p $(2) && grep -v '^\#' $(3) > $(2)/base.pins && \
+  python3 flow/lane_pin_table.py $(1) > $(2)/level.pins && diff $(2)/base.pins $(2)/level.pins > $(2)/pins.diff
 
 lane-pins: $(LANE_VIEW_DIR)/lane.lef
-	@$(call lane_pins_check,$<,build/lane_pins) || { head -20 build/lane_pins/pins.diff; echo "the lane's outline or pins differ from the pin table"; exit 1; }
-	@echo "the lane's outline and $$(grep -c '^pin ' build/lane_pins/lane.pins) pins are those of the pin table"
+	@$(call pins_check,$<,build/lane_pins,$(LANE_PIN_TABLE)) || { head -20 build/lane_pins/pins.diff; echo "the lane's outline or pins differ from the pin table"; exit 1; }
+	@echo "the lane's outline and $$(grep -c '^pin ' build/lane_pins/level.pins) pins are those of the pin table"
+
+convolver-pins: $(CONVOLVER_VIEW_DIR)/convolver.lef
+	@$(call pins_check,$<,build/convolver_pins,$(CONVOLVER_PIN_TABLE)) || { head -20 build/convolver_pins/pins.diff; \
+	  echo "the top's outline or pins differ from those of release 3.1"; exit 1; }
+	@echo "the top's outline and $$(grep -c '^pin ' build/convolver_pins/level.pins) pins are those of release 3.1"
+
+# $(1) LEF, $(2) sed script, $(3) folder, $(4) pin table
+define pins_bad
+	@mkdir -p $(3)
+	@sed -f $(2) $(1) > $(3)/moved.lef
+	@if cmp -s $(1) $(3)/moved.lef; then echo "$(2) matched nothing"; exit 1; fi
+	@if ( $(call pins_check,$(3)/moved.lef,$(3),$(4)) ); then echo "the pin check passed a moved pin"; exit 1; fi
+endef
 
 test-lane-pins-bad: $(LANE_VIEW_DIR)/lane.lef
-	@mkdir -p build/lane_pins_bad
-	@sed -f tests/cases/lane_pins_bad/move_pin.sed $< > build/lane_pins_bad/lane.lef
-	@if cmp -s $< build/lane_pins_bad/lane.lef; then echo "move_pin.sed matched nothing"; exit 1; fi
-	@if ( $(call lane_pins_check,build/lane_pins_bad/lane.lef,build/lane_pins_bad) ); then echo "the pin check passed a moved pin"; exit 1; fi
+	$(call pins_bad,$<,tests/cases/pins_bad/move_pin.sed,build/lane_pins_bad,$(LANE_PIN_TABLE))
 	@echo "the pin check fails a lane with one pin moved"
+
+test-convolver-pins-bad: $(CONVOLVER_VIEW_DIR)/convolver.lef
+	$(call pins_bad,$<,tests/cases/pins_bad/move_top_pin.sed,build/convolver_pins_bad,$(CONVOLVER_PIN_TABLE))
+	@echo "the pin check fails a top with one pin moved"
 
 # SIGN-OFF, FUNCTION AND CONSTRAINTS
 # Each run writes to its own folder, which the command empties first.
@@ -566,7 +582,7 @@ SIGNOFF_LEVELS := lane convolver
 SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-netlist-bad \
   xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x slvt \
   clock-reports lane-gate-report flat-timing handoff-check test-handoff-check-bad \
-  lane-pins test-lane-pins-bad formal-units formal-fifo spares-lane spares-convolver test-spares-bad \
+  lane-pins test-lane-pins-bad convolver-pins test-convolver-pins-bad formal-units formal-fifo spares-lane spares-convolver test-spares-bad \
   test-crossing-holds-bad mtbf test-mtbf-bad test-mtbf-paths-bad
 SIGNOFF_LOGS := build/make-signoff$(RELEASE_SUFFIX)
 SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs

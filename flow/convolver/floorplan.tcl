@@ -186,27 +186,54 @@ proc port_names {patterns} {
   return [lsort -dictionary -unique $names]
 }
 
-set sided {}
-foreach inst $partitions index [lsearch -all $partitions *] {
-  set patterns [lmap pattern $floor_pins_partition { string map [list % $index] $pattern }]
-  set names [port_names $patterns]
-  set x [lindex $columns [expr {$index % $rows_per_side}]]
-  set edge [expr {$index < $rows_per_side ? "top" : "bottom"}]
-  set_io_pin_constraint -pin_names $names -region $edge:$x-[expr {$x + $partition_width}]
-  lappend sided {*}$names
+# From release 3.2 on, the pins stay where the chip's floorplan and the top's LEF
+# have them: each is placed on the shape that the pin table gives it.
+if {[info exists floor_pin_table]} {
+  set channel [open $floor_pin_table r]
+  set tabled {}
+  while {[gets $channel line] >= 0} {
+    switch -- [lindex $line 0] {
+      size {
+        if {abs([lindex $line 1] - $width) > 1e-3 || abs([lindex $line 2] - $height) > 1e-3} {
+          error "$floor_pin_table has an outline of [lrange $line 1 2] um, against $width x $height um"
+        }
+      }
+      pin {
+        lassign $line -> pin layer x1 y1 x2 y2
+        place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+          -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        lappend tabled $pin
+      }
+    }
+  }
+  close $channel
+  set ports [port_names *]
+  if {[lsort -dictionary $tabled] ne $ports} {
+    error "$floor_pin_table places [llength $tabled] pins, against [llength $ports] ports, or other names"
+  }
+} else {
+  set sided {}
+  foreach inst $partitions index [lsearch -all $partitions *] {
+    set patterns [lmap pattern $floor_pins_partition { string map [list % $index] $pattern }]
+    set names [port_names $patterns]
+    set x [lindex $columns [expr {$index % $rows_per_side}]]
+    set edge [expr {$index < $rows_per_side ? "top" : "bottom"}]
+    set_io_pin_constraint -pin_names $names -region $edge:$x-[expr {$x + $partition_width}]
+    lappend sided {*}$names
+  }
+  set spine_centre [expr {($core_y + $core_top) / 2}]
+  place_pin -pin_name $floor_pin_centre_west -layer $floor_pin_layer_ew \
+    -location [list 0 $spine_centre] -force_to_die_boundary
+  set west [lsearch -all -inline -not -exact [port_names $floor_pins_west] $floor_pin_centre_west]
+  set_io_pin_constraint -pin_names $west -region left:*
+  lappend sided {*}$west $floor_pin_centre_west
+  set unsided [lmap name [port_names *] { expr {$name in $sided ? [continue] : $name} }]
+  if {[llength $unsided] > 0} {
+    error "ports without an edge: $unsided"
+  }
+  place_pins -hor_layers $floor_pin_layer_ew -ver_layers $floor_pin_layer_ns \
+    -min_distance $floor_pin_pitch -corner_avoidance $floor_pin_corner
 }
-set spine_centre [expr {($core_y + $core_top) / 2}]
-place_pin -pin_name $floor_pin_centre_west -layer $floor_pin_layer_ew \
-  -location [list 0 $spine_centre] -force_to_die_boundary
-set west [lsearch -all -inline -not -exact [port_names $floor_pins_west] $floor_pin_centre_west]
-set_io_pin_constraint -pin_names $west -region left:*
-lappend sided {*}$west $floor_pin_centre_west
-set unsided [lmap name [port_names *] { expr {$name in $sided ? [continue] : $name} }]
-if {[llength $unsided] > 0} {
-  error "ports without an edge: $unsided"
-}
-place_pins -hor_layers $floor_pin_layer_ew -ver_layers $floor_pin_layer_ns \
-  -min_distance $floor_pin_pitch -corner_avoidance $floor_pin_corner
 
 # TAPS
 tapcell -distance $floor_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \

@@ -45,6 +45,7 @@ set floor_pins_west {probe_* frame_strobe status_* core_clk core_rst_n in_clk in
 set floor_pin_centre_west core_clk   ;# on the spine's centre line
 # Ports of partition k, above the north row or below the south row
 set floor_pins_partition {lane_clk% lane_rst_n% lane_data%* lane_valid%}
+set floor_pin_table flow/convolver/pins.txt   ;# pins where release 3.1 put them
 set floor_tap_distance 25
 set macro_halo 2.16
 set macro_orientations {{fakeram_256x64 R0 MY} {lane R0 MX}}
