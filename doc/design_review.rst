@@ -1055,7 +1055,10 @@ Rows that say "Taken" changed the interface before the RTL was written.
      - medium
      - Taken: the underrun section says the bit is high for at least one cycle
        at or after the underrun.
-     - none: the run keeps its clears eight instants from any underrun
+     - none possible: the model stops on a clear that names a lane within
+       its underrun window. The bench compares lane bits only in the final
+       word, which could take either value only with the bit left out of the
+       run's compare.
    * - Y10
      - The stream-order section said every packet takes effect at the next
        instant, which contradicts a clear at the parse.
@@ -1068,7 +1071,8 @@ Rows that say "Taken" changed the interface before the RTL was written.
      - high
      - Taken: beats are parsed one a cycle in stream order and set their bits
        in that cycle.
-     - none: no run puts an error beat right before or after a clear
+     - run ``clear_mask`` (packet and sample errors in the beats right before
+       and right after a clear, parsed in consecutive cycles)
    * - Y12
      - The segment drop caused by the clear header itself.
      - medium
@@ -1088,7 +1092,7 @@ Rows that say "Taken" changed the interface before the RTL was written.
      - A controller that read nothing set and sends a zero mask clears all.
      - medium
      - Taken: such a controller sends no clear.
-     - none
+     - none needed: a rule for the controller
    * - Y16
      - ``status_ready`` and the lane enables. Holds.
      - none
@@ -1098,7 +1102,10 @@ Rows that say "Taken" changed the interface before the RTL was written.
      - A clear dropped at a full FIFO or lost to a reset.
      - low
      - Taken: it clears nothing.
-     - none
+     - run ``clear_mask`` (zero-mask clears on every beat of an IN_CLK reset
+       and on the four edges after it). No run drops a clear at a full FIFO,
+       because which beats a full FIFO drops depends on the phase of the two
+       clocks.
    * - Y18
      - The sentence under the port table left out the zero mask.
      - low

@@ -360,13 +360,15 @@ class Case:
             return enable_packet(self.random.getrandbits(8))[0]
         return (3, self.random.getrandbits(96))
 
-    def release(self, first):
+    def release(self, first, lost=None):
         """Release the reset edge: three junk beats, a delay packet on the fourth
-        edge, which must be dropped, and `first` from the fifth edge on."""
-        for _ in range(3):
-            if self.cycle(self.junk()):
+        edge, which must be dropped, and `first` from the fifth edge on. With
+        `lost`, that beat goes on each of the first four edges instead."""
+        early = [lost] * 4 if lost else [self.junk() for _ in range(3)]
+        for beat in early[:3]:
+            if self.cycle(beat):
                 raise ScheduleError(f'{self.name}: beat accepted before the fifth edge')
-        if self.cycle(delay_packet([5, 6, 7, 8])[0]):
+        if self.cycle(early[3] if lost else delay_packet([5, 6, 7, 8])[0]):
             raise ScheduleError(f'{self.name}: beat accepted on the fourth edge')
         beats = list(first)
         if not self.cycle(beats[0]):
@@ -412,7 +414,9 @@ class Case:
             self.event(LANE_CLOCK_START, stopped_lane, at=len(self.rows) + 10)
         self.release(first or sample_beats(self.samples()))
 
-    def pulse_in_reset(self, cycles, first=None):
+    def pulse_in_reset(self, cycles, first=None, lost=None):
+        """With `lost`, that beat is sent on every cycle of the reset and on the
+        four edges after it, none of which takes a beat."""
         if self.pending:
             raise ScheduleError(f'{self.name}: packet beats still waiting at an IN_CLK reset')
         self.in_reset = True
@@ -420,10 +424,11 @@ class Case:
         self.held = False
         self.open_segment = None
         for _ in range(cycles):
-            self.cycle(self.junk())
+            if self.cycle(lost or self.junk()):
+                raise ScheduleError(f'{self.name}: beat accepted in an IN_CLK reset')
         self.in_reset = False
         self.accept_from = len(self.rows) + 4
-        self.release(first or sample_beats(self.samples()))
+        self.release(first or sample_beats(self.samples()), lost)
 
     def lane_reset(self, k, instants, stop_clock=False):
         """Reset lane k's output side for about `instants` lane cycles in
@@ -1130,6 +1135,15 @@ def clear_mask():
     case.traffic(10)
     case.check_status()
 
+    # Clears sent while the IN_CLK reset is held and on the four edges after
+    # it are lost, so the five single bits stay set.
+    set_globals()
+    case.idle(32)
+    case.pulse_in_reset(10, lost=clear_packet()[0])
+    case.traffic(10)
+    case.check_status()
+    clear(0)
+
     # each single bit cleared alone with the other four set, after a clear
     # that names every lane bit and none of them
     set_globals()
@@ -1157,6 +1171,22 @@ def clear_mask():
     interrupted(CLEAR_SEGMENT_DROPPED | CLEAR_SAMPLE_ERROR)
     set_global(CLEAR_SAMPLE_ERROR)
     interrupted(0)
+
+    # Error beats right before and right after a clear. They queue behind a
+    # complete instant, which holds the parser until the core takes it, so
+    # that the three packet beats are parsed back to back.
+    def beside(before, mask, after):
+        first, second = sample_beats(case.samples())
+        case.burst([first, second] + before + clear_packet(mask) + after)
+        case.traffic(10)
+        case.check_status()
+
+    lone = sample_beats(case.samples())[1]
+    beside([header(7)], CLEAR_PACKET_ERROR, [])
+    beside([], CLEAR_PACKET_ERROR, [header(7)])
+    beside([lone], CLEAR_SAMPLE_ERROR | CLEAR_PACKET_ERROR, [])
+    beside([], CLEAR_SAMPLE_ERROR, [lone])
+    beside([header(7)], CLEAR_PACKET_ERROR | CLEAR_SAMPLE_ERROR, [lone])
 
     # Lane 7's two lane bits are cleared by a zero mask and never set again,
     # so the final word shows whether a zero mask reaches both lane fields.
