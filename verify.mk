@@ -1,6 +1,7 @@
 include tools/sim.mk
 
 .PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver \
+  clear-faults test-clear-faults-bad \
   scan scan-lane scan-convolver test-scan-bad slvt test-slvt-bad flat-timing test-flat-timing-bad signoff
 
 # MODEL
@@ -539,6 +540,25 @@ bench-lane: $(filter-out rtl/%,$(RTL_SOURCES))
 bench-convolver: $(filter-out rtl/%,$(RTL_SOURCES))
 	signoff run $(CONVOLVER_CONFIG) --only lock,design,bench,mutants,coverage -j 6 \
 	  --out build/signoff/check-convolver$(RELEASE_SUFFIX)-bench
+
+# CLEAR MASK WIRING
+# A replay of the sticky bits' history in clear_mask and clear_lanes under each
+# wiring fault of the clear mask. Every swap of two lane bits must change what
+# the bench compares. The bad input is clear_mask alone, which leaves five swaps
+# among lanes 0 and 7 unseen.
+CLEAR_FAULTS_DIR := build/clear_faults
+CLEAR_FAULTS_BAD_MESSAGE := CLEAR FAULTS FAIL: 5 of 120 lane bit swaps unseen
+
+clear-faults:
+	python3 tests/clear_faults.py
+
+test-clear-faults-bad:
+	@mkdir -p $(CLEAR_FAULTS_DIR)
+	@if python3 tests/clear_faults.py --runs clear_mask > $(CLEAR_FAULTS_DIR)/bad.log 2>&1; then \
+	  cat $(CLEAR_FAULTS_DIR)/bad.log; echo "the replay passed on clear_mask alone"; exit 1; fi
+	@grep -qx "$(CLEAR_FAULTS_BAD_MESSAGE)" $(CLEAR_FAULTS_DIR)/bad.log || { cat $(CLEAR_FAULTS_DIR)/bad.log; exit 1; }
+	@grep "unseen: " $(CLEAR_FAULTS_DIR)/bad.log
+	@echo "the replay fails on clear_mask alone"
 
 early-lane: build/lane/7_place.def
 	signoff run $(LANE_CONFIG) --early build/lane/7_place.def --out build/signoff/check-lane-early

@@ -150,7 +150,8 @@
       "+test=fifos",
       "+test=full",
       "+test=restart",
-      "+test=clear_mask"
+      "+test=clear_mask",
+      "+test=clear_lanes"
     ]
   },
   "spec": "doc/plan.rst",

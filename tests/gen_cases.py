@@ -1239,8 +1239,37 @@ def clear_mask():
     return case
 
 
+def clear_lanes():
+    case = Case('clear_lanes', 12)
+    case.power_up()
+    case.traffic(20)
+
+    # Lanes 0 and 7 set their four lane bits one at a time, and each bit is
+    # cleared alone before the next is set. This cannot go into clear_mask,
+    # which leaves lane 0's bits set to the end and names no bit of lane 7 after
+    # its zero-mask clear, so a swap of two of those mask bits changes nothing
+    # there.
+    def clear(bit):
+        if not lane_bits() >> bit & 1:
+            raise ScheduleError(f'{case.name}: mask bit {bit} names no bit that is set')
+        case.burst(clear_packet(1 << bit))
+        case.traffic(10)
+
+    def lane_bits():
+        return case.model.underrun << CLEAR_UNDERRUN | case.lane_overflow << CLEAR_LANE_OVERFLOW
+
+    for k in (0, 7):
+        case.start_lanes([k], [16])
+        case.until(case.model.lanes[k].start + START_LENGTH + 16 + 8)
+        clear(CLEAR_UNDERRUN + k)
+        case.stop_lane_clock(k, 14, lead=6)
+        case.idle(30)
+        clear(CLEAR_LANE_OVERFLOW + k)
+    return case
+
+
 RUNS = [workload, disabled, resets, delays, segments, enables, strobe, fifos, full, restart,
-        clear_mask]
+        clear_mask, clear_lanes]
 
 
 def main():

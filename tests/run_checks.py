@@ -60,6 +60,8 @@ CHECKS = [
     Check("four-state check fails on a planted fault", "test-xcheck-bad", 1),
     Check("formal reset-order check fails on release 1.0", "test-formal-fifo-bad", 1),
     Check("model unit tests", "test-model", 1),
+    Check("clear mask lane bit swaps seen by the bench runs", "clear-faults", 1),
+    Check("clear mask replay fails on clear_mask alone", "test-clear-faults-bad", 1),
     Check("floorplan check fails on a bad layout", "test-check-floorplan", 1),
     Check("SLVT check fails on netlists over the share", "test-slvt-bad", 1),
     Check("check runner fails on broken checks and lists", "test-run-checks-bad", 1),
