@@ -335,6 +335,10 @@ Records
 - ``mutants-3.1.rst``: lane 0 disabled in traffic by the new run ``restart``,
   which catches every shorter closing count of lane 0, and the 3.1 draw with
   its survivors.
+- ``mutants-3.2.rst``: the clear mask's review rows Y11 and Y17 in
+  ``clear_mask``, the new run ``clear_lanes``, the replay of both runs under
+  wiring faults of the mask (all 120 swaps of two lane bits seen, against 115
+  before), and the 3.2 draw with its survivors.
 - ``mtbf-1.rst``: the synchronizers' failure rate, from SPICE
   characterization of the first-stage cells and the routed layouts' resolution
   times, on the 3.0 layouts and on 3.1 with the overflow toggle's third flop.
