@@ -1009,7 +1009,8 @@ Rows that say "Taken" changed the interface before the RTL was written.
      - One bit named. Holds: only the named bit clears.
      - none
      - none
-     - run ``clear_mask`` (each global bit alone; lane bits 1 to 6 alone)
+     - runs ``clear_mask`` (each global bit alone; lane bits 1 to 6 alone)
+       and ``clear_lanes`` (the bits of lanes 0 and 7 alone)
    * - Y3
      - All 21 bits named. Holds, the same as a zero mask.
      - none
