@@ -1112,3 +1112,31 @@ Rows that say "Taken" changed the interface before the RTL was written.
      - low
      - Taken.
      - none
+
+Release 3.2 spare islands
+-------------------------
+
+The 3.2 top came out of its spare stage with 79 islands where the 3.1 top and
+the integration notes had 80. We counted the grid cells that hold registers
+on both placements with the stage's own grid (13 x 19 cells of 20.31 x 17.56
+um) and read the stage's reach figure. Nothing else was run for this row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - row
+     - case and outcome
+     - severity
+     - change
+     - covering test
+   * - Z1
+     - The plan gives an island to each grid cell that holds registers and
+       more only where reach demands it, so the count follows the placement.
+       3.1 had 80 such cells and 3.2 has 79 (six emptied, five filled), with
+       no island added for reach in either. The farthest register lies 18.89
+       um from an island centre at the spare stage, within 20 um.
+     - low
+     - Taken: the plan says that the count follows the placement and promises
+       the reach, and the 3.2 records give 79 islands and 1,580 cells.
+     - spare report on the routed 3.2 top (``make spares-convolver``)

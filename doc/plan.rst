@@ -1036,6 +1036,14 @@ and its minimum period left only 18.0 ps under 822 ps. A fix on one of the
 lane's few register paths near that minimum can use only about 5 um of wire,
 or must come with a new view that the top accepts.
 
+The reach prices a spare beside an existing path. A fix whose new paths run
+farther than that, across the level, can't be carried on these spares: each
+stage is an x1 gate or a BUFx2 driving tens of microns, and the metal-only
+trial of release 3.2 measured 60 to 200 ps a stage at SS, six buffers taking
+720 ps over about 190 um. Such a path is costed by its stages at that rate,
+not by the 2.25 ps per um of wire above, and a fix that needs it is made in
+the base layers. The island mix and the placement rules stay as at 3.1.
+
 Every register of a level lies within D of a full island, by Manhattan
 distance to the island's centre. The spare stage runs after the scan stitch
 and before detailed placement, and finds everything by query:
@@ -1059,6 +1067,14 @@ and before detailed placement, and finds everything by query:
   placement, so other cells move out of them. At the top they are legalized
   with the rest, because firm islands there cost setup and over 300 cells in a
   trial (``runs/spares-3.1.rst``).
+
+The number of islands follows the placement, one for each grid cell that holds
+a register, and more only where reach demands it. The 13 x 19 grid of the top
+has 80 cells holding registers in the 3.1 placement and 79 in the 3.2
+placement. The placer left six of 3.1's cells without a register (2 to 24
+registers each in 3.1) and put registers into five cells that 3.1 left empty
+(2 to 38 each). Neither layout needed an island for reach. The plan promises the reach, not a count, and 3.2's 79 islands
+(1,580 cells with their ties) keep every register within it.
 
 The counts, areas, utilization and leakage of the 3.1 layout are in
 ``runs/spares-3.1.rst``. The specification's cell ceilings (52,000 for the
@@ -1133,8 +1149,8 @@ no cell added, none removed and none moved:
    reason = "metal-only fix on the spares of release 3.1"
 
 We read ``layers`` as the layers that ``base_layers`` holds, from sign-off's
-description of the check. The first fix (release 3.2, below) confirmed that
-reading, but sign-off counts a V1 on a spare's M1 pin as a change of M1, so a
+description of the check. The metal-only trial of release 3.2 (below)
+confirmed that reading, but sign-off counts a V1 on a spare's M1 pin as a change of M1, so a
 fix on these spares holds the power mesh layers (M8 and M9) instead of M1. A
 spare flop that takes its RTL register's name counts as one cell removed and
 one added, and goes under ``except`` by its spare name.
@@ -1144,25 +1160,28 @@ Clear mask (release 3.2)
 
 A clear-status packet names the sticky bits that it clears, so that the
 controller clears exactly the bits that it has read (``interface.rst``, Clear
-mask). The RTL change is ``eco/status_clear_mask.patch``: ``top_status`` clears
-bit ``b`` on ``clear & mask[b]``, and the parser gives the mask as all ones
-where the header's [20:0] is zero.
+mask). In ``top_status`` bit ``b`` clears on ``clear & mask[b]``, and the
+parser gives the mask as all ones where the header's [20:0] is zero.
 
-The fix is made on the routed 3.1 top by the procedure above
-(``flow/convolver/eco_plan.py`` and the ``13_eco`` stage): each sticky
-register keeps its branch of the clear tree and takes
-``OAI21(m, zero, clear)`` from spares beside its gate, the zero test is formed
-near the head registers, partly from the length check's own zero tests, and
-spare buffers carry it and the mask bits to the gates. Only the routing layers
-M2 to M7 and their vias, with V1 on the spares' pins, change.
+The fix is made in the base layers. The top is laid out again from the 3.2 RTL
+at the grade, with release 3.1's floorplan, pins, power grid, trunk, gates and
+spare plan, against the 3.1 lane's views and GDS. Every layer of the top
+changes, and the lane does not change at all. The top's ports, pins, pin order
+and outline are those of 3.1, so the chip's floorplan and the top's LEF pins
+stay.
 
-The fix does not meet the grade: the spares are x1 gates and BUFx2 in islands
-20 to 40 um apart, and the new paths span up to 165 um from the head registers
-to the sticky registers, so the worst sticky register misses setup by 1,024 ps
-and none of seven forms of the plan came within 260 ps (``runs/eco-3.2.rst``).
-Release 3.2 is therefore not made. A clear that acts a cycle or two after its
-parse, or a release that lays the top out again, would each need a decision
-on the interface or the tape-out first.
+A metal-only fix on the routed 3.1 top was built first, by the procedure
+above, and missed the grade (``runs/eco-3.2.rst``, at commit ac12577). It
+kept every cell, proved equivalent to the new RTL and held every frozen item,
+but all 21 sticky registers missed setup at SS by 325 to 1,024 ps over seven
+forms of the plan. The fix adds a 21-bit zero test of the header and a mask
+bit to each sticky register, new paths of up to 165 um from the head
+registers across the top, and the spares that carry them are x1 gates and
+BUFx2 in islands 20 to 40 um apart, at 60 to 200 ps a stage at SS. A clear
+that acts a cycle or two after its parse was not taken either. It changes the
+clear timing of 3.1 for every sender, and the mask would still have to be held
+after the head register takes its next word, which needs more spare flops near
+the head registers than one an island.
 
 Scan
 ----

@@ -1,6 +1,23 @@
 Release 3.2 fix: clear mask on the spares of the routed 3.1 top
 ================================================================
 
+This is the record of the metal-only attempt at release 3.2. It ran with the
+scripts of commit 5106b7c, and its records and checks landed up to commit
+ac12577. The fix missed the grade, and release 3.2 makes it in the base layers
+instead, with the top laid out again from the 3.2 RTL
+(``runs/release-3.2.rst``).
+
+The stage's scripts, its patch, its bad inputs and its picture left the tree at
+commit f313cb6 and stay at ac12577. Every script ran only on a routed 3.1
+database with a plan for this one fix, and the plan's search (the clear tree's
+root, the length check's zero tests) served only the clear mask. Once the mask
+is in ``rtl/``, no target builds a 3.1 database, so the scripts would stay in
+the tree with no target to run them. The general procedure (rewiring from tie
+nets, routing the changed nets with every other net held, the splice that
+stops on a moved cell, the checks and ``make test-eco-bad``) is described in
+``doc/plan.rst``, A metal-only fix, and a later metal fix starts from the
+scripts at ac12577.
+
 Cause
 -----
 
@@ -15,8 +32,8 @@ RTL was written (``doc/design_review.rst``, rows Y1 to Y18).
 Logic
 -----
 
-The change is ``eco/status_clear_mask.patch``; the committed ``rtl/`` stays as
-at 3.1. ``top_status`` clears bit ``b`` on ``clear & mask[b]``, and the parser
+The change was ``eco/status_clear_mask.patch``, with the committed ``rtl/``
+left as at 3.1. ``top_status`` clears bit ``b`` on ``clear & mask[b]``, and the parser
 gives ``mask`` as all ones where the header's [20:0] is zero. All eleven bench
 runs pass on the patched RTL; the ten earlier runs are unchanged, and the new
 run ``clear_mask`` fails on the 3.1 RTL with 31 errors. Synthesized alone, the
@@ -46,8 +63,8 @@ point along a net.
 The stage
 ---------
 
-``make eco-convolver RELEASE=3.2`` runs the plan and three layout sessions on
-the 3.1 top's routed database (``11_route``), and writes ``13_eco``:
+``make eco-convolver RELEASE=3.2`` ran the plan and three layout sessions on
+the 3.1 top's routed database (``11_route``), and wrote ``13_eco``:
 
 1. ``eco.tcl`` rewires spares from their tie nets to the patch's nets and the
    register gates from the clear tree, removes the wiring of every net whose pins
@@ -169,13 +186,10 @@ stuck at 0) and 95 (the clear stuck at 0 in ``clear_segment_dropped``), and
 subtractor, equivalent (``runs/mutants-3.1.rst``); 21 is equivalent as before;
 105 holds lane 7's gate open, as 3.1's top 104, and only our pin check sees it.
 
-.. figure:: ../doc/images/convolver-eco-3.2.png
-   :width: 420
-   :alt: the fixed top, with the spare islands that the fix uses framed in orange
-
-   The top after the fix, drawn by ``make -o build/convolver/13_eco.odb
-   picture-eco RELEASE=3.2``: the 35 islands whose spares the plan uses are
-   framed in orange, the other 45 in purple. The head registers sit at the
+The picture of the top after the fix (``doc/images/convolver-eco-3.2.png`` at
+commit ac12577, drawn by ``make -o build/convolver/13_eco.odb picture-eco
+RELEASE=3.2``) frames the 35 islands whose spares the plan uses in orange and
+the other 45 in purple. The head registers sit at the
    spine's west end, near islands 8 and 14, and the sticky registers on the
    spine and along the outer edges of the two SRAM rows.
 
@@ -278,18 +292,19 @@ the top.
      - the same
 
 Nothing else of sign-off was run on it. Its spare stage placed the islands anew
-(79 islands, 1,501 spares and 79 tie cells).
+(79 islands, 1,501 spares and 79 tie cells). Its floorplan let the router's
+pin placer place the pins again, and 213 of the 501 signal pins moved from
+their 3.1 places, so the trial did not keep the top's LEF pins. Release 3.2
+places every pin from a table of the 3.1 pins.
 
-What is open
-------------
+What came of it
+---------------
 
-- The fix is not made. It needs a decision that this work can't take alone:
-  either the interface lets a clear act one or two cycles after its parse, which
-  changes 3.1's timing of a clear and needs its own review, or release 3.2
-  changes every layer of the top, laid out again from the patched RTL, which
-  met the grade in the trial above.
+- The fix was not made on the metal. Release 3.2 lays the top out again from
+  the 3.2 RTL, with the 3.1 pins, floorplan, grid, trunk, gates and spare plan
+  (``doc/plan.rst``, Clear mask, and ``runs/release-3.2.rst``). A clear that
+  acts a cycle or two after its parse was not taken.
 - Sign-off's frozen check reads ``layers`` as layers held, and a V1 on a spare's
   M1 pin counts as M1: a trial with the plan's table, which held M1, failed on
-  209 such vias. The 3.2 configuration holds the power mesh layers instead.
-- Not run on 3.2: sign-off of the top, the 3.2 GDS and views, flat timing, IR,
-  power, the failure-rate table, scan shift and the release run.
+  209 such vias. A later metal-only configuration holds the power mesh layers
+  instead (``doc/plan.rst``, A metal-only fix).
