@@ -603,7 +603,7 @@ SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-net
   xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x slvt \
   clock-reports lane-gate-report flat-timing handoff-check test-handoff-check-bad \
   lane-pins test-lane-pins-bad convolver-pins test-convolver-pins-bad formal-units formal-fifo spares-lane spares-convolver test-spares-bad \
-  test-crossing-holds-bad mtbf test-mtbf-bad test-mtbf-paths-bad
+  test-crossing-holds-bad clear-faults test-clear-faults-bad mtbf test-mtbf-bad test-mtbf-paths-bad
 SIGNOFF_LOGS := build/make-signoff$(RELEASE_SUFFIX)
 SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs
 
