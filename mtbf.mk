@@ -6,12 +6,13 @@ MTBF_CELL_DIR := build/mtbf
 MTBF_JOBS := $(FLOW_THREADS)
 MTBF_THREADS := 4
 
-# First-stage cells of the synchronizers in the 3.0 layouts, each with the event that
-# is swept, and the output load (fF) and the moving pin's slew (ps) at which it is
-# characterized. Loads and data slews lie above the worst that the path reports show.
+# First-stage cells of the synchronizers in the layouts, each with the event that is
+# swept, and the output load (fF) and the moving pin's slew (ps) at which it is
+# characterized. Loads and data slews lie above the worst that the path reports show;
+# the 3.2 top raised them for DFFHQNx2 (5.26 fF) and DFFHQNx1 (78 ps).
 # The reset release is swept at 40 ps, because a release as slow as the core reset's
 # 159 ps levels the flop's delay off, and the fast edge gives the longer tail.
-MTBF_CELLS := DFFHQNx1_ASAP7_75t_R:data:2:70 DFFHQNx2_ASAP7_75t_R:data:5:70 DFFHQNx3_ASAP7_75t_L:data:10:70 \
+MTBF_CELLS := DFFHQNx1_ASAP7_75t_R:data:2:90 DFFHQNx2_ASAP7_75t_R:data:7:70 DFFHQNx3_ASAP7_75t_L:data:10:70 \
   DFFASRHQNx1_ASAP7_75t_R:RESETN:3:40 DFFASRHQNx1_ASAP7_75t_R:SETN:3:70
 
 # The routed levels. A study of another build names its folders here.

@@ -145,6 +145,7 @@ def read_cells(path):
             cells.setdefault(key, []).append({
                 "direction": result["direction"], "tau": float(result["tau"]), "window": float(result["window"]),
                 "load": float(result["load"]), "clock_slew": float(result["clock_slew"]),
+                "pin_slew": float(result["pin_slew"]),
             })
             if not cells[key][-1]["tau"] > 0 or not cells[key][-1]["window"] > 0:
                 raise ValueError(f"{key[0]} {key[1]} has no positive tau and window")
@@ -226,7 +227,8 @@ def main():
             failures.append(f"{level}: {instance} is a {row['cell']} ({event}), which is not characterized at SS")
             continue
         for result in characterized:
-            for key in ("load", "clock_slew"):
+            # A reset release is swept fast on purpose, since a fast edge gives the longer tail.
+            for key in ("load", "clock_slew") + (("pin_slew",) if kind == "data" else ()):
                 if row[key] > result[key]:
                     failures.append(f"{level}: {instance} has {key} {row[key]:g}, beyond the {result[key]:g} "
                                     f"at which {row['cell']} ({event}, {result['direction']}) was characterized")
