@@ -1063,6 +1063,13 @@ and before detailed placement, and finds everything by query:
 - Registers still beyond D less 1 um, as in a channel whose own island had to
   move out, get an island of their own near their centroid. The stage stops
   if no island fits within reach of a register.
+- At the top, the clock tree stage later moves each lane gate's enable
+  register into the first row past its partition's halo, beside the
+  partition's ``core_clk`` pin. From release 3.2 the stage counts that place,
+  and a point 3 um to its left, as registers for reach. The 3.2 top's first
+  layout without this rule left lane 4's enable register 33.07 um from the
+  nearest island, which the spare report failed (3.1 had come within 19.87
+  um).
 - In the lane, islands avoid the taps and stay firm through detailed
   placement, so other cells move out of them. At the top they are legalized
   with the rest, because firm islands there cost setup and over 300 cells in a

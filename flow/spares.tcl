@@ -14,6 +14,36 @@ if {$registers eq {}} {
   error "spares: no register found"
 }
 
+# MOVED REGISTERS
+# The clock tree stage moves the lane gates' enable registers into the first row past
+# their partition's halo, beside the partition's pin. They must be within reach there
+# too, so that point and one 3 um to its left count as registers for reach. Blocks
+# without the pin, the SRAMs, have none.
+set moved_points {}
+if {[info exists spare_partition_pins]} {
+  set offset [dbu [expr {$macro_halo + 0.1}]]
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach pin_name $spare_partition_pins {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set x [$pin_box xCenter]
+      set y [expr {[$pin_box yCenter] < [$box yCenter] ? [$pin_box yCenter] - $offset : [$pin_box yCenter] + $offset}]
+      set name "[$inst getName]/$pin_name"
+      lappend moved_points [list $x $y $name] [list [expr {$x - [dbu 3.0]}] $y "$name, 3 um left"]
+    }
+  }
+  if {$moved_points eq {}} {
+    error "spares: no partition pin $spare_partition_pins found"
+  }
+}
+
 # KEEP-OUTS
 # Macros and partitions with their halos, and placement blockages
 set keepouts {}
@@ -297,16 +327,21 @@ foreach cell [lsort -dictionary [dict keys $members]] {
 # Where an island had to move away, as beside a narrow channel between SRAMs, the
 # registers left beyond the radius get an island of their own near their centroid.
 set limit [dbu $radius]
+set reach_points $moved_points
+foreach inst $registers {
+  set box [$inst getBBox]
+  lappend reach_points [list [$box xCenter] [$box yCenter] [$inst getName]]
+}
 for {set round 0} {$round < 50} {incr round} {
   set farthest 0
   set farthest_point {}
-  foreach inst $registers {
-    set box [$inst getBBox]
-    set distance [nearest_island [$box xCenter] [$box yCenter]]
+  foreach point $reach_points {
+    lassign $point x y name
+    set distance [nearest_island $x $y]
     if {$distance > $farthest} {
       set farthest $distance
-      set farthest_point [list [$box xCenter] [$box yCenter]]
-      set farthest_name [$inst getName]
+      set farthest_point [list $x $y]
+      set farthest_name $name
     }
   }
   if {$farthest <= $limit} {
@@ -314,11 +349,10 @@ for {set round 0} {$round < 50} {incr round} {
   }
   lassign $farthest_point x_far y_far
   set group {}
-  foreach inst $registers {
-    set box [$inst getBBox]
-    if {abs([$box xCenter] - $x_far) + abs([$box yCenter] - $y_far) <= $limit
-        && [nearest_island [$box xCenter] [$box yCenter]] > $limit} {
-      lappend group [list [$box xCenter] [$box yCenter]]
+  foreach point $reach_points {
+    lassign $point x y
+    if {abs($x - $x_far) + abs($y - $y_far) <= $limit && [nearest_island $x $y] > $limit} {
+      lappend group [list $x $y]
     }
   }
   place_island {*}[centroid $group]

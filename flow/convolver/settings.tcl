@@ -129,6 +129,7 @@ set spare_reach 20.0                ;# um from any register to a full island
 set spare_allowance 1.0              ;# um of the reach kept for legalization
 set spare_row_widths {1.45 2.0 4.0} ;# um: the narrowest fits the narrowest channel between SRAMs, the widest the rows beside the partitions
 set spare_firm 0                   ;# left to legalization: firm islands beside the SRAM channels cost setup and hold buffers
+set spare_partition_pins core_clk   ;# the lane gates and their enable registers go beside it at the tree stage
 
 # TIMING VIEWS AFTER PLACEMENT
 # From the clock tree on, the partitions are timed by the routed lane's view of each
