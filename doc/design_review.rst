@@ -1116,10 +1116,12 @@ Rows that say "Taken" changed the interface before the RTL was written.
 Release 3.2 spare islands
 -------------------------
 
-The 3.2 top came out of its spare stage with 79 islands where the 3.1 top and
-the integration notes had 80. We counted the grid cells that hold registers
-on both placements with the stage's own grid (13 x 19 cells of 20.31 x 17.56
-um) and read the stage's reach figure. Nothing else was run for this row.
+The first 3.2 top came out of its spare stage with 79 islands where the 3.1
+top and the integration notes had 80, and its spare report then failed reach
+at one register. We counted the grid cells that hold registers on both
+placements with the stage's own grid (13 x 19 cells of 20.31 x 17.56 um), read
+the stage's reach figure and the spare report, and traced the failing
+register. Nothing else was run for these rows.
 
 .. list-table::
    :header-rows: 1
@@ -1133,10 +1135,18 @@ um) and read the stage's reach figure. Nothing else was run for this row.
    * - Z1
      - The plan gives an island to each grid cell that holds registers and
        more only where reach demands it, so the count follows the placement.
-       3.1 had 80 such cells and 3.2 has 79 (six emptied, five filled), with
-       no island added for reach in either. The farthest register lies 18.89
-       um from an island centre at the spare stage, within 20 um.
+       3.1 had 80 such cells and 3.2 has 79 (six emptied, five filled).
      - low
-     - Taken: the plan says that the count follows the placement and promises
-       the reach, and the 3.2 records give 79 islands and 1,580 cells.
+     - Taken: the plan says that the count follows the placement and
+       promises the reach, not a count.
      - spare report on the routed 3.2 top (``make spares-convolver``)
+   * - Z2
+     - The clock tree stage moves each lane gate's enable register beside its
+       partition's ``core_clk`` pin, after the spare stage. On the first 3.2
+       top, lane 4's ended 33.07 um from the nearest island, against the 20 um
+       reach; 3.1's came within 19.87 um by chance.
+     - high
+     - Taken: the spare stage counts that place and one 3 um to its left as
+       registers for reach. The 3.2 top has an 80th island there, and its
+       farthest register lies 18.63 um from an island.
+     - spare report on the routed 3.2 top

@@ -1080,8 +1080,9 @@ a register, and more only where reach demands it. The 13 x 19 grid of the top
 has 80 cells holding registers in the 3.1 placement and 79 in the 3.2
 placement. The placer left six of 3.1's cells without a register (2 to 24
 registers each in 3.1) and put registers into five cells that 3.1 left empty
-(2 to 38 each). Neither layout needed an island for reach. The plan promises the reach, not a count, and 3.2's 79 islands
-(1,580 cells with their ties) keep every register within it.
+(2 to 38 each). 3.1 needed no island for reach. 3.2 needs one, beside lane 4's
+``core_clk`` pin, for that lane gate's enable register (below), so it has 80
+islands again. The plan promises the reach, not a count.
 
 The counts, areas, utilization and leakage of the 3.1 layout are in
 ``runs/spares-3.1.rst``. The specification's cell ceilings (52,000 for the
