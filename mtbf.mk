@@ -9,11 +9,12 @@ MTBF_THREADS := 4
 # First-stage cells of the synchronizers in the layouts, each with the event that is
 # swept, and the output load (fF) and the moving pin's slew (ps) at which it is
 # characterized. Loads and data slews lie above the worst that the path reports show;
-# the 3.2 top raised them for DFFHQNx2 (5.26 fF) and DFFHQNx1 (78 ps).
+# the 3.2 top raised them for DFFHQNx2 (5.26 fF) and DFFHQNx1 (78 ps), and its repair
+# gave three first stages the LVT DFFHQNx2.
 # The reset release is swept at 40 ps, because a release as slow as the core reset's
 # 159 ps levels the flop's delay off, and the fast edge gives the longer tail.
-MTBF_CELLS := DFFHQNx1_ASAP7_75t_R:data:2:90 DFFHQNx2_ASAP7_75t_R:data:7:70 DFFHQNx3_ASAP7_75t_L:data:10:70 \
-  DFFASRHQNx1_ASAP7_75t_R:RESETN:3:40 DFFASRHQNx1_ASAP7_75t_R:SETN:3:70
+MTBF_CELLS := DFFHQNx1_ASAP7_75t_R:data:2:90 DFFHQNx2_ASAP7_75t_R:data:7:70 DFFHQNx2_ASAP7_75t_L:data:7:70 \
+  DFFHQNx3_ASAP7_75t_L:data:10:70 DFFASRHQNx1_ASAP7_75t_R:RESETN:3:40 DFFASRHQNx1_ASAP7_75t_R:SETN:3:70
 
 # The routed levels. A study of another build names its folders here.
 MTBF_INPUT_lane ?= build/lane
