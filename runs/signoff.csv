@@ -70,19 +70,19 @@ convolver-3.1,synth_cells,14622
 convolver-3.1,timed_endpoints,22288
 convolver-3.1,wire_length_um,451298
 convolver-3.2,bench_lane_msps,122.88
-convolver-3.2,cell_area_um2,3666.9
+convolver-3.2,cell_area_um2,3631.22
 convolver-3.2,core_area_um2,27948.1
 convolver-3.2,die_area_um2,90723.2
 convolver-3.2,excepted_endpoints,2046
 convolver-3.2,exceptions,12
-convolver-3.2,hold_slack_ns,0.017237
+convolver-3.2,hold_slack_ns,0.015485
 convolver-3.2,max_delays_ns,0.822
 convolver-3.2,period_ns,0.822
-convolver-3.2,power_mw,184.538
-convolver-3.2,setup_slack_ns,0.081385
+convolver-3.2,power_mw,184.315
+convolver-3.2,setup_slack_ns,0.05947
 convolver-3.2,synth_cells,14568
 convolver-3.2,timed_endpoints,22288
-convolver-3.2,wire_length_um,451431
+convolver-3.2,wire_length_um,450541
 lane,bench_lane_msps,122.88
 lane,cell_area_um2,4112.64
 lane,core_area_um2,6126.66
