@@ -480,6 +480,32 @@ What the figures mean
   ``reset_n_any`` output reads every stage, but it rises only when the last
   stage does, so a late first stage is masked there.
 
+Release 3.2
+-----------
+
+The 3.2 top, laid out again, gave the table three first stages outside the
+characterization, and the table failed each of them:
+
+- The ingest FIFO's read pointer synchronizer, bit 1, drove 5.26 fF from a
+  DFFHQNx2, against the 5 fF of its sweep.
+- Its write pointer synchronizer, bit 4, saw a data edge of 78.2 ps at a
+  DFFHQNx1, against the 70 ps of its sweep. The table did not check the data
+  slew before. It does now, for data synchronizers (a reset release stays
+  swept fast on purpose), and ``tests/cases/mtbf_bad`` holds a copy of each
+  report with such a load and such a slew, which it fails.
+- Repair gave three bits of the read pointer synchronizer the LVT
+  DFFHQNx2, which had no characterization.
+
+We characterized DFFHQNx2 at 7 fF, DFFHQNx1's data edge at 90 ps and the LVT
+DFFHQNx2 at 7 fF and 70 ps, and left the other points as they were. On the
+3.2 layouts every bit meets its share, and the chip fails once in 1.48 x
+10^10 years (a block once in 5.91 x 10^10). The 3.1 layouts read with the new
+characterization give once in 3.69 x 10^10 years, against 4.62 x 10^10 with
+the old. The 3.2 figure comes from ``make mtbf`` on the development build at
+commit 72ae193, the 3.1 one from the same table script on the path reports of
+the 3.1 release run. The release run of 3.2 made the table again
+(``runs/release-3.2.rst``).
+
 Not covered
 -----------
 
