@@ -5,7 +5,7 @@ The ``convolver`` block is the channel-emulation core of the emulator chip,
 which carries four of them. Each is a hard macro in ASAP7 that holds the top's
 own logic, 20 SRAMs (``fakeram_256x64``) and eight copies of the hardened
 ``lane`` partition. Its core runs at 1105.92 MHz, or at 1216.512 MHz in the
-speed grade of releases 3.0 and 3.1. The block's behaviour at
+speed grade of releases 3.0, 3.1 and 3.2. The block's behaviour at
 its ports is given in the interface note (Convolver interface), and these
 notes cover what the chip needs around it.
 
@@ -18,11 +18,11 @@ notes cover what the chip needs around it.
    * - outline
      - 268.38 x 338.04 um (90,723 um2), origin at the lower left corner
    * - contents
-     - 26,636 placed cells of the top, 1,600 of them spares, 20 SRAMs, eight
-       lanes of 24,140 cells, 840 of them spares (release 3.1)
+     - 26,364 placed cells of the top, 1,600 of them spares, 20 SRAMs,
+       eight lanes of 24,140 cells, 840 of them spares (release 3.2)
    * - registers
      - 51,509 (3,981 in the top, 5,941 in each lane), 51,320 of them on 43 scan
-       chains (release 3.1; spare flops not counted)
+       chains (releases 3.1 and 3.2; spare flops not counted)
    * - signal pins
      - 501, on the west, north and south edges
    * - supply
@@ -32,18 +32,83 @@ notes cover what the chip needs around it.
    * - layers
      - signals on M2 to M7, supply mesh on M8 and M9
    * - power
-     - 184.6 mW at TT with the workload's activity and the core clock at
-       the grade (release 3.1; 183.6 mW in 3.0, 178.7 mW in release 2.0 at
-       1105.92 MHz), an estimate, see Views
+     - 184.3 mW at TT with the workload's activity and the core clock at
+       the grade (release 3.2; 184.6 mW in 3.1, 183.6 mW in 3.0, 178.7 mW in
+       release 2.0 at 1105.92 MHz), an estimate, see Views
 
 Figures in these notes come from release 1.0 (commit 19b2ad2,
 ``runs/release-1.0.rst``), which rebuilt both levels from an empty build folder
 and signed each off whole under the release bars, unless they name release 1.1,
 2.0 (commit e208c03, ``runs/release-2.0.rst``), 3.0 (commit 5dac717,
-``runs/release-3.0.rst``) or 3.1 (commit ef1c8ea, ``runs/release-3.1.rst``).
+``runs/release-3.0.rst``), 3.1 (commit ef1c8ea, ``runs/release-3.1.rst``) or
+3.2 (commit 024d3ad, ``runs/release-3.2.rst``).
 The flat run is the ``make flat-timing`` step of the same ``make signoff``. It
 times the routed top with the routed lane in all eight partitions, each level
 with its own SPEF.
+
+Release 3.2
+-----------
+
+Release 3.2 gives the clear-status packet a mask of the sticky bits that it
+clears, in header bits [20:0] (Convolver interface, Clear mask). The top was
+laid out again from the 3.2 RTL at the grade, with the floorplan, power grid,
+clock trunk, gates and spare plan of release 3.1. The lane is release 3.1's,
+unchanged. For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - 3.2 against 3.1
+   * - clear-status packet
+     - clears the sticky bits that [20:0] names; a zero [20:0] clears all, as
+       every clear did in 3.1
+   * - top GDS, netlist, SPEF, Liberty views and SDC
+     - new, in ``build/convolver/handoff-3.2``: every layer of the top changed
+   * - top LEF pins, pin order and outline
+     - unchanged: the floorplan places every pin from the table of the 3.1
+       pins, and ``make convolver-pins`` compares the 3.2 LEF with it
+   * - lane GDS, netlist, SPEF, LEF and Liberty views
+     - unchanged, byte for byte (routed DEF ``fa58fe7a``), in
+       ``build/lane/handoff-3.2``
+   * - partition slots, SRAM rows, clocks, port delays
+     - unchanged
+   * - the top's Liberty figures
+     - setup +59.5 ps and hold +15.5 ps at worst at sign-off (3.1: +68.4 and
+       +17.9); see Timing of the 3.2 layouts below
+   * - spare islands at the top
+     - 80, as in 3.1: 79 for the grid cells that hold registers, whose count
+       follows the placement, and one beside lane 4's gate for its enable
+       register (``doc/plan.rst``, Spare cells)
+
+- On 3.1 every clear-status packet clears every sticky bit, whatever its
+  header bits. A controller written for 3.2 can send masks to 3.1 and sees all
+  bits cleared.
+- On 3.2 a sender must send [20:0] as zero to clear every bit, and [91:21] as
+  zero always. A controller that read no sticky bit as set sends no clear.
+- A metal-only fix on the 3.1 spares was tried first and missed the grade by
+  up to 1,024 ps at the sticky registers (``runs/eco-3.2.rst``), so the fix
+  was made in the base layers.
+
+Timing and power of the 3.2 layouts (``runs/release-3.2.rst``):
+
+- Timing at sign-off: setup +59.5 ps (func SS) and hold +15.5 ps (FF), with
+  the lanes by their views; flat timing of both routed levels +64.7 ps and
+  +10.3 ps. The lane's view still gives ``core_clk`` a minimum period of
+  801.9 ps at SS.
+- Clocks at SS: the trunk reaches the partition pins at 210.8 ps (spread
+  2.0 ps), the latest flop at 389.4 ps; inside a partition 180.6 ps from the
+  pin. Skew across the boundary is 23.4 ps at worst and inside a partition
+  24.8 ps, both in shift at SS.
+- Power at the workload with the core clock at the grade: 184.3 mW (lane
+  12.20 mW). Static drop: VDD 0.64%, VSS 1.21% of the top's 1.8%.
+- Cells: the top has 26,364 placed cells (24,764 without spares) and 17.6%
+  SLVT, 12.1% over the chip.
+- Synchronizer failure rate: the block fails once in 5.91 x 10^10 years at SS
+  at the grade's clocks, and the four blocks once in 1.48 x 10^10 years, against
+  the limit of once in 10,000 years, with the first stages characterized again
+  at a higher load and data slew, and the LVT DFFHQNx2 added (``runs/mtbf-1.rst``).
 
 Release 3.1
 -----------
@@ -842,23 +907,6 @@ Figures
      - 0 violations
      - 0
      - release-1.0
-
-Clear mask
-----------
-
-Release 3.2 is to give the clear-status packet a mask of the sticky bits that
-it clears, in header bits [20:0] (Convolver interface, Clear mask). It is not
-made: its metal-only fix on the 3.1 top misses the grade's period
-(``runs/eco-3.2.rst``), so the 3.1 block, its views and its GDS stand. For the
-chip's controller:
-
-- On 3.1 every clear-status packet clears every sticky bit, whatever its
-  header bits. A controller written for 3.2 can send masks to 3.1 and sees all
-  bits cleared.
-- On 3.2 a sender must send [20:0] as zero to clear every bit, and [91:21] as
-  zero always. A controller that read no sticky bit as set sends no clear.
-- The fix, when made, changes only the top's routing layers and vias. The pins,
-  the LEF, the outline and the lane stay as at 3.1.
 
 Not established
 ---------------

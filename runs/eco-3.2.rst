@@ -189,9 +189,9 @@ subtractor, equivalent (``runs/mutants-3.1.rst``); 21 is equivalent as before;
 The picture of the top after the fix (``doc/images/convolver-eco-3.2.png`` at
 commit ac12577, drawn by ``make -o build/convolver/13_eco.odb picture-eco
 RELEASE=3.2``) frames the 35 islands whose spares the plan uses in orange and
-the other 45 in purple. The head registers sit at the
-   spine's west end, near islands 8 and 14, and the sticky registers on the
-   spine and along the outer edges of the two SRAM rows.
+the other 45 in purple. The head registers sit at the spine's west end, near
+islands 8 and 14, and the sticky registers on the spine and along the outer
+edges of the two SRAM rows.
 
 Forms of the plan tried
 -----------------------

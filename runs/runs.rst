@@ -260,6 +260,41 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 26,636 top, 24,140 lane
      - 90,723 die, top
+   * - eco-3.2 (metal-only fix, ``runs/eco-3.2.rst``)
+     - 5106b7c
+     - clear mask on the spares of the routed 3.1 top, 159 spares in 35
+       islands, sign-off's frozen and equivalence checks pass; not signed off
+     - -1,023.6 (sticky registers)
+     - not run
+     - +9.2
+     - 0 (routing check)
+     - not run
+     - 26,636 top, no cell added
+     - 90,723 die, top
+   * - convolver-3.2 (top laid out again, ``runs/release-3.2.rst``)
+     - 024d3ad
+     - 3.2 RTL, 3.1 pins from the pin table, 80 spare islands, against
+       lane-3.1's views; whole sign-off of convolver-3.2 (``--record``):
+       SIGNOFF PASS, 184.3 mW; flat +64.7 / +10.3 ps
+     - +59.5
+     - 0
+     - +15.5
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 26,364 top (1,600 spares), 24,140 lane
+     - 90,723 die, top
+   * - release-3.2
+     - 024d3ad
+     - fresh clone, empty build folder, the 3.1 lane and the 3.2 top built at
+       the grade, whole sign-off of lane-3.1 and convolver-3.2 with the
+       release bars: SIGNOFF PASS, all 37 steps of ``make signoff`` pass
+     - +59.5
+     - 0
+     - +15.5
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 26,364 top, 24,140 lane
+     - 90,723 die, top
 
 Records
 -------
@@ -348,3 +383,9 @@ Records
 - ``release-3.1.rst``: release 3.1, ``make signoff`` with the release bars from
   a fresh clone, with the rebuild of release 3.0's lane from its commit and
   what was not run.
+- ``eco-3.2.rst``: the metal-only attempt at release 3.2 on the routed 3.1
+  top, its plan, stage and seven forms, and why it missed setup at every
+  sticky register.
+- ``release-3.2.rst``: release 3.2, the top laid out again from the 3.2 RTL,
+  ``make signoff`` with the release bars from a fresh clone, the comparison
+  with 3.1, the rebuild of release 3.1 from its commit, and what was not run.
