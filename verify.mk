@@ -174,12 +174,13 @@ PIN_JUDGE := python3 tests/gating/check_pins.py $(PIN_DESIGN)
 # A sub-make given no target would build the default goal, so an empty run list stops here.
 pin_runs_known = test -n "$(PIN_RUNS)" || { echo "no bench runs read from $(PIN_DESIGN)"; exit 1; }
 
-# $(1) run folder, $(2) sources, $(3) run, $(4) simulator options. The simulator's
-# status is kept for the judge.
+# $(1) run folder, $(2) sources, $(3) run, $(4) simulator options. The run's plusargs
+# come from the design's bench list. The simulator's status is kept for the judge.
 define pin_run
 	@rm -rf $(1)
 	@mkdir -p $(1)
-	( $(call bench_simulate,$(1),$(2),convolver_tb,$(4) +test=$(3) +period_ns=0.9042 +cases=$(abspath tests/cases),usage.txt) ); \
+	plusargs="$$($(PIN_JUDGE) --plusargs $(3))" && \
+	  ( $(call bench_simulate,$(1),$(2),convolver_tb,$(4) $$plusargs +period_ns=0.9042 +cases=$(abspath tests/cases),usage.txt) ); \
 	  echo $$? > $(1)/status
 endef
 

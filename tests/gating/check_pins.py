@@ -16,14 +16,19 @@ WALL_TIME = re.compile(r'wall time ([\d.]+) s$')
 
 
 def bench_runs(design):
-    """Run names from the bench's plusargs, each of which must be +test=NAME."""
+    """Runs of the bench by name, each with its plusargs. An entry is +test=NAME,
+    perhaps with further +KEY=VALUE plusargs, whose values then join the name."""
     plusargs = json.loads(pathlib.Path(design).read_text())['bench']['plusargs']
-    runs = []
+    runs = {}
     for entry in plusargs:
-        match = re.fullmatch(r'\+test=(\w+)', entry)
+        match = re.fullmatch(r'\+test=(\w+)((?: \+\w+=[\w.]+)*)', entry)
         if not match:
-            raise ValueError(f'bench plusargs entry {entry!r} is not +test=NAME')
-        runs.append(match.group(1))
+            raise ValueError(f'bench plusargs entry {entry!r} is not +test=NAME with +KEY=VALUE plusargs')
+        values = re.findall(r'=([\w.]+)', match.group(2))
+        name = '-'.join([match.group(1)] + values)
+        if name in runs:
+            raise ValueError(f'bench run {name} is listed twice')
+        runs[name] = entry
     if not runs:
         raise ValueError('the bench has no runs')
     return runs
@@ -98,6 +103,7 @@ def main():
     parser.add_argument('design', help='design description with the bench plusargs')
     parser.add_argument('folder', nargs='?', help='folder with one run folder per bench run')
     parser.add_argument('--runs', action='store_true', help='list the run names and stop')
+    parser.add_argument('--plusargs', metavar='RUN', help="print the run's plusargs and stop")
     parser.add_argument('--run', action='append', help='judge this bench run only, may be repeated')
     args = parser.parse_intermixed_args()
 
@@ -109,6 +115,12 @@ def main():
     if args.runs:
         print(' '.join(runs))
         return 0
+    if args.plusargs:
+        if args.plusargs not in runs:
+            print(f'ERROR no bench run named {args.plusargs}', file=sys.stderr)
+            return 1
+        print(runs[args.plusargs])
+        return 0
     if args.folder is None:
         parser.error('a run folder is needed')
     if args.run:
@@ -116,14 +128,14 @@ def main():
         if unknown:
             print(f'ERROR no bench run named {" ".join(sorted(unknown))}')
             return 1
-        runs = args.run
+        runs = {run: runs[run] for run in args.run}
 
     failed = 0
     for run in runs:
         failures, figures = judge(pathlib.Path(args.folder) / run)
         close = f'{figures["close"]} edges' if figures['close'] else 'none'
         seconds = '' if figures['seconds'] is None else f', {figures["seconds"]:.1f} s'
-        print(f'{run:10s} {"FAIL" if failures else "PASS"}  bench {figures["bench"]}, pin check {figures["pins"]}, '
+        print(f'{run:14s} {"FAIL" if failures else "PASS"}  bench {figures["bench"]}, pin check {figures["pins"]}, '
               f'latest gated edge after a disabling take: {close}{seconds}')
         for failure in failures:
             print(f'ERROR {run}: {failure}')
