@@ -6,8 +6,6 @@ module convolver_tb;
   localparam int MAX_CYCLES = 16384;
   localparam int MAX_EVENTS = 2048;
   localparam int MAX_ENTRIES = 8192;
-  localparam real IN_PERIOD = 3.255;
-  localparam real LANE_PERIOD = 8.138;
   localparam int EPOCH_SKIP_LIMIT = 24;        // outputs an epoch may lose at its end
   localparam int TAIL_LIMIT = 12;              // outputs still inside the block when the run ends
   localparam int RESYNC_SKIP_LIMIT = 64;
@@ -201,22 +199,51 @@ module convolver_tb;
   endtask
 
   // CLOCKS
-  real core_period = 0.9042;
+  // The specification's periods, or the speed grade's with +clocks=grade.
+  // Sign-off appends +period_ns of the specification to every run, so the
+  // grade overrides all three plusargs.
+  real   core_period = 0.9042;
+  real   in_period = 3.255;
+  real   lane_period = 8.138;
+  bit    grade = 1'b0;
+  bit    clocks_set = 1'b0;
+  string clocks_name = "specification";
 
+  initial begin
+    if ($value$plusargs("clocks=%s", clocks_name)) begin
+      if (clocks_name == "grade") begin
+        grade = 1'b1;
+        core_period = 0.822;
+        in_period = 2.9593;
+        lane_period = 7.3982;
+      end else begin
+        $display("ERROR +clocks=%s is no clock setting, only +clocks=grade is", clocks_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end else begin
+      clocks_name = "specification";
+      void'($value$plusargs("period_ns=%f", core_period));
+      void'($value$plusargs("in_period_ns=%f", in_period));
+      void'($value$plusargs("lane_period_ns=%f", lane_period));
+    end
+    $display("clocks %s: CORE_CLK %0.4f ns, IN_CLK %0.4f ns, LANE_CLK %0.4f ns",
+             clocks_name, core_period, in_period, lane_period);
+    clocks_set = 1'b1;
+  end
+
+  // Edges are placed on the nearest picosecond of an exact femtosecond count,
+  // so the average period keeps the fraction of a picosecond.
   initial begin
     longint half_fs;
     longint edge_fs;
     longint edge_ps;
     longint last_ps;
 
-    if (!$value$plusargs("period_ns=%f", core_period)) begin
-      core_period = 0.9042;
-    end
+    wait (clocks_set);
     half_fs = longint'(core_period * 1.0e6 / 2.0);
     edge_fs = 0;
     last_ps = 0;
-    // Edges are placed on the nearest picosecond of an exact femtosecond
-    // count, so the average period keeps the fraction of a picosecond.
     forever begin
       edge_fs += half_fs;
       edge_ps = (edge_fs + 500) / 1000;
@@ -226,29 +253,63 @@ module convolver_tb;
     end
   end
 
+  // The rising edge comes half a period, rounded down to the picosecond,
+  // after the falling one.
   initial begin
+    longint period_fs;
+    longint low_fs;
+    longint edge_fs;
+    longint edge_ps;
+    longint last_ps;
+
+    wait (clocks_set);
+    period_fs = longint'(in_period * 1.0e6);
+    low_fs = period_fs / 2000 * 1000;
+    edge_fs = 0;
+    last_ps = 0;
     forever begin
-      #1.627;
+      edge_ps = (edge_fs + low_fs + 500) / 1000;
+      #((edge_ps - last_ps) / 1000.0);
+      last_ps = edge_ps;
       in_clk = 1'b1;
-      #1.628;
+      edge_fs += period_fs;
+      edge_ps = (edge_fs + 500) / 1000;
+      #((edge_ps - last_ps) / 1000.0);
+      last_ps = edge_ps;
       in_clk = 1'b0;
     end
   end
 
   bit [LANES-1:0] lane_running = '1;
 
+  // Each lane clock keeps its own phase, and a stopped clock starts again with
+  // a rising edge.
   for (genvar k = 0; k < LANES; k++) begin : g_lane_clock
     initial begin
+      longint half_fs;
+      longint edge_fs;
+      longint edge_ps;
+      longint last_ps;
+
+      wait (clocks_set);
+      half_fs = longint'(lane_period * 1.0e6 / 2.0);
       #(0.4 + 1.013 * k);
       forever begin
-        if (lane_running[k]) begin
+        edge_fs = 0;
+        last_ps = 0;
+        while (lane_running[k]) begin
           lane_clk[k] = 1'b1;
-          #4.069;
+          edge_fs += half_fs;
+          edge_ps = (edge_fs + 500) / 1000;
+          #((edge_ps - last_ps) / 1000.0);
+          last_ps = edge_ps;
           lane_clk[k] = 1'b0;
-          #4.069;
-        end else begin
-          @(lane_running[k]);
+          edge_fs += half_fs;
+          edge_ps = (edge_fs + 500) / 1000;
+          #((edge_ps - last_ps) / 1000.0);
+          last_ps = edge_ps;
         end
+        @(lane_running[k]);
       end
     end
   end
@@ -798,7 +859,7 @@ module convolver_tb;
       end
     end
     if (measured_any) begin
-      $display("FIGURE lane_msps %0.3f", slowest);
+      $display("FIGURE %s %0.3f", grade ? "lane_msps_grade" : "lane_msps", slowest);
     end
 
     $display("%s: %0d errors", test_name, failures);
@@ -821,8 +882,8 @@ module convolver_tb;
 
   // WATCHDOG
   initial begin
-    wait (loaded);
-    #((end_cycle + 400) * IN_PERIOD);
+    wait (loaded && clocks_set);
+    #((end_cycle + 400) * in_period);
     $display("ERROR watchdog: the run did not end by cycle %0d", end_cycle + 400);
     $display("BENCH FAIL");
     $finish;
