@@ -122,6 +122,7 @@ module convolver_tb;
   int           end_cycle;
   bit           loaded = 1'b0;
   int           failures = 0;
+  int           status_comparisons = 0;
 
   function automatic bit readable(string path);
     int handle;
@@ -523,6 +524,7 @@ module convolver_tb;
   task automatic check_status_now(logic [4:0] mask, logic [4:0] value);
     logic [4:0] seen;
     seen = status_word() >> 0;
+    status_comparisons++;
     if (((seen ^ value) & mask) != '0) begin
       $display("ERROR %0.3f ns cycle %0d status bits [4:0] %05b, expected %05b under mask %05b",
                $realtime, cycle_index, seen, value, mask);
@@ -819,6 +821,7 @@ module convolver_tb;
     logic [31:0] wrong;
     real slowest = 0.0;
     bit measured_any = 1'b0;
+    int compared = 0;
 
     for (int k = 0; k < LANES; k++) begin
       int tail = tail_of(k);
@@ -833,6 +836,7 @@ module convolver_tb;
     end
 
     seen = status_word();
+    status_comparisons++;
     wrong = (seen ^ status_expected) & status_mask;
     if (wrong != '0) begin
       $display("ERROR status %08h, expected %08h under mask %08h (bits %08h differ)",
@@ -862,6 +866,11 @@ module convolver_tb;
       $display("FIGURE %s %0.3f", grade ? "lane_msps_grade" : "lane_msps", slowest);
     end
 
+    for (int k = 0; k < LANES; k++) begin
+      compared += matched[k];
+    end
+    $display("compared outputs %0d", compared);
+    $display("status comparisons %0d", status_comparisons);
     $display("%s: %0d errors", test_name, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
