@@ -192,6 +192,7 @@ class Convolver:
         self.open = None
         self.errors = {'sample_error': 0, 'packet_error': 0, 'segment_dropped': 0}
         self.underrun = 0
+        self.underrun_either = 0     # lanes whose underrun bit a clear may or may not have cleared
         self.lanes = [Lane() for _ in range(LANES)]
         for entries in self.outputs:
             entries.append((EPOCH, 0))
@@ -294,19 +295,23 @@ class Convolver:
         return fits
 
     def clear_status(self, mask=0):
+        """A clear that names a lane within its underrun window may meet the
+        bit before or after it is set, so the bit may end either way."""
         named = cleared(mask)
         lanes = named >> CLEAR_UNDERRUN & 0xFF
+        either = 0
         for k, lane in enumerate(self.lanes):
             if not lanes >> k & 1:
                 continue
             if lane.underrun_at is not None and self.instant <= lane.underrun_at + UNDERRUN_WINDOW:
-                raise AmbiguousSchedule(f'lane {k}: status clear races the underrun at {lane.underrun_at}')
+                either |= 1 << k
             if lane.enabled and lane.loose:
                 raise AmbiguousSchedule(f'lane {k}: status clear while takeovers are loose')
         for name, bit in CLEAR_ERRORS.items():
             if named & bit:
                 self.errors[name] = 0
         self.underrun &= ~lanes
+        self.underrun_either = self.underrun_either & ~lanes | either
 
     # SEQUENCER
 
@@ -387,10 +392,11 @@ class Convolver:
             lane.waiting = True
             lane.underrun_at = n
             self.underrun |= 1 << k
+            self.underrun_either &= ~(1 << k)
         elif lane.waiting and lane.queue:
             # The late segment takes over a few instants after it is staged, at an
             # instant that depends on core timing, so the lane is no longer checked.
-            if not self.underrun >> k & 1:
+            if not (self.underrun | self.underrun_either) >> k & 1:
                 raise AmbiguousSchedule(f'lane {k}: underrun status is loose after a clear')
             lane.loose = True
             lane.checked = False

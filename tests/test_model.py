@@ -345,16 +345,16 @@ def test_clear_status():
                             'underrun': 0, 'lane_enabled': 1}
 
 
-@pytest.mark.parametrize('here, ambiguous', [(10, True), (11, True), (12, False)])
-def test_clear_status_against_underrun(here, ambiguous):
+@pytest.mark.parametrize('here, either', [(10, True), (11, True), (12, False)])
+def test_clear_status_against_underrun(here, either):
     model = started()
     run(model, ZERO, here)
-    if ambiguous:
-        with pytest.raises(AmbiguousSchedule):
-            feed(model, clear_packet())
-    else:
-        feed(model, clear_packet())
-        assert model.status['underrun'] == 0
+    feed(model, clear_packet())
+    assert model.status['underrun'] == 0
+    assert model.underrun_either == int(either)
+    run(model, ZERO, 3)
+    feed(model, clear_packet(1 << CLEAR_UNDERRUN))
+    assert model.underrun_either == 0
 
 
 def test_clear_status_while_takeovers_are_loose():
@@ -440,9 +440,9 @@ def test_clear_that_leaves_out_a_racing_underrun(here):
     model = started()
     run(model, ZERO, here)
     feed(model, clear_packet(CLEAR_ALL ^ 1 << CLEAR_UNDERRUN))
-    assert model.status['underrun'] == 1
-    with pytest.raises(AmbiguousSchedule):
-        feed(model, clear_packet(1 << CLEAR_UNDERRUN))
+    assert model.status['underrun'] == 1 and model.underrun_either == 0
+    feed(model, clear_packet(1 << CLEAR_UNDERRUN))
+    assert model.status['underrun'] == 0 and model.underrun_either == 1
 
 
 def test_clear_that_leaves_out_a_loose_lane():
