@@ -27,6 +27,16 @@ module convolver_tb;
   localparam int STATUS_CHECK = 11;
   localparam int DELIVERED_CHECK = 12;
   localparam int KEPT_CHECK = 13;
+  localparam int STATUS_WORD = 14;
+
+  // STATUS TRACE KINDS
+  localparam int MAX_TRACE = 4096;
+  localparam int TRACE_PARSE = 1;
+  localparam int TRACE_ENABLE = 2;
+  localparam int TRACE_RESET = 3;
+  localparam int TRACE_OPEN = 4;
+  localparam int TRACE_CLOSE = 5;
+  localparam logic [23:0] TIMED_BITS = 24'hffff18;   // ingest, strobe, underrun and lane overflow
 
   // DUT
   logic                   core_clk = 1'b0;
@@ -119,6 +129,8 @@ module convolver_tb;
   logic [31:0]  status_mask;
   logic [31:0]  status_file [2];
   int           event_count;
+  logic [63:0]  trace [MAX_TRACE];
+  int           trace_count;
   int           end_cycle;
   bit           loaded = 1'b0;
   int           failures = 0;
@@ -153,6 +165,7 @@ module convolver_tb;
     ok &= readable({path, "stimulus.hex"});
     ok &= readable({path, "events.hex"});
     ok &= readable({path, "status.hex"});
+    ok &= readable({case_dir, "/status/", test_name, ".hex"});
     for (int k = 0; k < LANES; k++) begin
       ok &= readable({path, $sformatf("lane%0d.hex", k)});
     end
@@ -169,6 +182,15 @@ module convolver_tb;
     $readmemh({path, "status.hex"}, status_file);
     status_expected = status_file[0];
     status_mask = status_file[1];
+
+    foreach (trace[i]) begin
+      trace[i] = '1;
+    end
+    $readmemh({case_dir, "/status/", test_name, ".hex"}, trace);
+    trace_count = 0;
+    while (trace_count < MAX_TRACE && trace[trace_count] != '1) begin
+      trace_count++;
+    end
 
     for (int k = 0; k < LANES; k++) begin
       $readmemh({path, $sformatf("lane%0d.hex", k)}, lane_file);
@@ -357,6 +379,7 @@ module convolver_tb;
       end
       FIRST_OUTPUT: first_output_state[argument] = 1;
       STATUS_CHECK: check_status_now(word[52:48], argument[4:0]);
+      STATUS_WORD: check_status_word(word[63:40]);
       DELIVERED_CHECK: check_delivered(argument, int'(word[63:48]));
       KEPT_CHECK: begin
         kept_armed[argument] = 1'b1;
@@ -471,6 +494,10 @@ module convolver_tb;
                second_edge = 0;
                slot0_edge = upcoming + 9;
              end
+          6: begin
+               frame_strobe = 1'b1;
+               slot0_edge = upcoming + 9;
+             end
           default: if (upcoming == slot0_edge) begin
                frame_strobe = (strobe_mode == 0);
                slot0_edge += 9;
@@ -529,6 +556,264 @@ module convolver_tb;
       $display("ERROR %0.3f ns cycle %0d status bits [4:0] %05b, expected %05b under mask %05b",
                $realtime, cycle_index, seen, value, mask);
       failures++;
+    end
+  endtask
+
+  task automatic check_status_word(logic [23:0] value);
+    status_comparisons++;
+    if ((status_word() & 32'hffffff) != value) begin
+      $display("ERROR %0.3f ns cycle %0d status bits [23:0] %06h, expected %06h",
+               $realtime, cycle_index, status_word() & 32'hffffff, value);
+      failures++;
+    end
+  endtask
+
+  // STATUS THROUGH THE RUN
+  // Parse-ordered bits and lane enables walk their entries of the trace in
+  // order, each step to the next state that differs, once the probe port has
+  // taken that entry's beat. The other sticky bits rise only inside their
+  // windows, and fall only at a core reset or once a clear that names them
+  // has been taken.
+  int          taken_row = -1;               // last stimulus row sampled at the probe port
+  bit          status_live = 1'b0;            // the power-up reset has acted
+  bit          in_core_reset = 1'b0;
+  int          parse_index = 0;
+  logic [2:0]  parse_now = '0;
+  int          enable_index = 0;
+  logic [7:0]  enables_now = '0;
+  int          time_index = 0;
+  int          reset_index = 0;
+  logic [23:0] timed_now = '0;
+  int          open_count [24];
+  bit          seen_high [24];
+  int          opened_at [24];
+  int          last_open [24];                // row of the latest window of the bit
+  bit          credit [24];
+  int          credit_entry [24];
+  int          credit_age [24];
+  bit          must_low [24];
+  int          must_entry [24];
+  int          status_errors = 0;
+
+  always @(posedge in_clk) begin
+    taken_row = cycle_index;
+  end
+
+  function automatic int kind_of(int i);
+    return int'(trace[i][63:60]);
+  endfunction
+
+  function automatic int row_of(int i);
+    return int'(trace[i][55:32]);
+  endfunction
+
+  task automatic status_error(string text);
+    failures++;
+    status_errors++;
+    if (status_errors <= 10) begin
+      $display("ERROR %0.3f ns cycle %0d status: %s", $realtime, cycle_index, text);
+    end
+    if (status_errors == 10) begin
+      $display("ERROR further status errors not shown");
+    end
+  endtask
+
+  task automatic forget_credits();
+    for (int b = 0; b < 24; b++) begin
+      credit[b] = 1'b0;
+      must_low[b] = 1'b0;
+    end
+  endtask
+
+  task automatic core_reset_seen();
+    int i = reset_index;
+    while (i < trace_count && kind_of(i) != TRACE_RESET) begin
+      i++;
+    end
+    if (i >= trace_count) begin
+      status_error("a core reset that the trace does not hold");
+    end else begin
+      reset_index = i + 1;
+      parse_index = i + 1;
+      enable_index = i + 1;
+    end
+    parse_now = '0;
+    enables_now = '0;
+    timed_now = '0;
+    forget_credits();
+  endtask
+
+  task automatic apply_time_entry(int i, bit at_end);
+    logic [23:0] bits = trace[i][23:0];
+    case (kind_of(i))
+      TRACE_OPEN: for (int b = 0; b < 24; b++) begin
+        if (bits[b]) begin
+          if (open_count[b] == 0) begin
+            seen_high[b] = timed_now[b];
+            opened_at[b] = row_of(i);
+          end
+          open_count[b]++;
+          last_open[b] = row_of(i);
+        end
+      end
+      TRACE_CLOSE: for (int b = 0; b < 24; b++) begin
+        if (bits[b]) begin
+          open_count[b]--;
+          if (trace[i][56] && !seen_high[b]) begin
+            status_error($sformatf("word bit %0d never high in its window from row %0d to row %0d%s",
+                                   b, opened_at[b], row_of(i), at_end ? ", the end of the run" : ""));
+          end
+        end
+      end
+      TRACE_PARSE: for (int b = 0; b < 24; b++) begin
+        if (bits[b] && TIMED_BITS[b]) begin
+          credit[b] = 1'b1;
+          credit_entry[b] = i;
+          credit_age[b] = 0;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic step_parse(logic [2:0] seen);
+    int q = parse_index;
+    while (q < trace_count && kind_of(q) != TRACE_RESET
+           && (kind_of(q) != TRACE_PARSE || trace[q][26:24] == parse_now)) begin
+      q++;
+    end
+    if (q >= trace_count || kind_of(q) != TRACE_PARSE || row_of(q) > taken_row
+        || trace[q][26:24] != seen) begin
+      status_error($sformatf("bits [2:0] %03b, expected %03b%s", seen, parse_now,
+                             q < trace_count && kind_of(q) == TRACE_PARSE
+                             ? $sformatf(" or %03b once row %0d is taken (entry %0d)", trace[q][26:24], row_of(q), q)
+                             : ""));
+      parse_now = seen;
+      return;
+    end
+    for (int i = parse_index; i <= q; i++) begin
+      if (kind_of(i) == TRACE_PARSE) begin
+        for (int b = 0; b < 24; b++) begin
+          if (trace[i][b] && TIMED_BITS[b] && last_open[b] <= row_of(i)) begin
+            must_low[b] = 1'b1;
+            must_entry[b] = i;
+          end
+        end
+      end
+    end
+    parse_index = q + 1;
+    parse_now = seen;
+  endtask
+
+  task automatic step_enables(logic [7:0] seen);
+    int e = enable_index;
+    while (e < trace_count && kind_of(e) != TRACE_RESET && kind_of(e) != TRACE_ENABLE) begin
+      e++;
+    end
+    if (e >= trace_count || kind_of(e) != TRACE_ENABLE || row_of(e) > taken_row
+        || trace[e][7:0] != seen) begin
+      status_error($sformatf("lane enables %02h, expected %02h%s", seen, enables_now,
+                             e < trace_count && kind_of(e) == TRACE_ENABLE
+                             ? $sformatf(" or %02h once row %0d is taken (entry %0d)", trace[e][7:0], row_of(e), e)
+                             : ""));
+    end else begin
+      enable_index = e + 1;
+    end
+    enables_now = seen;
+  endtask
+
+  task automatic step_timed(logic [23:0] seen);
+    for (int b = 0; b < 24; b++) begin
+      if (!TIMED_BITS[b]) begin
+        continue;
+      end
+      if (open_count[b] > 0) begin
+        must_low[b] = 1'b0;
+        seen_high[b] |= seen[b];
+      end
+      if (seen[b] && !timed_now[b] && open_count[b] == 0) begin
+        status_error($sformatf("word bit %0d rose outside its windows", b));
+      end
+      if (!seen[b] && timed_now[b]) begin
+        if (!credit[b] || (parse_index > credit_entry[b] && credit_age[b] > 0)) begin
+          status_error($sformatf("word bit %0d fell with no clear that names it", b));
+        end
+        credit[b] = 1'b0;
+      end
+      if (seen[b] && must_low[b]) begin
+        status_error($sformatf("word bit %0d still set after the clear of entry %0d", b, must_entry[b]));
+        must_low[b] = 1'b0;
+      end
+      if (credit[b] && parse_index > credit_entry[b]) begin
+        credit_age[b]++;
+      end
+    end
+    timed_now = seen;
+  endtask
+
+  initial begin
+    for (int b = 0; b < 24; b++) begin
+      open_count[b] = 0;
+      seen_high[b] = 1'b0;
+      opened_at[b] = 0;
+      last_open[b] = -1;
+      credit_entry[b] = 0;
+      credit_age[b] = 0;
+      must_entry[b] = 0;
+    end
+    forget_credits();
+  end
+
+  always @(negedge core_clk) begin
+    logic [31:0] word;
+    if (loaded && !run_done) begin
+      word = status_word();
+      if (!core_rst_n) begin
+        if (!in_core_reset && status_live) begin
+          core_reset_seen();
+        end
+        in_core_reset = 1'b1;
+        if (core_held > 4) begin
+          status_live = 1'b1;
+          status_comparisons++;
+          if (word[23:0] != '0) begin
+            status_error($sformatf("sticky bits %06h during core reset", word[23:0]));
+          end
+        end
+      end else if (status_live) begin
+        in_core_reset = 1'b0;
+        while (time_index < trace_count && row_of(time_index) <= taken_row) begin
+          apply_time_entry(time_index, 1'b0);
+          time_index++;
+        end
+        status_comparisons++;
+        if (word[2:0] != parse_now) begin
+          step_parse(word[2:0]);
+        end
+        if (word[31:24] != enables_now) begin
+          step_enables(word[31:24]);
+        end
+        step_timed(word[23:0] & TIMED_BITS);
+      end
+    end
+  end
+
+  task automatic finish_trace();
+    while (time_index < trace_count) begin
+      apply_time_entry(time_index, 1'b1);
+      time_index++;
+    end
+    for (int i = parse_index; i < trace_count; i++) begin
+      if (kind_of(i) == TRACE_PARSE && !trace[i][56] && trace[i][26:24] != parse_now) begin
+        status_error($sformatf("bits [2:0] never showed %03b of row %0d (entry %0d)", trace[i][26:24], row_of(i), i));
+        break;
+      end
+    end
+    for (int i = enable_index; i < trace_count; i++) begin
+      if (kind_of(i) == TRACE_ENABLE) begin
+        status_error($sformatf("lane enables never showed %02h of row %0d (entry %0d)", trace[i][7:0], row_of(i), i));
+        break;
+      end
     end
   endtask
 
@@ -866,6 +1151,7 @@ module convolver_tb;
       $display("FIGURE %s %0.3f", grade ? "lane_msps_grade" : "lane_msps", slowest);
     end
 
+    finish_trace();
     for (int k = 0; k < LANES; k++) begin
       compared += matched[k];
     end

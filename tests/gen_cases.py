@@ -20,6 +20,7 @@ SEGMENT_BEATS = PAIRS // 2
 QUEUE_SEGMENTS = 256 // (1 + 6 * CLUSTERS)
 MIN_LENGTH = 8
 OUTPUT_DEPTH = 8         # outputs that a lane's output FIFO holds
+HELD_BEATS = 17          # beats that the ingest FIFO and its head register keep behind a held instant
 
 # Event codes in events.hex. Codes 1 to 8 are the ones the bench was specified
 # with, 9 to 13 are added here.
@@ -36,12 +37,37 @@ FIRST_OUTPUT = 10        # the lane must deliver soon after its next reset relea
 STATUS_CHECK = 11        # status bits [4:0] must equal the argument where [52:48] is set
 DELIVERED_CHECK = 12     # lane [47:40] has delivered exactly the entries before [63:48]
 KEPT_CHECK = 13          # lane [47:40] restarts its clock: a full FIFO's outputs follow in order
+STATUS_WORD = 14         # status bits [23:0] must equal the argument
 
 STROBE_IN_PHASE = 0
 STROBE_EARLY = 1
 STROBE_LATE = 2
 STROBE_MISSING = 3
 STROBE_TWICE = 4         # three cycles late, then again in the added idle cycles
+STROBE_HOLD = 6          # a strobe on every core edge, so the sequencer takes no instant
+
+# Entries of the status trace, tests/cases/status/<run>.hex: kind in [63:60],
+# flags in [59:56], stimulus row in [55:32], value in [31:0]. Bits of the
+# status word are those of Case.status().
+TRACE_PARSE = 1          # a parsed beat: parse-ordered bits after it in [26:24], bits a clear names in [23:0]
+TRACE_ENABLE = 2         # lane enables from the instant that this beat completes, in [7:0]
+TRACE_RESET = 3          # core reset
+TRACE_OPEN = 4           # the bits in [23:0] may rise from here
+TRACE_CLOSE = 5          # ... and no longer from here; flag 1: each must have been seen high
+OPTIONAL = 1             # flag of a parse entry that the block may reach early or never
+
+SAMPLE_BIT = 1 << 0
+INGEST_BIT = 1 << 3
+STROBE_BIT = 1 << 4
+UNDERRUN_SHIFT = 8
+OVERFLOW_SHIFT = 16
+
+# Windows of the bits whose timing is open, in IN_CLK cycles after the event
+# that causes them, or in instants for an underrun
+STROBE_ROWS = 12
+INGEST_ROWS = 4
+OVERFLOW_ROWS = 8
+UNDERRUN_INSTANTS = 8
 
 # Margin in instants, beyond the specification's 8, by which every segment
 # reaches its queue ahead of its takeover.
@@ -88,6 +114,13 @@ def clear_packet(mask=0):
     return [header(4, mask)]
 
 
+def word_bits(named):
+    """Bits of the status word that the clear-mask bits in `named` stand for."""
+    return ((named >> 1 & 0xf) | (named & 1) << 4
+            | (named >> CLEAR_UNDERRUN & 0xff) << UNDERRUN_SHIFT
+            | (named >> CLEAR_LANE_OVERFLOW & 0xff) << OVERFLOW_SHIFT)
+
+
 def pair_bits(pair):
     gain_real, gain_imag, slope_real, slope_imag = pair
     return ((field(gain_real, 12) << 36) | (field(gain_imag, 12) << 24)
@@ -129,6 +162,10 @@ class Case:
         self.lane_overflow = 0
         self.ingest_overflow = 0
         self.mask = 0xffffffff
+        self.trace = []
+        self.underrun_closes = []
+        self.strobe_held_from = None
+        self.strobe_after_reset = None
         self.model.reset()
         self.clear_lanes()
 
@@ -215,6 +252,42 @@ class Case:
                 if kept:
                     self.lane_queue[lane].append((length, self.instants))
 
+    # STATUS TRACE
+
+    def parse_bits(self):
+        errors = self.model.errors
+        return errors['sample_error'] | errors['packet_error'] << 1 | errors['segment_dropped'] << 2
+
+    def window(self, bits, start, end, must=True):
+        """An end of None is the end of the run."""
+        self.trace.append((max(start, 0), TRACE_OPEN, 0, bits))
+        self.trace.append((end, TRACE_CLOSE, int(must), bits))
+
+    def trace_beat(self, index, kind, data, parse, enables, underrun):
+        named = word_bits(cleared(data)) if kind == 2 and data >> 92 == 4 else 0
+        if named or self.parse_bits() != parse:
+            self.trace.append((index, TRACE_PARSE, 0, self.parse_bits() << 24 | named))
+        if self.model.applied_mask != enables:
+            self.trace.append((index, TRACE_ENABLE, 0, self.model.applied_mask))
+        risen = self.model.underrun & ~underrun
+        if risen:
+            self.trace.append((index, TRACE_OPEN, 0, risen << UNDERRUN_SHIFT))
+            self.underrun_closes.append((self.model.instant - 1 + UNDERRUN_INSTANTS, risen))
+        for close in list(self.underrun_closes):
+            if close[0] < self.model.instant:
+                self.underrun_closes.remove(close)
+                self.trace.append((index, TRACE_CLOSE, 1, close[1] << UNDERRUN_SHIFT))
+
+    def close_underruns(self):
+        for _, lanes in self.underrun_closes:
+            self.trace.append((len(self.rows), TRACE_CLOSE, 1, lanes << UNDERRUN_SHIFT))
+        self.underrun_closes = []
+
+    def loose_samples(self):
+        """Beats that the ingest FIFO may drop follow, so the sample error may
+        rise at any time from here."""
+        self.trace.append((len(self.rows), TRACE_PARSE, OPTIONAL, (self.parse_bits() | SAMPLE_BIT) << 24))
+
     # CYCLES
 
     def event(self, code, argument=0, at=None, mask=0):
@@ -237,11 +310,13 @@ class Case:
         accepted = (valid and not self.core_reset and not self.in_reset
                     and index >= self.accept_from)
         if accepted and self.fed:
+            before = self.parse_bits(), self.model.applied_mask, self.model.underrun
             self.track(kind, data)
             try:
                 self.model.beat(kind, data)
             except AmbiguousSchedule as error:
                 raise ScheduleError(f'{self.name}: cycle {index}: {error}') from error
+            self.trace_beat(index, kind, data, *before)
         self.rows.append(data | kind << 96 | int(valid) << 98
                          | int(self.in_reset) << 99 | int(self.core_reset) << 100)
         return accepted
@@ -398,6 +473,8 @@ class Case:
         self.core_reset = True
         for k in range(LANES):
             self.mark(k, at=len(self.rows) + 16)
+        self.close_underruns()
+        self.trace.append((len(self.rows), TRACE_RESET, 0, 0))
         self.model.reset()
         self.clear_lanes()
         self.pending = []
@@ -410,6 +487,9 @@ class Case:
             self.cycle(self.junk())
         self.core_reset = False
         self.accept_from = len(self.rows) + 4
+        if self.strobe_after_reset is not None:
+            self.window(STROBE_BIT, self.strobe_after_reset, self.accept_from + STROBE_ROWS)
+            self.strobe_after_reset = None
         if stopped_lane is not None:
             self.event(LANE_CLOCK_START, stopped_lane, at=len(self.rows) + 10)
         self.release(first or sample_beats(self.samples()))
@@ -420,7 +500,10 @@ class Case:
         if self.pending:
             raise ScheduleError(f'{self.name}: packet beats still waiting at an IN_CLK reset')
         self.in_reset = True
+        parse = self.parse_bits()
         self.model.in_reset()
+        if self.parse_bits() != parse:
+            self.trace.append((len(self.rows), TRACE_PARSE, 0, self.parse_bits() << 24))
         self.held = False
         self.open_segment = None
         for _ in range(cycles):
@@ -452,17 +535,32 @@ class Case:
         self.model.lane_resync(k)
         self.traffic(lead)
         self.event(LANE_CLOCK_STOP, k)
+        stopped = len(self.rows)
         self.traffic(instants)
         self.event(LANE_CLOCK_START, k)
         if kept:
             self.event(KEPT_CHECK, k)
+        self.window(1 << (OVERFLOW_SHIFT + k), stopped, len(self.rows) + OVERFLOW_ROWS, must=instants > 10)
         if instants > 10:
             self.lane_overflow |= 1 << k
 
     def strobe(self, mode):
+        """The bench applies the mode half an IN_CLK cycle before the row is
+        sampled, so each window opens a row early."""
         self.event(STROBE_MODE, mode)
-        if mode in (STROBE_EARLY, STROBE_LATE, STROBE_TWICE):
+        row = len(self.rows)
+        if self.strobe_held_from is not None:
+            self.window(STROBE_BIT, self.strobe_held_from, row + STROBE_ROWS)
+            self.strobe_held_from = None
+        if mode in (STROBE_EARLY, STROBE_LATE, STROBE_TWICE, STROBE_HOLD):
             self.strobe_error = 1
+        if mode == STROBE_HOLD:
+            self.strobe_held_from = row - 1
+        elif mode in (STROBE_EARLY, STROBE_LATE, STROBE_TWICE):
+            if self.core_reset:
+                self.strobe_after_reset = row - 1
+            else:
+                self.window(STROBE_BIT, row - 1, row + STROBE_ROWS)
 
     # START LEVELS
 
@@ -502,7 +600,7 @@ class Case:
                 | self.strobe_error << 4 | (status.get('underrun', 0) & 0xff) << 8
                 | (self.lane_overflow & 0xff) << 16
                 | (status.get('lane_enabled', self.enabled) & 0xff) << 24)
-        return word, self.mask
+        return word, self.mask & ~(self.model.underrun_either << UNDERRUN_SHIFT)
 
     def finish(self, directory):
         if self.fed:
@@ -510,6 +608,10 @@ class Case:
             self.traffic(4)
         self.idle(80)
         self.event(RUN_END)
+        end = len(self.rows)
+        self.close_underruns()
+        if self.strobe_held_from is not None:
+            self.window(STROBE_BIT, self.strobe_held_from, end)
         self.idle(2)
         path = os.path.join(directory, self.name)
         os.makedirs(path, exist_ok=True)
@@ -526,6 +628,13 @@ class Case:
         word, mask = self.status()
         with open(os.path.join(path, 'status.hex'), 'w') as out:
             out.write(f'{word:08x}\n{mask:08x}\n')
+        os.makedirs(os.path.join(directory, 'status'), exist_ok=True)
+        entries = sorted(((end if row is None else min(row, end), kind, flags, value)
+                          for row, kind, flags, value in self.trace),
+                         key=lambda entry: entry[0])
+        with open(os.path.join(directory, 'status', f'{self.name}.hex'), 'w') as out:
+            out.writelines(f'{kind << 60 | flags << 56 | row << 32 | value:016x}\n'
+                           for row, kind, flags, value in entries)
         checked = sum(1 for k in range(LANES) for tag, _ in self.model.outputs[k] if tag == 0)
         print(f'{self.name}: {len(self.rows)} cycles, {checked} outputs, status {word:08x}/{mask:08x}')
 
@@ -937,6 +1046,8 @@ def fifos():
     case.flush()
     case.model.unchecked_all()
     case.fed = False
+    case.loose_samples()
+    case.window(INGEST_BIT, len(case.rows), None)
     for _ in range(160):
         case.burst(sample_beats(case.samples()))
     word, _ = case.status()
@@ -1034,12 +1145,14 @@ def restart():
     case.idle(60)
     case.delivered([0])
     case.event(LANE_CLOCK_STOP, 0)
+    stopped = len(case.rows)
     case.idle(4)
     case.group(OUTPUT_DEPTH + 1, 0)
     case.burst(enable_packet(0b1110))
     case.traffic(10, slots=0)
     case.lane_overflow |= 1
     case.event(LANE_CLOCK_START, 0)
+    case.window(1 << OVERFLOW_SHIFT, stopped, len(case.rows) + OVERFLOW_ROWS)
     case.traffic(REENABLE_GAP, slots=2)
     enable_again()
 
@@ -1080,9 +1193,12 @@ def clear_mask():
             raise ScheduleError(f'{case.name}: ingest overflow with a lane enabled')
         case.flush()
         case.fed = False
+        case.loose_samples()
+        start = len(case.rows)
         for _ in range(60):
             for beat in sample_beats(case.samples()):
                 case.cycle(beat)
+        case.window(INGEST_BIT, start, len(case.rows) + INGEST_ROWS)
         case.fed = True
         case.ingest_overflow = 1
         case.idle(60)
@@ -1188,6 +1304,39 @@ def clear_mask():
     beside([], CLEAR_SAMPLE_ERROR, [lone])
     beside([header(7)], CLEAR_PACKET_ERROR | CLEAR_SAMPLE_ERROR, [lone])
 
+    # A clear dropped at a full ingest FIFO clears nothing. Strobes on every
+    # core edge keep the next slot 0 nine cycles away, so the sequencer takes
+    # no instant and the parser stops at the complete instant that follows.
+    # The FIFO and its head register keep the next 17 beats at most, and the
+    # clear comes eight beats after those. The fillers write the enables
+    # again, so their loss or keeping changes nothing.
+    clear(0)
+    for bit in (CLEAR_SAMPLE_ERROR, CLEAR_PACKET_ERROR, CLEAR_SEGMENT_DROPPED):
+        set_global(bit)
+    case.flush()
+    case.idle(12)
+    case.strobe(STROBE_HOLD)
+    case.idle(12)
+    for beat in sample_beats(case.samples()):
+        case.cycle(beat)
+    case.fed = False
+    filler = enable_packet(case.enable_next)[0]
+    filled = len(case.rows)
+    for _ in range(HELD_BEATS + 8):
+        case.cycle(filler)
+    case.cycle(clear_packet(CLEAR_ALL)[0])
+    for _ in range(8):
+        case.cycle(filler)
+    case.fed = True
+    case.idle(4)
+    case.strobe(STROBE_IN_PHASE)
+    case.window(INGEST_BIT, filled, len(case.rows) + INGEST_ROWS)
+    case.ingest_overflow = 1
+    case.idle(40)
+    case.traffic(10)
+    case.check_status()
+    clear(0)
+
     # Lane 7's two lane bits are cleared by a zero mask and never set again,
     # so the final word shows whether a zero mask reaches both lane fields.
     case.start_lanes([7], [30])
@@ -1236,40 +1385,51 @@ def clear_mask():
         set_overflow(k)
         clear(1 << (CLEAR_LANE_OVERFLOW + k))
     clear(0x1f)
-    return case
 
-
-def clear_lanes():
-    case = Case('clear_lanes', 12)
-    case.power_up()
+    # The whole word as the run of release 3.2 ended, then a core reset
+    case.flush()
+    case.traffic(4)
+    case.idle(80)
+    word, _ = case.status()
+    case.event(STATUS_WORD, word & 0xffffff)
+    case.pulse_core_reset(24)
     case.traffic(20)
 
     # Lanes 0 and 7 set their four lane bits one at a time, and each bit is
-    # cleared alone before the next is set. This cannot go into clear_mask,
-    # which leaves lane 0's bits set to the end and names no bit of lane 7 after
-    # its zero-mask clear, so a swap of two of those mask bits changes nothing
-    # there.
-    def clear(bit):
+    # cleared alone before the next is set. A swap of two of these mask bits
+    # changes nothing in the part above, which leaves lane 0's bits set and
+    # names no bit of lane 7 after its zero-mask clear.
+    def clear_alone(bit):
         if not lane_bits() >> bit & 1:
             raise ScheduleError(f'{case.name}: mask bit {bit} names no bit that is set')
         case.burst(clear_packet(1 << bit))
         case.traffic(10)
 
-    def lane_bits():
-        return case.model.underrun << CLEAR_UNDERRUN | case.lane_overflow << CLEAR_LANE_OVERFLOW
-
     for k in (0, 7):
         case.start_lanes([k], [16])
         case.until(case.model.lanes[k].start + START_LENGTH + 16 + 8)
-        clear(CLEAR_UNDERRUN + k)
+        clear_alone(CLEAR_UNDERRUN + k)
         case.stop_lane_clock(k, 14, lead=6)
         case.idle(30)
-        clear(CLEAR_LANE_OVERFLOW + k)
+        clear_alone(CLEAR_LANE_OVERFLOW + k)
+
+    # Clears that name an underrun bit one and two instants after the
+    # underrun, each of which may meet the bit before or after it is set. The
+    # bit must be high for a cycle at least, and either value may follow. A
+    # clear well after the underrun then leaves it low.
+    for k, after in ((3, 1), (4, 2)):
+        case.start_lanes([k], [16])
+        case.until(case.model.lanes[k].start + START_LENGTH + 16 + after)
+        case.cycle(clear_packet(1 << (CLEAR_UNDERRUN + k))[0])
+        if not case.model.underrun_either >> k & 1:
+            raise ScheduleError(f'{case.name}: the clear of lane {k} missed its underrun window')
+        case.traffic(30)
+        clear(1 << (CLEAR_UNDERRUN + k))
     return case
 
 
 RUNS = [workload, disabled, resets, delays, segments, enables, strobe, fifos, full, restart,
-        clear_mask, clear_lanes]
+        clear_mask]
 
 
 def main():
