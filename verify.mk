@@ -542,23 +542,24 @@ bench-convolver: $(filter-out rtl/%,$(RTL_SOURCES))
 	  --out build/signoff/check-convolver$(RELEASE_SUFFIX)-bench
 
 # CLEAR MASK WIRING
-# A replay of the sticky bits' history in clear_mask and clear_lanes under each
-# wiring fault of the clear mask. Every swap of two lane bits must change what
-# the bench compares. The bad input is clear_mask alone, which leaves five swaps
-# among lanes 0 and 7 unseen.
+# A replay of the sticky bits' history in clear_mask under each wiring fault of
+# the clear mask, with the whole sticky word compared through the run as the
+# bench does. Every swap of two lane bits, and every mask bit that clears a lane
+# bit besides its own, must change what the bench compares. The bad input is the
+# same run with release 3.2's compares alone, the status checks and the final
+# word, which see none of them.
 CLEAR_FAULTS_DIR := build/clear_faults
-CLEAR_FAULTS_BAD_MESSAGE := CLEAR FAULTS FAIL: 5 of 120 lane bit swaps unseen
+CLEAR_FAULTS_BAD_MESSAGE := CLEAR FAULTS FAIL: 120 of 120 lane bit swaps and 320 of 320 lane bits cleared besides unseen
 
 clear-faults:
 	python3 tests/clear_faults.py
 
 test-clear-faults-bad:
 	@mkdir -p $(CLEAR_FAULTS_DIR)
-	@if python3 tests/clear_faults.py --runs clear_mask > $(CLEAR_FAULTS_DIR)/bad.log 2>&1; then \
-	  cat $(CLEAR_FAULTS_DIR)/bad.log; echo "the replay passed on clear_mask alone"; exit 1; fi
+	@if python3 tests/clear_faults.py --final-only > $(CLEAR_FAULTS_DIR)/bad.log 2>&1; then \
+	  cat $(CLEAR_FAULTS_DIR)/bad.log; echo "the replay passed with the compares of release 3.2"; exit 1; fi
 	@grep -qx "$(CLEAR_FAULTS_BAD_MESSAGE)" $(CLEAR_FAULTS_DIR)/bad.log || { cat $(CLEAR_FAULTS_DIR)/bad.log; exit 1; }
-	@grep "unseen: " $(CLEAR_FAULTS_DIR)/bad.log
-	@echo "the replay fails on clear_mask alone"
+	@echo "the replay fails with the compares of release 3.2"
 
 early-lane: build/lane/7_place.def
 	signoff run $(LANE_CONFIG) --early build/lane/7_place.def --out build/signoff/check-lane-early

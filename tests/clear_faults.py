@@ -10,13 +10,15 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
-from gen_cases import CLEAR_ALL, LANES, STATUS_CHECK, Case  # noqa: E402
+from gen_cases import CLEAR_ALL, LANES, STATUS_CHECK, STATUS_WORD, UNDERRUN_SHIFT, Case  # noqa: E402
 
 # Word bit of Case.status() that each mask bit names
 WORD_BIT = [4, 0, 1, 2, 3] + [8 + k for k in range(LANES)] + [16 + k for k in range(LANES)]
 NAMES = (['strobe', 'sample', 'packet', 'segment', 'ingest']
          + [f'underrun{k}' for k in range(LANES)] + [f'overflow{k}' for k in range(LANES)])
 MASK_BITS = len(WORD_BIT)
+LANE_NAMES = NAMES[5:]
+LANE_EXTRA = (MASK_BITS - 1) * len(LANE_NAMES)   # a mask bit that clears a lane bit as well
 GLOBAL_BITS = range(5)
 LANE_BITS = range(5, MASK_BITS)
 STICKY = sum(1 << bit for bit in WORD_BIT)
@@ -24,27 +26,33 @@ HEADER_FIELDS = (1 << 92) - 1
 UNDERRUN_FIELD = 0xff << 5
 OVERFLOW_FIELD = 0xff << 13
 
-RUNS = ['clear_mask', 'clear_lanes']
+RUNS = ['clear_mask']
 
 
 # HISTORY OF ONE RUN
 
 def history(name):
     """Sets, clears, core resets and compares of the run's sticky bits, in
-    stream order. Each compare holds the generator's own value, which the
-    fault-free replay must give again."""
+    stream order, and the underrun bits that the model leaves open. Each
+    compare holds the generator's own value, which the fault-free replay must
+    give again. A whole-word check is a compare of the bench since release
+    3.3."""
     ops = []
-    state = {'case': None, 'word': 0, 'clear': None}
+    state = {'case': None, 'word': 0, 'clear': None, 'either': 0}
 
     def word(case):
         return case.status()[0] & STICKY
 
     def note(case):
+        either = case.model.underrun_either << UNDERRUN_SHIFT
+        if either != state['either']:
+            ops.append(('either', either))
+            state['either'] = either
         now = word(case)
         if state['word'] & ~now:
             raise SystemExit(f'{name}: sticky bits {state["word"] & ~now:08x} fell without a clear or reset')
         if now & ~state['word']:
-            ops.append(('set', now & ~state['word']))
+            ops.append(('set', now & ~state['word'], now))
         state['word'] = now
 
     cycle, track, event, reset = Case.cycle, Case.track, Case.event, gen_cases.Convolver.reset
@@ -57,7 +65,7 @@ def history(name):
             state['clear'] = None
             now = word(self)
             cleared = wired(decode(fields), GOOD)
-            ops.append(('clear', fields, now & ~(before & ~cleared)))
+            ops.append(('clear', fields, now & ~(before & ~cleared), now))
             state['word'] = now
         note(self)
         return accepted
@@ -71,12 +79,15 @@ def history(name):
         if code == STATUS_CHECK:
             note(self)
             ops.append(('check', mask, state['word'] & mask))
+        elif code == STATUS_WORD:
+            note(self)
+            ops.append(('word check', STICKY, state['word']))
         return event(self, code, argument, at, mask)
 
     def hooked_reset(model):
         if state['case'] is not None:
             note(state['case'])
-            ops.append(('reset',))
+            ops.append(('reset', 0))
             state['word'] = 0
         return reset(model)
 
@@ -119,8 +130,13 @@ def wired(named, wires):
     return cleared
 
 
-def replay(ops, wires=GOOD, decoder=decode):
+def replay(ops, wires=GOOD, decoder=decode, through=True):
+    """The compares of the bench: with `through`, the whole sticky word after
+    every set, clear and reset but the underrun bits left open, as the bench
+    compares it at every core edge, and otherwise those of release 3.2 alone,
+    the status checks and the final word."""
     word = 0
+    either = 0
     seen = []
     for op in ops:
         if op[0] == 'set':
@@ -129,9 +145,28 @@ def replay(ops, wires=GOOD, decoder=decode):
             word = 0
         elif op[0] == 'clear':
             word = word & ~wired(decoder(op[1]), wires) | op[2]
-        else:
+        elif op[0] == 'either':
+            either = op[1]
+        elif op[0] == 'check' or through:
             seen.append(word & op[1])
+        if through and op[0] in ('set', 'reset', 'clear'):
+            seen.append(word & STICKY & ~either)
     return seen
+
+
+def expected(ops, through=True):
+    """The generator's own values of the same compares."""
+    either = 0
+    values = []
+    for op in ops:
+        if op[0] == 'either':
+            either = op[1]
+        elif op[0] in ('set', 'reset', 'clear'):
+            if through:
+                values.append(op[-1] & STICKY & ~either)
+        elif op[0] == 'check' or through:
+            values.append(op[2])
+    return values
 
 
 def swapped(a, b):
@@ -194,23 +229,30 @@ def field_faults():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--runs', nargs='+', default=RUNS, help='generated runs whose histories are replayed')
+    parser.add_argument('--final-only', action='store_true',
+                        help="the compares of release 3.2's bench: status checks and the final word")
     arguments = parser.parse_args()
+    through = not arguments.final_only
 
     histories = {}
     for name in arguments.runs:
         if not callable(getattr(gen_cases, name, None)) or getattr(gen_cases, name) not in gen_cases.RUNS:
             raise SystemExit(f'{name} is no generated run')
         ops = histories[name] = history(name)
-        expected = [op[2] for op in ops if op[0] == 'check']
-        if replay(ops) != expected:
+        if replay(ops, through=through) != expected(ops, through):
             raise SystemExit(f'{name}: the replay without faults differs from the generator')
         clears = sum(1 for op in ops if op[0] == 'clear')
-        print(f'{name}: {clears} clears, {len(expected) - 1} status checks and the final word')
+        checks = sum(1 for op in ops if op[0] == 'check')
+        if through:
+            print(f'{name}: {clears} clears, the whole sticky word compared after each of '
+                  f'{len(expected(ops)) - checks} changes, {checks - 1} status checks and the final word')
+        else:
+            print(f'{name}: {clears} clears, {checks - 1} status checks and the final word')
 
-    references = {name: replay(ops) for name, ops in histories.items()}
+    references = {name: replay(ops, through=through) for name, ops in histories.items()}
 
     def seen(wires=GOOD, decoder=decode):
-        return any(replay(ops, wires, decoder) != references[name] for name, ops in histories.items())
+        return any(replay(ops, wires, decoder, through) != references[name] for name, ops in histories.items())
 
     def count(title, faults):
         unseen = [label for label, wires in faults if not seen(wires)]
@@ -225,7 +267,10 @@ def main():
                                    for a, b in itertools.combinations(range(MASK_BITS), 2)])
     count('a bit that clears nothing', [(NAMES[m], stuck(m)) for m in range(MASK_BITS)])
     pairs = [(m, s) for m in range(MASK_BITS) for s in range(MASK_BITS) if s != m]
-    count('a bit that clears another as well', [(f'{NAMES[m]}+{NAMES[s]}', extra(m, s)) for m, s in pairs])
+    unseen_extra = count('a bit that clears another as well',
+                         [(f'{NAMES[m]}+{NAMES[s]}', extra(m, s)) for m, s in pairs])
+    lane_extra = [label for label in unseen_extra if label.split('+')[1] in LANE_NAMES]
+    print(f'  of which a lane bit cleared besides: {len(lane_extra)} of {LANE_EXTRA} unseen')
     count('a bit that clears another instead', [(f'{NAMES[m]}>{NAMES[s]}', moved(m, s)) for m, s in pairs])
     wiring, decoders = field_faults()
     for title, wires in wiring:
@@ -233,10 +278,11 @@ def main():
     for title, decoder in decoders:
         print(f'{title}: {"seen" if seen(decoder=decoder) else "unseen"}')
 
-    if unseen_swaps:
-        print(f'CLEAR FAULTS FAIL: {len(unseen_swaps)} of {len(lane_swaps)} lane bit swaps unseen')
+    if unseen_swaps or lane_extra:
+        print(f'CLEAR FAULTS FAIL: {len(unseen_swaps)} of {len(lane_swaps)} lane bit swaps and '
+              f'{len(lane_extra)} of {LANE_EXTRA} lane bits cleared besides unseen')
         return 1
-    print(f'CLEAR FAULTS PASS: all {len(lane_swaps)} lane bit swaps seen')
+    print(f'CLEAR FAULTS PASS: all {len(lane_swaps)} lane bit swaps and {LANE_EXTRA} lane bits cleared besides seen')
     return 0
 
 

@@ -1425,6 +1425,36 @@ def clear_mask():
             raise ScheduleError(f'{case.name}: the clear of lane {k} missed its underrun window')
         case.traffic(30)
         clear(1 << (CLEAR_UNDERRUN + k))
+
+    # All 21 bits set, then each cleared alone while the bits cleared after
+    # it are still set, once in mask order and once in reverse, so that a
+    # mask bit that clears another bit as well shows at once.
+    def set_all():
+        case.flush()
+        case.burst(enable_packet(0))
+        case.traffic(REENABLE_GAP)
+        set_globals()
+        case.start_lanes(range(LANES), [16] * LANES)
+        case.until(max(lane.start for lane in case.model.lanes) + START_LENGTH + 16 + 8)
+        for k in range(LANES):
+            case.model.lane_resync(k)
+        case.traffic(6)
+        stopped = len(case.rows)
+        for k in range(LANES):
+            case.event(LANE_CLOCK_STOP, k)
+        case.traffic(14)
+        for k in range(LANES):
+            case.event(LANE_CLOCK_START, k)
+        case.window(0xff << OVERFLOW_SHIFT, stopped, len(case.rows) + OVERFLOW_ROWS)
+        case.lane_overflow = 0xff
+        case.idle(30)
+        if lane_bits() != CLEAR_ALL & ~0x1f:
+            raise ScheduleError(f'{case.name}: lane bits {lane_bits():06x} set, all were wanted')
+
+    for order in (range(21), range(20, -1, -1)):
+        set_all()
+        for bit in order:
+            clear(1 << bit)
     return case
 
 
