@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: check test-model cases xcheck test-xcheck-bad gating test-gating-bad bench-lane bench-convolver early-lane early-convolver \
-  clear-faults test-clear-faults-bad \
+  clear-faults test-clear-faults-bad test-status-trace-bad \
   scan scan-lane scan-convolver test-scan-bad slvt test-slvt-bad flat-timing test-flat-timing-bad signoff
 
 # MODEL
@@ -561,6 +561,26 @@ test-clear-faults-bad:
 	@grep -qx "$(CLEAR_FAULTS_BAD_MESSAGE)" $(CLEAR_FAULTS_DIR)/bad.log || { cat $(CLEAR_FAULTS_DIR)/bad.log; exit 1; }
 	@echo "the replay fails with the compares of release 3.2"
 
+# STATUS TRACE
+# The strobe run with one wrong entry in its status trace: the clear-status
+# packet at row 369 leaves the strobe error out of its mask, so the fall of that
+# bit after the clear must fail the run.
+STATUS_BAD_DIR := build/status_trace_bad
+STATUS_BAD_BENCH := $(RTL_PACKAGE) tb/convolver_tb.sv $(GATING_RTL) $(GATING_MODELS)
+STATUS_BAD_MESSAGE := status: word bit 4 fell with no clear that names it
+
+test-status-trace-bad: $(RTL_READY)
+	@rm -rf $(STATUS_BAD_DIR)
+	@mkdir -p $(STATUS_BAD_DIR)/cases/status $(STATUS_BAD_DIR)/run
+	@ln -s $(abspath tests/cases/strobe) $(STATUS_BAD_DIR)/cases/strobe
+	@cp tests/cases/status_trace_bad/strobe.hex $(STATUS_BAD_DIR)/cases/status/strobe.hex
+	@if cmp -s tests/cases/status/strobe.hex $(STATUS_BAD_DIR)/cases/status/strobe.hex; then \
+	  echo "the bad trace equals the strobe run's own"; exit 1; fi
+	@( $(call bench_simulate,$(STATUS_BAD_DIR)/run,$(STATUS_BAD_BENCH),convolver_tb,+test=strobe +period_ns=0.9042 +cases=$(abspath $(STATUS_BAD_DIR)/cases)) ); \
+	  grep -qx "BENCH FAIL" $(STATUS_BAD_DIR)/run/sim.log || { tail -20 $(STATUS_BAD_DIR)/run/sim.log; echo "the bench passed a wrong trace"; exit 1; }
+	@grep "$(STATUS_BAD_MESSAGE)" $(STATUS_BAD_DIR)/run/sim.log || { tail -20 $(STATUS_BAD_DIR)/run/sim.log; exit 1; }
+	@echo "the bench fails the strobe run with a wrong trace entry"
+
 early-lane: build/lane/7_place.def
 	signoff run $(LANE_CONFIG) --early build/lane/7_place.def --out build/signoff/check-lane-early
 
@@ -604,7 +624,7 @@ SIGNOFF_SCRIPTS := equivalence scan xcheck gating gating-netlist test-gating-net
   xcheck-netlist test-xcheck-netlist-bad pin-check-netlist pin-check-netlist-x slvt \
   clock-reports lane-gate-report flat-timing handoff-check test-handoff-check-bad \
   lane-pins test-lane-pins-bad convolver-pins test-convolver-pins-bad formal-units formal-fifo spares-lane spares-convolver test-spares-bad \
-  test-crossing-holds-bad clear-faults test-clear-faults-bad mtbf test-mtbf-bad test-mtbf-paths-bad
+  test-crossing-holds-bad clear-faults test-clear-faults-bad test-status-trace-bad mtbf test-mtbf-bad test-mtbf-paths-bad
 SIGNOFF_LOGS := build/make-signoff$(RELEASE_SUFFIX)
 SIGNOFF_FLAGS ?=                  # --release applies the release bars to both whole runs
 

@@ -1260,9 +1260,16 @@ the status bits. Its runs:
      - clear-status packets with masks: each global bit cleared alone while
        the others are set, zero and full masks, bits above the mask, a segment
        dropped by the clear header itself with its bit named and unnamed, a
-       clear as the first beat after each reset, and lane bits by mask, seen
-       in the final status word (added in release 3.2; it fails on the 3.1
-       RTL)
+       clear as the first beat after each reset, a clear dropped at a full
+       ingest FIFO, clears inside an underrun window, and every lane bit
+       cleared alone, each of the 21 bits also with all the others set
+       (added in release 3.2, with the run clear_lanes merged into it in
+       release 3.3)
+
+Every run compares the whole status word with the run's status trace at every
+core edge (release 3.3), and any run takes the speed grade's three clock
+periods with ``+clocks=grade``. The top's twelfth run is the workload at the
+grade, which prints ``FIGURE lane_msps_grade``.
 
 A separate test of ours probes inside the design: with six lanes disabled from
 power-up through reset, their partition ``core_clk`` pins never toggle, while
