@@ -374,6 +374,10 @@ Records
   ``clear_mask``, the new run ``clear_lanes``, the replay of both runs under
   wiring faults of the mask (all 120 swaps of two lane bits seen, against 115
   before), and the 3.2 draw with its survivors.
+- ``bench-3.3.rst``: the bench's clock plusargs and the grade setting, the
+  status compared through every run against a generated trace, the merged
+  ``clear_mask`` with cases for rows Y9 and Y17, counts of compares before and
+  after, faults that only the new compare catches, and the 3.3 draws.
 - ``mtbf-1.rst``: the synchronizers' failure rate, from SPICE
   characterization of the first-stage cells and the routed layouts' resolution
   times, on the 3.0 layouts and on 3.1 with the overflow toggle's third flop.
