@@ -6,8 +6,6 @@ module convolver_tb;
   localparam int MAX_CYCLES = 16384;
   localparam int MAX_EVENTS = 2048;
   localparam int MAX_ENTRIES = 8192;
-  localparam real IN_PERIOD = 3.255;
-  localparam real LANE_PERIOD = 8.138;
   localparam int EPOCH_SKIP_LIMIT = 24;        // outputs an epoch may lose at its end
   localparam int TAIL_LIMIT = 12;              // outputs still inside the block when the run ends
   localparam int RESYNC_SKIP_LIMIT = 64;
@@ -29,6 +27,16 @@ module convolver_tb;
   localparam int STATUS_CHECK = 11;
   localparam int DELIVERED_CHECK = 12;
   localparam int KEPT_CHECK = 13;
+  localparam int STATUS_WORD = 14;
+
+  // STATUS TRACE KINDS
+  localparam int MAX_TRACE = 4096;
+  localparam int TRACE_PARSE = 1;
+  localparam int TRACE_ENABLE = 2;
+  localparam int TRACE_RESET = 3;
+  localparam int TRACE_OPEN = 4;
+  localparam int TRACE_CLOSE = 5;
+  localparam logic [23:0] TIMED_BITS = 24'hffff18;   // ingest, strobe, underrun and lane overflow
 
   // DUT
   logic                   core_clk = 1'b0;
@@ -121,9 +129,12 @@ module convolver_tb;
   logic [31:0]  status_mask;
   logic [31:0]  status_file [2];
   int           event_count;
+  logic [63:0]  trace [MAX_TRACE];
+  int           trace_count;
   int           end_cycle;
   bit           loaded = 1'b0;
   int           failures = 0;
+  int           status_comparisons = 0;
 
   function automatic bit readable(string path);
     int handle;
@@ -154,6 +165,7 @@ module convolver_tb;
     ok &= readable({path, "stimulus.hex"});
     ok &= readable({path, "events.hex"});
     ok &= readable({path, "status.hex"});
+    ok &= readable({case_dir, "/status/", test_name, ".hex"});
     for (int k = 0; k < LANES; k++) begin
       ok &= readable({path, $sformatf("lane%0d.hex", k)});
     end
@@ -170,6 +182,15 @@ module convolver_tb;
     $readmemh({path, "status.hex"}, status_file);
     status_expected = status_file[0];
     status_mask = status_file[1];
+
+    foreach (trace[i]) begin
+      trace[i] = '1;
+    end
+    $readmemh({case_dir, "/status/", test_name, ".hex"}, trace);
+    trace_count = 0;
+    while (trace_count < MAX_TRACE && trace[trace_count] != '1) begin
+      trace_count++;
+    end
 
     for (int k = 0; k < LANES; k++) begin
       $readmemh({path, $sformatf("lane%0d.hex", k)}, lane_file);
@@ -201,22 +222,51 @@ module convolver_tb;
   endtask
 
   // CLOCKS
-  real core_period = 0.9042;
+  // The specification's periods, or the speed grade's with +clocks=grade.
+  // Sign-off appends +period_ns of the specification to every run, so the
+  // grade overrides all three plusargs.
+  real   core_period = 0.9042;
+  real   in_period = 3.255;
+  real   lane_period = 8.138;
+  bit    grade = 1'b0;
+  bit    clocks_set = 1'b0;
+  string clocks_name = "specification";
 
+  initial begin
+    if ($value$plusargs("clocks=%s", clocks_name)) begin
+      if (clocks_name == "grade") begin
+        grade = 1'b1;
+        core_period = 0.822;
+        in_period = 2.9593;
+        lane_period = 7.3982;
+      end else begin
+        $display("ERROR +clocks=%s is no clock setting, only +clocks=grade is", clocks_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end else begin
+      clocks_name = "specification";
+      void'($value$plusargs("period_ns=%f", core_period));
+      void'($value$plusargs("in_period_ns=%f", in_period));
+      void'($value$plusargs("lane_period_ns=%f", lane_period));
+    end
+    $display("clocks %s: CORE_CLK %0.4f ns, IN_CLK %0.4f ns, LANE_CLK %0.4f ns",
+             clocks_name, core_period, in_period, lane_period);
+    clocks_set = 1'b1;
+  end
+
+  // Edges are placed on the nearest picosecond of an exact femtosecond count,
+  // so the average period keeps the fraction of a picosecond.
   initial begin
     longint half_fs;
     longint edge_fs;
     longint edge_ps;
     longint last_ps;
 
-    if (!$value$plusargs("period_ns=%f", core_period)) begin
-      core_period = 0.9042;
-    end
+    wait (clocks_set);
     half_fs = longint'(core_period * 1.0e6 / 2.0);
     edge_fs = 0;
     last_ps = 0;
-    // Edges are placed on the nearest picosecond of an exact femtosecond
-    // count, so the average period keeps the fraction of a picosecond.
     forever begin
       edge_fs += half_fs;
       edge_ps = (edge_fs + 500) / 1000;
@@ -226,29 +276,63 @@ module convolver_tb;
     end
   end
 
+  // The rising edge comes half a period, rounded down to the picosecond,
+  // after the falling one.
   initial begin
+    longint period_fs;
+    longint low_fs;
+    longint edge_fs;
+    longint edge_ps;
+    longint last_ps;
+
+    wait (clocks_set);
+    period_fs = longint'(in_period * 1.0e6);
+    low_fs = period_fs / 2000 * 1000;
+    edge_fs = 0;
+    last_ps = 0;
     forever begin
-      #1.627;
+      edge_ps = (edge_fs + low_fs + 500) / 1000;
+      #((edge_ps - last_ps) / 1000.0);
+      last_ps = edge_ps;
       in_clk = 1'b1;
-      #1.628;
+      edge_fs += period_fs;
+      edge_ps = (edge_fs + 500) / 1000;
+      #((edge_ps - last_ps) / 1000.0);
+      last_ps = edge_ps;
       in_clk = 1'b0;
     end
   end
 
   bit [LANES-1:0] lane_running = '1;
 
+  // Each lane clock keeps its own phase, and a stopped clock starts again with
+  // a rising edge.
   for (genvar k = 0; k < LANES; k++) begin : g_lane_clock
     initial begin
+      longint half_fs;
+      longint edge_fs;
+      longint edge_ps;
+      longint last_ps;
+
+      wait (clocks_set);
+      half_fs = longint'(lane_period * 1.0e6 / 2.0);
       #(0.4 + 1.013 * k);
       forever begin
-        if (lane_running[k]) begin
+        edge_fs = 0;
+        last_ps = 0;
+        while (lane_running[k]) begin
           lane_clk[k] = 1'b1;
-          #4.069;
+          edge_fs += half_fs;
+          edge_ps = (edge_fs + 500) / 1000;
+          #((edge_ps - last_ps) / 1000.0);
+          last_ps = edge_ps;
           lane_clk[k] = 1'b0;
-          #4.069;
-        end else begin
-          @(lane_running[k]);
+          edge_fs += half_fs;
+          edge_ps = (edge_fs + 500) / 1000;
+          #((edge_ps - last_ps) / 1000.0);
+          last_ps = edge_ps;
         end
+        @(lane_running[k]);
       end
     end
   end
@@ -295,6 +379,7 @@ module convolver_tb;
       end
       FIRST_OUTPUT: first_output_state[argument] = 1;
       STATUS_CHECK: check_status_now(word[52:48], argument[4:0]);
+      STATUS_WORD: check_status_word(word[63:40]);
       DELIVERED_CHECK: check_delivered(argument, int'(word[63:48]));
       KEPT_CHECK: begin
         kept_armed[argument] = 1'b1;
@@ -409,6 +494,10 @@ module convolver_tb;
                second_edge = 0;
                slot0_edge = upcoming + 9;
              end
+          6: begin
+               frame_strobe = 1'b1;
+               slot0_edge = upcoming + 9;
+             end
           default: if (upcoming == slot0_edge) begin
                frame_strobe = (strobe_mode == 0);
                slot0_edge += 9;
@@ -462,10 +551,269 @@ module convolver_tb;
   task automatic check_status_now(logic [4:0] mask, logic [4:0] value);
     logic [4:0] seen;
     seen = status_word() >> 0;
+    status_comparisons++;
     if (((seen ^ value) & mask) != '0) begin
       $display("ERROR %0.3f ns cycle %0d status bits [4:0] %05b, expected %05b under mask %05b",
                $realtime, cycle_index, seen, value, mask);
       failures++;
+    end
+  endtask
+
+  task automatic check_status_word(logic [23:0] value);
+    status_comparisons++;
+    if ((status_word() & 32'hffffff) != value) begin
+      $display("ERROR %0.3f ns cycle %0d status bits [23:0] %06h, expected %06h",
+               $realtime, cycle_index, status_word() & 32'hffffff, value);
+      failures++;
+    end
+  endtask
+
+  // STATUS THROUGH THE RUN
+  // Parse-ordered bits and lane enables walk their entries of the trace in
+  // order, each step to the next state that differs, once the probe port has
+  // taken that entry's beat. The other sticky bits rise only inside their
+  // windows, and fall only at a core reset or once a clear that names them
+  // has been taken.
+  int          taken_row = -1;               // last stimulus row sampled at the probe port
+  bit          status_live = 1'b0;            // the power-up reset has acted
+  bit          in_core_reset = 1'b0;
+  int          parse_index = 0;
+  logic [2:0]  parse_now = '0;
+  int          enable_index = 0;
+  logic [7:0]  enables_now = '0;
+  int          time_index = 0;
+  int          reset_index = 0;
+  logic [23:0] timed_now = '0;
+  int          open_count [24];
+  bit          seen_high [24];
+  int          opened_at [24];
+  int          last_open [24];                // row of the latest window of the bit
+  bit          credit [24];
+  int          credit_entry [24];
+  int          credit_age [24];
+  bit          must_low [24];
+  int          must_entry [24];
+  int          status_errors = 0;
+
+  always @(posedge in_clk) begin
+    taken_row = cycle_index;
+  end
+
+  function automatic int kind_of(int i);
+    return int'(trace[i][63:60]);
+  endfunction
+
+  function automatic int row_of(int i);
+    return int'(trace[i][55:32]);
+  endfunction
+
+  task automatic status_error(string text);
+    failures++;
+    status_errors++;
+    if (status_errors <= 10) begin
+      $display("ERROR %0.3f ns cycle %0d status: %s", $realtime, cycle_index, text);
+    end
+    if (status_errors == 10) begin
+      $display("ERROR further status errors not shown");
+    end
+  endtask
+
+  task automatic forget_credits();
+    for (int b = 0; b < 24; b++) begin
+      credit[b] = 1'b0;
+      must_low[b] = 1'b0;
+    end
+  endtask
+
+  task automatic core_reset_seen();
+    int i = reset_index;
+    while (i < trace_count && kind_of(i) != TRACE_RESET) begin
+      i++;
+    end
+    if (i >= trace_count) begin
+      status_error("a core reset that the trace does not hold");
+    end else begin
+      reset_index = i + 1;
+      parse_index = i + 1;
+      enable_index = i + 1;
+    end
+    parse_now = '0;
+    enables_now = '0;
+    timed_now = '0;
+    forget_credits();
+  endtask
+
+  task automatic apply_time_entry(int i, bit at_end);
+    logic [23:0] bits = trace[i][23:0];
+    case (kind_of(i))
+      TRACE_OPEN: for (int b = 0; b < 24; b++) begin
+        if (bits[b]) begin
+          if (open_count[b] == 0) begin
+            seen_high[b] = timed_now[b];
+            opened_at[b] = row_of(i);
+          end
+          open_count[b]++;
+          last_open[b] = row_of(i);
+        end
+      end
+      TRACE_CLOSE: for (int b = 0; b < 24; b++) begin
+        if (bits[b]) begin
+          open_count[b]--;
+          if (trace[i][56] && !seen_high[b]) begin
+            status_error($sformatf("word bit %0d never high in its window from row %0d to row %0d%s",
+                                   b, opened_at[b], row_of(i), at_end ? ", the end of the run" : ""));
+          end
+        end
+      end
+      TRACE_PARSE: for (int b = 0; b < 24; b++) begin
+        if (bits[b] && TIMED_BITS[b]) begin
+          credit[b] = 1'b1;
+          credit_entry[b] = i;
+          credit_age[b] = 0;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic step_parse(logic [2:0] seen);
+    int q = parse_index;
+    while (q < trace_count && kind_of(q) != TRACE_RESET
+           && (kind_of(q) != TRACE_PARSE || trace[q][26:24] == parse_now)) begin
+      q++;
+    end
+    if (q >= trace_count || kind_of(q) != TRACE_PARSE || row_of(q) > taken_row
+        || trace[q][26:24] != seen) begin
+      status_error($sformatf("bits [2:0] %03b, expected %03b%s", seen, parse_now,
+                             q < trace_count && kind_of(q) == TRACE_PARSE
+                             ? $sformatf(" or %03b once row %0d is taken (entry %0d)", trace[q][26:24], row_of(q), q)
+                             : ""));
+      parse_now = seen;
+      return;
+    end
+    for (int i = parse_index; i <= q; i++) begin
+      if (kind_of(i) == TRACE_PARSE) begin
+        for (int b = 0; b < 24; b++) begin
+          if (trace[i][b] && TIMED_BITS[b] && last_open[b] <= row_of(i)) begin
+            must_low[b] = 1'b1;
+            must_entry[b] = i;
+          end
+        end
+      end
+    end
+    parse_index = q + 1;
+    parse_now = seen;
+  endtask
+
+  task automatic step_enables(logic [7:0] seen);
+    int e = enable_index;
+    while (e < trace_count && kind_of(e) != TRACE_RESET && kind_of(e) != TRACE_ENABLE) begin
+      e++;
+    end
+    if (e >= trace_count || kind_of(e) != TRACE_ENABLE || row_of(e) > taken_row
+        || trace[e][7:0] != seen) begin
+      status_error($sformatf("lane enables %02h, expected %02h%s", seen, enables_now,
+                             e < trace_count && kind_of(e) == TRACE_ENABLE
+                             ? $sformatf(" or %02h once row %0d is taken (entry %0d)", trace[e][7:0], row_of(e), e)
+                             : ""));
+    end else begin
+      enable_index = e + 1;
+    end
+    enables_now = seen;
+  endtask
+
+  task automatic step_timed(logic [23:0] seen);
+    for (int b = 0; b < 24; b++) begin
+      if (!TIMED_BITS[b]) begin
+        continue;
+      end
+      if (open_count[b] > 0) begin
+        must_low[b] = 1'b0;
+        seen_high[b] |= seen[b];
+      end
+      if (seen[b] && !timed_now[b] && open_count[b] == 0) begin
+        status_error($sformatf("word bit %0d rose outside its windows", b));
+      end
+      if (!seen[b] && timed_now[b]) begin
+        if (!credit[b] || (parse_index > credit_entry[b] && credit_age[b] > 0)) begin
+          status_error($sformatf("word bit %0d fell with no clear that names it", b));
+        end
+        credit[b] = 1'b0;
+      end
+      if (seen[b] && must_low[b]) begin
+        status_error($sformatf("word bit %0d still set after the clear of entry %0d", b, must_entry[b]));
+        must_low[b] = 1'b0;
+      end
+      if (credit[b] && parse_index > credit_entry[b]) begin
+        credit_age[b]++;
+      end
+    end
+    timed_now = seen;
+  endtask
+
+  initial begin
+    for (int b = 0; b < 24; b++) begin
+      open_count[b] = 0;
+      seen_high[b] = 1'b0;
+      opened_at[b] = 0;
+      last_open[b] = -1;
+      credit_entry[b] = 0;
+      credit_age[b] = 0;
+      must_entry[b] = 0;
+    end
+    forget_credits();
+  end
+
+  always @(negedge core_clk) begin
+    logic [31:0] word;
+    if (loaded && !run_done) begin
+      word = status_word();
+      if (!core_rst_n) begin
+        if (!in_core_reset && status_live) begin
+          core_reset_seen();
+        end
+        in_core_reset = 1'b1;
+        if (core_held > 4) begin
+          status_live = 1'b1;
+          status_comparisons++;
+          if (word[23:0] != '0) begin
+            status_error($sformatf("sticky bits %06h during core reset", word[23:0]));
+          end
+        end
+      end else if (status_live) begin
+        in_core_reset = 1'b0;
+        while (time_index < trace_count && row_of(time_index) <= taken_row) begin
+          apply_time_entry(time_index, 1'b0);
+          time_index++;
+        end
+        status_comparisons++;
+        if (word[2:0] != parse_now) begin
+          step_parse(word[2:0]);
+        end
+        if (word[31:24] != enables_now) begin
+          step_enables(word[31:24]);
+        end
+        step_timed(word[23:0] & TIMED_BITS);
+      end
+    end
+  end
+
+  task automatic finish_trace();
+    while (time_index < trace_count) begin
+      apply_time_entry(time_index, 1'b1);
+      time_index++;
+    end
+    for (int i = parse_index; i < trace_count; i++) begin
+      if (kind_of(i) == TRACE_PARSE && !trace[i][56] && trace[i][26:24] != parse_now) begin
+        status_error($sformatf("bits [2:0] never showed %03b of row %0d (entry %0d)", trace[i][26:24], row_of(i), i));
+        break;
+      end
+    end
+    for (int i = enable_index; i < trace_count; i++) begin
+      if (kind_of(i) == TRACE_ENABLE) begin
+        status_error($sformatf("lane enables never showed %02h of row %0d (entry %0d)", trace[i][7:0], row_of(i), i));
+        break;
+      end
     end
   endtask
 
@@ -758,6 +1106,7 @@ module convolver_tb;
     logic [31:0] wrong;
     real slowest = 0.0;
     bit measured_any = 1'b0;
+    int compared = 0;
 
     for (int k = 0; k < LANES; k++) begin
       int tail = tail_of(k);
@@ -772,6 +1121,7 @@ module convolver_tb;
     end
 
     seen = status_word();
+    status_comparisons++;
     wrong = (seen ^ status_expected) & status_mask;
     if (wrong != '0) begin
       $display("ERROR status %08h, expected %08h under mask %08h (bits %08h differ)",
@@ -798,9 +1148,15 @@ module convolver_tb;
       end
     end
     if (measured_any) begin
-      $display("FIGURE lane_msps %0.3f", slowest);
+      $display("FIGURE %s %0.3f", grade ? "lane_msps_grade" : "lane_msps", slowest);
     end
 
+    finish_trace();
+    for (int k = 0; k < LANES; k++) begin
+      compared += matched[k];
+    end
+    $display("compared outputs %0d", compared);
+    $display("status comparisons %0d", status_comparisons);
     $display("%s: %0d errors", test_name, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -821,8 +1177,8 @@ module convolver_tb;
 
   // WATCHDOG
   initial begin
-    wait (loaded);
-    #((end_cycle + 400) * IN_PERIOD);
+    wait (loaded && clocks_set);
+    #((end_cycle + 400) * in_period);
     $display("ERROR watchdog: the run did not end by cycle %0d", end_cycle + 400);
     $display("BENCH FAIL");
     $finish;
