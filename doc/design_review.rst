@@ -1150,3 +1150,150 @@ register. Nothing else was run for these rows.
        registers for reach. The 3.2 top has an 80th island there, and its
        farthest register lies 18.63 um from an island.
      - spare report on the routed 3.2 top
+
+Release 3.3 status timing
+-------------------------
+
+The testbench of release 3.3 compares the status outputs with the model
+through each run. The interface said when beats set and clear sticky bits in
+terms of parses, but not from which edge each bit reads high, nor what a
+testbench can place from the ports. We added a Status timing section, the
+ingest FIFO's size and the parser's stop at a complete instant (Probe bus),
+with the edges taken from the RTL, and gave the interface and that change, and
+nothing else, to a reviewer who had not worked on the status logic. The
+reviewer worked twenty cases through the text. Rows that say "Taken" changed
+the interface before the bench was changed to follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - row
+     - case and outcome
+     - severity
+     - change
+     - covering test
+   * - U1
+     - Bits set by beats, and clears, are timed from the parse, which no port
+       shows, and the text gave no latency from the ``in_clk`` edge that
+       takes a beat to its parse.
+     - high
+     - Taken: the interface fixes the order of parses, not their edges, and
+       says that a testbench places them by that order and by the status it
+       sees. The latency depends on the crossing and the sample periods.
+     - every run (parse-ordered walk of the status trace)
+   * - U2
+     - Underrun, lane overflow and the lane enables are counted from the
+       edge that takes an instant, which no port shows.
+     - high
+     - Taken: instant ``n`` is taken after the parse of the beat that
+       completes it and before the parse of the next beat.
+     - every run (lane enable walk, underrun and overflow windows)
+   * - U3
+     - A strobe outside slot 0 at the edge of a clear that names bit 0.
+     - medium
+     - Taken: a strobe belongs to the cycle that ends at the edge that
+       samples it, and an event at the clear's edge is kept.
+     - run ``clear_mask``
+   * - U4
+     - Trajectory underrun said the edge depends on timing, the new table
+       fixed it.
+     - medium
+     - Taken: the instant depends on timing, the edge for a given instant
+       follows the table.
+     - none needed
+   * - U5
+     - "Expires at instant ``n``" could mean the last instant a segment
+       covers or the first it does not.
+     - medium
+     - Taken: the first instant that it does not cover, ``m + 9`` for the
+       start segment.
+     - run ``clear_mask`` (underruns of lanes 3 and 4)
+   * - U6
+     - A second underrun before the lane is restarted.
+     - medium
+     - Taken: the instants of later underruns and overflows of that lane are
+       not defined until the lane restarts.
+     - runs ``segments`` and ``clear_mask``
+   * - U7
+     - The ingest overflow row gave a time, not an edge, and left out the
+       drop just before an IN_CLK reset.
+     - medium
+     - Taken: the third or fourth edge, or none before a reset.
+     - runs ``fifos`` and ``clear_mask``
+   * - U8
+     - A beat that arrives just after a read may be dropped, with no bound,
+       and its effect on the overflow bit was not given.
+     - high
+     - Taken: within the first three ``in_clk`` edges after the read, and
+       every dropped beat sets the overflow bit.
+     - runs ``fifos`` and ``clear_mask``
+   * - U9
+     - "At least every nine core cycles" is one cycle too many.
+     - low
+     - Taken: at most eight core cycles apart.
+     - run ``clear_mask`` (strobe on every edge)
+   * - U10
+     - When requests meet said outputs are unchanged after a strobe outside
+       slot 0, which fails once held instants overflow the FIFO.
+     - medium
+     - Taken.
+     - run ``clear_mask``
+   * - U11
+     - A segment whose header is still in the FIFO at an IN_CLK reset.
+     - medium
+     - Taken: a segment is open from its header's parse to its last beat's,
+       and one still in the FIFO is lost without status.
+     - run ``resets``
+   * - U12
+     - ``status_ready`` edges around an IN_CLK reset were not given.
+     - medium
+     - Taken: it falls from the third edge after either reset falls and
+       rises from the fifth after the later release.
+     - runs ``resets`` and ``clear_mask``
+   * - U13
+     - A reset that falls near a clock edge can move the counts by one.
+     - medium
+     - Taken: the 100 ps rule of the releases holds for the falls too.
+     - none: the bench keeps its resets away from clock edges
+   * - U14
+     - Resets said a reset is applied at once, while the status outputs
+       follow it from the third edge.
+     - medium
+     - Taken: the status outputs are the exception.
+     - runs ``resets`` and ``clear_mask``
+   * - U15
+     - Events at the first two edges after a core reset falls, and beats
+       refused during a reset.
+     - low
+     - Taken: at those edges the bits still follow their events, and a
+       refused beat sets no status.
+     - run ``resets``
+   * - U16
+     - A lane disabled while its output FIFO is full.
+     - medium
+     - Taken: its output for ``n - 1`` is still written, and its overflow
+       may or may not be set.
+     - run ``fifos``
+   * - U17
+     - A segment dropped for want of queue room was not in the table.
+     - medium
+     - Taken: a row, and the note that room can depend on timing.
+     - run ``segments``
+   * - U18
+     - After an empty period, beats behind the last instant of a burst may
+       wait, a clear among them.
+     - medium
+     - Taken: When requests meet says so.
+     - none: no run sends a clear behind the last instant of a burst after
+       an empty period
+   * - U19
+     - A clear next to an event set by a beat. Settled by stream order.
+     - none
+     - none
+     - run ``clear_mask`` (row Y11)
+   * - U20
+     - An instant lost to an IN_CLK reset and its number.
+     - low
+     - Taken: it gets no number.
+     - run ``resets``

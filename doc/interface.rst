@@ -138,6 +138,18 @@ three to four core cycles later. A beat dropped less than two core cycles
 before ``in_rst_n`` falls may leave the bit clear, because the reset closes the
 core side's port first.
 
+The ingest FIFO holds 17 beats. The parser takes at most one beat a cycle from
+it, and none while it holds a complete instant that the sequencer has not yet
+taken. The sequencer takes instants only at slot 0, and a strobe outside slot 0
+moves the next slot 0 to nine cycles after it (When requests meet). So while
+strobes arrive outside slot 0 at most eight core cycles apart, no instant is
+taken, the parser stops at its complete instant, and a beat that arrives while
+17 beats wait behind that instant is dropped. The IN_CLK side sees a read
+through a three-stage synchronizer, so a beat taken at one of the first three
+``in_clk`` edges after the read that freed its place may be dropped as well.
+Every dropped beat sets ``status_ingest_overflow``, and a beat that the port
+refuses because a domain behind it is in reset sets no status.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 30 58
@@ -166,7 +178,8 @@ instant is ``{type-1 payload, type-0 payload}``, so input ``i`` occupies bits
 [24i+23:24i].
 
 Instants are numbered ``n`` = 0, 1, 2 and so on in the order in which they
-complete, counting from the end of the last core reset.
+complete, counting from the end of the last core reset. A complete instant that
+is lost to an IN_CLK reset before the sequencer takes it gets no number.
 
 Packets
 ~~~~~~~
@@ -235,8 +248,8 @@ mask names that bit, and for a zero mask too, as before. ``status_ready`` and
 
 Sticky bits that beats set (``status_sample_error``, ``status_packet_error``,
 and ``status_segment_dropped`` for a header or a length) are set in the cycle
-in which that beat is parsed, and beats are parsed one a cycle in stream
-order. A clear therefore clears a named bit set by any beat before it and
+in which that beat is parsed, and beats are parsed in stream order, at most
+one a cycle. A clear therefore clears a named bit set by any beat before it and
 keeps one set by any beat after it. A clear-status header that arrives while
 a segment is open drops that segment in its own cycle, so the
 ``status_segment_dropped`` that it causes is kept whatever the mask.
@@ -332,7 +345,10 @@ instant, by stream order.
 - Disabled at instant ``n``: no output for instant ``n`` or later is delivered.
   Outputs of earlier instants that are still in the FIFO when the LANE_CLK
   side sees the change are discarded, so the last few before ``n`` may be
-  missing. ``lane_valid`` stays low while the lane is disabled.
+  missing. ``lane_valid`` stays low while the lane is disabled. The lane
+  still writes its output for instant ``n - 1`` to its output FIFO, and if
+  that output finds the FIFO full, ``status_lane_overflow[k]`` may or may not
+  be set.
 - A segment that took over at an instant before ``n`` is consumed. Every later
   segment stays in the queue, whole, and is used after the lane is enabled
   again. Segments sent while the lane is disabled join the queue.
@@ -348,20 +364,89 @@ the successor at the first instant after it is staged. The instant at which a
 late segment takes over depends on timing, so outputs after an underrun are
 not defined by stream order until the lane is restarted.
 
-The cycle in which ``status_underrun[k]`` is set depends on timing too. A clear
+Whether ``status_underrun[k]`` is set, and at which instant, depends on
+timing too, but the edge for a given instant follows Status timing. A clear
 that names the bit near an underrun may or may not clear it, but the bit is
 high for at least one core cycle at or after the underrun, before the clear or
 after it.
+
+Status timing
+-------------
+
+Each sticky bit reads high from a rising ``core_clk`` edge after the event
+that sets it, counted from the reference in the table. The edge is fixed unless
+the table gives a choice. The edge that takes instant ``n`` is the slot 0 edge
+at which the sequencer takes it. A strobe belongs to the cycle that ends at the
+edge that samples it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - bit
+     - event
+     - high from
+   * - ``status_sample_error``, ``status_packet_error``,
+       ``status_segment_dropped`` (header, length or queue room)
+     - the beat that sets it is parsed
+     - the first edge after the parse
+   * - ``status_segment_dropped`` (IN_CLK reset)
+     - ``in_rst_n`` falls while a segment is open
+     - the fourth edge after the fall
+   * - ``status_strobe_error``
+     - ``frame_strobe`` is high in a slot other than 0
+     - the edge that samples the strobe
+   * - ``status_ingest_overflow``
+     - a beat is dropped at the ingest FIFO
+     - the third or fourth edge after the ``in_clk`` edge that drops it, or
+       none if ``in_rst_n`` falls less than two core cycles later (Probe bus)
+   * - ``status_underrun[k]``
+     - lane ``k``'s segment expires at instant ``n`` with no successor
+       staged
+     - the ninth edge after the edge that takes instant ``n``
+   * - ``status_lane_overflow[k]``
+     - lane ``k``'s output for instant ``n`` finds its output FIFO full
+     - the fifteenth edge after the edge that takes instant ``n``
+
+A segment expires at instant ``n`` when ``n`` is the first instant that it does
+not cover, so the start segment of a lane enabled at instant ``m`` expires at
+``m + 9``. Whether a segment expires with no successor staged, whether a header
+finds room in its queue (Segments), and which instant's output finds a full
+FIFO can depend on timing. The table fixes the edge once that instant is known.
+After an underrun on lane ``k``, until the lane is restarted, the instants at
+which ``status_underrun[k]`` and ``status_lane_overflow[k]`` are set again are
+not defined.
+
+``status_lane_enabled`` shows the enables of instant ``n`` from the edge that
+takes instant ``n``. A clear acts at its parse (Clear mask), and an event that
+sets a bit at the edge from which a clear makes the named outputs low belongs
+to the clear's cycle and is kept.
+
+The interface fixes the order of parses and takes, not their edges. A beat is
+parsed after the ``in_clk`` edge that takes it, and beats are parsed in stream
+order, at most one a cycle. Instant ``n`` is taken after the parse of the beat
+that completes it and before the parse of the next beat. How long a beat waits
+in the ingest FIFO depends on the clock crossing and on the sample periods, so
+a testbench places parses and takes only by this order and by the status it
+sees.
+
+A core reset clears every sticky bit from the third edge after ``core_rst_n``
+falls, for as long as ``core_clk`` runs. At the first and second edges the bits
+still follow their events. ``status_lane_enabled`` falls at once.
+``status_ready`` falls from the third edge after ``core_rst_n`` or ``in_rst_n``
+falls, and rises from the fifth edge after the later of the two releases.
 
 Resets
 ------
 
 Each domain has its own reset pin. A reset is applied at once and released on
-the domain's clock. Logic comes out of reset on the fifth rising edge after the
+the domain's clock, except that the status outputs follow a reset from a later
+edge (Status timing). Logic comes out of reset on the fifth rising edge after the
 release: the first beat that the probe port accepts is the one sampled on the
 fifth rising edge of ``in_clk`` after both ``in_rst_n`` and ``core_rst_n`` are
 high. The release should lie at least 100 ps from a rising edge of the clock, or
-the count may be one more.
+the count may be one more. The same holds for the edges that Status timing
+counts from a reset's fall.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +465,9 @@ the count may be one more.
    * - ``in_rst_n``
      - Resets both sides of the ingest FIFO and returns the parser to idle. An
        open segment is dropped and sets ``status_segment_dropped``, and a lone
-       sample beat is dropped silently. Beats still in the FIFO and a complete
+       sample beat is dropped silently. A segment is open from the parse of
+       its header to the parse of its last payload beat, so a segment whose
+       header is still in the ingest FIFO is lost with it and sets no status. Beats still in the FIFO and a complete
        instant that the sequencer has not taken yet are lost, so the outputs
        after the reset follow the beat stream only if the sender paused for
        at least 32 IN_CLK cycles before it. Delays, enables, queues and history
@@ -392,7 +479,8 @@ the count may be one more.
 
 While any domain behind a port is in reset, the port accepts nothing:
 ``lane_valid<k>`` is low and the probe port drops beats. ``status_ready`` is low
-while the core or its copy of the IN_CLK reset is in reset.
+while the core or its copy of the IN_CLK reset is in reset, from and to the
+edges that Status timing gives.
 
 When requests meet
 ------------------
@@ -416,7 +504,8 @@ When requests meet
      - the segment stays whole in the queue
    * - strobe outside slot 0
      - ``status_strobe_error``; the period is lengthened so that the next slot 0
-       comes nine cycles after the strobe; outputs are unchanged
+       comes nine cycles after the strobe; outputs are unchanged unless the
+       ingest FIFO overflows while instants are held back (Probe bus)
    * - no strobe
      - no effect; the slot counter runs free
    * - IN_CLK reset in mid-packet
@@ -427,8 +516,10 @@ When requests meet
      - dropped whole; its payload beats are consumed
    * - no complete instant at the start of a period
      - the period is empty: no history write, no output, no ramp step, no
-       segment count. The core then waits until the ingest FIFO holds eight
-       beats before it takes the next instant.
+       segment count. The core then waits until the parser's complete instant
+       and the beats behind it in the ingest FIFO are eight beats together
+       before it takes the next instant, so beats sent behind the last instant
+       of a burst, a clear among them, may wait for later beats.
 
 Lane partition ports
 --------------------
