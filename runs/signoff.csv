@@ -83,6 +83,21 @@ convolver-3.2,setup_slack_ns,0.05947
 convolver-3.2,synth_cells,14568
 convolver-3.2,timed_endpoints,22288
 convolver-3.2,wire_length_um,450541
+convolver-3.3,bench_lane_msps,122.88
+convolver-3.3,bench_lane_msps_grade,135.168
+convolver-3.3,cell_area_um2,3631.22
+convolver-3.3,core_area_um2,27948.1
+convolver-3.3,die_area_um2,90723.2
+convolver-3.3,excepted_endpoints,2046
+convolver-3.3,exceptions,12
+convolver-3.3,hold_slack_ns,0.015485
+convolver-3.3,max_delays_ns,0.822
+convolver-3.3,period_ns,0.822
+convolver-3.3,power_mw,192.248
+convolver-3.3,setup_slack_ns,0.05947
+convolver-3.3,synth_cells,14568
+convolver-3.3,timed_endpoints,22288
+convolver-3.3,wire_length_um,450541
 lane,bench_lane_msps,122.88
 lane,cell_area_um2,4112.64
 lane,core_area_um2,6126.66
@@ -153,3 +168,18 @@ lane-3.1,setup_slack_ns,0.052918
 lane-3.1,synth_cells,19205
 lane-3.1,timed_endpoints,23938
 lane-3.1,wire_length_um,101467
+lane-3.3,bench_lane_msps,122.88
+lane-3.3,bench_lane_msps_grade,135.168
+lane-3.3,cell_area_um2,4116.55
+lane-3.3,core_area_um2,6126.66
+lane-3.3,die_area_um2,6491.16
+lane-3.3,excepted_endpoints,116
+lane-3.3,exceptions,11
+lane-3.3,hold_slack_ns,0.010265
+lane-3.3,max_delays_ns,0.822
+lane-3.3,period_ns,0.822
+lane-3.3,power_mw,12.9658
+lane-3.3,setup_slack_ns,0.052918
+lane-3.3,synth_cells,19205
+lane-3.3,timed_endpoints,23938
+lane-3.3,wire_length_um,101467
