@@ -654,3 +654,22 @@ signoff:
 	@failed=$$(grep -c "^FAIL" $(SIGNOFF_LOGS)/summary.txt); steps=$$(wc -l < $(SIGNOFF_LOGS)/summary.txt); \
 	  if [ $$failed != 0 ]; then echo "NOT SIGNED OFF: $$failed of $$steps steps failed, logs in $(SIGNOFF_LOGS)"; exit 1; fi; \
 	  echo "SIGNED OFF: all $$steps steps passed"
+
+# GDS GEOMETRY
+# Two GDS files of one layout differ in their record dates, so they are compared
+# cell by cell, shape by shape. GDS_FIRST and GDS_SECOND name them. The bad input
+# is the lane's GDS with one shape of its top cell removed.
+.PHONY: compare-gds test-compare-gds-bad
+GDS_COMPARE = klayout -zz -rd first=$(1) -rd second=$(2) -r flow/gds_compare.py
+
+compare-gds:
+	@test -n "$(GDS_FIRST)" -a -n "$(GDS_SECOND)" || { echo "give GDS_FIRST and GDS_SECOND"; exit 1; }
+	$(call GDS_COMPARE,$(GDS_FIRST),$(GDS_SECOND))
+
+test-compare-gds-bad: $(LANE_GDS)
+	@mkdir -p build/compare_gds_bad
+	klayout -zz -rd in=$(LANE_GDS) -rd out=build/compare_gds_bad/lane.gds -r tests/cases/gds_bad/remove_shape.py
+	@if $(call GDS_COMPARE,$(LANE_GDS),build/compare_gds_bad/lane.gds) > build/compare_gds_bad/compare.log 2>&1; then \
+	  cat build/compare_gds_bad/compare.log; echo "the comparison passed a GDS with a shape removed"; exit 1; fi
+	@grep -qx "GDS DIFFERENT" build/compare_gds_bad/compare.log || { cat build/compare_gds_bad/compare.log; exit 1; }
+	@echo "the comparison fails a GDS with one shape removed"
