@@ -36,7 +36,22 @@ module convolver_tb;
   localparam int TRACE_RESET = 3;
   localparam int TRACE_OPEN = 4;
   localparam int TRACE_CLOSE = 5;
+  localparam int TRACE_IN_RESET = 6;
+  localparam int TRACE_DROP = 7;
+  localparam int TRACE_SEEN = 8;
+  localparam int CLOSE_MUST = 1;               // close flags
+  localparam int CLOSE_BY_TAKE = 2;
+  localparam int CLOSE_BY_JUMP = 4;
+  localparam int CLOSE_BY_EDGES = 8;
+  localparam int NO_LANE = 15;
   localparam logic [23:0] TIMED_BITS = 24'hffff18;   // ingest, strobe, underrun and lane overflow
+  localparam int STROBE_BIT = 4;
+  localparam int INGEST_BIT = 3;
+  localparam int UNDERRUN_EDGES = 9;           // edges from the take of an instant to its status bits
+  localparam int OVERFLOW_EDGES = 15;
+  localparam int STICKY_EDGES = 3;             // edges from a reset's fall to the status it clears
+  localparam int READY_EDGES = 5;              // edges from the later release to status_ready
+  localparam int IN_RESET_EDGES = 4;           // edges from an IN_CLK reset's fall to its segment drop
 
   // DUT
   logic                   core_clk = 1'b0;
@@ -303,6 +318,27 @@ module convolver_tb;
     end
   end
 
+  // CORE EDGES
+  // Status timing counts rising core edges after an event, so the bench keeps
+  // the times of the last 64 of them.
+  longint  core_edges = 0;
+  realtime edge_time [64];
+  realtime row_time [256];                     // rising in_clk edge that took each row
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    edge_time[core_edges % 64] = $realtime;
+  end
+
+  // An edge at the same time as the event does not count.
+  function automatic int edges_since(realtime event_time);
+    int count = 0;
+    while (count < 63 && core_edges - count > 0 && edge_time[(core_edges - count) % 64] > event_time) begin
+      count++;
+    end
+    return count;
+  endfunction
+
   bit [LANES-1:0] lane_running = '1;
 
   // Each lane clock keeps its own phase, and a stopped clock starts again with
@@ -352,11 +388,34 @@ module convolver_tb;
   bit  measuring_seen = 1'b0;
   int  trace_lane = -1;                        // +trace_lane=<k> lists that lane's outputs
 
+  // Resets change on a falling core edge, half a period from the edges that
+  // the status timing counts, and well before the next rising in_clk edge.
+  bit in_rst_target = 1'b0;
+  bit core_fall_due = 1'b0;
+
   task automatic release_core();
     @(negedge core_clk);
     core_rst_n = 1'b1;
     core_count = 0;
     core_live = 1'b1;
+    resets_changed();
+  endtask
+
+  task automatic drop_core();
+    @(negedge core_clk);
+    core_fall_time = $realtime;
+    core_rst_n = 1'b0;
+    core_fall_due = 1'b0;
+    resets_changed();
+  endtask
+
+  task automatic drive_in_reset(bit level);
+    @(negedge core_clk);
+    if (!level) begin
+      in_reset_fell();
+    end
+    in_rst_n = level;
+    resets_changed();
   endtask
 
   task automatic apply_event(logic [63:0] word);
@@ -398,10 +457,16 @@ module convolver_tb;
     probe_data = row[95:0];
     probe_type = row[97:96];
     probe_valid = row[98];
-    in_rst_n = !row[99];
+    if (in_rst_target != !row[99]) begin
+      in_rst_target = !row[99];
+      fork drive_in_reset(in_rst_target); join_none
+    end
     if (row[100]) begin
-      core_rst_n = 1'b0;
       core_live = 1'b0;
+      if (core_rst_n && !core_fall_due) begin
+        core_fall_due = 1'b1;
+        fork drop_core(); join_none
+      end
     end else if (!core_rst_n) begin
       fork release_core(); join_none
     end
@@ -447,6 +512,7 @@ module convolver_tb;
   // Slot 0 is the fifth core edge after the release, and a strobe seen in
   // slot s lengthens that period by s cycles.
   int  slot0_edge = 5;
+  bit  strobe_off [16];                        // the strobe of each coming core edge lies outside slot 0
   bit  late_due = 1'b0;
   int  second_edge = 0;                        // second strobe of mode 4, in the idle cycles
   bit  strobe_sent_off = 1'b0;
@@ -459,7 +525,9 @@ module convolver_tb;
 
   always @(negedge core_clk) begin
     int upcoming;
+    int slot0_before;
     frame_strobe = 1'b0;
+    slot0_before = slot0_edge;
     if (!core_live) begin
       slot0_edge = 5;
       late_due = 1'b0;
@@ -505,28 +573,57 @@ module convolver_tb;
         endcase
       end
     end
+    strobe_off[(core_edges + 1) % 16] = frame_strobe && core_live && upcoming != slot0_before;
   end
 
   // CORE-SIDE PORT CHECKS
-  int core_held = 0;
-  int in_held = 0;
+  // status_ready falls from the third core edge after either reset falls and
+  // rises from the fifth after the later release. Its value before the third
+  // edge of the power-up reset is unknown.
+  bit      reset_held = 1'b1;
+  realtime onset_time = 0.0;                   // any reset asserted after none was
+  realtime release_time = 0.0;                 // the later of the two releases
+  bit      ready_before = 1'b0;                // status_ready due just before the onset
+  bit      ready_due = 1'b0;
+  bit      ready_known = 1'b0;
+  realtime core_fall_time = 0.0;               // power-up reset held from time zero
+  int      ready_comparisons = 0;
+
+  // Called by the process that drives the resets, so that no check on the
+  // same edge sees a reset without its time.
+  function automatic void resets_changed();
+    if ((!core_rst_n || !in_rst_n) && !reset_held) begin
+      reset_held = 1'b1;
+      onset_time = $realtime;
+      ready_before = ready_due;
+    end else if (core_rst_n && in_rst_n && reset_held) begin
+      reset_held = 1'b0;
+      release_time = $realtime;
+    end
+  endfunction
 
   always @(negedge core_clk) begin
-    if (!core_rst_n) begin
-      core_held++;
+    if (reset_held) begin
+      if (edges_since(onset_time) >= STICKY_EDGES) begin
+        ready_due = 1'b0;
+        ready_known = 1'b1;
+      end else begin
+        ready_due = ready_before;
+      end
     end else begin
-      core_held = 0;
+      ready_due = edges_since(release_time) >= READY_EDGES;
     end
-    if (!in_rst_n) begin
-      in_held++;
-    end else begin
-      in_held = 0;
+    if (loaded && ready_known && $realtime > onset_time && $realtime > release_time) begin
+      ready_comparisons++;
+      if (status_ready !== ready_due) begin
+        $display("ERROR %0.3f ns cycle %0d status_ready %b, expected %b (%0d edges after the %s)",
+                 $realtime, cycle_index, status_ready, ready_due,
+                 reset_held ? edges_since(onset_time) : edges_since(release_time),
+                 reset_held ? "reset fell" : "later release");
+        failures++;
+      end
     end
-    if ((core_held > 4 || in_held > 4) && status_ready) begin
-      $display("ERROR %0.3f ns status_ready high while a reset is held", $realtime);
-      failures++;
-    end
-    if (core_held > 4 && status_lane_enabled != '0) begin
+    if (!core_rst_n && $realtime > core_fall_time && status_lane_enabled != '0) begin
       $display("ERROR %0.3f ns status_lane_enabled %02h during core reset", $realtime, status_lane_enabled);
       failures++;
     end
@@ -571,18 +668,29 @@ module convolver_tb;
   // STATUS THROUGH THE RUN
   // Parse-ordered bits and lane enables walk their entries of the trace in
   // order, each step to the next state that differs, once the probe port has
-  // taken that entry's beat. The other sticky bits rise only inside their
-  // windows, and fall only at a core reset or once a clear that names them
-  // has been taken.
+  // taken that entry's beat. The strobe error rises exactly at the edges that
+  // sample a strobe outside slot 0, the IN_CLK reset's drop at its fourth
+  // edge, and a held FIFO's overflow at the third or fourth edge after the
+  // first beat it drops. The other timed bits rise only inside their windows,
+  // and a window that closes on a take must have seen its bit high. Sticky
+  // bits fall only at a core reset or once a clear that names them has been
+  // taken.
+  localparam int MAX_DUE = 64;
+
   int          taken_row = -1;               // last stimulus row sampled at the probe port
   bit          status_live = 1'b0;            // the power-up reset has acted
   bit          in_core_reset = 1'b0;
   int          parse_index = 0;
   logic [2:0]  parse_now = '0;
+  int          parse_shown_row = -1;          // row of the last parse entry the bits showed
   int          enable_index = 0;
   logic [7:0]  enables_now = '0;
+  int          enable_shown_row = -1;
   int          time_index = 0;
   int          reset_index = 0;
+  int          in_reset_index = 0;
+  int          in_reset_entry = -1;           // entry of the IN_CLK reset whose drop is due
+  realtime     in_fall_time = 0.0;
   logic [23:0] timed_now = '0;
   int          open_count [24];
   bit          seen_high [24];
@@ -594,9 +702,26 @@ module convolver_tb;
   bit          must_low [24];
   int          must_entry [24];
   int          status_errors = 0;
+  int          exact_checks = 0;                // strobe, IN_CLK reset, held drop and take closes
+  int          take_closes = 0;
+  int          settled_closes = 0;
+  longint      jump_edge [LANES];             // core edge at which kept outputs last ended in a jump
+
+  // Windows that close on a take or a few edges after a row, and certain drops
+  bit          due_used [MAX_DUE];
+  int          due_kind [MAX_DUE];            // TRACE_CLOSE or TRACE_DROP
+  int          due_flags [MAX_DUE];
+  logic [23:0] due_bits [MAX_DUE];
+  int          due_row [MAX_DUE];
+  int          due_lane [MAX_DUE];
+  int          due_output [MAX_DUE];
+  longint      due_registered [MAX_DUE];
+  longint      due_deadline [MAX_DUE];        // -1 until the instant is seen taken
+  realtime     due_time [MAX_DUE];
 
   always @(posedge in_clk) begin
     taken_row = cycle_index;
+    row_time[cycle_index % 256] = $realtime;
   end
 
   function automatic int kind_of(int i);
@@ -625,8 +750,49 @@ module convolver_tb;
     end
   endtask
 
+  function automatic int take_edges(logic [23:0] bits);
+    return bits[23:16] != '0 ? OVERFLOW_EDGES : UNDERRUN_EDGES;
+  endfunction
+
+  function automatic int free_due();
+    for (int d = 0; d < MAX_DUE; d++) begin
+      if (!due_used[d]) begin
+        return d;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic close_bits(logic [23:0] bits, bit must, int row, string reason);
+    for (int b = 0; b < 24; b++) begin
+      if (bits[b]) begin
+        open_count[b]--;
+        if (must && !seen_high[b]) begin
+          status_error($sformatf("word bit %0d never high in its window from row %0d %s",
+                                 b, opened_at[b], reason));
+        end
+      end
+    end
+  endtask
+
+  // A window left open at a core reset or at the end of the run closes there.
+  task automatic settle_dues(string reason);
+    for (int d = 0; d < MAX_DUE; d++) begin
+      if (due_used[d]) begin
+        if (due_kind[d] == TRACE_CLOSE) begin
+          settled_closes++;
+          close_bits(due_bits[d], (due_flags[d] & CLOSE_MUST) != 0, due_row[d], reason);
+        end else if (!timed_now[INGEST_BIT]) begin
+          status_error($sformatf("ingest overflow never rose after the drop of row %0d", due_row[d]));
+        end
+        due_used[d] = 1'b0;
+      end
+    end
+  endtask
+
   task automatic core_reset_seen();
     int i = reset_index;
+    settle_dues("before the core reset");
     while (i < trace_count && kind_of(i) != TRACE_RESET) begin
       i++;
     end
@@ -637,6 +803,13 @@ module convolver_tb;
       parse_index = i + 1;
       enable_index = i + 1;
     end
+    for (int b = 0; b < 24; b++) begin
+      open_count[b] = 0;
+    end
+    while (time_index < trace_count && time_index <= i) begin
+      time_index++;
+    end
+    in_reset_entry = -1;
     parse_now = '0;
     enables_now = '0;
     timed_now = '0;
@@ -645,6 +818,8 @@ module convolver_tb;
 
   task automatic apply_time_entry(int i, bit at_end);
     logic [23:0] bits = trace[i][23:0];
+    int flags = int'(trace[i][59:56]);
+    int d;
     case (kind_of(i))
       TRACE_OPEN: for (int b = 0; b < 24; b++) begin
         if (bits[b]) begin
@@ -656,13 +831,42 @@ module convolver_tb;
           last_open[b] = row_of(i);
         end
       end
-      TRACE_CLOSE: for (int b = 0; b < 24; b++) begin
-        if (bits[b]) begin
-          open_count[b]--;
-          if (trace[i][56] && !seen_high[b]) begin
-            status_error($sformatf("word bit %0d never high in its window from row %0d to row %0d%s",
-                                   b, opened_at[b], row_of(i), at_end ? ", the end of the run" : ""));
+      TRACE_CLOSE: begin
+        if ((flags & (CLOSE_BY_TAKE | CLOSE_BY_EDGES)) == 0 || at_end) begin
+          close_bits(bits, (flags & CLOSE_MUST) != 0, row_of(i),
+                     at_end ? "to the end of the run" : $sformatf("to row %0d", row_of(i)));
+        end else begin
+          d = free_due();
+          if (d < 0) begin
+            status_error("more than 64 windows wait for their close");
+            close_bits(bits, 1'b0, row_of(i), "");
+          end else begin
+            due_used[d] = 1'b1;
+            due_kind[d] = TRACE_CLOSE;
+            due_flags[d] = flags;
+            due_bits[d] = bits;
+            due_row[d] = row_of(i);
+            due_lane[d] = NO_LANE;
+            due_registered[d] = core_edges;
+            due_deadline[d] = -1;
+            due_time[d] = row_time[row_of(i) % 256];
+            if (i + 1 < trace_count && kind_of(i + 1) == TRACE_SEEN) begin
+              due_lane[d] = int'(trace[i + 1][31:28]);
+              due_output[d] = int'(trace[i + 1][15:0]);
+            end
           end
+        end
+      end
+      TRACE_DROP: begin
+        d = free_due();
+        if (!at_end && d >= 0) begin
+          due_used[d] = 1'b1;
+          due_kind[d] = TRACE_DROP;
+          due_flags[d] = 0;
+          due_bits[d] = bits;
+          due_row[d] = row_of(i);
+          due_time[d] = row_time[row_of(i) % 256];
+          due_deadline[d] = -1;
         end
       end
       TRACE_PARSE: for (int b = 0; b < 24; b++) begin
@@ -678,7 +882,7 @@ module convolver_tb;
 
   task automatic step_parse(logic [2:0] seen);
     int q = parse_index;
-    while (q < trace_count && kind_of(q) != TRACE_RESET
+    while (q < trace_count && kind_of(q) != TRACE_RESET && kind_of(q) != TRACE_IN_RESET
            && (kind_of(q) != TRACE_PARSE || trace[q][26:24] == parse_now)) begin
       q++;
     end
@@ -687,7 +891,8 @@ module convolver_tb;
       status_error($sformatf("bits [2:0] %03b, expected %03b%s", seen, parse_now,
                              q < trace_count && kind_of(q) == TRACE_PARSE
                              ? $sformatf(" or %03b once row %0d is taken (entry %0d)", trace[q][26:24], row_of(q), q)
-                             : ""));
+                             : q < trace_count && kind_of(q) == TRACE_IN_RESET
+                             ? $sformatf(" up to the IN_CLK reset of row %0d", row_of(q)) : ""));
       parse_now = seen;
       return;
     end
@@ -703,6 +908,7 @@ module convolver_tb;
     end
     parse_index = q + 1;
     parse_now = seen;
+    parse_shown_row = row_of(q);
   endtask
 
   task automatic step_enables(logic [7:0] seen);
@@ -718,11 +924,95 @@ module convolver_tb;
                              : ""));
     end else begin
       enable_index = e + 1;
+      enable_shown_row = row_of(e);
     end
     enables_now = seen;
   endtask
 
+  // IN_CLK RESET
+  // The walk of the parse-ordered bits waits at the reset's entry, and from
+  // the fourth core edge after the fall the bits are those of the entry.
+  task automatic in_reset_fell();
+    int i;
+    if (loaded && status_live && core_rst_n) begin
+      i = in_reset_index;
+      while (i < trace_count && kind_of(i) != TRACE_IN_RESET) begin
+        i++;
+      end
+      if (i >= trace_count) begin
+        status_error("an IN_CLK reset that the trace does not hold");
+      end else begin
+        in_reset_entry = i;
+        in_reset_index = i + 1;
+        in_fall_time = $realtime;
+      end
+    end
+  endtask
+
+  task automatic step_in_reset(logic [2:0] seen);
+    int edges = edges_since(in_fall_time);
+    if (edges < IN_RESET_EDGES) begin
+      if (seen != parse_now) begin
+        status_error($sformatf("bits [2:0] %03b on edge %0d after the IN_CLK reset fell, expected %03b until edge %0d",
+                               seen, edges, parse_now, IN_RESET_EDGES));
+        parse_now = seen;
+      end
+      return;
+    end
+    exact_checks++;
+    for (int i = parse_index; i < in_reset_entry; i++) begin
+      if (kind_of(i) == TRACE_PARSE && !trace[i][56] && trace[i][26:24] != parse_now) begin
+        status_error($sformatf("bits [2:0] never showed %03b of row %0d before the IN_CLK reset", trace[i][26:24], row_of(i)));
+        break;
+      end
+    end
+    if (seen != trace[in_reset_entry][26:24]) begin
+      status_error($sformatf("bits [2:0] %03b on edge %0d after the IN_CLK reset fell, expected %03b",
+                             seen, edges, trace[in_reset_entry][26:24]));
+    end
+    parse_index = in_reset_entry + 1;
+    parse_now = seen;
+    in_reset_entry = -1;
+  endtask
+
+  // TAKES
+  // A parse entry after an instant's completing beat, an enable entry of that
+  // instant or later, or a witness lane's output of it shows that the instant
+  // was taken, at the latest on the current edge.
+  // A lane whose kept outputs end in a jump after its clock stop dropped an
+  // output at its full FIFO, of an instant taken before that jump.
+  task automatic find_takes();
+    for (int d = 0; d < MAX_DUE; d++) begin
+      if (!due_used[d] || due_kind[d] != TRACE_CLOSE || due_deadline[d] >= 0) begin
+        continue;
+      end
+      if (due_flags[d] & CLOSE_BY_JUMP) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (due_bits[d][16 + k] && jump_edge[k] > due_registered[d]) begin
+            due_deadline[d] = jump_edge[k] + OVERFLOW_EDGES;
+          end
+        end
+      end else if (parse_shown_row > due_row[d] || enable_shown_row >= due_row[d]
+                   || (due_lane[d] != NO_LANE && !unchecked[due_lane[d]] && pointer[due_lane[d]] > due_output[d])) begin
+        due_deadline[d] = core_edges + take_edges(due_bits[d]);
+      end
+    end
+  endtask
+
+  // Allowed rises on this edge, besides the open windows
+  function automatic logic [23:0] exact_rises();
+    logic [23:0] allowed = '0;
+    allowed[STROBE_BIT] = strobe_off[core_edges % 16];
+    for (int d = 0; d < MAX_DUE; d++) begin
+      if (due_used[d] && due_kind[d] == TRACE_DROP && edges_since(due_time[d]) >= 3) begin
+        allowed |= due_bits[d];
+      end
+    end
+    return allowed;
+  endfunction
+
   task automatic step_timed(logic [23:0] seen);
+    logic [23:0] allowed = exact_rises();
     for (int b = 0; b < 24; b++) begin
       if (!TIMED_BITS[b]) begin
         continue;
@@ -731,7 +1021,11 @@ module convolver_tb;
         must_low[b] = 1'b0;
         seen_high[b] |= seen[b];
       end
-      if (seen[b] && !timed_now[b] && open_count[b] == 0) begin
+      if (allowed[b]) begin
+        must_low[b] = 1'b0;
+        last_open[b] = taken_row + 1;
+      end
+      if (seen[b] && !timed_now[b] && open_count[b] == 0 && !allowed[b]) begin
         status_error($sformatf("word bit %0d rose outside its windows", b));
       end
       if (!seen[b] && timed_now[b]) begin
@@ -748,7 +1042,45 @@ module convolver_tb;
         credit_age[b]++;
       end
     end
+
+    // A strobe outside slot 0 reads high from the edge that samples it.
+    if (strobe_off[core_edges % 16]) begin
+      exact_checks++;
+      if (!seen[STROBE_BIT]) begin
+        status_error($sformatf("status_strobe_error low on core edge %0d, which sampled a strobe outside slot 0", core_edges));
+      end
+    end
     timed_now = seen;
+  endtask
+
+  // Windows whose close has come, after this edge's value is counted
+  task automatic close_dues();
+    for (int d = 0; d < MAX_DUE; d++) begin
+      if (!due_used[d]) begin
+        continue;
+      end
+      if (due_kind[d] == TRACE_DROP) begin
+        if (edges_since(due_time[d]) >= 4) begin
+          exact_checks++;
+          if ((timed_now & due_bits[d]) != due_bits[d]) begin
+            status_error($sformatf("ingest overflow low on the fourth core edge after row %0d was dropped", due_row[d]));
+          end
+          due_used[d] = 1'b0;
+        end
+      end else if (due_flags[d] & CLOSE_BY_EDGES) begin
+        if (edges_since(due_time[d]) >= 4) begin
+          close_bits(due_bits[d], (due_flags[d] & CLOSE_MUST) != 0, due_row[d],
+                     $sformatf("to the fourth core edge after row %0d", due_row[d]));
+          due_used[d] = 1'b0;
+        end
+      end else if (due_deadline[d] >= 0 && core_edges >= due_deadline[d]) begin
+        take_closes++;
+        close_bits(due_bits[d], (due_flags[d] & CLOSE_MUST) != 0, due_row[d],
+                   (due_flags[d] & CLOSE_BY_JUMP) ? "to 15 edges after its lane jumped past dropped outputs"
+                   : $sformatf("to %0d edges after the instant of row %0d was seen taken", take_edges(due_bits[d]), due_row[d]));
+        due_used[d] = 1'b0;
+      end
+    end
   endtask
 
   initial begin
@@ -761,24 +1093,33 @@ module convolver_tb;
       credit_age[b] = 0;
       must_entry[b] = 0;
     end
+    for (int d = 0; d < MAX_DUE; d++) begin
+      due_used[d] = 1'b0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      strobe_off[i] = 1'b0;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      jump_edge[k] = -1;
+    end
     forget_credits();
   end
 
   always @(negedge core_clk) begin
     logic [31:0] word;
+    int edges;
     if (loaded && !run_done) begin
       word = status_word();
-      if (!core_rst_n) begin
+      edges = edges_since(core_fall_time);
+      if (!core_rst_n && edges >= STICKY_EDGES) begin
         if (!in_core_reset && status_live) begin
           core_reset_seen();
         end
         in_core_reset = 1'b1;
-        if (core_held > 4) begin
-          status_live = 1'b1;
-          status_comparisons++;
-          if (word[23:0] != '0) begin
-            status_error($sformatf("sticky bits %06h during core reset", word[23:0]));
-          end
+        status_live = 1'b1;
+        status_comparisons++;
+        if (word[23:0] != '0) begin
+          status_error($sformatf("sticky bits %06h on core edge %0d of a core reset", word[23:0], edges));
         end
       end else if (status_live) begin
         in_core_reset = 1'b0;
@@ -787,13 +1128,17 @@ module convolver_tb;
           time_index++;
         end
         status_comparisons++;
-        if (word[2:0] != parse_now) begin
+        if (in_reset_entry >= 0) begin
+          step_in_reset(word[2:0]);
+        end else if (word[2:0] != parse_now) begin
           step_parse(word[2:0]);
         end
-        if (word[31:24] != enables_now) begin
+        if (core_rst_n && word[31:24] != enables_now) begin
           step_enables(word[31:24]);
         end
+        find_takes();
         step_timed(word[23:0] & TIMED_BITS);
+        close_dues();
       end
     end
   end
@@ -803,6 +1148,7 @@ module convolver_tb;
       apply_time_entry(time_index, 1'b1);
       time_index++;
     end
+    settle_dues("to the end of the run");
     for (int i = parse_index; i < trace_count; i++) begin
       if (kind_of(i) == TRACE_PARSE && !trace[i][56] && trace[i][26:24] != parse_now) begin
         status_error($sformatf("bits [2:0] never showed %03b of row %0d (entry %0d)", trace[i][26:24], row_of(i), i));
@@ -883,6 +1229,7 @@ module convolver_tb;
       kept[k]++;
     end else begin
       kept_armed[k] = 1'b0;
+      jump_edge[k] = core_edges;
       if (kept[k] != FIFO_OUTPUTS) begin
         lane_error(k, $sformatf("%0d outputs in order after the clock stop, expected the %0d of a full FIFO",
                                 kept[k], FIFO_OUTPUTS));
@@ -1157,6 +1504,8 @@ module convolver_tb;
     end
     $display("compared outputs %0d", compared);
     $display("status comparisons %0d", status_comparisons);
+    $display("status exact checks %0d, windows closed on a take %0d, left to the end %0d, status_ready compared %0d",
+             exact_checks, take_closes, settled_closes, ready_comparisons);
     $display("%s: %0d errors", test_name, failures);
     if (failures == 0) begin
       $display("BENCH PASS");

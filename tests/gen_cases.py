@@ -54,7 +54,15 @@ TRACE_ENABLE = 2         # lane enables from the instant that this beat complete
 TRACE_RESET = 3          # core reset
 TRACE_OPEN = 4           # the bits in [23:0] may rise from here
 TRACE_CLOSE = 5          # ... and no longer from here; flag 1: each must have been seen high
+TRACE_IN_RESET = 6       # IN_CLK reset: parse-ordered bits from its fourth core edge in [26:24]
+TRACE_DROP = 7           # this beat is dropped at the ingest FIFO for certain
+TRACE_SEEN = 8           # lane [31:28] delivering entry [15:0] shows the previous close's instant taken
 OPTIONAL = 1             # flag of a parse entry that the block may reach early or never
+MUST = 1                 # close flags
+BY_TAKE = 2              # the row completes an instant: close 9 (underrun) or 15 (overflow) edges after it is seen taken
+BY_JUMP = 4              # close 15 edges after the lane's kept outputs end in a jump past dropped ones
+BY_EDGES = 8             # close at the fourth core edge after the edge that takes the row
+NO_LANE = 15
 
 SAMPLE_BIT = 1 << 0
 INGEST_BIT = 1 << 3
@@ -62,12 +70,8 @@ STROBE_BIT = 1 << 4
 UNDERRUN_SHIFT = 8
 OVERFLOW_SHIFT = 16
 
-# Windows of the bits whose timing is open, in IN_CLK cycles after the event
-# that causes them, or in instants for an underrun
-STROBE_ROWS = 12
-INGEST_ROWS = 4
+# Rows after a lane clock starts again in which its overflow bit may still rise
 OVERFLOW_ROWS = 8
-UNDERRUN_INSTANTS = 8
 
 # Margin in instants, beyond the specification's 8, by which every segment
 # reaches its queue ahead of its takeover.
@@ -163,9 +167,9 @@ class Case:
         self.ingest_overflow = 0
         self.mask = 0xffffffff
         self.trace = []
-        self.underrun_closes = []
-        self.strobe_held_from = None
-        self.strobe_after_reset = None
+        self.loose_lanes = 0
+        self.stopped = set()
+        self.instant_log = []
         self.model.reset()
         self.clear_lanes()
 
@@ -258,30 +262,68 @@ class Case:
         errors = self.model.errors
         return errors['sample_error'] | errors['packet_error'] << 1 | errors['segment_dropped'] << 2
 
-    def window(self, bits, start, end, must=True):
+    def window(self, bits, start, end, must=True, flags=0):
         """An end of None is the end of the run."""
         self.trace.append((max(start, 0), TRACE_OPEN, 0, bits))
-        self.trace.append((end, TRACE_CLOSE, int(must), bits))
+        self.trace.append((end, TRACE_CLOSE, int(must) | flags, bits))
 
-    def trace_beat(self, index, kind, data, parse, enables, underrun):
+    def witness(self, instant):
+        """A lane whose delivered output shows that `instant` was taken, and the
+        index of that output, from a lane whose clock runs where there is one."""
+        _, lengths, outputs = self.instant_log[instant]
+        lanes = [k for k in range(LANES) if outputs >> k & 1]
+        lanes.sort(key=lambda k: k in self.stopped)
+        if not lanes:
+            return NO_LANE << 28
+        return lanes[0] << 28 | lengths[lanes[0]] - 1
+
+    def due(self, bits, start, instant):
+        """The bits may rise from row `start` and must have been seen high 9
+        core edges after the bench sees that `instant` was taken."""
+        row = self.instant_log[instant][0]
+        self.window(bits, start, row, flags=BY_TAKE)
+        self.trace.append((row, TRACE_SEEN, 0, self.witness(instant)))
+
+    def log_instant(self, index, lengths):
+        lanes = self.model.lanes
+        n = self.model.instant - 1
+        outputs = sum(1 << k for k in range(LANES)
+                      if len(self.model.outputs[k]) == lengths[k] + 1 and self.model.outputs[k][-1][0] == 0)
+        self.instant_log.append((index, [len(entries) for entries in self.model.outputs], outputs))
+
+    def trace_beat(self, index, kind, data, parse, enables, underrun, instant, lengths):
         named = word_bits(cleared(data)) if kind == 2 and data >> 92 == 4 else 0
         if named or self.parse_bits() != parse:
             self.trace.append((index, TRACE_PARSE, 0, self.parse_bits() << 24 | named))
         if self.model.applied_mask != enables:
             self.trace.append((index, TRACE_ENABLE, 0, self.model.applied_mask))
+        if self.model.instant == instant:
+            return
+        self.log_instant(index, lengths)
+        n = self.model.instant - 1
+
+        # A lane restarted at n ends the window of its later underruns.
+        restarted = self.model.applied_mask & ~enables & self.loose_lanes
+        if restarted:
+            self.loose_lanes &= ~restarted
+            self.trace.append((index, TRACE_CLOSE, BY_TAKE, restarted << UNDERRUN_SHIFT))
+            self.trace.append((index, TRACE_SEEN, 0, self.witness(n)))
+
         risen = self.model.underrun & ~underrun
         if risen:
-            self.trace.append((index, TRACE_OPEN, 0, risen << UNDERRUN_SHIFT))
-            self.underrun_closes.append((self.model.instant - 1 + UNDERRUN_INSTANTS, risen))
-        for close in list(self.underrun_closes):
-            if close[0] < self.model.instant:
-                self.underrun_closes.remove(close)
-                self.trace.append((index, TRACE_CLOSE, 1, close[1] << UNDERRUN_SHIFT))
+            self.due(risen << UNDERRUN_SHIFT, index, n)
+
+        # A late segment took over, so later underruns of the lane may come at
+        # any instant until it is restarted.
+        loose = sum(1 << k for k, lane in enumerate(self.model.lanes) if lane.loose) & ~self.loose_lanes
+        if loose:
+            self.loose_lanes |= loose
+            self.trace.append((index, TRACE_OPEN, 0, loose << UNDERRUN_SHIFT))
 
     def close_underruns(self):
-        for _, lanes in self.underrun_closes:
-            self.trace.append((len(self.rows), TRACE_CLOSE, 1, lanes << UNDERRUN_SHIFT))
-        self.underrun_closes = []
+        if self.loose_lanes:
+            self.trace.append((len(self.rows), TRACE_CLOSE, 0, self.loose_lanes << UNDERRUN_SHIFT))
+        self.loose_lanes = 0
 
     def loose_samples(self):
         """Beats that the ingest FIFO may drop follow, so the sample error may
@@ -292,6 +334,10 @@ class Case:
 
     def event(self, code, argument=0, at=None, mask=0):
         self.events.append((len(self.rows) if at is None else at, code, argument | mask << 8))
+        if code == LANE_CLOCK_STOP:
+            self.stopped.add(argument)
+        elif code == LANE_CLOCK_START:
+            self.stopped.discard(argument)
 
     def mark(self, k, at=None):
         """The model starts lane k's next epoch at the next entry it appends."""
@@ -310,7 +356,8 @@ class Case:
         accepted = (valid and not self.core_reset and not self.in_reset
                     and index >= self.accept_from)
         if accepted and self.fed:
-            before = self.parse_bits(), self.model.applied_mask, self.model.underrun
+            before = (self.parse_bits(), self.model.applied_mask, self.model.underrun, self.model.instant,
+                      [len(entries) for entries in self.model.outputs])
             self.track(kind, data)
             try:
                 self.model.beat(kind, data)
@@ -476,6 +523,7 @@ class Case:
         self.close_underruns()
         self.trace.append((len(self.rows), TRACE_RESET, 0, 0))
         self.model.reset()
+        self.instant_log = []
         self.clear_lanes()
         self.pending = []
         self.strobe_error = 0
@@ -487,9 +535,6 @@ class Case:
             self.cycle(self.junk())
         self.core_reset = False
         self.accept_from = len(self.rows) + 4
-        if self.strobe_after_reset is not None:
-            self.window(STROBE_BIT, self.strobe_after_reset, self.accept_from + STROBE_ROWS)
-            self.strobe_after_reset = None
         if stopped_lane is not None:
             self.event(LANE_CLOCK_START, stopped_lane, at=len(self.rows) + 10)
         self.release(first or sample_beats(self.samples()))
@@ -500,10 +545,8 @@ class Case:
         if self.pending:
             raise ScheduleError(f'{self.name}: packet beats still waiting at an IN_CLK reset')
         self.in_reset = True
-        parse = self.parse_bits()
         self.model.in_reset()
-        if self.parse_bits() != parse:
-            self.trace.append((len(self.rows), TRACE_PARSE, 0, self.parse_bits() << 24))
+        self.trace.append((len(self.rows), TRACE_IN_RESET, 0, self.parse_bits() << 24))
         self.held = False
         self.open_segment = None
         for _ in range(cycles):
@@ -540,27 +583,19 @@ class Case:
         self.event(LANE_CLOCK_START, k)
         if kept:
             self.event(KEPT_CHECK, k)
-        self.window(1 << (OVERFLOW_SHIFT + k), stopped, len(self.rows) + OVERFLOW_ROWS, must=instants > 10)
+        bit = 1 << (OVERFLOW_SHIFT + k)
+        if kept and instants > 10:
+            self.window(bit, stopped, stopped, flags=BY_TAKE | BY_JUMP)
+        else:
+            self.window(bit, stopped, len(self.rows) + OVERFLOW_ROWS, must=instants > 10)
         if instants > 10:
             self.lane_overflow |= 1 << k
 
     def strobe(self, mode):
-        """The bench applies the mode half an IN_CLK cycle before the row is
-        sampled, so each window opens a row early."""
+        """The bench places the strobes and checks their bit itself."""
         self.event(STROBE_MODE, mode)
-        row = len(self.rows)
-        if self.strobe_held_from is not None:
-            self.window(STROBE_BIT, self.strobe_held_from, row + STROBE_ROWS)
-            self.strobe_held_from = None
         if mode in (STROBE_EARLY, STROBE_LATE, STROBE_TWICE, STROBE_HOLD):
             self.strobe_error = 1
-        if mode == STROBE_HOLD:
-            self.strobe_held_from = row - 1
-        elif mode in (STROBE_EARLY, STROBE_LATE, STROBE_TWICE):
-            if self.core_reset:
-                self.strobe_after_reset = row - 1
-            else:
-                self.window(STROBE_BIT, row - 1, row + STROBE_ROWS)
 
     # START LEVELS
 
@@ -610,8 +645,6 @@ class Case:
         self.event(RUN_END)
         end = len(self.rows)
         self.close_underruns()
-        if self.strobe_held_from is not None:
-            self.window(STROBE_BIT, self.strobe_held_from, end)
         self.idle(2)
         path = os.path.join(directory, self.name)
         os.makedirs(path, exist_ok=True)
@@ -1198,7 +1231,7 @@ def clear_mask():
         for _ in range(60):
             for beat in sample_beats(case.samples()):
                 case.cycle(beat)
-        case.window(INGEST_BIT, start, len(case.rows) + INGEST_ROWS)
+        case.window(INGEST_BIT, start, len(case.rows) - 1, flags=BY_EDGES)
         case.fed = True
         case.ingest_overflow = 1
         case.idle(60)
@@ -1307,13 +1340,17 @@ def clear_mask():
     # A clear dropped at a full ingest FIFO clears nothing. Strobes on every
     # core edge keep the next slot 0 nine cycles away, so the sequencer takes
     # no instant and the parser stops at the complete instant that follows.
-    # The FIFO and its head register keep the next 17 beats at most, and the
-    # clear comes eight beats after those. The fillers write the enables
-    # again, so their loss or keeping changes nothing.
+    # The FIFO keeps the next 17 beats, the 18th is the first dropped, and the
+    # clear comes eight beats after it. The fillers write the enables again,
+    # so their loss or keeping changes nothing. Seven fillers behind the last
+    # instant of the traffic get it taken even after an empty period, so
+    # that no earlier instant is still held when the strobes start.
     clear(0)
     for bit in (CLEAR_SAMPLE_ERROR, CLEAR_PACKET_ERROR, CLEAR_SEGMENT_DROPPED):
         set_global(bit)
     case.flush()
+    for _ in range(7):
+        case.cycle(enable_packet(case.enable_next)[0])
     case.idle(12)
     case.strobe(STROBE_HOLD)
     case.idle(12)
@@ -1322,6 +1359,7 @@ def clear_mask():
     case.fed = False
     filler = enable_packet(case.enable_next)[0]
     filled = len(case.rows)
+    case.trace.append((filled + HELD_BEATS, TRACE_DROP, 0, INGEST_BIT))
     for _ in range(HELD_BEATS + 8):
         case.cycle(filler)
     case.cycle(clear_packet(CLEAR_ALL)[0])
@@ -1330,7 +1368,6 @@ def clear_mask():
     case.fed = True
     case.idle(4)
     case.strobe(STROBE_IN_PHASE)
-    case.window(INGEST_BIT, filled, len(case.rows) + INGEST_ROWS)
     case.ingest_overflow = 1
     case.idle(40)
     case.traffic(10)
