@@ -1169,9 +1169,10 @@ def restart():
 
     # Lane 0 off just after its output FIFO has filled with the lane clock
     # stopped. The gate stays open until the lane has written its output of
-    # the instant before the disable, which meets the full FIFO and sets the
-    # overflow bit. Instants come back to back, so that the last two takes are
-    # nine cycles apart.
+    # the instant before the disable, which meets the full FIFO. Whether that
+    # output sets the overflow bit is left open by the interface, so the bit
+    # may rise and the final word leaves it out. Instants come back to back,
+    # so that the last two takes are nine cycles apart.
     case.flush(slots=2)
     case.idle(60)
     case.group(2, 4)
@@ -1184,8 +1185,9 @@ def restart():
     case.burst(enable_packet(0b1110))
     case.traffic(10, slots=0)
     case.lane_overflow |= 1
+    case.mask &= ~(1 << OVERFLOW_SHIFT)
     case.event(LANE_CLOCK_START, 0)
-    case.window(1 << OVERFLOW_SHIFT, stopped, len(case.rows) + OVERFLOW_ROWS)
+    case.window(1 << OVERFLOW_SHIFT, stopped, len(case.rows) + OVERFLOW_ROWS, must=False)
     case.traffic(REENABLE_GAP, slots=2)
     enable_again()
 
