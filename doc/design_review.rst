@@ -1181,20 +1181,25 @@ the interface before the bench was changed to follow it.
      - Taken: the interface fixes the order of parses, not their edges, and
        says that a testbench places them by that order and by the status it
        sees. The latency depends on the crossing and the sample periods.
-     - every run (parse-ordered walk of the status trace)
+     - every run (parse walk), and runs ``resets``, ``segments`` and
+       ``clear_mask`` (bits [2:0] exact on the fourth edge of each IN_CLK
+       reset)
    * - U2
      - Underrun, lane overflow and the lane enables are counted from the
        edge that takes an instant, which no port shows.
      - high
      - Taken: instant ``n`` is taken after the parse of the beat that
        completes it and before the parse of the next beat.
-     - every run (lane enable walk, underrun and overflow windows)
+     - every run (enable walk), runs ``segments`` and ``clear_mask``
+       (underrun windows close 9 edges after the take is seen) and run
+       ``fifos`` (overflow windows close 15 edges after the lane's jump)
    * - U3
      - A strobe outside slot 0 at the edge of a clear that names bit 0.
      - medium
      - Taken: a strobe belongs to the cycle that ends at the edge that
        samples it, and an event at the clear's edge is kept.
-     - run ``clear_mask``
+     - runs ``strobe`` and ``clear_mask`` (the strobe error high on the
+       edge of each strobe outside slot 0, whatever clear is pending)
    * - U4
      - Trajectory underrun said the edge depends on timing, the new table
        fixed it.
@@ -1208,31 +1213,36 @@ the interface before the bench was changed to follow it.
      - medium
      - Taken: the first instant that it does not cover, ``m + 9`` for the
        start segment.
-     - run ``clear_mask`` (underruns of lanes 3 and 4)
+     - runs ``segments`` and ``clear_mask`` (underrun windows from the
+       instant ``m + 9 + length`` of the model)
    * - U6
      - A second underrun before the lane is restarted.
      - medium
      - Taken: the instants of later underruns and overflows of that lane are
        not defined until the lane restarts.
-     - runs ``segments`` and ``clear_mask``
+     - run ``segments`` (lane 2's later underruns may rise until 9 edges
+       after its restart is seen taken)
    * - U7
      - The ingest overflow row gave a time, not an edge, and left out the
        drop just before an IN_CLK reset.
      - medium
      - Taken: the third or fourth edge, or none before a reset.
-     - runs ``fifos`` and ``clear_mask``
+     - run ``clear_mask`` (held FIFO: third or fourth edge after the 18th
+       beat; bursts: their window closes on the fourth edge after the last
+       beat)
    * - U8
      - A beat that arrives just after a read may be dropped, with no bound,
        and its effect on the overflow bit was not given.
      - high
      - Taken: within the first three ``in_clk`` edges after the read, and
        every dropped beat sets the overflow bit.
-     - runs ``fifos`` and ``clear_mask``
+     - run ``clear_mask`` (no rise before the third edge after the 18th
+       beat behind the held instant, high from the fourth)
    * - U9
      - "At least every nine core cycles" is one cycle too many.
      - low
      - Taken: at most eight core cycles apart.
-     - run ``clear_mask`` (strobe on every edge)
+     - run ``clear_mask`` (strobe on every edge, each checked on its edge)
    * - U10
      - When requests meet said outputs are unchanged after a strobe outside
        slot 0, which fails once held instants overflow the FIFO.
@@ -1244,37 +1254,46 @@ the interface before the bench was changed to follow it.
      - medium
      - Taken: a segment is open from its header's parse to its last beat's,
        and one still in the FIFO is lost without status.
-     - run ``resets``
+     - runs ``resets``, ``segments`` and ``clear_mask`` (an open segment's
+       drop on the fourth edge); no run resets with a header still in the
+       FIFO
    * - U12
      - ``status_ready`` edges around an IN_CLK reset were not given.
      - medium
      - Taken: it falls from the third edge after either reset falls and
        rises from the fifth after the later release.
-     - runs ``resets`` and ``clear_mask``
+     - every run (``status_ready`` on every edge: low from the third edge
+       after a reset falls, high from the fifth after the later release),
+       with IN_CLK resets in runs ``resets``, ``segments`` and ``clear_mask``
    * - U13
      - A reset that falls near a clock edge can move the counts by one.
      - medium
      - Taken: the 100 ps rule of the releases holds for the falls too.
-     - none: the bench keeps its resets away from clock edges
+     - every run: resets change on falling core edges, half a core period
+       from a rising one
    * - U14
      - Resets said a reset is applied at once, while the status outputs
        follow it from the third edge.
      - medium
      - Taken: the status outputs are the exception.
-     - runs ``resets`` and ``clear_mask``
+     - runs ``resets``, ``delays`` and ``clear_mask`` (sticky bits low from
+       the third edge of each core reset, enables low at once)
    * - U15
      - Events at the first two edges after a core reset falls, and beats
        refused during a reset.
      - low
      - Taken: at those edges the bits still follow their events, and a
        refused beat sets no status.
-     - run ``resets``
+     - run ``resets`` (beats refused during each reset leave the status
+       as it was); no run places an event on the first two edges of a core
+       reset
    * - U16
      - A lane disabled while its output FIFO is full.
      - medium
      - Taken: its output for ``n - 1`` is still written, and its overflow
        may or may not be set.
-     - run ``fifos``
+     - run ``restart`` (lane 0's last overflow may rise and is left out of
+       the final word)
    * - U17
      - A segment dropped for want of queue room was not in the table.
      - medium

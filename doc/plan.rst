@@ -1267,8 +1267,11 @@ the status bits. Its runs:
        release 3.3)
 
 Every run compares the whole status word with the run's status trace at every
-core edge (release 3.3), and any run takes the speed grade's three clock
-periods with ``+clocks=grade``. The top's twelfth run is the workload at the
+core edge (release 3.3). The edges that the bench places from its own ports,
+a strobe outside slot 0, a reset's fall and release, and the first beat
+dropped behind a held instant, are checked on the edge that the interface's
+Status timing gives, and ``status_ready`` on every edge. Any run takes the
+speed grade's three clock periods with ``+clocks=grade``. The top's twelfth run is the workload at the
 grade, which prints ``FIGURE lane_msps_grade``.
 
 A separate test of ours probes inside the design: with six lanes disabled from

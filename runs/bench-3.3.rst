@@ -7,7 +7,10 @@ setting, and compares the status outputs with the model at every core edge of
 every run, where release 3.2 compared bits [4:0] at its status checks and the
 whole word only at the end. ``clear_lanes`` is merged into ``clear_mask``,
 which gains cases for review rows Y9 and Y17, and the top's twelfth run is the
-workload at the grade.
+workload at the grade. After the interface gained its Status timing section
+(review rows U1 to U20), the bench checks every edge that it can place from
+its own ports exactly, and closes the remaining windows from the takes that it
+sees.
 
 Clocks
 ------
@@ -33,41 +36,140 @@ The status trace
 ----------------
 
 ``tests/gen_cases.py`` writes ``tests/cases/status/<run>.hex`` for every run,
-from the model and the generator's own knowledge of strobes, ingest drops and
-lane overflows. Its entries, in stimulus row order, are these (the layout is
-in ``tests/cases/README.rst``):
+from the model and the generator's own knowledge of the stream. Its entries,
+in stimulus row order, are these (the layout is in ``tests/cases/README.rst``):
 
 - every beat that changes the sample error, packet error or segment dropped
   bit, and every clear-status packet, with those three bits after its parse and
   the bits that a clear names,
 - the lane enables from each instant that changes them, at the row of the beat
   that completes the instant,
-- each core reset,
-- windows for the bits whose timing is open: the strobe error from a row
-  before the strobe mode for 12 IN_CLK cycles, the ingest overflow over an
-  overflow burst and 4 cycles after it, an underrun from the instant of the
-  underrun to 8 instants later, and a lane overflow from the clock stop to 8
-  cycles after the clock starts again. A window marked "must" fails the run
-  unless its bit was seen high in it.
+- each core reset, and each IN_CLK reset with the three bits that it leaves,
+- the beat that a held ingest FIFO drops first,
+- windows for the ingest overflow, underrun and lane overflow bits, each with
+  a close that says when the bit may no longer rise and whether it must have
+  been high.
 
-The bench checks at every falling core edge from the power-up reset on:
+The strobe error has no entries. The bench places every strobe itself and
+knows which ones fall outside slot 0.
 
-- The three parse-ordered bits may only step to the next trace entry whose
-  bits differ, once the probe port has taken that entry's beat. None may be
-  skipped, since beats are parsed one a cycle.
-- The lane enables walk their own entries in the same way.
-- The strobe error, ingest overflow, underrun and lane overflow bits rise only
-  inside their windows. They fall only at a core reset or once a clear that
-  names them has been taken, and that clear's leave lapses one edge after the
-  parse pointer shows it parsed. Once a clear that names one of them is known
-  to be parsed, the bit must be low, unless a window of it has opened since.
-- During a core reset every sticky bit is low. After it the walk goes on from
-  the trace's reset entry.
-- At the end every entry that differs must have been reached, and every window
-  closed.
+The bench checks at every falling core edge from the third edge of the
+power-up reset on. The parse-ordered bits and the lane enables walk their
+entries in order, and the timed bits fall only at a core reset or once a clear
+that names them has been taken, as ``tests/cases/README.rst`` gives. The
+release 3.2 status checks and the final word stay, and a new event compares
+the whole sticky word at one point of a run.
 
-The release 3.2 status checks and the final word stay, and a new event
-compares the whole sticky word at one point of a run.
+Status timing in the bench
+--------------------------
+
+The bench counts rising core edges after an event by their times, so an edge
+at the time of the event does not count. Both resets now change on a falling
+core edge, half a core period from a rising one (411 ps at the grade) and
+well before the next rising ``in_clk`` edge, which keeps the counts of Status
+timing and of the releases fixed (review row U13). The rows of the stimulus are sampled on
+the same ``in_clk`` edges as before, so no case file changed for this.
+
+These checks are exact. Each follows from one sentence of ``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - output
+     - check
+     - interface
+   * - ``status_strobe_error``
+     - high on the edge that samples each strobe that the bench drives
+       outside slot 0, and rises on no other edge, so a strobe in slot 0 must
+       leave it low
+     - Status timing: "the edge that samples the strobe"
+   * - ``status_segment_dropped`` at an IN_CLK reset
+     - bits [2:0] keep their value through the third edge after ``in_rst_n``
+       falls and show the entry's bits from the fourth. Every earlier parse
+       entry must have been shown, since each run pauses before the reset.
+     - Status timing: "the fourth edge after the fall"; Resets: a segment is
+       open from the parse of its header to that of its last payload beat
+   * - sticky bits at a core reset
+     - all low from the third edge after ``core_rst_n`` falls, for as long
+       as it is held. The walks go on at the first two edges.
+     - Status timing: "clears every sticky bit from the third edge"
+   * - ``status_lane_enabled`` at a core reset
+     - low at every falling edge after ``core_rst_n`` falls
+     - Status timing: "falls at once"
+   * - ``status_ready``
+     - on every edge from the third of the power-up reset: as before the
+       fall on the first two edges after either reset falls, low from the
+       third, low up to the fourth edge after the later release and high
+       from the fifth
+     - Status timing, last paragraph
+   * - ``status_ingest_overflow`` at a held FIFO
+     - low through the second edge after the ``in_clk`` edge that takes the
+       18th beat behind the held instant, and high from the fourth
+     - Probe bus: the FIFO holds 17 beats, the parser stops at its complete
+       instant, and no instant is taken while strobes come at most eight
+       cycles apart; Status timing: "the third or fourth edge"
+
+The held case in ``clear_mask`` now sends seven fillers behind the last
+instant of the traffic before the strobes start. The core then takes that
+instant even after an empty period (When requests meet), so the held instant
+is the next one and the 18th beat behind it is known. Without them, whether
+the traffic's last instant was still waiting depended on timing.
+
+The other windows close on what the bench sees. An instant is taken after the
+parse of the beat that completes it and before the parse of the next beat, and
+the enables of instant ``n`` show from the edge that takes it. So the bench
+knows that the instant completed at row ``r`` was taken, at the latest on the
+current edge, once the parse walk shows an entry of a later row, the enable
+walk an entry of row ``r`` or later, or a witness lane delivers its output of
+that instant or a later one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 24 30
+
+   * - bit and case
+     - may rise from
+     - closes
+     - why
+   * - ``status_underrun[k]``, first underrun after a start (``segments``,
+       ``clear_mask``)
+     - the ``in_clk`` edge that takes the beat completing the instant of the
+       underrun
+     - 9 edges after the take is seen, and must have been high by then
+     - the ninth edge after the take; the bit is high for a cycle at least,
+       before a clear or after it (Trajectory underrun)
+   * - ``status_underrun[k]``, later underruns before a restart
+       (``segments``)
+     - the row at which a late segment takes over
+     - 9 edges after the restart's instant is seen taken, with no must
+     - row U6: their instants are not defined until the lane restarts
+   * - ``status_lane_overflow[k]``, clock stop with kept outputs (``fifos``)
+     - the clock stop
+     - 15 edges after the lane's kept outputs end in a jump past the dropped
+       ones, and must have been high by then
+     - each dropped output sets the bit on the 15th edge after its take, and
+       it was taken before the first output after the jump was delivered
+   * - ``status_ingest_overflow``, bursts (``clear_mask``)
+     - the first beat of the burst
+     - the fourth edge after the ``in_clk`` edge of its last beat, and must
+       have been high by then
+     - the burst outruns the 17 beats and one instant a period, and every
+       drop shows on the third or fourth edge (Probe bus, Status timing)
+   * - ``status_ingest_overflow``, the burst that ends ``fifos``
+     - its first beat
+     - the end of the run, must
+     - as above
+   * - ``status_lane_overflow[k]``, other clock stops (``clear_mask``) and
+       the disabled lane (``restart``)
+     - the clock stop
+     - 8 rows after the clock starts again; must in ``clear_mask``, may in
+       ``restart``, whose final word leaves the bit out
+     - ``restart``: row U16. ``clear_mask``: see below
+
+Which beats a full ingest FIFO drops depends on when the core reads, so the
+bursts keep their windows. Inside a window a bit may rise and fall any number
+of times.
 
 New cases
 ---------
@@ -78,11 +180,11 @@ these cases:
 
 - Y17, other half: strobe mode 6 puts a strobe on every core edge, so the next
   slot 0 never comes and the sequencer takes no instant. The parser stops at
-  the complete instant that follows, and the ingest FIFO and its head register
-  keep 17 beats at most. A clear that names all 21 bits follows 25 fillers
-  that write the enables again. It is dropped for certain, the three
-  parse-ordered bits and the strobe error stay set, and the ingest overflow
-  must rise.
+  the complete instant that follows, and the ingest FIFO keeps 17 beats. A
+  clear that names all 21 bits follows 25 fillers that write the enables
+  again. It is dropped for certain, the three parse-ordered bits and the
+  strobe error stay set, and the ingest overflow rises on the third or fourth
+  edge after the 18th filler.
 - Y9: clears that name lane 3's and lane 4's underrun bits one and two
   instants after their underruns. The model now marks such a bit as either
   value (``underrun_either``) where it stopped before. The bit must be high
@@ -204,6 +306,93 @@ columns. The grade figures of ``resets``, ``enables`` and ``fifos`` differ
 between the two benches because the scratch copy rounds IN_CLK to 2.959 ns and
 the lane clocks to 7.398 ns, which moves the clock phases at the resyncs.
 
+The bench that follows Status timing prints three more counts: the exact
+checks that applied (strobes outside slot 0, IN_CLK resets and the held
+drop), the windows closed on a take, and the edges at which it compared
+``status_ready``. The status comparisons now start on the third edge of the
+power-up reset, two edges earlier than before. All figures come from our
+simulator runs on four threads, at the specification's clocks and at the
+grade, of the cases at f25ee90 (``build/fin`` and ``build/fing``). The exact
+checks and the take closes are the same at both settings, and no window was
+left open to the end of a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 20 12 12 22
+
+   * - run
+     - outputs, specification / grade
+     - status, specification / grade
+     - exact checks
+     - closed on a take
+     - ``status_ready``, specification / grade
+   * - workload
+     - 10,640 / 10,640
+     - 13,116 / 13,117
+     - 0
+     - 0
+     - 13,114 / 13,115
+   * - disabled
+     - 1,028 / 1,028
+     - 5,233 / 5,233
+     - 0
+     - 0
+     - 5,231 / 5,231
+   * - resets
+     - 11,756 / 11,756
+     - 18,496 / 18,497
+     - 1
+     - 0
+     - 18,481 / 18,482
+   * - delays
+     - 3,920 / 3,920
+     - 13,016 / 13,017
+     - 0
+     - 0
+     - 13,012 / 13,013
+   * - segments
+     - 4,843 / 4,843
+     - 17,994 / 17,995
+     - 1
+     - 2
+     - 17,976 / 17,977
+   * - enables
+     - 2,785 / 2,784
+     - 8,937 / 8,938
+     - 0
+     - 0
+     - 8,935 / 8,936
+   * - strobe
+     - 640 / 640
+     - 5,208 / 5,209
+     - 4
+     - 0
+     - 5,198 / 5,199
+   * - fifos
+     - 5,998 / 6,006
+     - 11,608 / 11,609
+     - 0
+     - 24
+     - 11,606 / 11,607
+   * - full
+     - 608 / 608
+     - 3,868 / 3,869
+     - 0
+     - 0
+     - 3,866 / 3,867
+   * - restart
+     - 3,009 / 3,009
+     - 12,800 / 12,801
+     - 0
+     - 0
+     - 12,798 / 12,799
+   * - clear_mask
+     - 7,214 / 7,215
+     - 33,086 / 33,088
+     - 203
+     - 14
+     - 32,972 / 32,974
+
 Faults that the status compare catches
 --------------------------------------
 
@@ -242,6 +431,37 @@ is the strobe run's trace with the clear at row 369 leaving the strobe error
 out of its mask, and ``make test-status-trace-bad`` must see::
 
     ERROR 1235.137 ns cycle 379 status: word bit 4 fell with no clear that names it
+
+Faults that the exact checks catch
+----------------------------------
+
+Three more faults went into scratch copies of ``convolver.sv`` in the build
+folder (``build/faults``), each between a block and the status registers or
+the ``status_ready`` port. We ran the bench of b9a9b6f with its cases, and the
+new bench with the new cases, each on all eleven runs at the specification's
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - fault
+     - bench of b9a9b6f
+     - new bench
+   * - the strobe error reaches the status one edge late
+     - 11 of 11 pass
+     - ``strobe`` and ``clear_mask`` fail: ``status_strobe_error low on core
+       edge 906, which sampled a strobe outside slot 0``
+   * - ``status_ready`` rises one edge early (ORed with a copy that comes
+       from reset synchronizers one flop shorter)
+     - 11 of 11 pass
+     - all eleven fail: ``status_ready 1, expected 0 (4 edges after the
+       later release)``
+   * - a segment dropped while the ingest side is in reset reaches the
+       status one edge late
+     - 11 of 11 pass
+     - ``resets``, ``segments`` and ``clear_mask`` fail: ``bits [2:0] 000 on
+       edge 4 after the IN_CLK reset fell, expected 100``
 
 Wiring faults of the clear mask
 -------------------------------
@@ -291,7 +511,9 @@ Mutants and coverage
 
 Both runs used the 3.3 design files through scratch copies of the 3.2 and 3.1
 sign-off configurations, with ``--only design,bench,mutants,coverage`` and six
-jobs.
+jobs. We ran both again on the bench that follows Status timing, now with
+``signoff/convolver-3.3.toml`` and ``signoff/lane-3.3.toml``, into the same
+folders. The figures below are from those runs.
 
 .. list-table::
    :header-rows: 1
@@ -323,10 +545,14 @@ jobs.
      - 88 of 88
    * - ``rtl_simulation_s``
      - below 40 s
-     - 14.5 s
-     - 12.5 s
+     - 17.4 s
+     - 16.5 s
 
-The survivors are those of the releases before, and their arguments stand:
+The runs took 26 and 23 minutes, and ``rtl_simulation_s`` rose by 3 and 4 s,
+while another layout's design rule check kept nine cores of the machine busy.
+The survivors are those of the releases before, and their arguments stand.
+None of them touches the status path, so the exact checks could not catch
+them:
 
 - Top 4, ``close_count_q[1]`` inverted at the subtractor's input: equivalent,
   since the count is loaded only with 0 or 12 and still takes twelve non-zero
@@ -377,45 +603,80 @@ What was run
      - the eight locked runs come out byte-identical
      - 3 s
 
-Not run: gate-level simulation of the new cases, the four-state check, the
-partition pin check and the gating check with the 3.3 design files.
+   * - our simulator runs of the eleven runs at both settings on the bench
+       that follows Status timing, at f25ee90 (``build/fin``, ``build/fing``)
+     - pass, 22 of 22
+     - 12 and 11 s
+   * - the three faults of the exact checks on both benches
+       (``build/faults``)
+     - as in the table
+     - 1 min
+   * - design, bench, mutants and coverage, top and lane, on that bench
+       (``build/signoff/mut-top``, ``build/signoff/mut-lane``)
+     - pass, figures as above
+     - 26 and 23 min
+   * - design, bench and gate-level runs of the top, on the routed top and
+       lane of the development build (``build/signoff/gs-top``)
+     - pass, 24 of 24: all twelve runs on the synthesized and the final
+       netlist, from three random starts and from all ones
+     - 20 min
+   * - lock, top and lane
+     - pass
+     - 1 s
+   * - ``make test-status-trace-bad``, ``make clear-faults``,
+       ``make test-clear-faults-bad``, ``make test-model`` and
+       ``python3 tests/gen_cases.py`` on that bench
+     - as expected; the generator writes ``tests/cases`` again unchanged
+     - 10 s
 
-What the interface leaves open
-------------------------------
+   * - ``make gating``, ``make test-gating-bad``, ``make pin-check`` (all
+       twelve runs of ``convolver-3.3.json``) and
+       ``make test-pin-check-bad``, which include the bench, on the RTL
+     - as expected
+     - 25 s together
 
-Each of these needs a sentence in ``interface.rst``. Until then the bench uses
-the generator's windows, which are bounds of ours and not of the
-specification:
+The bench now moves each reset's fall and release to the next falling core
+edge, up to a core period later than before, and the checks that include it
+pass with that. Not run: their netlist forms (``gating-netlist``,
+``pin-check-netlist`` and its four-state form).
 
-- the cycles between a strobe outside slot 0 and the rise of
-  ``status_strobe_error``,
-- the latest cycle at which ``status_underrun[k]`` rises after the underrun,
-- the cycles between an output dropped at a full output FIFO and the rise of
-  ``status_lane_overflow[k]``,
-- where the ``status_segment_dropped`` that an IN_CLK reset sets falls among
-  the beats around the reset (the bench takes it at the reset's first row),
-- that the parser takes no beat, packet or sample, behind a complete instant
-  that the sequencer has not taken. The plan says that the parser holds such
-  an instant, and the Y11 and Y17 cases rely on the wait,
-- the core edge after a take from which ``status_lane_enabled`` shows the new
-  enables (the bench checks their order, not their timing).
+What the interface still leaves open
+------------------------------------
+
+Of the six gaps that this note listed before, Status timing and Probe bus
+close five. One remains, and we kept our own bound rather than guess:
+
+- After an underrun on lane ``k`` the interface leaves the instants of later
+  lane overflows open (row U6), and it gives no bound for how long after a
+  clock stop an output of a stopped lane may still find its FIFO full. The
+  clock stops of ``clear_mask`` all come after an underrun of their lane but
+  one, whose lane has no other lane beside it to witness its takes. Their
+  windows keep the close of 8 rows after the clock starts again, and must
+  see the bit high, which is our bound. A sentence that bounds the overflow
+  of a lane in underrun, or a case that stops a clock before the lane's
+  underrun with a witness lane running, would let these close on a take.
 
 Weaknesses
 ----------
 
-- A clear that names a timing-open bit gives it leave to fall until the parse
+- A clear that names a timed bit gives it leave to fall until the parse
   pointer shows the clear parsed. A clear that changes none of the three
   parse-ordered bits leaves the pointer behind, so a late false fall of such a
   bit passes until the next parse entry that differs.
 - Inside a window a bit may rise any number of times, so a second false rise
-  inside the 8 instants of an underrun window passes.
-- ``status_ready`` is checked as in 3.2, low while a reset is held and high at
-  the end.
-- The windows are sized for these runs, and a run with slower traffic may need
-  wider ones.
-- The replay of the wiring faults counts a fault as seen when the sticky word
-  changes at any point. The bench judges a timing-open bit only as above, and
-  we checked three of those faults in the bench itself.
+  inside an underrun window, between the clear and the close, passes.
+- A take is seen only through an entry that changes the walked bits or a
+  witness lane's output, which comes some 100 core cycles after the take. A
+  window therefore closes later than the take itself, up to that delay.
+- An underrun window opens at the ``in_clk`` edge of its instant's last beat,
+  not at the tenth core edge after it, the earliest edge that the interface
+  allows.
+- The exact checks of the IN_CLK reset assume that every beat before the
+  reset has been parsed. The runs pause for at least six cycles first, and a
+  parse entry still unseen at the fourth edge fails the run.
+- A window that is still waiting for its take at a core reset or at the end
+  of the run closes there, and must have seen its bit by then.
+- The overflow windows of ``clear_mask`` close on our bound, as above.
 - ``designs/convolver-3.2.json`` names ``clear_lanes``, whose case folder the
   generator no longer writes, and the release configurations in
   ``release.mk`` still point at the 3.2 and 3.1 files. The partition pin check
