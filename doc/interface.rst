@@ -332,6 +332,13 @@ carries an output.
 An output that finds the FIFO full (eight outputs) is dropped and sets
 ``status_lane_overflow[k]``.
 
+While ``lane_clk<k>`` is stopped, nothing leaves the output FIFO, so an enabled
+lane out of reset drops the ninth output that it writes after the last
+``lane_clk<k>`` edge at the latest, and every output after that until the clock
+runs again, each setting ``status_lane_overflow[k]`` (Status timing). This
+holds during an underrun too, since the lane keeps writing an output for every
+instant.
+
 Lane enable
 -----------
 
@@ -414,8 +421,8 @@ not cover, so the start segment of a lane enabled at instant ``m`` expires at
 finds room in its queue (Segments), and which instant's output finds a full
 FIFO can depend on timing. The table fixes the edge once that instant is known.
 After an underrun on lane ``k``, until the lane is restarted, the instants at
-which ``status_underrun[k]`` and ``status_lane_overflow[k]`` are set again are
-not defined.
+which ``status_underrun[k]`` is set again are not defined. An underrun does not
+stop the lane's outputs, so ``status_lane_overflow[k]`` keeps to Lane output.
 
 ``status_lane_enabled`` shows the enables of instant ``n`` from the edge that
 takes instant ``n``. A clear acts at its parse (Clear mask), and an event that
