@@ -1161,8 +1161,10 @@ testbench can place from the ports. We added a Status timing section, the
 ingest FIFO's size and the parser's stop at a complete instant (Probe bus),
 with the edges taken from the RTL, and gave the interface and that change, and
 nothing else, to a reviewer who had not worked on the status logic. The
-reviewer worked twenty cases through the text. Rows that say "Taken" changed
-the interface before the bench was changed to follow it.
+reviewer worked twenty cases through the text (rows U1 to U20), and a second
+review of the stopped lane's overflow, with only the interface and that change,
+eleven more (rows U21 to U31). Rows that say "Taken" changed the interface
+before the bench was changed to follow it.
 
 .. list-table::
    :header-rows: 1
@@ -1316,3 +1318,69 @@ the interface before the bench was changed to follow it.
      - low
      - Taken: it gets no number.
      - run ``resets``
+   * - U21
+     - A stopped lane's overflow counted from the ninth output written after
+       the last clock edge, which no port shows.
+     - low
+     - Taken: counted from ``m``, the last instant delivered or a later
+       enable; the lane drops instant ``m + 9`` at the latest.
+     - runs ``fifos`` and ``clear_mask``
+   * - U22
+     - The bound was loose by up to four instants with a half-full FIFO.
+     - low
+     - Taken with U21.
+     - as U21
+   * - U23
+     - The bound was loose by seven instants with a full FIFO.
+     - medium
+     - Taken with U21.
+     - as U21
+   * - U24
+     - No earliest drop was given, so an early overflow passed.
+     - low
+     - Taken: no output before ``m + 8`` is dropped, and ``m + 8`` only
+       before the read of ``m`` crosses.
+     - as U21
+   * - U25
+     - "Keeps to Lane output" was vague about the table row.
+     - low
+     - Taken.
+     - run ``clear_mask`` (clock stops after underruns)
+   * - U26
+     - A lane disabled and enabled again while its clock is stopped starts
+       its FIFO empty, so a count from the last edge predicted the drop too
+       early.
+     - high
+     - Taken: ``m`` is the instant of a later enable.
+     - none: no run enables a lane while its clock is stopped
+   * - U27
+     - ``lane_rst_n<k>`` pulsed while the clock is stopped: whether outputs
+       written after the reset are dropped for it or fill the FIFO.
+     - high
+     - Taken: they fill the FIFO and set the bit as Lane output gives.
+     - none: no run resets a lane while its clock is stopped and counts the
+       overflow
+   * - U28
+     - The output before a disable may or may not set the bit (row U16),
+       while the new text said every drop sets it.
+     - low
+     - Taken: that output is the exception.
+     - run ``restart``
+   * - U29
+     - A clear of the bit while the lane drops every output may show no low
+       cycle.
+     - low
+     - Taken.
+     - run ``clear_mask``
+   * - U30
+     - After the clock starts again, which output is the last dropped.
+     - low
+     - Taken: it depends on timing.
+     - run ``fifos`` (the bench resynchronizes on the kept outputs)
+   * - U31
+     - The table places the bit from a take, which a testbench cannot
+       place.
+     - medium
+     - Taken: a testbench checks it from the fifteenth edge after a later
+       take that it can place.
+     - runs ``fifos`` and ``clear_mask``

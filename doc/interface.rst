@@ -332,12 +332,21 @@ carries an output.
 An output that finds the FIFO full (eight outputs) is dropped and sets
 ``status_lane_overflow[k]``.
 
-While ``lane_clk<k>`` is stopped, nothing leaves the output FIFO, so an enabled
-lane out of reset drops the ninth output that it writes after the last
-``lane_clk<k>`` edge at the latest, and every output after that until the clock
-runs again, each setting ``status_lane_overflow[k]`` (Status timing). This
-holds during an underrun too, since the lane keeps writing an output for every
-instant.
+While ``lane_clk<k>`` is stopped, nothing leaves the output FIFO. Let ``m`` be
+the last instant whose output the lane delivered before the clock stopped, or
+the instant of a later enable. The FIFO holds eight outputs besides the one on
+``lane_data<k>``, so the lane drops its output for instant ``m + 9`` at the
+latest, and every later output until the clock runs again, each setting
+``status_lane_overflow[k]`` as Status timing gives, but for the output of the
+instant before a disable, whose drop may or may not set it (Lane enable). It
+drops no output of an instant before ``m + 8``, and the one of ``m + 8`` only
+if it writes it before its core side has seen the read of ``m``. This holds
+during an underrun too, since the lane keeps writing an output for every
+instant. After the clock starts again, an output that the lane writes before
+its core side has seen the first read may still be dropped, so which output is
+the last one dropped depends on timing. While the lane drops every output, a
+clear that names ``status_lane_overflow[k]`` may leave the bit high without a
+low cycle.
 
 Lane enable
 -----------
@@ -422,7 +431,10 @@ finds room in its queue (Segments), and which instant's output finds a full
 FIFO can depend on timing. The table fixes the edge once that instant is known.
 After an underrun on lane ``k``, until the lane is restarted, the instants at
 which ``status_underrun[k]`` is set again are not defined. An underrun does not
-stop the lane's outputs, so ``status_lane_overflow[k]`` keeps to Lane output.
+stop the lane's outputs, so ``status_lane_overflow[k]`` is still set as Lane
+output and the table give. A testbench that cannot place the take of an
+instant checks the bit from the fifteenth edge after a later take that it can
+place.
 
 ``status_lane_enabled`` shows the enables of instant ``n`` from the edge that
 takes instant ``n``. A clear acts at its parse (Clear mask), and an event that
@@ -481,7 +493,11 @@ counts from a reset's fall.
        are kept. Sample periods run empty until the FIFO fills again.
    * - ``lane_rst_n<k>``
      - Resets both sides of lane ``k``'s output FIFO. Outputs produced while it
-       is in reset are dropped without status. The core side of the lane keeps
+       is in reset are dropped without status. An output that the core side
+       writes after it leaves the reset is not dropped for the reset, even
+       while the LANE_CLK side waits for its clock, so with the clock stopped
+       it fills the FIFO and sets ``status_lane_overflow[k]`` as Lane output
+       gives, counting ``m`` as the instant before the first output written. The core side of the lane keeps
        running, so the lane resumes with a later instant.
 
 While any domain behind a port is in reset, the port accepts nothing:
