@@ -427,7 +427,10 @@ module convolver_tb;
       LANE_RESET_LOW: lane_rst_n[argument] = 1'b0;
       LANE_RESET_HIGH: release_request[argument] = 1'b1;
       LANE_CLOCK_STOP: lane_running[argument] = 1'b0;
-      LANE_CLOCK_START: lane_running[argument] = 1'b1;
+      LANE_CLOCK_START: begin
+        clock_started(argument);
+        lane_running[argument] = 1'b1;
+      end
       STROBE_MODE: strobe_mode = argument;
       MEASURE_START: measuring = 1'b1;
       MEASURE_END: measuring = 1'b0;
@@ -995,6 +998,22 @@ module convolver_tb;
       end else if (parse_shown_row > due_row[d] || enable_shown_row >= due_row[d]
                    || (due_lane[d] != NO_LANE && !unchecked[due_lane[d]] && pointer[due_lane[d]] > due_output[d])) begin
         due_deadline[d] = core_edges + take_edges(due_bits[d]);
+      end
+    end
+  endtask
+
+  // A stopped lane drops its ninth output written after the stop at the
+  // latest, but only while its clock is still stopped. Each must window of
+  // the stop closes on a take before the clock starts again, so that every
+  // output it counts was written before the start, or the run fails.
+  task automatic clock_started(int k);
+    for (int d = 0; d < MAX_DUE; d++) begin
+      if (due_used[d] && due_kind[d] == TRACE_CLOSE && due_bits[d][16 + k]
+          && (due_flags[d] & (CLOSE_MUST | CLOSE_BY_TAKE | CLOSE_BY_JUMP)) == (CLOSE_MUST | CLOSE_BY_TAKE)
+          && (due_deadline[d] < 0 || due_deadline[d] >= core_edges)) begin
+        status_error($sformatf("lane %0d clock started before its overflow window closed, %s",
+                               k, due_deadline[d] < 0 ? $sformatf("the instant of row %0d not yet seen taken", due_row[d])
+                               : $sformatf("%0d edges short", due_deadline[d] - core_edges + 1)));
       end
     end
   endtask
