@@ -70,8 +70,10 @@ STROBE_BIT = 1 << 4
 UNDERRUN_SHIFT = 8
 OVERFLOW_SHIFT = 16
 
-# Rows after a lane clock starts again in which its overflow bit may still rise
-OVERFLOW_ROWS = 8
+# Idle cycles before stopped lane clocks start again. The bench fails a must
+# window of the stop that has not closed by the start, since an output
+# written after it may find room.
+START_MARGIN = 8
 
 # Margin in instants, beyond the specification's 8, by which every segment
 # reaches its queue ahead of its takeover.
@@ -577,19 +579,57 @@ class Case:
     def stop_lane_clock(self, k, instants, lead=20, kept=False):
         self.model.lane_resync(k)
         self.traffic(lead)
+        if not kept:
+            self.stop_lane_clocks(1 << k, instants)
+            return
         self.event(LANE_CLOCK_STOP, k)
         stopped = len(self.rows)
         self.traffic(instants)
         self.event(LANE_CLOCK_START, k)
-        if kept:
-            self.event(KEPT_CHECK, k)
-        bit = 1 << (OVERFLOW_SHIFT + k)
-        if kept and instants > 10:
-            self.window(bit, stopped, stopped, flags=BY_TAKE | BY_JUMP)
-        else:
-            self.window(bit, stopped, len(self.rows) + OVERFLOW_ROWS, must=instants > 10)
-        if instants > 10:
-            self.lane_overflow |= 1 << k
+        self.event(KEPT_CHECK, k)
+        self.window(1 << (OVERFLOW_SHIFT + k), stopped, stopped, flags=BY_TAKE | BY_JUMP)
+        self.lane_overflow |= 1 << k
+
+    def stop_lane_clocks(self, lanes, instants):
+        """Stop the clocks of `lanes` over `instants` instants. Each lane drops
+        its output of the ninth instant taken after the stop at the latest, and
+        every dropped output sets the bit on the 15th edge after the take of its
+        instant. So the bits must be high 15 edges after the bench sees that
+        ninth instant taken, and may rise no later than 15 edges after it sees
+        the last one taken. The packet error is toggled behind each of the two
+        instants, since its parse shows the take at once."""
+        self.event_lanes(LANE_CLOCK_STOP, lanes)
+        stopped = len(self.rows)
+        first = self.model.instant
+        after = []
+        while len(after) < OUTPUT_DEPTH + 1:
+            self.traffic(1)
+            after = [n for n in range(first, self.model.instant) if self.instant_log[n][0] > stopped]
+        if len(after) > instants:
+            raise ScheduleError(f'{self.name}: {len(after)} instants to fill the output FIFOs, {instants} wanted')
+        self.due(lanes << OVERFLOW_SHIFT, stopped, after[OUTPUT_DEPTH])
+        self.toggle_packet_error()
+        self.traffic(instants - len(after))
+        last = self.model.instant - 1
+        row = self.instant_log[last][0]
+        self.window(lanes << OVERFLOW_SHIFT, stopped, row, must=False, flags=BY_TAKE)
+        self.trace.append((row, TRACE_SEEN, 0, self.witness(last)))
+        self.toggle_packet_error()
+        self.idle(START_MARGIN)
+        self.event_lanes(LANE_CLOCK_START, lanes)
+        self.lane_overflow |= lanes
+
+    def toggle_packet_error(self):
+        beats = [header(7)] + clear_packet(CLEAR_PACKET_ERROR)
+        if self.parse_bits() & 2:
+            beats.reverse()
+        for beat in beats:
+            self.cycle(beat)
+
+    def event_lanes(self, code, lanes):
+        for k in range(LANES):
+            if lanes >> k & 1:
+                self.event(code, k)
 
     def strobe(self, mode):
         """The bench places the strobes and checks their bit itself."""
@@ -1171,23 +1211,27 @@ def restart():
     # stopped. The gate stays open until the lane has written its output of
     # the instant before the disable, which meets the full FIFO. Whether that
     # output sets the overflow bit is left open by the interface, so the bit
-    # may rise and the final word leaves it out. Instants come back to back,
-    # so that the last two takes are nine cycles apart.
+    # may rise on the 15th edge after the take of that instant, and the final
+    # word leaves it out. The FIFO is empty at the stop, so no earlier output
+    # can overflow. Instants come back to back, so that the last two takes
+    # are nine cycles apart.
     case.flush(slots=2)
     case.idle(60)
     case.group(2, 4)
     case.idle(60)
     case.delivered([0])
     case.event(LANE_CLOCK_STOP, 0)
-    stopped = len(case.rows)
     case.idle(4)
     case.group(OUTPUT_DEPTH + 1, 0)
+    full = case.model.instant - 1
     case.burst(enable_packet(0b1110))
     case.traffic(10, slots=0)
     case.lane_overflow |= 1
     case.mask &= ~(1 << OVERFLOW_SHIFT)
     case.event(LANE_CLOCK_START, 0)
-    case.window(1 << OVERFLOW_SHIFT, stopped, len(case.rows) + OVERFLOW_ROWS, must=False)
+    row = case.instant_log[full][0]
+    case.window(1 << OVERFLOW_SHIFT, row, row, must=False, flags=BY_TAKE)
+    case.trace.append((row, TRACE_SEEN, 0, case.witness(full)))
     case.traffic(REENABLE_GAP, slots=2)
     enable_again()
 
@@ -1478,14 +1522,7 @@ def clear_mask():
         for k in range(LANES):
             case.model.lane_resync(k)
         case.traffic(6)
-        stopped = len(case.rows)
-        for k in range(LANES):
-            case.event(LANE_CLOCK_STOP, k)
-        case.traffic(14)
-        for k in range(LANES):
-            case.event(LANE_CLOCK_START, k)
-        case.window(0xff << OVERFLOW_SHIFT, stopped, len(case.rows) + OVERFLOW_ROWS)
-        case.lane_overflow = 0xff
+        case.stop_lane_clocks(0xff, 14)
         case.idle(30)
         if lane_bits() != CLEAR_ALL & ~0x1f:
             raise ScheduleError(f'{case.name}: lane bits {lane_bits():06x} set, all were wanted')
