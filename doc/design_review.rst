@@ -1221,7 +1221,9 @@ the interface before the bench was changed to follow it.
      - Taken: the instants of later underruns and overflows of that lane are
        not defined until the lane restarts.
      - run ``segments`` (lane 2's later underruns may rise until 9 edges
-       after its restart is seen taken)
+       after its restart is seen taken); run ``clear_mask`` (lanes stopped
+       after their underrun must show the overflow 15 edges after the ninth
+       instant behind the stop is seen taken)
    * - U7
      - The ingest overflow row gave a time, not an edge, and left out the
        drop just before an IN_CLK reset.
@@ -1292,8 +1294,9 @@ the interface before the bench was changed to follow it.
      - medium
      - Taken: its output for ``n - 1`` is still written, and its overflow
        may or may not be set.
-     - run ``restart`` (lane 0's last overflow may rise and is left out of
-       the final word)
+     - run ``restart`` (lane 0's last overflow may rise until 15 edges after
+       the instant before the disable is seen taken, and is left out of the
+       final word)
    * - U17
      - A segment dropped for want of queue room was not in the table.
      - medium

@@ -160,16 +160,46 @@ that instant or a later one.
      - its first beat
      - the end of the run, must
      - as above
-   * - ``status_lane_overflow[k]``, other clock stops (``clear_mask``) and
-       the disabled lane (``restart``)
+   * - ``status_lane_overflow[k]``, the other clock stops (``clear_mask``)
      - the clock stop
-     - 8 rows after the clock starts again; must in ``clear_mask``, may in
-       ``restart``, whose final word leaves the bit out
-     - ``restart``: row U16. ``clear_mask``: see below
+     - 15 edges after the ninth instant completed after the stop is seen
+       taken, and must have been high by then
+     - Lane output: the lane drops its ninth output written after the last
+       ``lane_clk<k>`` edge at the latest, underrun or not, and the drop
+       shows on the 15th edge after its instant's take
+   * - ``status_lane_overflow[k]``, the same clock stops
+     - the clock stop
+     - 15 edges after the last instant before the clock starts again is seen
+       taken, with no must
+     - each drop is the output of an instant, and no instant follows until
+       the FIFO has drained
+   * - ``status_lane_overflow[0]``, the disabled lane (``restart``)
+     - the row that completes the instant before the disable
+     - 15 edges after that instant is seen taken, with no must, and the final
+       word leaves the bit out
+     - Lane enable: the FIFO is empty at the stop, so only the output of that
+       instant can find it full, and its bit may or may not be set (row U16)
 
 Which beats a full ingest FIFO drops depends on when the core reads, so the
 bursts keep their windows. Inside a window a bit may rise and fall any number
 of times.
+
+The clock stops of ``clear_mask`` all come after an underrun of their lane
+but one, and most have no witness lane, so the case itself shows the takes.
+Each stop toggles the packet error, a set and a clear in consecutive beats,
+right behind the ninth instant that completes after the stop and again behind
+the last instant, and its lanes' clocks start eight idle cycles later. The
+parse walk sees each toggle a few cycles after the instant before it was
+taken. We count the instants from the row after the stop, since the beat of
+the stop's own row is taken less than half a lane period after the stop.
+
+A dropped output finds the FIFO full only while the clock is stopped, and the
+interface gives no bound from a take to the write of its output but the 15
+edges to the status. So the bench fails a run in which a lane's clock starts
+again before the must window of its stop has closed, and the ninth output is
+then known to have been written, and dropped, with the clock stopped. In our
+runs the close comes 34 to 68 core edges before the start at both clock
+settings.
 
 New cases
 ---------
@@ -393,6 +423,14 @@ left open to the end of a run.
      - 14
      - 32,972 / 32,974
 
+With every overflow window closed on a take, at 96084fb (``build/new/spec``
+and ``build/new/grade``), ``restart`` closes one window on a take where it
+closed none, and its other figures stay. ``clear_mask`` compares 7,102 / 7,103
+outputs and 33,604 / 33,607 status words, applies the same 203 exact checks,
+closes 38 windows on a take where it closed 14, and compares ``status_ready``
+at 33,490 / 33,493 edges. The other nine runs print the same figures as
+before.
+
 Faults that the status compare catches
 --------------------------------------
 
@@ -462,6 +500,50 @@ clocks.
      - 11 of 11 pass
      - ``resets``, ``segments`` and ``clear_mask`` fail: ``bits [2:0] 000 on
        edge 4 after the IN_CLK reset fell, expected 100``
+
+Faults on a stopped lane's overflow
+-----------------------------------
+
+Seven scratch copies of the RTL in ``build/faults`` change only the wiring of
+``lane_overflow`` from the lane control to the status block in
+``convolver.sv``. One passes the bits of lanes 0 to 3 alone, and the others
+delay all eight bits by 16 to 96 core cycles, through registers that a core
+reset clears. We ran the bench of 4303790 with its cases and the bench of
+96084fb with its cases, each on all eleven runs at the specification's clocks,
+and the faults of 16 and 48 cycles at the grade too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - fault
+     - bench of 4303790
+     - bench of 96084fb
+   * - lanes 0 to 3 only
+     - ``fifos`` and ``clear_mask`` fail
+     - ``fifos`` and ``clear_mask`` fail: ``word bit 23 never high in its
+       window from row 3386 to 15 edges after the instant of row 3407 was
+       seen taken``
+   * - 16 or 32 cycles late
+     - 11 of 11 pass, also at the grade
+     - ``restart`` fails: ``word bit 16 rose outside its windows``, also at
+       the grade
+   * - 48 cycles late
+     - 11 of 11 pass, also at the grade
+     - ``restart`` and ``clear_mask`` fail, the latter on lane 7's first
+       stop, also at the grade
+   * - 64 or 80 cycles late
+     - ``restart`` fails
+     - ``restart`` and ``clear_mask`` fail
+   * - 96 cycles late
+     - ``restart`` and ``clear_mask`` fail
+     - ``restart`` and ``clear_mask`` fail
+
+The bench of 4303790 already saw a lost bit, since its ``clear_mask`` windows
+had a must. A late bit passed it while the bit still rose before the close of
+8 rows after the clock started again, which in these runs held up to 48
+cycles in ``restart`` and 80 in ``clear_mask``. The windows on takes fail
+``restart`` from 16 cycles and ``clear_mask`` from 48.
 
 Wiring faults of the clear mask
 -------------------------------
@@ -643,18 +725,21 @@ pass with that. Not run: their netlist forms (``gating-netlist``,
 What the interface still leaves open
 ------------------------------------
 
-Of the six gaps that this note listed before, Status timing and Probe bus
-close five. One remains, and we kept our own bound rather than guess:
+The interface now bounds the overflow of a stopped lane, in underrun or not,
+so every overflow window closes on a take and no bound of ours is left. Two
+points remain that we did not have to guess, and a sentence for each would
+help:
 
-- After an underrun on lane ``k`` the interface leaves the instants of later
-  lane overflows open (row U6), and it gives no bound for how long after a
-  clock stop an output of a stopped lane may still find its FIFO full. The
-  clock stops of ``clear_mask`` all come after an underrun of their lane but
-  one, whose lane has no other lane beside it to witness its takes. Their
-  windows keep the close of 8 rows after the clock starts again, and must
-  see the bit high, which is our bound. A sentence that bounds the overflow
-  of a lane in underrun, or a case that stops a clock before the lane's
-  underrun with a witness lane running, would let these close on a take.
+- Lane output says that a lane dropping its ninth output after the last
+  ``lane_clk<k>`` edge sets its overflow bit, while Lane enable says that the
+  output for instant ``n - 1`` of a lane disabled at ``n`` may or may not set
+  it. In ``restart`` that output is exactly the ninth, so the two disagree. We
+  keep the window of ``restart`` without a must, as Lane enable and row U16
+  say.
+- After a stopped clock starts again, the FIFO drains one output a
+  ``lane_clk`` cycle, but the interface does not say how soon the lane sees
+  the room. Our cases send no instant for 30 cycles after a start, so no
+  output can meet a full FIFO then, and the windows need no bound for it.
 
 Weaknesses
 ----------
@@ -676,7 +761,14 @@ Weaknesses
   parse entry still unseen at the fourth edge fails the run.
 - A window that is still waiting for its take at a core reset or at the end
   of the run closes there, and must have seen its bit by then.
-- The overflow windows of ``clear_mask`` close on our bound, as above.
+- A must window on a stopped lane closes 15 edges after the bench sees its
+  ninth instant taken, and the toggle that shows it is parsed some cycles
+  after that take. A lane overflow that reaches the status up to about 32
+  core cycles late therefore still passes ``clear_mask``, and is caught by
+  the window of ``restart`` only.
+- The toggles of the packet error make the stops of ``clear_mask`` longer,
+  so each stopped lane now drops some four more outputs than before, and the
+  run compares 7,102 outputs where it compared 7,214.
 - ``designs/convolver-3.2.json`` names ``clear_lanes``, whose case folder the
   generator no longer writes, and the release configurations in
   ``release.mk`` still point at the 3.2 and 3.1 files. The partition pin check
