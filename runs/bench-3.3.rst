@@ -190,8 +190,9 @@ Each stop toggles the packet error, a set and a clear in consecutive beats,
 right behind the ninth instant that completes after the stop and again behind
 the last instant, and its lanes' clocks start eight idle cycles later. The
 parse walk sees each toggle a few cycles after the instant before it was
-taken. We count the instants from the row after the stop, since the beat of
-the stop's own row is taken less than half a lane period after the stop.
+taken. We count the instants from the row after the stop, since the clock's
+last falling edge can come up to half a lane period after the stop, later
+than the ``in_clk`` edge that takes the beat of the stop's own row.
 
 A dropped output finds the FIFO full only while the clock is stopped, and the
 interface gives no bound from a take to the write of its output but the 15
@@ -595,7 +596,8 @@ Both runs used the 3.3 design files through scratch copies of the 3.2 and 3.1
 sign-off configurations, with ``--only design,bench,mutants,coverage`` and six
 jobs. We ran both again on the bench that follows Status timing, now with
 ``signoff/convolver-3.3.toml`` and ``signoff/lane-3.3.toml``, into the same
-folders. The figures below are from those runs.
+folders, and once more at 96084fb, with the overflow windows on takes. The
+figures below are from that last pair of runs.
 
 .. list-table::
    :header-rows: 1
@@ -627,12 +629,13 @@ folders. The figures below are from those runs.
      - 88 of 88
    * - ``rtl_simulation_s``
      - below 40 s
-     - 17.4 s
-     - 16.5 s
+     - 18.1 s
+     - 14.5 s
 
-The runs took 26 and 23 minutes, and ``rtl_simulation_s`` rose by 3 and 4 s,
-while another layout's design rule check kept nine cores of the machine busy.
-The survivors are those of the releases before, and their arguments stand.
+The runs at 96084fb took 25 and 23 minutes, one after the other. The figures
+are those of the runs before, but ``rtl_simulation_s``, which was 17.4 and
+16.5 s then. The survivors are those of the releases before, and their
+arguments stand.
 None of them touches the status path, so the exact checks could not catch
 them:
 
@@ -711,6 +714,30 @@ What was run
      - as expected; the generator writes ``tests/cases`` again unchanged
      - 10 s
 
+   * - our simulator runs of the eleven runs at both settings, bench and
+       cases at 96084fb (``build/new/spec``, ``build/new/grade``)
+     - pass, 22 of 22
+     - 10 s for each setting
+   * - the bench of 4303790 with its cases, the same runs at the
+       specification's clocks (``build/base/spec``)
+     - pass, 11 of 11
+     - 11 s
+   * - the seven overflow faults on both benches, and two of them at the
+       grade (``build/faults``)
+     - as in the table
+     - 3 min
+   * - design, bench, mutants and coverage, top and lane, at 96084fb
+       (``build/signoff/mut-top``, ``build/signoff/mut-lane``)
+     - pass, figures as above
+     - 25 and 23 min
+   * - lock, ``make test-status-trace-bad``, ``make clear-faults``,
+       ``make test-clear-faults-bad``, ``make test-model`` and
+       ``python3 tests/gen_cases.py`` at 96084fb
+     - as expected; the generator writes ``tests/cases`` again unchanged, and
+       only ``clear_mask`` and the traces of ``clear_mask`` and ``restart``
+       differ from 4303790
+     - 10 s
+
    * - ``make gating``, ``make test-gating-bad``, ``make pin-check`` (all
        twelve runs of ``convolver-3.3.json``) and
        ``make test-pin-check-bad``, which include the bench, on the RTL
@@ -721,6 +748,11 @@ The bench now moves each reset's fall and release to the next falling core
 edge, up to a core period later than before, and the checks that include it
 pass with that. Not run: their netlist forms (``gating-netlist``,
 ``pin-check-netlist`` and its four-state form).
+
+At 96084fb we did not run the gating and pin checks, the gate-level runs or
+the whole sign-off again. The bench changed only at a lane clock start, and
+the cases of ``clear_mask`` and ``restart`` only in their stimulus, events
+and traces.
 
 What the interface still leaves open
 ------------------------------------
