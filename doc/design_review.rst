@@ -1220,8 +1220,9 @@ before the bench was changed to follow it.
    * - U6
      - A second underrun before the lane is restarted.
      - medium
-     - Taken: the instants of later underruns and overflows of that lane are
-       not defined until the lane restarts.
+     - Taken: the instants of later underruns of that lane are not defined
+       until the lane restarts. Overflows keep to Lane output, since an
+       underrun does not stop the outputs (changed with row U25).
      - run ``segments`` (lane 2's later underruns may rise until 9 edges
        after its restart is seen taken); run ``clear_mask`` (lanes stopped
        after their underrun must show the overflow 15 edges after the ninth
