@@ -680,6 +680,14 @@ module convolver_tb;
   // taken.
   localparam int MAX_DUE = 64;
 
+  // The loops over status bits, windows and lanes below take their bounds from
+  // variables. Verilator unrolls a loop with a constant bound, and unrolled
+  // with their inlined checks and messages these took over ten minutes of C++
+  // compile.
+  int          word_bits = 24;
+  int          due_slots = MAX_DUE;
+  int          lane_count = LANES;
+
   int          taken_row = -1;               // last stimulus row sampled at the probe port
   bit          status_live = 1'b0;            // the power-up reset has acted
   bit          in_core_reset = 1'b0;
@@ -747,7 +755,7 @@ module convolver_tb;
   endtask
 
   task automatic forget_credits();
-    for (int b = 0; b < 24; b++) begin
+    for (int b = 0; b < word_bits; b++) begin
       credit[b] = 1'b0;
       must_low[b] = 1'b0;
     end
@@ -758,7 +766,7 @@ module convolver_tb;
   endfunction
 
   function automatic int free_due();
-    for (int d = 0; d < MAX_DUE; d++) begin
+    for (int d = 0; d < due_slots; d++) begin
       if (!due_used[d]) begin
         return d;
       end
@@ -767,7 +775,7 @@ module convolver_tb;
   endfunction
 
   task automatic close_bits(logic [23:0] bits, bit must, int row, string reason);
-    for (int b = 0; b < 24; b++) begin
+    for (int b = 0; b < word_bits; b++) begin
       if (bits[b]) begin
         open_count[b]--;
         if (must && !seen_high[b]) begin
@@ -780,7 +788,7 @@ module convolver_tb;
 
   // A window left open at a core reset or at the end of the run closes there.
   task automatic settle_dues(string reason);
-    for (int d = 0; d < MAX_DUE; d++) begin
+    for (int d = 0; d < due_slots; d++) begin
       if (due_used[d]) begin
         if (due_kind[d] == TRACE_CLOSE) begin
           settled_closes++;
@@ -806,7 +814,7 @@ module convolver_tb;
       parse_index = i + 1;
       enable_index = i + 1;
     end
-    for (int b = 0; b < 24; b++) begin
+    for (int b = 0; b < word_bits; b++) begin
       open_count[b] = 0;
     end
     while (time_index < trace_count && time_index <= i) begin
@@ -824,7 +832,7 @@ module convolver_tb;
     int flags = int'(trace[i][59:56]);
     int d;
     case (kind_of(i))
-      TRACE_OPEN: for (int b = 0; b < 24; b++) begin
+      TRACE_OPEN: for (int b = 0; b < word_bits; b++) begin
         if (bits[b]) begin
           if (open_count[b] == 0) begin
             seen_high[b] = timed_now[b];
@@ -872,7 +880,7 @@ module convolver_tb;
           due_deadline[d] = -1;
         end
       end
-      TRACE_PARSE: for (int b = 0; b < 24; b++) begin
+      TRACE_PARSE: for (int b = 0; b < word_bits; b++) begin
         if (bits[b] && TIMED_BITS[b]) begin
           credit[b] = 1'b1;
           credit_entry[b] = i;
@@ -901,7 +909,7 @@ module convolver_tb;
     end
     for (int i = parse_index; i <= q; i++) begin
       if (kind_of(i) == TRACE_PARSE) begin
-        for (int b = 0; b < 24; b++) begin
+        for (int b = 0; b < word_bits; b++) begin
           if (trace[i][b] && TIMED_BITS[b] && last_open[b] <= row_of(i)) begin
             must_low[b] = 1'b1;
             must_entry[b] = i;
@@ -985,12 +993,12 @@ module convolver_tb;
   // A lane whose kept outputs end in a jump after its clock stop dropped an
   // output at its full FIFO, of an instant taken before that jump.
   task automatic find_takes();
-    for (int d = 0; d < MAX_DUE; d++) begin
+    for (int d = 0; d < due_slots; d++) begin
       if (!due_used[d] || due_kind[d] != TRACE_CLOSE || due_deadline[d] >= 0) begin
         continue;
       end
       if (due_flags[d] & CLOSE_BY_JUMP) begin
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
           if (due_bits[d][16 + k] && jump_edge[k] > due_registered[d]) begin
             due_deadline[d] = jump_edge[k] + OVERFLOW_EDGES;
           end
@@ -1007,7 +1015,7 @@ module convolver_tb;
   // the stop closes on a take before the clock starts again, so that every
   // output it counts was written before the start, or the run fails.
   task automatic clock_started(int k);
-    for (int d = 0; d < MAX_DUE; d++) begin
+    for (int d = 0; d < due_slots; d++) begin
       if (due_used[d] && due_kind[d] == TRACE_CLOSE && due_bits[d][16 + k]
           && (due_flags[d] & (CLOSE_MUST | CLOSE_BY_TAKE | CLOSE_BY_JUMP)) == (CLOSE_MUST | CLOSE_BY_TAKE)
           && (due_deadline[d] < 0 || due_deadline[d] >= core_edges)) begin
@@ -1022,7 +1030,7 @@ module convolver_tb;
   function automatic logic [23:0] exact_rises();
     logic [23:0] allowed = '0;
     allowed[STROBE_BIT] = strobe_off[core_edges % 16];
-    for (int d = 0; d < MAX_DUE; d++) begin
+    for (int d = 0; d < due_slots; d++) begin
       if (due_used[d] && due_kind[d] == TRACE_DROP && edges_since(due_time[d]) >= 3) begin
         allowed |= due_bits[d];
       end
@@ -1032,7 +1040,7 @@ module convolver_tb;
 
   task automatic step_timed(logic [23:0] seen);
     logic [23:0] allowed = exact_rises();
-    for (int b = 0; b < 24; b++) begin
+    for (int b = 0; b < word_bits; b++) begin
       if (!TIMED_BITS[b]) begin
         continue;
       end
@@ -1074,7 +1082,7 @@ module convolver_tb;
 
   // Windows whose close has come, after this edge's value is counted
   task automatic close_dues();
-    for (int d = 0; d < MAX_DUE; d++) begin
+    for (int d = 0; d < due_slots; d++) begin
       if (!due_used[d]) begin
         continue;
       end
