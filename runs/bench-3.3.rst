@@ -754,24 +754,38 @@ the whole sign-off again. The bench changed only at a lane clock start, and
 the cases of ``clear_mask`` and ``restart`` only in their stimulus, events
 and traces.
 
-What the interface still leaves open
+Against the interface of the release
 ------------------------------------
 
-The interface now bounds the overflow of a stopped lane, in underrun or not,
-so every overflow window closes on a take and no bound of ours is left. Two
-points remain that we did not have to guess, and a sentence for each would
-help:
+Two points that the section above left open were settled in the interface
+before the release (review rows U21 to U31). The output of the instant
+before a disable may or may not set the overflow bit, also when it is the
+ninth after a stop, as the window of ``restart`` has it. And after a stopped
+clock starts again, which output is the last one dropped depends on timing,
+which our cases avoid by sending no instant for 30 cycles.
 
-- Lane output says that a lane dropping its ninth output after the last
-  ``lane_clk<k>`` edge sets its overflow bit, while Lane enable says that the
-  output for instant ``n - 1`` of a lane disabled at ``n`` may or may not set
-  it. In ``restart`` that output is exactly the ninth, so the two disagree. We
-  keep the window of ``restart`` without a must, as Lane enable and row U16
-  say.
-- After a stopped clock starts again, the FIFO drains one output a
-  ``lane_clk`` cycle, but the interface does not say how soon the lane sees
-  the room. Our cases send no instant for 30 cycles after a start, so no
-  output can meet a full FIFO then, and the windows need no bound for it.
+The same change counts a stopped lane's overflow from ``m``, the last instant
+whose output the lane delivered before its clock stopped: the lane drops
+instant ``m + 9`` at the latest and nothing before ``m + 8``. The bench of
+the release closes its must windows 15 edges after the ninth instant taken
+behind the stop, which equals ``m + 9`` only when the FIFO is empty at the
+stop. With outputs waiting there, the bench lets the first drop come up to
+that many instants later than the interface allows, and it does not fail a
+drop before ``m + 8``. A bench that counts from ``m`` was written after the
+release run had started, and is not part of release 3.3.
+
+Compile time
+------------
+
+The bench that followed Status timing made the simulator write one C++ file
+of 6.3 MB from the window logic, whose loops over the status bits, the window
+slots and the lanes it unrolled. Sign-off's design and bench step then took
+654 s, with 10 min 31 s in the C++ build, where release 3.2's whole bench took
+about 2 minutes. At 3bd8291 those loops take their bounds from variables, and
+the step takes 37 s (5.4 s of conversion, 18 s of C++ build on four jobs).
+Every top run prints the same log as before the change but for the
+simulator's closing lines. These times come from sign-off's design and bench
+step at 70013c6 and at 3bd8291, on a shared machine.
 
 Weaknesses
 ----------
