@@ -295,6 +295,43 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 26,364 top, 24,140 lane
      - 90,723 die, top
+   * - lane-3.3 (workload at the grade, ``runs/release-3.3.rst``)
+     - b9a9b6f
+     - the 3.1 lane unchanged, whole sign-off of lane-3.3 (``--record``) with
+       every clock of the workload at the grade: SIGNOFF PASS, 12.97 mW,
+       135.168 Msps at the grade
+     - +52.9
+     - 0
+     - +10.3
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 24,140 (840 spares)
+     - 4,116.5
+   * - convolver-3.3 (workload at the grade, ``runs/release-3.3.rst``)
+     - b9a9b6f
+     - the 3.2 top unchanged, whole sign-off of convolver-3.3 (``--record``)
+       with every clock of the workload at the grade: SIGNOFF PASS, 192.2 mW,
+       drop 1.26% (VSS)
+     - +59.5
+     - 0
+     - +15.5
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 26,364 top (1,600 spares), 24,140 lane
+     - 90,723 die, top
+   * - release-3.3
+     - bd5fa6a
+     - fresh clone, empty build folder, the 3.1 lane and the 3.2 top built at
+       the grade, whole sign-off of lane-3.3 and convolver-3.3 with the
+       release bars: SIGNOFF PASS, all 38 steps of ``make signoff`` pass,
+       192.2 mW and 12.97 mW with every clock at the grade
+     - +59.5
+     - 0
+     - +15.5
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 26,364 top, 24,140 lane
+     - 90,723 die, top
 
 Records
 -------
@@ -393,3 +430,7 @@ Records
 - ``release-3.2.rst``: release 3.2, the top laid out again from the 3.2 RTL,
   ``make signoff`` with the release bars from a fresh clone, the comparison
   with 3.1, the rebuild of release 3.1 from its commit, and what was not run.
+- ``release-3.3.rst``: release 3.3, the 3.2 layouts signed off with the
+  workload at every grade clock and the status compared through each bench
+  run, ``make signoff`` with the release bars from a fresh clone, power, drop
+  and throughput against 3.2, and what was not run.
