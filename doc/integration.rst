@@ -5,7 +5,7 @@ The ``convolver`` block is the channel-emulation core of the emulator chip,
 which carries four of them. Each is a hard macro in ASAP7 that holds the top's
 own logic, 20 SRAMs (``fakeram_256x64``) and eight copies of the hardened
 ``lane`` partition. Its core runs at 1105.92 MHz, or at 1216.512 MHz in the
-speed grade of releases 3.0, 3.1 and 3.2. The block's behaviour at
+speed grade of releases 3.0 to 3.3. The block's behaviour at
 its ports is given in the interface note (Convolver interface), and these
 notes cover what the chip needs around it.
 
@@ -32,19 +32,74 @@ notes cover what the chip needs around it.
    * - layers
      - signals on M2 to M7, supply mesh on M8 and M9
    * - power
-     - 184.3 mW at TT with the workload's activity and the core clock at
-       the grade (release 3.2; 184.6 mW in 3.1, 183.6 mW in 3.0, 178.7 mW in
-       release 2.0 at 1105.92 MHz), an estimate, see Views
+     - 192.2 mW at TT with the workload's activity and every clock at the
+       grade (release 3.3). With the core clock alone at the grade and the
+       other clocks at the specification's rates, releases 3.2, 3.1 and 3.0
+       gave 184.3, 184.6 and 183.6 mW, and release 2.0 178.7 mW at
+       1105.92 MHz. The SRAMs' share is an estimate, see Views
 
 Figures in these notes come from release 1.0 (commit 19b2ad2,
 ``runs/release-1.0.rst``), which rebuilt both levels from an empty build folder
 and signed each off whole under the release bars, unless they name release 1.1,
 2.0 (commit e208c03, ``runs/release-2.0.rst``), 3.0 (commit 5dac717,
-``runs/release-3.0.rst``), 3.1 (commit ef1c8ea, ``runs/release-3.1.rst``) or
-3.2 (commit 024d3ad, ``runs/release-3.2.rst``).
+``runs/release-3.0.rst``), 3.1 (commit ef1c8ea, ``runs/release-3.1.rst``),
+3.2 (commit 024d3ad, ``runs/release-3.2.rst``) or 3.3 (commit bd5fa6a,
+``runs/release-3.3.rst``).
 The flat run is the ``make flat-timing`` step of the same ``make signoff``. It
 times the routed top with the routed lane in all eight partitions, each level
 with its own SPEF.
+
+Release 3.3
+-----------
+
+Release 3.3 changes no layout. The lane is release 3.1's and the top release
+3.2's, and both routed DEFs are byte-identical to 3.2's. What changed is the
+testbench, which now runs every clock at the grade on request and compares the
+status outputs through each run, and with it the workload behind power and
+drop: every clock now runs at the grade, so probe samples arrive at 337.92 MHz
+and each lane delivers 135.168 Msps, where 3.0 to 3.2 ran IN_CLK and the lane
+clocks at the specification's rates under a core clock at the grade. The
+interface gained a Status timing section that gives the edge from which each
+sticky bit reads high after its event (Convolver interface, Status timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (TT, the workload)
+     - every clock at the grade (3.3)
+     - core clock alone at the grade (3.2)
+     - limit
+   * - top power
+     - 192.2 mW
+     - 184.3 mW
+     - 199.5 mW (goal)
+   * - lane power
+     - 12.97 mW
+     - 12.20 mW
+     - 14.18 mW (goal)
+   * - top static drop, VDD / VSS
+     - 0.65% / 1.26%
+     - 0.64% / 1.21%
+     - 1.8% of the 2.5% per rail
+   * - lane static drop, VDD / VSS
+     - 0.34% / 0.35%
+     - 0.32% / 0.34%
+     - 0.7%
+   * - lane throughput
+     - 135.168 Msps (a run at the grade)
+     - 135.168 Msps (derived from the schedule)
+     - 135.168 Msps
+
+- The chip's grid should plan for the 3.3 figures: the worst points are where
+  3.2 had them (VSS at 168.9, 119.3 um, between lane 7's partition row and
+  the SRAM row), and the sum of the two levels' worst points is 0.99% on VDD
+  and 1.61% on VSS.
+- Four blocks at the grade take about 769 mW at TT with this workload.
+- Nothing that the chip sees at the ports changed. The hand-off sets in
+  ``build/LEVEL/handoff-3.3`` hold the files of 3.2's byte for byte, but for
+  the GDS files, whose geometry is the same and whose record dates are new
+  (``runs/release-3.3.rst``).
 
 Release 3.2
 -----------
