@@ -10,6 +10,7 @@ module async_fifo #(
   input  logic                  write_enable,
   input  logic [WIDTH-1:0]      write_data,
   output logic                  full,
+  output logic                  read_zero_at_write,  // the write side's copy of the read pointer is 0
 
   // READ SIDE
   input  logic                  read_clk,
@@ -62,11 +63,12 @@ module async_fifo #(
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       read_reset_seen <= 1'b0;
-    end else if (read_gray_at_write == '0) begin
+    end else if (read_zero_at_write) begin
       read_reset_seen <= 1'b1;
     end
   end
 
+  assign read_zero_at_write = (read_gray_at_write == '0);
   assign read_gray_for_full = read_reset_seen ? read_gray_at_write : '0;
   assign full = (write_gray == {~read_gray_for_full[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_for_full[DEPTH_LOG2-2:0]});
   assign write_pointer_next = write_pointer + 1'b1;

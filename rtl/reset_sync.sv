@@ -1,6 +1,7 @@
 // Active-low reset, asserted at once and released on this domain's clock.
 module reset_sync #(
-  parameter int PIPE = 2                      // plain flops after the synchronizer
+  parameter int PIPE = 2,                     // plain flops after the synchronizer
+  parameter bit CLEAR_PIPE = 1'b0             // the pin also clears the plain flops at once
 ) (
   input  logic clk,
   input  logic reset_n_in,
@@ -13,8 +14,9 @@ module reset_sync #(
   logic second_qn;
 
   // SYNCHRONIZER
-  // The first stage clears and the second sets, so both outputs of the
-  // QN-only cell come out low in reset without an inverter between them.
+  // The first stage clears, so its QN is high in reset. The second sets, so
+  // its QN, the synchronizer's output, is low in reset. The second takes the
+  // first's QN as D, so the release passes without an inverter between them.
   DFFASRHQNx1_ASAP7_75t_R first (
     .CLK    (clk),
     .D      (1'b1),
@@ -32,14 +34,28 @@ module reset_sync #(
   );
 
   // PIPELINE
-  // Plain flops so that the assertion reaches running logic on a clock edge.
+  // Without CLEAR_PIPE the plain flops take the assertion on clock edges, so
+  // that it reaches running logic on an edge and never lands between the bits
+  // of an update of state that the reset does not clear. With CLEAR_PIPE the
+  // pin clears them at once as well, so that logic behind them is reset on
+  // the first edge after the assertion even when the clock was stopped at
+  // it; that suits only a chain whose logic the reset clears entirely.
   logic [PIPE:0] stage_n;                     // 0 is the synchronizer's output
 
   assign stage_n[0] = second_qn;
 
   for (genvar index = 1; index <= PIPE; index++) begin : pipeline
-    always_ff @(posedge clk) begin
-      stage_n[index] <= stage_n[index-1];
+    if (CLEAR_PIPE) begin : cleared
+      top_async_flop flop (
+        .clk     (clk),
+        .reset_n (reset_n_in),
+        .d       (stage_n[index-1]),
+        .q       (stage_n[index])
+      );
+    end else begin : plain
+      always_ff @(posedge clk) begin
+        stage_n[index] <= stage_n[index-1];
+      end
     end
   end
 

@@ -226,14 +226,27 @@ module top_history
 
   assign write_sampled = (|access_q[0].chip_enable) & access_q[0].write_enable;
 
+  // An edge is judged only when every edge back to the one that its $past
+  // reads was out of reset, so that no check reads a state from before a
+  // reset took effect, or from before the first edge.
+  localparam int CHECK_DEPTH = CLUSTERS + 2 * SLICES + INPUTS + 2;
+
+  logic [CHECK_DEPTH-1:0] checked_q;          // check_reset_n on the edges before, newest in bit 0
+
+  always_ff @(posedge core_clk) begin
+    checked_q <= {checked_q[CHECK_DEPTH-2:0], check_reset_n};
+  end
+
   for (genvar c = 0; c < CLUSTERS; c++) begin : latency_checks
     for (genvar s = 0; s < SLICES; s++) begin : reads
-      read_edge : assert property (@(posedge core_clk) disable iff (check_reset_n !== 1'b1)
+      read_edge : assert property (@(posedge core_clk)
+        disable iff (check_reset_n !== 1'b1 || checked_q[c + 2 * s:0] !== '1)
         $past(write_sampled, c + 1 + 2 * s) == ((|access_q[s].chip_enable) & ~access_q[s].write_enable
                                                  & (access_q[s].cluster == CLUSTER_BITS'(c))));
     end
     for (genvar i = 0; i < INPUTS; i++) begin : inputs
-      launch_edge : assert property (@(posedge core_clk) disable iff (check_reset_n !== 1'b1)
+      launch_edge : assert property (@(posedge core_clk)
+        disable iff (check_reset_n !== 1'b1 || checked_q[c + 2 + i:0] !== '1)
         $past(write_sampled, c + 3 + i) == launch_select[c][i]);
     end
   end

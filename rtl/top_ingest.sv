@@ -18,7 +18,7 @@ module top_ingest
   output logic [97:0] beat,
   output logic        beat_valid,
   output logic [4:0]  level,
-  output logic        ready,             // read side out of reset
+  output logic        ready,             // read side out of reset and the FIFO not stale
   output logic        overflow
 );
 
@@ -35,6 +35,11 @@ module top_ingest
   logic       in_live_at_core;
   logic       ready_next;
   logic       ready_q;
+  logic       read_zero_at_write;
+  logic       stale_q;
+  logic       stale_at_core;
+  logic       acknowledge_q;
+  logic       acknowledge_at_in;
 
   // PROBE SIDE
   always_ff @(posedge in_clk) begin
@@ -64,7 +69,34 @@ module top_ingest
     .q       (in_live_armed[1])
   );
 
-  assign in_live_next = in_live_armed[1] & in_reset_n;
+  // The live flag also waits until the core has answered the stale flag below.
+  assign in_live_next = in_live_armed[1] & in_reset_n & ~stale_q & ~acknowledge_at_in;
+
+  // STALE FLAG
+  // Beats in the FIFO and the head register, and a complete instant in the
+  // parser, belong to the stream before a probe-side reset. The flag is set on
+  // every edge of that reset and cleared only after the core has answered that
+  // its read side is held at pointer 0 and this side's copy of the read pointer
+  // shows 0, so the two sides complete their reset handshake whichever clock
+  // stopped. The core reads the flag without a synchronizer: with CORE_CLK
+  // stopped at the reset, it shuts the read side and the parser off before the
+  // first edge after the restart. With CORE_CLK running, it changes only while
+  // the read side is already held: it rises on the third in_clk edge after a
+  // pin falls, when the core has held the read side since its third core edge,
+  // and it falls before the live flag rises again.
+  sync_2ff acknowledge_sync (
+    .clk      (in_clk),
+    .data_in  (acknowledge_q),
+    .data_out (acknowledge_at_in)
+  );
+
+  always_ff @(posedge in_clk) begin
+    if (!in_reset_n) begin
+      stale_q <= 1'b1;
+    end else if (acknowledge_at_in && read_zero_at_write) begin
+      stale_q <= 1'b0;
+    end
+  end
 
   top_async_flop in_live_flop (
     .clk     (in_clk),
@@ -84,6 +116,7 @@ module top_ingest
     .write_enable (probe_valid),
     .write_data   ({probe_type, probe_data}),
     .full         (full),
+    .read_zero_at_write (read_zero_at_write),
     .read_clk     (core_clk),
     .read_rst_n   (ready_q),
     .read_enable  (fifo_read),
@@ -100,7 +133,7 @@ module top_ingest
   logic        head_valid_q;
   logic [97:0] head_q;
 
-  assign fifo_read = ~empty & (~head_valid_q | beat_taken);
+  assign fifo_read = ~empty & ~stale_q & (~head_valid_q | beat_taken);
 
   always_ff @(posedge core_clk) begin
     if (!ready_q) begin
@@ -129,13 +162,25 @@ module top_ingest
     .data_out (in_live_at_core)
   );
 
-  assign ready_next = core_reset_n & in_copy_reset_n & in_live_at_core;
+  // The read side answers the stale flag once it has been held for an edge,
+  // and stays held until the flag and its answer have both fallen.
+  sync_2ff stale_sync (
+    .clk      (core_clk),
+    .data_in  (stale_q),
+    .data_out (stale_at_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    acknowledge_q <= stale_at_core & ~ready_q;
+  end
+
+  assign ready_next = core_reset_n & in_copy_reset_n & in_live_at_core & ~stale_at_core & ~acknowledge_q;
 
   always_ff @(posedge core_clk) begin
     ready_q <= ready_next;
   end
 
-  assign ready = ready_q;
+  assign ready = ready_q & ~stale_q;
 
   // The toggle may change on every in_clk edge, so it takes a third flop for its
   // failure rate at the core clock.

@@ -3,7 +3,7 @@ module top_lane_control
   import convolver_pkg::*;
 (
   input  logic             core_clk,
-  input  logic             core_rst_n,        // pin, clears the enables at once
+  input  logic             core_rst_n,        // pin, clears the enables and gates at once
   input  logic             core_reset_n,
   input  logic             scan_en,
 
@@ -118,13 +118,15 @@ module top_lane_control
 
   // The output side is enabled only once the partition reset is over, so that
   // after a short disable it cannot deliver an output left in the FIFO before
-  // the reset has emptied it.
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      ctrl_enable_q <= '0;
-    end else begin
-      ctrl_enable_q <= lane_enable & partition_rst_n_q;
-    end
+  // the reset has emptied it. The pin clears the enable at once, so that every
+  // lane port closes with the assertion, with or without CORE_CLK running.
+  for (genvar k = 0; k < LANES; k++) begin : ctrl_enables
+    top_async_flop ctrl_enable_flop (
+      .clk     (core_clk),
+      .reset_n (core_rst_n),
+      .d       (core_reset_n & lane_enable[k] & partition_rst_n_q[k]),
+      .q       (ctrl_enable_q[k])
+    );
   end
 
   assign ctrl_enable = ctrl_enable_q;

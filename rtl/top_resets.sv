@@ -14,7 +14,11 @@ module top_resets (
   // The probe side also sees the core reset, because the ingest FIFO spans both.
   assign in_side_rst_n = in_rst_n & core_rst_n;
 
-  reset_sync core_sync (
+  // The core reset clears every core register, so its plain flops are cleared
+  // at once too: the core is reset on the first edge after the assertion, even
+  // when CORE_CLK was stopped at it. The copy of the probe reset keeps its
+  // plain flops, because delays, enables, queues and history outlive it.
+  reset_sync #(.CLEAR_PIPE(1'b1)) core_sync (
     .clk         (core_clk),
     .reset_n_in  (core_rst_n),
     .reset_n_out (core_reset_n),
