@@ -408,7 +408,9 @@ edge that samples it.
      - the first edge after the parse
    * - ``status_segment_dropped`` (IN_CLK reset)
      - ``in_rst_n`` falls while a segment is open
-     - the fourth edge after the fall
+     - the fourth edge after the fall, or with CORE_CLK stopped at the fall,
+       the first edge after the restart once ``in_clk`` has had three edges
+       since the fall (else one of the first four)
    * - ``status_strobe_error``
      - ``frame_strobe`` is high in a slot other than 0
      - the edge that samples the strobe
@@ -422,7 +424,8 @@ edge that samples it.
      - the ninth edge after the edge that takes instant ``n``
    * - ``status_lane_overflow[k]``
      - lane ``k``'s output for instant ``n`` finds its output FIFO full
-     - the fifteenth edge after the edge that takes instant ``n``
+     - the (C + 20)th edge after the edge that takes instant ``n`` (the 24th
+       at four clusters)
 
 A segment expires at instant ``n`` when ``n`` is the first instant that it does
 not cover, so the start segment of a lane enabled at instant ``m`` expires at
@@ -433,7 +436,7 @@ After an underrun on lane ``k``, until the lane is restarted, the instants at
 which ``status_underrun[k]`` is set again are not defined. An underrun does not
 stop the lane's outputs, so ``status_lane_overflow[k]`` is still set as Lane
 output and the table give. A testbench that cannot place the take of an
-instant checks the bit from the fifteenth edge after a later take that it can
+instant checks the bit from the (C + 20)th edge after a later take that it can
 place.
 
 ``status_lane_enabled`` shows the enables of instant ``n`` from the edge that
@@ -449,11 +452,12 @@ in the ingest FIFO depends on the clock crossing and on the sample periods, so
 a testbench places parses and takes only by this order and by the status it
 sees.
 
-A core reset clears every sticky bit from the third edge after ``core_rst_n``
-falls, for as long as ``core_clk`` runs. At the first and second edges the bits
-still follow their events. ``status_lane_enabled`` falls at once.
-``status_ready`` falls from the third edge after ``core_rst_n`` or ``in_rst_n``
-falls, and rises from the fifth edge after the later of the two releases.
+A core reset clears every sticky bit and ``status_ready`` from the first
+``core_clk`` edge after ``core_rst_n`` falls, whether CORE_CLK runs at the fall
+or starts after it. ``status_lane_enabled`` falls at once. ``status_ready``
+falls from the third edge after ``in_rst_n`` falls, counting from the restart
+when CORE_CLK was stopped at the fall, and rises from the fifth edge after the
+later of the two releases.
 
 Resets
 ------
@@ -499,6 +503,17 @@ counts from a reset's fall.
        it fills the FIFO and sets ``status_lane_overflow[k]`` as Lane output
        gives, counting ``m`` as the instant before the first output written. The core side of the lane keeps
        running, so the lane resumes with a later instant.
+
+A reset also acts while the receiving clock is stopped. A core reset clears
+the core on the first ``core_clk`` edge after the fall, and no disabled lane's
+partition clock toggles, for every power-up state. After an IN_CLK reset that
+the probe side takes while CORE_CLK is stopped (three ``in_clk`` edges after the
+fall), the core reads nothing from before it: the beats in the ingest FIFO and
+the complete instant are lost, and an open segment is dropped, at the first
+edge after CORE_CLK restarts. Beats that the probe port accepts after the
+release are kept while CORE_CLK is stopped (Probe bus) and are parsed in order
+once it runs. The same holds for a core reset, which also resets the probe
+side.
 
 While any domain behind a port is in reset, the port accepts nothing:
 ``lane_valid<k>`` is low and the probe port drops beats. ``status_ready`` is low
