@@ -55,6 +55,10 @@ def expected():
     rows += [
         ("convolver", "ingest.live_sync.stage_q[0]$_DFF_P_", "data", "CORE_CLK", 2,
          lambda f: 4 * RESET_RATE, "live"),
+        ("convolver", "ingest.stale_sync.stage_q[0]$_DFF_P_", "data", "CORE_CLK", 2,
+         lambda f: 4 * RESET_RATE, "stale"),
+        ("convolver", "ingest.acknowledge_sync.stage_q[0]$_DFF_P_", "data", "IN_CLK", 2,
+         lambda f: 4 * RESET_RATE, "stale"),
         ("convolver", "ingest.overflow_sync.stage_q[0]$_DFF_P_", "data", "CORE_CLK", 3,
          lambda f: f["IN_CLK"], "overflow"),
         ("convolver", "resets.core_sync.first", "release", "CORE_CLK", 2, lambda f: RESET_RATE, "reset"),
@@ -77,6 +81,7 @@ REASONS = {
     "beat": "one beat per in_clk cycle at most, Gray bit share",
     "read": "reads follow writes, so one per in_clk cycle on average, Gray bit share",
     "live": "falls and rises once per assertion of either reset pin",
+    "stale": "the stale flag and its answer rise and fall once per assertion of either reset pin",
     "overflow": "one toggle per dropped beat, at most one per in_clk cycle",
 }
 
