@@ -1194,7 +1194,7 @@ before the bench was changed to follow it.
        completes it and before the parse of the next beat.
      - every run (enable walk), runs ``segments`` and ``clear_mask``
        (underrun windows close 9 edges after the take is seen) and run
-       ``fifos`` (overflow windows close 15 edges after the lane's jump)
+       ``fifos`` (overflow windows close C + 20 edges after the lane's jump)
    * - U3
      - A strobe outside slot 0 at the edge of a clear that names bit 0.
      - medium
@@ -1225,7 +1225,7 @@ before the bench was changed to follow it.
        underrun does not stop the outputs (changed with row U25).
      - run ``segments`` (lane 2's later underruns may rise until 9 edges
        after its restart is seen taken); run ``clear_mask`` (lanes stopped
-       after their underrun must show the overflow 15 edges after the ninth
+       after their underrun must show the overflow C + 20 edges after the ninth
        instant behind the stop is seen taken)
    * - U7
      - The ingest overflow row gave a time, not an edge, and left out the
@@ -1297,7 +1297,7 @@ before the bench was changed to follow it.
      - medium
      - Taken: its output for ``n - 1`` is still written, and its overflow
        may or may not be set.
-     - run ``restart`` (lane 0's last overflow may rise until 15 edges after
+     - run ``restart`` (lane 0's last overflow may rise until C + 20 edges after
        the instant before the disable is seen taken, and is left out of the
        final word)
    * - U17
@@ -1385,6 +1385,6 @@ before the bench was changed to follow it.
      - The table places the bit from a take, which a testbench cannot
        place.
      - medium
-     - Taken: a testbench checks it from the fifteenth edge after a later
+     - Taken: a testbench checks it from the (C + 20)th edge after a later
        take that it can place.
      - runs ``fifos`` and ``clear_mask``

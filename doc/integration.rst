@@ -399,7 +399,11 @@ Clocks
 
 The functional clocks are asynchronous to each other. The block crosses between
 them only through its own synchronizers and FIFOs, so the chip needs no phase
-relation between them.
+relation between them. Their frequencies are related, though. CORE_CLK, the
+probe stream's instant rate and every lane clock come from one reference:
+CORE_CLK at exactly nine times the lane clock frequency, and instants at the
+lane clock rate on average. In steady traffic the output FIFO sits seven of
+eight full, so a lane clock slower than the instant rate loses outputs.
 
 ``core_clk`` enters on the spine's centre line. The block's own trunk carries
 it to the die centre, where an H-tree splits it to the eight lane gates at the
@@ -566,11 +570,8 @@ synchronized into every domain whose FIFO the reset touches, and the logic runs
 from the fifth rising edge of the domain's clock after it. The release should
 lie at least 100 ps from a rising edge, or the count may be one more.
 
-The testbench applies ``core_rst_n`` for at least 20 IN_CLK cycles (65 ns),
-``in_rst_n`` for at least 10 (33 ns) and each ``lane_rst_n<k>`` for at least
-eight lane cycles (about 65 ns), in traffic and with a clock stopped. Shorter
-pulses have not been simulated, so the chip's reset controller should hold each
-pin at least that long.
+The least pulse of each reset pin is given in the Resets table of the
+interface note (Convolver interface, Resets).
 
 Sender
 ------

@@ -24,7 +24,7 @@ and the scan widths come from ``convolver_pkg``.
    * - ``core_clk``
      - in
      -
-     - core clock, 1105.92 MHz
+     - core clock, 1105.92 MHz, exactly nine times the lane clock frequency
    * - ``core_rst_n``
      - in
      - async
@@ -92,7 +92,8 @@ and the scan widths come from ``convolver_pkg``.
    * - ``lane_clk0`` to ``lane_clk7``
      - in
      -
-     - lane output clocks, 122.88 MHz, unknown phase
+     - lane output clocks, 122.88 MHz, unknown phase, from the same reference as
+       CORE_CLK and the probe stream's instant rate
    * - ``lane_rst_n0`` to ``lane_rst_n7``
      - in
      - async
@@ -138,7 +139,8 @@ three to four core cycles later. A beat dropped less than two core cycles
 before ``in_rst_n`` falls may leave the bit clear, because the reset closes the
 core side's port first.
 
-The ingest FIFO holds 17 beats. The parser takes at most one beat a cycle from
+The ingest FIFO holds 17 beats, the 17th in a register that loads on a
+``core_clk`` edge, so 16 while CORE_CLK is stopped with that register empty. The parser takes at most one beat a cycle from
 it, and none while it holds a complete instant that the sequencer has not yet
 taken. The sequencer takes instants only at slot 0, and a strobe outside slot 0
 moves the next slot 0 to nine cycles after it (When requests meet). So while
@@ -296,7 +298,10 @@ A segment is written to its lane's queue all or nothing. It is dropped, with
 A payload beat with no segment open is ignored and sets ``status_packet_error``.
 Each lane queue holds 256 words of 64 bits, and a segment takes
 ``1 + 6 * CLUSTERS`` words (25 at four clusters). The queue word layout is
-internal to the top and is given in ``plan.rst``.
+internal to the top and is given in ``plan.rst``. A header that follows
+instant ``t + 2`` or a later one finds the space of a segment that took over at
+instant ``t`` free, and one that follows instant ``t`` or an earlier one does
+not.
 
 Sender rules
 ~~~~~~~~~~~~
@@ -376,8 +381,15 @@ Trajectory underrun
 
 When a segment expires and no successor is staged, the lane keeps ramping the
 expired segment's gains with its slopes, sets ``status_underrun[k]``, and takes
-the successor at the first instant after it is staged. The instant at which a
-late segment takes over depends on timing, so outputs after an underrun are
+the successor at the first instant after it is staged. A successor that joins
+at instant ``t`` during an underrun takes over at instant
+``t + ceil((2.25 (1 + 6C) + 79) / 9) + 1`` at the latest (``t + 17`` at four
+clusters, ``t + 20`` at six). Its ``1 + 6C`` words are sent at one a cycle,
+except in cycles in which the parser writes a word of a later segment into
+the same queue, and the parser writes at most two words a beat, from the 17
+beats that the ingest FIFO holds and from those that arrive meanwhile, at most
+one per ``in_clk`` cycle. The instant at which a late segment takes over depends
+on timing, so outputs after an underrun are
 not defined by stream order until the lane is restarted.
 
 Whether ``status_underrun[k]`` is set, and at which instant, depends on
@@ -473,11 +485,13 @@ counts from a reset's fall.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 10 74
 
    * - reset
+     - least pulse
      - outcome
    * - ``core_rst_n``
+     - 1 ns
      - Clears the whole core: parser, instant count (history reads as zero
        again), delays (all 0), enables (all lanes disabled), trajectory queues
        (emptied), slot counter and status. Both sides of the ingest FIFO are
@@ -486,6 +500,7 @@ counts from a reset's fall.
        side is held while the lane is disabled, and its core side is reset at
        the lane's next enable.
    * - ``in_rst_n``
+     - 1 ns
      - Resets both sides of the ingest FIFO and returns the parser to idle. An
        open segment is dropped and sets ``status_segment_dropped``, and a lone
        sample beat is dropped silently. A segment is open from the parse of
@@ -496,6 +511,7 @@ counts from a reset's fall.
        at least 32 IN_CLK cycles before it. Delays, enables, queues and history
        are kept. Sample periods run empty until the FIFO fills again.
    * - ``lane_rst_n<k>``
+     - 1 ns
      - Resets both sides of lane ``k``'s output FIFO. Outputs produced while it
        is in reset are dropped without status. An output that the core side
        writes after it leaves the reset is not dropped for the reset, even
@@ -556,7 +572,8 @@ When requests meet
      - the period is empty: no history write, no output, no ramp step, no
        segment count. The core then waits until the parser's complete instant
        and the beats behind it in the ingest FIFO are eight beats together
-       before it takes the next instant, so beats sent behind the last instant
+       (the complete instant counts as its two sample beats) before it takes
+       the next instant, so beats sent behind the last instant
        of a burst, a clear among them, may wait for later beats.
 
 Lane partition ports
@@ -657,10 +674,8 @@ partition powered up in:
    high, four to five core edges after the third ``lane_clk`` edge of step 4.
 
 A ``lane_rst_n`` alone runs the same steps, with the LANE_CLK side also reset by
-its own synchronizer. ``lane_rst_n`` must stay low for at least 1 ns, so that
-both synchronizers take it. CORE_CLK runs whenever a lane is enabled. At a
-lane's first enable the LANE_CLK side leaves reset 30 to 50 ns after the
-enabling take.
+its own synchronizer. CORE_CLK runs whenever a lane is enabled. At every
+enable the LANE_CLK side leaves reset 30 to 50 ns after the enabling take.
 
 Trajectory transfer
 ~~~~~~~~~~~~~~~~~~~

@@ -103,7 +103,7 @@ At slot 0 the sequencer takes the instant that the parser holds, if any, with
 the delays and enables that stand at that moment. A period with no instant is
 empty. After an empty period or a reset, the sequencer takes an instant only
 when the parser's complete instant and the ingest FIFO together hold eight
-beats, which covers four beats in a row that carry no samples. A strobe seen
+beats (the complete instant counts as its two sample beats), which covers four beats in a row that carry no samples. A strobe seen
 during the added idle cycles starts the count again, so the next slot 0 always
 comes nine cycles after the latest strobe.
 
@@ -254,7 +254,25 @@ writes also leave it from registers, so the last word of a segment reaches its
 SRAM two edges after the commit, long before a transfer can read it. Its read side is held in reset until the
 write side has been through reset, because a short IN_CLK reset pulse, or one
 with ``in_clk`` stopped, would otherwise let the read side see stale
-entries. The parser in the core domain takes one
+entries.
+
+- Every probe-side reset sets a stale flag on the IN_CLK side. The core's read
+  side answers once it has been held at pointer 0 for an edge, and the flag
+  falls when the answer arrives and the probe side's copy of the read pointer
+  shows 0. The live flag rises only after the flag and its answer have fallen,
+  so the two sides complete this handshake whichever clock was stopped, and
+  the write side always sees the read pointer at 0 before it trusts its copy.
+- The core also reads the stale flag without a synchronizer, to shut off its
+  FIFO reads and the parser's input and complete instant. With CORE_CLK stopped
+  at an IN_CLK reset, nothing from before the reset is then used on the first
+  edge after the restart. With CORE_CLK running, the flag rises on the third
+  ``in_clk`` edge after the pin falls (at least 5.9 ns at the grade), when the
+  synchronized resets have held the read side since the third core edge
+  (2.5 ns), and it falls before the live flag rises, so it never changes under
+  a running read side. A restart of CORE_CLK within three core edges before
+  the flag rises is the one case in which it can meet a running parser.
+
+The parser in the core domain takes one
 beat at a time. It assembles instants, applies delay, enable and clear packets
 at once, and writes segment words into the queues, at most one word per cycle.
 It holds a complete instant until the sequencer takes it, so it never runs more
@@ -267,6 +285,8 @@ Lane enable
 - The enable register of each lane is updated when the sequencer takes an
   instant. It is reset asynchronously by the core reset, so a disabled lane's
   gate is closed from the first moment of reset.
+- The output enable (``ctrl_enable``) is cleared at once by the core reset pin
+  too, so every lane port closes at the assertion.
 - Enable at instant ``n``: the lane gate opens and the top holds the
   partition's ``core_rst_n`` low for its first four gated edges. The lane is
   running before the first spine cycle of instant ``n + 1``.
@@ -337,7 +357,14 @@ Speed grade.
   and released on the domain's clock, and is left out of scan. Two plain flops
   follow it, so that an assertion reaches running logic on a clock edge and
   can never land between the bits of a pointer update. Logic behind them uses
-  synchronous reset. A lane port is closed by every stage of the LANE_CLK
+  synchronous reset.
+- The core reset is the exception. It clears every core register, so no
+  update that it splits outlives it, and its two plain flops are DFFASRHQNx1
+  cleared by the pin as well. The core is then reset on the first edge after
+  the assertion, also when CORE_CLK was stopped at it, and no gate of a
+  disabled lane opens on the first edges after power-up. The copy of the
+  IN_CLK reset in the core keeps plain flops, because delays, enables, queues
+  and history outlive that reset. A lane port is closed by every stage of the LANE_CLK
   reset chains, so ``lane_valid`` falls with the assertion itself and stays
   low until the logic behind it is out of reset.
 - A reset pin is also synchronized into every other domain whose FIFO it
