@@ -528,7 +528,8 @@ fall), the core reads nothing from before it: the beats in the ingest FIFO and
 the complete instant are lost, and an open segment is dropped, at the first
 edge after CORE_CLK restarts. Beats that the probe port accepts after the
 release are kept while CORE_CLK is stopped (Probe bus) and are parsed in order
-once it runs. The same holds for a core reset, which also resets the probe
+once it runs. The core takes one instant a period, so beats sent while CORE_CLK
+is stopped stay ahead of the stream until the sender pauses for them. The same holds for a core reset, which also resets the probe
 side.
 
 While any domain behind a port is in reset, the port accepts nothing:
