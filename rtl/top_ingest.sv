@@ -163,8 +163,9 @@ module top_ingest
   );
 
   // The read side answers the stale flag once it has been held for an edge,
-  // and stays held until the flag and its answer have both fallen.
-  sync_2ff stale_sync (
+  // and stays held until the flag and its answer have both fallen. The flag's
+  // copy takes a third flop for its failure rate at the core clock.
+  sync_2ff #(.STAGES(3)) stale_sync (
     .clk      (core_clk),
     .data_in  (stale_q),
     .data_out (stale_at_core)

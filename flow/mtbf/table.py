@@ -55,7 +55,7 @@ def expected():
     rows += [
         ("convolver", "ingest.live_sync.stage_q[0]$_DFF_P_", "data", "CORE_CLK", 2,
          lambda f: 4 * RESET_RATE, "live"),
-        ("convolver", "ingest.stale_sync.stage_q[0]$_DFF_P_", "data", "CORE_CLK", 2,
+        ("convolver", "ingest.stale_sync.stage_q[0]$_DFF_P_", "data", "CORE_CLK", 3,
          lambda f: 4 * RESET_RATE, "stale"),
         ("convolver", "ingest.acknowledge_sync.stage_q[0]$_DFF_P_", "data", "IN_CLK", 2,
          lambda f: 4 * RESET_RATE, "stale"),
