@@ -1388,3 +1388,87 @@ before the bench was changed to follow it.
      - Taken: a testbench checks it from the (C + 20)th edge after a later
        take that it can place.
      - runs ``fifos`` and ``clear_mask``
+
+Release 3.4 resets with a clock stopped
+---------------------------------------
+
+Release 3.3 was found at its ports to mishandle resets taken while CORE_CLK was
+stopped, and to leave the lane ports open for a moment at a core reset. The
+plain flops behind a reset synchronizer have no reset, so with the clock
+stopped they kept their released value and the core ran its first two edges
+after the restart on its old or power-up state. The rows below give each
+cause, what release 3.4 does about it and where it is seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - row
+     - case and outcome
+     - severity
+     - resolution
+     - seen in
+   * - V1
+     - ``core_rst_n`` falls in traffic: ``lane_valid<k>`` stayed high until
+       the next core edge, and for the whole reset with CORE_CLK stopped,
+       since the lane's output enable had only a synchronous reset.
+     - high
+     - The output enable is cleared at once by the pin.
+     - run ``restart``
+   * - V2
+     - A core reset with CORE_CLK stopped, released before the restart: the
+       sequencer, parser and lane control ran two edges on their old state,
+       so a lane enabled before the reset showed as enabled again, and the
+       history checks fired.
+     - high
+     - The core reset's plain flops are cleared at once by the pin, since
+       the core reset clears every core register.
+     - run ``restart``
+   * - V3
+     - Power-up with CORE_CLK idle through the reset: the gates of disabled
+       lanes opened on the first core edge for some power-up states.
+     - high
+     - As V2.
+     - run ``restart``; ``make pin-check``
+   * - V4
+     - An IN_CLK reset with CORE_CLK stopped: the core read two old beats
+       after the restart, its read side was held for two core cycles only,
+       and the IN_CLK side, waiting for a read pointer of 0, could miss it
+       and then count the FIFO full for ever.
+     - high
+     - A stale flag on the IN_CLK side, set by every probe-side reset, shuts
+       the core's FIFO reads and the parser off and holds the read side
+       until a handshake with the core completes (plan, Ingest and parser).
+     - run ``restart``
+   * - V5
+     - The history latency checks read ``$past`` into edges before a reset
+       took effect, or before the first edge.
+     - medium
+     - They judge only edges whose whole history is out of reset.
+     - run ``restart``
+   * - V6
+     - The same cause in the lane's reset chains: with ``lane_clk`` stopped
+       through a ``lane_rst_n`` pulse, the LANE_CLK side runs two edges on its
+       old state after the restart.
+     - low
+     - Left as it is: the port is closed by every stage, those edges only
+       pop entries that the reset then discards, and the write side waits
+       for a sample of the read side's first plain flop before it trusts
+       the read pointer.
+     - reasoning only (plan, Clocks, modes and resets)
+   * - V7
+     - The stale flag is read by the core without a synchronizer. If
+       CORE_CLK restarts within three core edges before the flag rises (the
+       third ``in_clk`` edge after an IN_CLK reset), the flag can change
+       under a running parser.
+     - low
+     - Open, listed in the README.
+     - reasoning only
+   * - V8
+     - The comment in ``reset_sync`` said that both QN outputs were low in
+       reset, and the sign-off crossing waiver named ``in_rst_n`` as a
+       source of the lane enable and gate registers.
+     - low
+     - Comment corrected; each waiver lists exactly what its pin clears at
+       once.
+     - ``signoff/convolver-3.4.toml``

@@ -364,7 +364,12 @@ Speed grade.
   the assertion, also when CORE_CLK was stopped at it, and no gate of a
   disabled lane opens on the first edges after power-up. The copy of the
   IN_CLK reset in the core keeps plain flops, because delays, enables, queues
-  and history outlive that reset. A lane port is closed by every stage of the LANE_CLK
+  and history outlive that reset.
+- The lane's reset chains keep plain flops. With ``lane_clk`` stopped through a
+  ``lane_rst_n`` pulse, the LANE_CLK side runs two edges on its old state after
+  the restart, but the port is closed by every stage, those edges only pop
+  entries that the reset then discards, and the write side waits for a sample
+  of the read side's first plain flop before it trusts the read pointer. A lane port is closed by every stage of the LANE_CLK
   reset chains, so ``lane_valid`` falls with the assertion itself and stays
   low until the logic behind it is out of reset.
 - A reset pin is also synchronized into every other domain whose FIFO it
@@ -404,7 +409,8 @@ whose output logic first reads. A chain of n flops thus counts n - 1 periods
 less their overheads, which is the usual estimate, since a late output of one
 stage meets the next like a data edge. A bit whose rate exceeds its share gets
 a third stage in the RTL. The ingest overflow toggle, which may change on every
-``in_clk`` edge, crosses in three flops for that reason (release 3.1).
+``in_clk`` edge, crosses in three flops for that reason (release 3.1), and so
+does the core's copy of the ingest FIFO's stale flag (release 3.4).
 
 Output FIFO resets
 ------------------
