@@ -28,6 +28,11 @@ module convolver_tb;
   localparam int DELIVERED_CHECK = 12;
   localparam int KEPT_CHECK = 13;
   localparam int STATUS_WORD = 14;
+  localparam int CORE_CLOCK_STOP = 15;
+  localparam int CORE_CLOCK_START = 16;
+  localparam int RESET_PHASE = 17;
+  localparam int STOP_AT_ONCE = 0;             // CORE_CLOCK_STOP arguments
+  localparam int STOP_AFTER_TAKE = 1;
 
   // STATUS TRACE KINDS
   localparam int MAX_TRACE = 4096;
@@ -48,8 +53,9 @@ module convolver_tb;
   localparam int STROBE_BIT = 4;
   localparam int INGEST_BIT = 3;
   localparam int UNDERRUN_EDGES = 9;           // edges from the take of an instant to its status bits
-  localparam int OVERFLOW_EDGES = 15;
-  localparam int STICKY_EDGES = 3;             // edges from a reset's fall to the status it clears
+  localparam int OVERFLOW_EDGES = CLUSTERS + 20;
+  localparam int STICKY_EDGES = 1;             // edges from a core reset's fall to the status it clears
+  localparam int IN_READY_EDGES = 3;           // edges from an IN_CLK reset's fall to status_ready low
   localparam int READY_EDGES = 5;              // edges from the later release to status_ready
   localparam int IN_RESET_EDGES = 4;           // edges from an IN_CLK reset's fall to its segment drop
 
@@ -272,6 +278,11 @@ module convolver_tb;
 
   // Edges are placed on the nearest picosecond of an exact femtosecond count,
   // so the average period keeps the fraction of a picosecond.
+  // CORE_CLK stops only while low and starts again half a period after the
+  // request, with a rising edge.
+  bit core_running = 1'b1;
+  int core_stop_mode = -1;                     // a stop waiting for its falling edge
+
   initial begin
     longint half_fs;
     longint edge_fs;
@@ -280,14 +291,20 @@ module convolver_tb;
 
     wait (clocks_set);
     half_fs = longint'(core_period * 1.0e6 / 2.0);
-    edge_fs = 0;
-    last_ps = 0;
     forever begin
-      edge_fs += half_fs;
-      edge_ps = (edge_fs + 500) / 1000;
-      #((edge_ps - last_ps) / 1000.0);
-      last_ps = edge_ps;
-      core_clk = ~core_clk;
+      edge_fs = 0;
+      last_ps = 0;
+      forever begin
+        edge_fs += half_fs;
+        edge_ps = (edge_fs + 500) / 1000;
+        #((edge_ps - last_ps) / 1000.0);
+        last_ps = edge_ps;
+        if (!core_clk && !core_running) begin
+          break;
+        end
+        core_clk = ~core_clk;
+      end
+      wait (core_running);
     end
   end
 
@@ -390,11 +407,15 @@ module convolver_tb;
 
   // Resets change on a falling core edge, half a period from the edges that
   // the status timing counts, and well before the next rising in_clk edge.
-  bit in_rst_target = 1'b0;
-  bit core_fall_due = 1'b0;
+  // With CORE_CLK stopped they change at once, on a falling in_clk edge.
+  bit  in_rst_target = 1'b0;
+  bit  core_fall_due = 1'b0;
+  real core_fall_delay = 0.0;                  // ns from the falling core edge to the next core reset
 
   task automatic release_core();
-    @(negedge core_clk);
+    if (core_running) begin
+      @(negedge core_clk);
+    end
     core_rst_n = 1'b1;
     core_count = 0;
     core_live = 1'b1;
@@ -402,17 +423,26 @@ module convolver_tb;
   endtask
 
   task automatic drop_core();
-    @(negedge core_clk);
+    if (core_running) begin
+      @(negedge core_clk);
+      #(core_fall_delay);
+    end
+    core_fall_delay = 0.0;
     core_fall_time = $realtime;
+    core_reset_unseen = 1'b1;
     core_rst_n = 1'b0;
     core_fall_due = 1'b0;
     resets_changed();
   endtask
 
   task automatic drive_in_reset(bit level);
-    @(negedge core_clk);
+    if (core_running) begin
+      @(negedge core_clk);
+    end
     if (!level) begin
       in_reset_fell();
+      in_ready_fall_time = $realtime;
+      in_fell = 1'b1;
     end
     in_rst_n = level;
     resets_changed();
@@ -442,6 +472,23 @@ module convolver_tb;
       FIRST_OUTPUT: first_output_state[argument] = 1;
       STATUS_CHECK: check_status_now(word[52:48], argument[4:0]);
       STATUS_WORD: check_status_word(word[63:40]);
+      CORE_CLOCK_STOP: begin
+        if (argument == STOP_AT_ONCE && core_edges == 0) begin
+          $display("%0.3f ns cycle %0d CORE_CLK idle from power-up", $realtime, cycle_index);
+          core_running = 1'b0;
+        end else begin
+          core_stop_mode = argument;
+        end
+      end
+      CORE_CLOCK_START: begin
+        $display("%0.3f ns cycle %0d CORE_CLK starts, resets core %b IN_CLK %b", $realtime, cycle_index,
+                 core_rst_n, in_rst_n);
+        core_stop_mode = -1;
+        core_running = 1'b1;
+        core_restart_time = $realtime;
+        in_edges_at_restart = in_edges;
+      end
+      RESET_PHASE: core_fall_delay = argument / 100.0;
       DELIVERED_CHECK: check_delivered(argument, int'(word[63:48]));
       KEPT_CHECK: begin
         kept_armed[argument] = 1'b1;
@@ -579,17 +626,37 @@ module convolver_tb;
     strobe_off[(core_edges + 1) % 16] = frame_strobe && core_live && upcoming != slot0_before;
   end
 
+  // A stop after a take comes on the falling edge behind the edge that follows
+  // slot 0, where the sequencer takes its instant in steady traffic.
+  always @(negedge core_clk) begin
+    if (core_stop_mode == STOP_AT_ONCE
+        || (core_stop_mode == STOP_AFTER_TAKE && core_live && core_count == slot0_edge - 8)) begin
+      $display("%0.3f ns cycle %0d CORE_CLK stopped after core edge %0d%s", $realtime, cycle_index, core_edges,
+               core_stop_mode == STOP_AFTER_TAKE ? $sformatf(", slot 0 was edge %0d", core_edges - 1) : "");
+      core_running = 1'b0;
+      core_stop_mode = -1;
+    end
+  end
+
   // CORE-SIDE PORT CHECKS
-  // status_ready falls from the third core edge after either reset falls and
-  // rises from the fifth after the later release. Its value before the third
-  // edge of the power-up reset is unknown.
+  // status_ready falls from the first core edge after the core reset falls,
+  // or the third after the IN_CLK reset falls, and rises from the fifth after
+  // the later release. Edges are counted as they come, so a stopped CORE_CLK
+  // moves them all behind its restart. Its value before the power-up reset
+  // has acted is unknown.
   bit      reset_held = 1'b1;
   realtime onset_time = 0.0;                   // any reset asserted after none was
   realtime release_time = 0.0;                 // the later of the two releases
   bit      ready_before = 1'b0;                // status_ready due just before the onset
   bit      ready_due = 1'b0;
   bit      ready_known = 1'b0;
+  bit      ready_fell = 1'b0;                  // a reset of this hold has cleared status_ready
+  bit      core_fell = 1'b1;                   // the core reset fell during this hold
+  bit      in_fell = 1'b0;
   realtime core_fall_time = 0.0;               // power-up reset held from time zero
+  realtime in_ready_fall_time = 0.0;
+  realtime core_restart_time = 0.0;
+  bit      core_reset_unseen = 1'b1;           // the status check has not yet met this core reset
   int      ready_comparisons = 0;
 
   // Called by the process that drives the resets, so that no check on the
@@ -599,6 +666,9 @@ module convolver_tb;
       reset_held = 1'b1;
       onset_time = $realtime;
       ready_before = ready_due;
+      ready_fell = 1'b0;
+      core_fell = !core_rst_n;
+      in_fell = !in_rst_n;
     end else if (core_rst_n && in_rst_n && reset_held) begin
       reset_held = 1'b0;
       release_time = $realtime;
@@ -606,15 +676,15 @@ module convolver_tb;
   endfunction
 
   always @(negedge core_clk) begin
-    if (reset_held) begin
-      if (edges_since(onset_time) >= STICKY_EDGES) begin
-        ready_due = 1'b0;
-        ready_known = 1'b1;
-      end else begin
-        ready_due = ready_before;
-      end
+    if ((core_fell && edges_since(core_fall_time) >= STICKY_EDGES)
+        || (in_fell && edges_since(in_ready_fall_time) >= IN_READY_EDGES)) begin
+      ready_fell = 1'b1;
+      ready_known = 1'b1;
+    end
+    if (!reset_held && edges_since(release_time) >= READY_EDGES) begin
+      ready_due = 1'b1;
     end else begin
-      ready_due = edges_since(release_time) >= READY_EDGES;
+      ready_due = ready_fell ? 1'b0 : ready_before;
     end
     if (loaded && ready_known && $realtime > onset_time && $realtime > release_time) begin
       ready_comparisons++;
@@ -702,6 +772,10 @@ module convolver_tb;
   int          in_reset_index = 0;
   int          in_reset_entry = -1;           // entry of the IN_CLK reset whose drop is due
   realtime     in_fall_time = 0.0;
+  bit          in_fall_stopped = 1'b0;        // CORE_CLK was stopped at that fall
+  longint      in_edges = 0;
+  longint      in_edges_at_fall = 0;
+  longint      in_edges_at_restart = 0;
   logic [23:0] timed_now = '0;
   int          open_count [24];
   bit          seen_high [24];
@@ -731,6 +805,7 @@ module convolver_tb;
   realtime     due_time [MAX_DUE];
 
   always @(posedge in_clk) begin
+    in_edges++;
     taken_row = cycle_index;
     row_time[cycle_index % 256] = $realtime;
   end
@@ -942,7 +1017,9 @@ module convolver_tb;
 
   // IN_CLK RESET
   // The walk of the parse-ordered bits waits at the reset's entry, and from
-  // the fourth core edge after the fall the bits are those of the entry.
+  // the fourth core edge after the fall the bits are those of the entry. With
+  // CORE_CLK stopped at the fall they may show them from the first edge after
+  // the restart, and must once in_clk has had three edges before it.
   task automatic in_reset_fell();
     int i;
     if (loaded && status_live && core_rst_n) begin
@@ -956,18 +1033,25 @@ module convolver_tb;
         in_reset_entry = i;
         in_reset_index = i + 1;
         in_fall_time = $realtime;
+        in_fall_stopped = !core_running;
+        in_edges_at_fall = in_edges;
       end
     end
   endtask
 
   task automatic step_in_reset(logic [2:0] seen);
     int edges = edges_since(in_fall_time);
-    if (edges < IN_RESET_EDGES) begin
-      if (seen != parse_now) begin
-        status_error($sformatf("bits [2:0] %03b on edge %0d after the IN_CLK reset fell, expected %03b until edge %0d",
-                               seen, edges, parse_now, IN_RESET_EDGES));
-        parse_now = seen;
-      end
+    int due = IN_RESET_EDGES;
+    if (in_fall_stopped && in_edges_at_restart - in_edges_at_fall >= 3) begin
+      due = 1;
+    end
+    if (edges < due && seen == parse_now) begin
+      return;
+    end
+    if (edges < due && !(in_fall_stopped && seen == trace[in_reset_entry][26:24])) begin
+      status_error($sformatf("bits [2:0] %03b on edge %0d after the IN_CLK reset fell, expected %03b until edge %0d",
+                             seen, edges, parse_now, due));
+      parse_now = seen;
       return;
     end
     exact_checks++;
@@ -1103,7 +1187,7 @@ module convolver_tb;
       end else if (due_deadline[d] >= 0 && core_edges >= due_deadline[d]) begin
         take_closes++;
         close_bits(due_bits[d], (due_flags[d] & CLOSE_MUST) != 0, due_row[d],
-                   (due_flags[d] & CLOSE_BY_JUMP) ? "to 15 edges after its lane jumped past dropped outputs"
+                   (due_flags[d] & CLOSE_BY_JUMP) ? $sformatf("to %0d edges after its lane jumped past dropped outputs", OVERFLOW_EDGES)
                    : $sformatf("to %0d edges after the instant of row %0d was seen taken", take_edges(due_bits[d]), due_row[d]));
         due_used[d] = 1'b0;
       end
@@ -1138,10 +1222,11 @@ module convolver_tb;
     if (loaded && !run_done) begin
       word = status_word();
       edges = edges_since(core_fall_time);
-      if (!core_rst_n && edges >= STICKY_EDGES) begin
+      if ((!core_rst_n || core_reset_unseen) && edges >= STICKY_EDGES) begin
         if (!in_core_reset && status_live) begin
           core_reset_seen();
         end
+        core_reset_unseen = 1'b0;
         in_core_reset = 1'b1;
         status_live = 1'b1;
         status_comparisons++;
@@ -1412,9 +1497,26 @@ module convolver_tb;
     // netlist runs start from random state.
     bit started = 1'b0;
 
+    // The port closes at once when the core reset falls, whatever the lane
+    // clock does.
+    always @(negedge core_rst_n) begin
+      #0.01;
+      if (loaded && started && !core_rst_n && (lane_valid[k] || lane_data[k] != '0)) begin
+        lane_error(k, $sformatf("lane_valid %b, lane_data %08h 10 ps after the core reset fell",
+                                lane_valid[k], lane_data[k]));
+      end
+    end
+
     always @(negedge lane_clk[k]) begin
       if (!held_in_reset) begin
         started = 1'b1;
+      end
+      if (loaded && !run_done && !started && since_assert[k] >= 4 && lane_valid[k]) begin
+        lane_error(k, "lane_valid high in the power-up reset");
+      end
+      if (loaded && !run_done && started && !core_rst_n && (lane_valid[k] || lane_data[k] != '0)
+          && $realtime > core_fall_time) begin
+        lane_error(k, $sformatf("lane_valid %b, lane_data %08h during the core reset", lane_valid[k], lane_data[k]));
       end
       if (loaded && !run_done && started) begin
         if (!lane_valid[k] && lane_data[k] != '0) begin

@@ -143,7 +143,15 @@ module partition_clock_check
 
   // LANE STATE
   // Sampled between core_clk edges. The lane's enable register reaches the
-  // bench as status_lane_enabled, and a core reset clears it at once.
+  // bench as status_lane_enabled, and a core reset clears it at once. A core
+  // reset released before CORE_CLK runs arms the check at its release.
+  always @(posedge convolver_tb.core_rst_n) begin
+    if (!armed) begin
+      armed = 1'b1;
+      since_enabled = -1;
+    end
+  end
+
   always @(negedge convolver_tb.core_clk) begin
     if (!convolver_tb.core_rst_n) begin
       armed = 1'b1;
