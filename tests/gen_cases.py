@@ -23,7 +23,7 @@ OUTPUT_DEPTH = 8         # outputs that a lane's output FIFO holds
 HELD_BEATS = 17          # beats that the ingest FIFO and its head register keep behind a held instant
 
 # Event codes in events.hex. Codes 1 to 8 are the ones the bench was specified
-# with, 9 to 13 are added here.
+# with, 9 to 17 are added here.
 LANE_RESET_LOW = 1
 LANE_RESET_HIGH = 2
 LANE_CLOCK_STOP = 3
@@ -38,6 +38,12 @@ STATUS_CHECK = 11        # status bits [4:0] must equal the argument where [52:4
 DELIVERED_CHECK = 12     # lane [47:40] has delivered exactly the entries before [63:48]
 KEPT_CHECK = 13          # lane [47:40] restarts its clock: a full FIFO's outputs follow in order
 STATUS_WORD = 14         # status bits [23:0] must equal the argument
+CORE_CLOCK_STOP = 15     # CORE_CLK stops while low, by the argument below, until a start
+CORE_CLOCK_START = 16
+RESET_PHASE = 17         # the next core reset falls the argument in 10 ps after a falling core edge
+
+STOP_AT_ONCE = 0         # on the next falling edge, or before the first edge
+STOP_AFTER_TAKE = 1      # on the falling edge behind the edge that follows slot 0
 
 STROBE_IN_PHASE = 0
 STROBE_EARLY = 1
@@ -59,8 +65,8 @@ TRACE_DROP = 7           # this beat is dropped at the ingest FIFO for certain
 TRACE_SEEN = 8           # lane [31:28] delivering entry [15:0] shows the previous close's instant taken
 OPTIONAL = 1             # flag of a parse entry that the block may reach early or never
 MUST = 1                 # close flags
-BY_TAKE = 2              # the row completes an instant: close 9 (underrun) or 15 (overflow) edges after it is seen taken
-BY_JUMP = 4              # close 15 edges after the lane's kept outputs end in a jump past dropped ones
+BY_TAKE = 2              # the row completes an instant: close 9 (underrun) or 24 (overflow) edges after it is seen taken
+BY_JUMP = 4              # close 24 edges after the lane's kept outputs end in a jump past dropped ones
 BY_EDGES = 8             # close at the fourth core edge after the edge that takes the row
 NO_LANE = 15
 
@@ -74,6 +80,11 @@ OVERFLOW_SHIFT = 16
 # window of the stop that has not closed by the start, since an output
 # written after it may find room.
 START_MARGIN = 8
+
+# Idle cycles after CORE_CLK starts again behind instants that the probe port
+# kept while it was stopped. The sender keeps to its average rate, so that the
+# core takes the instants it holds before more arrive.
+RESTART_IDLE = 24
 
 # Margin in instants, beyond the specification's 8, by which every segment
 # reaches its queue ahead of its takeover.
@@ -281,7 +292,8 @@ class Case:
 
     def due(self, bits, start, instant):
         """The bits may rise from row `start` and must have been seen high 9
-        core edges after the bench sees that `instant` was taken."""
+        (underrun) or 24 (overflow) core edges after the bench sees that
+        `instant` was taken."""
         row = self.instant_log[instant][0]
         self.window(bits, start, row, flags=BY_TAKE)
         self.trace.append((row, TRACE_SEEN, 0, self.witness(instant)))
@@ -500,7 +512,11 @@ class Case:
         for beat in beats[1:]:
             self.cycle(beat)
 
-    def power_up(self, first=None):
+    def power_up(self, first=None, clock_idle=False):
+        """With `clock_idle`, CORE_CLK starts only after both resets are released,
+        so the core reset acts first on its first edge."""
+        if clock_idle:
+            self.event(CORE_CLOCK_STOP, STOP_AT_ONCE)
         self.idle(2)
         for k in range(LANES):
             self.event(LANE_RESET_HIGH, k)
@@ -509,16 +525,31 @@ class Case:
         self.core_reset = False
         self.in_reset = False
         self.accept_from = len(self.rows) + 4
+        if clock_idle:
+            self.event(CORE_CLOCK_START, at=len(self.rows) + 6)
         self.release(first or sample_beats(self.samples()))
 
-    def pulse_core_reset(self, cycles, first=None, stopped_lane=None, late_strobe=False):
+    def pulse_core_reset(self, cycles, first=None, stopped_lane=None, late_strobe=False,
+                         clock_stop=False, restart=None, phase=0):
         """With `late_strobe`, the strobe comes one cycle late in the first period
         after the release, so that its bit is set before the first accepted beat
-        is parsed."""
+        is parsed. With `clock_stop`, CORE_CLK stops on the falling edge that the
+        reset follows by `phase` times 10 ps, and starts again `restart` cycles
+        after the fall, or two cycles after the beats of `first` when `restart`
+        is None."""
         self.flush()
         if stopped_lane is not None:
             self.event(LANE_CLOCK_STOP, stopped_lane)
             self.cycle()
+        fall = len(self.rows)
+        if clock_stop:
+            if phase:
+                self.event(RESET_PHASE, phase)
+            self.event(CORE_CLOCK_STOP, STOP_AT_ONCE)
+            if restart is not None:
+                if restart >= max(cycles, 20):
+                    raise ScheduleError(f'{self.name}: CORE_CLK starts after the core reset is released')
+                self.event(CORE_CLOCK_START, at=fall + restart)
         self.core_reset = True
         for k in range(LANES):
             self.mark(k, at=len(self.rows) + 16)
@@ -540,6 +571,10 @@ class Case:
         if stopped_lane is not None:
             self.event(LANE_CLOCK_START, stopped_lane, at=len(self.rows) + 10)
         self.release(first or sample_beats(self.samples()))
+        if clock_stop and restart is None:
+            self.idle(2)
+            self.event(CORE_CLOCK_START)
+            self.idle(RESTART_IDLE)
 
     def pulse_in_reset(self, cycles, first=None, lost=None):
         """With `lost`, that beat is sent on every cycle of the reset and on the
@@ -557,6 +592,44 @@ class Case:
         self.in_reset = False
         self.accept_from = len(self.rows) + 4
         self.release(first or sample_beats(self.samples()), lost)
+
+    def stopped_in_reset(self, cycles, lane, later):
+        """An IN_CLK reset of `cycles` cycles with every lane disabled and CORE_CLK
+        stopped behind a take. The beats that the ingest FIFO and the parser held
+        are lost, so the model does not see the traffic around the stop. Ten
+        cycles after the release six instants follow, which the probe port keeps
+        until CORE_CLK starts again. `later` instants on, `lane` is enabled, and
+        its cluster delays reach back to the first of the six instants, so that
+        its outputs show them written to the history once and in order."""
+        if self.enabled or self.enable_next:
+            raise ScheduleError(f'{self.name}: CORE_CLK stopped with a lane enabled')
+        self.send(delay_packet([15 + later, 13 + later, 11 + later, 9 + later]) + self.segment(lane, 120))
+        self.flush()
+        self.traffic(20)
+        self.fed = False
+        self.traffic(16)
+        self.event(CORE_CLOCK_STOP, STOP_AFTER_TAKE)
+        self.traffic(2)
+        self.in_reset = True
+        self.model.in_reset()
+        self.trace.append((len(self.rows), TRACE_IN_RESET, 0, self.parse_bits() << 24))
+        self.held = False
+        self.open_segment = None
+        for _ in range(cycles):
+            if self.cycle(self.junk()):
+                raise ScheduleError(f'{self.name}: beat accepted in an IN_CLK reset')
+        self.in_reset = False
+        self.accept_from = len(self.rows) + 4
+        self.fed = True
+        self.idle(10)
+        self.traffic(6, slots=0)
+        self.idle(4)
+        self.event(CORE_CLOCK_START)
+        self.idle(RESTART_IDLE)
+        self.traffic(later)
+        self.send(enable_packet(1 << lane))
+        self.flush()
+        self.auto.add(lane)
 
     def lane_reset(self, k, instants, stop_clock=False):
         """Reset lane k's output side for about `instants` lane cycles in
@@ -593,9 +666,9 @@ class Case:
     def stop_lane_clocks(self, lanes, instants):
         """Stop the clocks of `lanes` over `instants` instants. Each lane drops
         its output of the ninth instant taken after the stop at the latest, and
-        every dropped output sets the bit on the 15th edge after the take of its
-        instant. So the bits must be high 15 edges after the bench sees that
-        ninth instant taken, and may rise no later than 15 edges after it sees
+        every dropped output sets the bit on the 24th edge after the take of its
+        instant. So the bits must be high 24 edges after the bench sees that
+        ninth instant taken, and may rise no later than 24 edges after it sees
         the last one taken. The packet error is toggled behind each of the two
         instants, since its parse shows the take at once."""
         self.event_lanes(LANE_CLOCK_STOP, lanes)
@@ -744,7 +817,7 @@ def disabled():
 
 def resets():
     case = Case('resets', 3)
-    case.power_up()
+    case.power_up(clock_idle=True)
     case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
     case.auto = set(range(LANES))
     case.lengths = (280, 360)
@@ -794,7 +867,61 @@ def resets():
         case.check_status()
         case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
         case.traffic(80)
+
+    case.auto = set(range(LANES))
+    stopped_core_resets(case)
+    released_core_resets(case)
+    stopped_in_resets(case)
     return case
+
+
+def stopped_core_resets(case):
+    """Core resets in traffic, each falling between two core edges, at 100,
+    200 and 300 ps after the falling one, where CORE_CLK stops for 31 cycles
+    (100.9 ns) and then runs again before the release."""
+    for phase in (10, 20, 30):
+        case.traffic(20)
+        case.pulse_core_reset(40, clock_stop=True, restart=31, phase=phase)
+        case.traffic(16)
+        case.check_status()
+        case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
+        case.traffic(60)
+
+
+def released_core_resets(case):
+    """Core resets of 22, 40 and 60 cycles (71.6, 130.2 and 195.3 ns) with
+    CORE_CLK stopped from the fall, released before it runs again. Six instants
+    are sent once the probe port opens, and the delays set after them reach
+    back to the first of them when the lanes' first segments take over."""
+    for low, phase in ((22, 5), (40, 15), (60, 35)):
+        case.traffic(20)
+        first = [beat for _ in range(6) for beat in sample_beats(case.samples())]
+        case.pulse_core_reset(low, first=first, clock_stop=True, phase=phase)
+        case.traffic(4)
+        case.check_status()
+        case.send(delay_packet([40, 41, 42, 43]))
+        case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
+        case.traffic(60)
+
+
+def stopped_in_resets(case):
+    """IN_CLK resets of 11, 19 and 30 cycles (35.8, 61.8 and 97.7 ns) with
+    CORE_CLK stopped, each with every lane disabled, and a lane enabled 0, 30
+    and 100 instants after the restart."""
+    case.flush()
+    case.auto = set()
+    case.send(enable_packet(0))
+    case.flush()
+    case.traffic(REENABLE_GAP)
+    for cycles, lane, later in ((11, 1, 0), (19, 4, 30), (30, 6, 100)):
+        case.stopped_in_reset(cycles, lane, later)
+        case.traffic(40)
+        case.flush()
+        case.auto = set()
+        case.send(enable_packet(0))
+        case.flush()
+        case.traffic(20)
+        case.check_status()
 
 
 def delays():
