@@ -448,6 +448,22 @@ module convolver_tb;
     resets_changed();
   endtask
 
+  task automatic start_core();
+    $display("%0.3f ns cycle %0d CORE_CLK starts, resets core %b IN_CLK %b", $realtime, cycle_index,
+             core_rst_n, in_rst_n);
+    core_stop_mode = -1;
+    core_running = 1'b1;
+    core_restart_time = $realtime;
+    in_edges_at_restart = in_edges;
+  endtask
+
+  // A start with an argument waits that many 25 ps steps, so that a run can
+  // sweep the restart across the phases of in_clk.
+  task automatic start_core_late(int steps);
+    #(steps * 0.025);
+    start_core();
+  endtask
+
   task automatic apply_event(logic [63:0] word);
     int code;
     int argument;
@@ -481,12 +497,11 @@ module convolver_tb;
         end
       end
       CORE_CLOCK_START: begin
-        $display("%0.3f ns cycle %0d CORE_CLK starts, resets core %b IN_CLK %b", $realtime, cycle_index,
-                 core_rst_n, in_rst_n);
-        core_stop_mode = -1;
-        core_running = 1'b1;
-        core_restart_time = $realtime;
-        in_edges_at_restart = in_edges;
+        if (argument == 0) begin
+          start_core();
+        end else begin
+          fork start_core_late(argument); join_none
+        end
       end
       RESET_PHASE: core_fall_delay = argument / 100.0;
       DELIVERED_CHECK: check_delivered(argument, int'(word[63:48]));
