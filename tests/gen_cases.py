@@ -39,7 +39,7 @@ DELIVERED_CHECK = 12     # lane [47:40] has delivered exactly the entries before
 KEPT_CHECK = 13          # lane [47:40] restarts its clock: a full FIFO's outputs follow in order
 STATUS_WORD = 14         # status bits [23:0] must equal the argument
 CORE_CLOCK_STOP = 15     # CORE_CLK stops while low, by the argument below, until a start
-CORE_CLOCK_START = 16
+CORE_CLOCK_START = 16     # after the argument in 25 ps steps
 RESET_PHASE = 17         # the next core reset falls the argument in 10 ps after a falling core edge
 
 STOP_AT_ONCE = 0         # on the next falling edge, or before the first edge
@@ -593,14 +593,15 @@ class Case:
         self.accept_from = len(self.rows) + 4
         self.release(first or sample_beats(self.samples()), lost)
 
-    def stopped_in_reset(self, cycles, lane, later):
+    def stopped_in_reset(self, cycles, lane, later, start=0):
         """An IN_CLK reset of `cycles` cycles with every lane disabled and CORE_CLK
         stopped behind a take. The beats that the ingest FIFO and the parser held
         are lost, so the model does not see the traffic around the stop. Ten
         cycles after the release six instants follow, which the probe port keeps
-        until CORE_CLK starts again. `later` instants on, `lane` is enabled, and
-        its cluster delays reach back to the first of the six instants, so that
-        its outputs show them written to the history once and in order."""
+        until CORE_CLK starts again, `start` 25 ps steps after a falling in_clk
+        edge. `later` instants on, `lane` is enabled, and its cluster delays
+        reach back to the first of the six instants, so that its outputs show
+        them written to the history once and in order."""
         if self.enabled or self.enable_next:
             raise ScheduleError(f'{self.name}: CORE_CLK stopped with a lane enabled')
         self.send(delay_packet([15 + later, 13 + later, 11 + later, 9 + later]) + self.segment(lane, 120))
@@ -624,7 +625,7 @@ class Case:
         self.idle(10)
         self.traffic(6, slots=0)
         self.idle(4)
-        self.event(CORE_CLOCK_START)
+        self.event(CORE_CLOCK_START, start)
         self.idle(RESTART_IDLE)
         self.traffic(later)
         self.send(enable_packet(1 << lane))
@@ -817,7 +818,7 @@ def disabled():
 
 def resets():
     case = Case('resets', 3)
-    case.power_up(clock_idle=True)
+    case.power_up()
     case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
     case.auto = set(range(LANES))
     case.lengths = (280, 360)
@@ -867,11 +868,6 @@ def resets():
         case.check_status()
         case.start_lanes(range(LANES), [100 + 40 * k for k in range(LANES)])
         case.traffic(80)
-
-    case.auto = set(range(LANES))
-    stopped_core_resets(case)
-    released_core_resets(case)
-    stopped_in_resets(case)
     return case
 
 
@@ -907,14 +903,19 @@ def released_core_resets(case):
 def stopped_in_resets(case):
     """IN_CLK resets of 11, 19 and 30 cycles (35.8, 61.8 and 97.7 ns) with
     CORE_CLK stopped, each with every lane disabled, and a lane enabled 0, 30
-    and 100 instants after the restart."""
+    or 100 instants after the restart. The restart moves by 250 ps from one
+    reset to the next, over a whole in_clk period, because whether the probe
+    port sees the read side's reset depends on that phase."""
     case.flush()
     case.auto = set()
     case.send(enable_packet(0))
     case.flush()
     case.traffic(REENABLE_GAP)
-    for cycles, lane, later in ((11, 1, 0), (19, 4, 30), (30, 6, 100)):
-        case.stopped_in_reset(cycles, lane, later)
+    for index, start in enumerate(range(0, 130, 10)):
+        cycles = (11, 19, 30)[index % 3]
+        later = (0, 30, 100)[index % 3]
+        lane = (1 + 3 * index) % LANES
+        case.stopped_in_reset(cycles, lane, later, start)
         case.traffic(40)
         case.flush()
         case.auto = set()
@@ -1301,7 +1302,7 @@ def full():
 
 def restart():
     case = Case('restart', 10)
-    case.power_up()
+    case.power_up(clock_idle=True)
     case.filler = case.delays_filler
     case.start_lanes([0, 1, 2, 3], [40, 60, 80, 100])
     case.auto = {0, 1, 2, 3}
@@ -1376,6 +1377,16 @@ def restart():
     case.burst([first] + enable_packet(0b1110) + [second])
     case.traffic(REENABLE_GAP + 4, slots=2)
     enable_again()
+
+    # resets with CORE_CLK stopped, every lane in traffic
+    case.flush(slots=2)
+    case.filler = None
+    case.lengths = (280, 360)
+    case.threshold = 420
+    case.auto = set(range(LANES))
+    stopped_core_resets(case)
+    released_core_resets(case)
+    stopped_in_resets(case)
     return case
 
 
