@@ -204,8 +204,15 @@ registers and the pin check covers only the X start.
 The survivors of the all draw are 4 and 21, the equivalent mutants of 3.2.
 The control draw leaves 101 (``core_reset_n & lane_enable[k]`` stuck at 1 in
 lane 4's ``ctrl_enable`` flop) and 108 (``lane_enable[7]`` stuck at 1 in the
-gate enable, 3.2's 105, seen only by the pin check). 101 is not explained
-yet. ``make test-status-trace-bad`` fails the strobe run on its bad trace as
+gate enable, 3.2's 105, seen only by the pin check). 101 keeps a lane's
+output enable high through the closing edges after a disable, until the
+partition reset falls, and changes nothing at a start or a reset. The LANE_CLK
+side then sees the disable up to about C + 8 core cycles later, so it may
+deliver one or two more outputs of instants before the disable. Lane enable
+in the interface leaves exactly those outputs free ("the last few before
+``n`` may be missing"), so no test written from the interface can see 101,
+and we count it with the equivalent ones. This was worked out from the RTL
+after the run, not shown by a simulation. ``make test-status-trace-bad`` fails the strobe run on its bad trace as
 expected.
 
 .. list-table::
@@ -284,7 +291,8 @@ Sign-off's bench step took 33 s in ``make bench-convolver``.
 Not shown or not run
 --------------------
 
-- Mutant 101 of the control draw survives and has no test or argument yet.
+- Mutant 101 of the control draw survives. The argument above that it is
+  invisible under the interface was reasoned, not simulated.
 - The pin check and the bench start from one power-up state each (X in the
   four-state simulator, zero in sign-off's). The random starts of the scratch runs
   behind this record's first version (52a609e), in which D failed for 3 of 8
