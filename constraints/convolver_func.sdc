@@ -83,20 +83,21 @@ foreach {clock period} $chain_clocks {
 }
 
 # RESETS
-# Every reset pin is asynchronous. It reaches the reset synchronizers and the
-# lane enable, gate and live registers that it clears at once, and none of
-# them takes it as data. Its wire must still settle within one core period,
-# and a hold check means nothing there.
+# Every reset pin is asynchronous. It reaches the reset synchronizers, the
+# core reset's plain flops and the lane enable, gate, output enable and live
+# registers that it clears at once, and none of them takes it as data. Its
+# wire must still settle within one core period, and a hold check means
+# nothing there.
 set reset_ports [get_ports {core_rst_n in_rst_n lane_rst_n*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CROSSINGS
 # The core clock is asynchronous to IN_CLK and to every lane clock. They meet
-# only in the FIFOs' Gray pointers and words, the enable copy, the live flag,
-# the overflow toggle and the reset synchronizers, and each crossing must
-# arrive within one core period of its launch. Hold has no meaning between
-# unrelated edges.
+# only in the FIFOs' Gray pointers and words, the enable copy, the live and
+# stale flags, the stale flag's answer, the overflow toggle and the reset
+# synchronizers, and each crossing must arrive within one core period of its
+# launch. Hold has no meaning between unrelated edges.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {IN_CLK LANE_CLK*}] -to [get_clocks CORE_CLK]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_clocks {IN_CLK LANE_CLK*}]
 set_false_path -hold -from [get_clocks {IN_CLK LANE_CLK*}] -to [get_clocks CORE_CLK]
