@@ -231,8 +231,11 @@ foreach gate $lane_gates {
 # The core reset pin clears the lane gates' enable registers at once, and these now
 # sit at the partition pins, so the buffers that placement strung along its wire are
 # taken out and it follows the trunk: buffers along the centre line and an H-tree to
-# the eight registers, kept from later repairs. Its other registers hang on a buffer
-# of their own at the end of the line.
+# the eight registers, kept from later repairs. Its other registers, the lanes'
+# enable and output enable registers among them, hang on one buffer for each side
+# of the die at the end of the line, placed under the middle of that side's
+# registers, since one buffer for all of them left their reset pins over the
+# slew limit.
 set reset_net [port_net $reset_trunk_port]
 set reset_buffers {}
 set reset_nets [list $reset_net]
@@ -272,7 +275,14 @@ set other_pins [lmap iterm [loads_of $net] { expr {$iterm in $enable_pins ? [con
 build_htree $enable_pins $reset_buffer ${reset_trunk_port}_lanes
 set reset_nets [lmap inst [lrange $trunk_cells $first end] { output_net $inst }]
 lappend reset_nets $reset_net
-buffer_pins $reset_buffer $other_pins $centre_x $spine_y ${reset_trunk_port}_others
+set other_sides {}
+foreach iterm $other_pins {
+  dict lappend other_sides [expr {[lindex [centre_of $iterm] 0] < $centre_x ? "west" : "east"}] $iterm
+}
+dict for {side side_iterms} $other_sides {
+  set side_x [expr {[tcl::mathop::+ {*}[lmap iterm $side_iterms { lindex [centre_of $iterm] 0 }]] / [llength $side_iterms]}]
+  buffer_pins $reset_buffer $side_iterms $side_x $spine_y ${reset_trunk_port}_others_$side
+}
 
 # TRUNK
 # Buffers from the pin to the die centre. There the root buffer drives the lane
