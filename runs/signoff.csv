@@ -98,6 +98,21 @@ convolver-3.3,setup_slack_ns,0.05947
 convolver-3.3,synth_cells,14568
 convolver-3.3,timed_endpoints,22288
 convolver-3.3,wire_length_um,450541
+convolver-3.4,bench_lane_msps,122.88
+convolver-3.4,bench_lane_msps_grade,135.168
+convolver-3.4,cell_area_um2,3732.35
+convolver-3.4,core_area_um2,27948.1
+convolver-3.4,die_area_um2,90723.2
+convolver-3.4,excepted_endpoints,3740
+convolver-3.4,exceptions,12
+convolver-3.4,hold_slack_ns,0.017017
+convolver-3.4,max_delays_ns,0.822
+convolver-3.4,period_ns,0.822
+convolver-3.4,power_mw,192.505
+convolver-3.4,setup_slack_ns,0.066751
+convolver-3.4,synth_cells,14512
+convolver-3.4,timed_endpoints,22312
+convolver-3.4,wire_length_um,462594
 lane,bench_lane_msps,122.88
 lane,cell_area_um2,4112.64
 lane,core_area_um2,6126.66
@@ -183,3 +198,18 @@ lane-3.3,setup_slack_ns,0.052918
 lane-3.3,synth_cells,19205
 lane-3.3,timed_endpoints,23938
 lane-3.3,wire_length_um,101467
+lane-3.4,bench_lane_msps,122.88
+lane-3.4,bench_lane_msps_grade,135.168
+lane-3.4,cell_area_um2,4116.55
+lane-3.4,core_area_um2,6126.66
+lane-3.4,die_area_um2,6491.16
+lane-3.4,excepted_endpoints,116
+lane-3.4,exceptions,11
+lane-3.4,hold_slack_ns,0.010265
+lane-3.4,max_delays_ns,0.822
+lane-3.4,period_ns,0.822
+lane-3.4,power_mw,12.9658
+lane-3.4,setup_slack_ns,0.052918
+lane-3.4,synth_cells,19205
+lane-3.4,timed_endpoints,23938
+lane-3.4,wire_length_um,101467
