@@ -1472,3 +1472,10 @@ cause, what release 3.4 does about it and where it is seen.
      - Comment corrected; each waiver lists exactly what its pin clears at
        once.
      - ``signoff/convolver-3.4.toml``
+   * - V9
+     - Row U15 let the sticky bits follow their events at the first two edges
+       after a core reset falls. With the core reset cleared at once, the
+       bits clear from the first edge.
+     - low
+     - Taken: Status timing gives the first edge.
+     - runs ``resets``, ``delays``, ``clear_mask`` and ``restart``
