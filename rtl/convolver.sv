@@ -127,6 +127,7 @@ module convolver
     .probe_type      (probe_type),
     .probe_valid     (probe_valid),
     .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
     .core_reset_n    (core_reset_n),
     .in_copy_reset_n (in_copy_reset_n),
     .beat_taken      (beat_taken),

@@ -12,6 +12,7 @@ module top_ingest
 
   // CORE SIDE
   input  logic        core_clk,
+  input  logic        core_rst_n,        // pin
   input  logic        core_reset_n,
   input  logic        in_copy_reset_n,
   input  logic        beat_taken,
@@ -171,9 +172,14 @@ module top_ingest
     .data_out (stale_at_core)
   );
 
-  always_ff @(posedge core_clk) begin
-    acknowledge_q <= stale_at_core & ~ready_q;
-  end
+  // The pin clears the answer at once and the core reset holds it low, so that
+  // the probe side never takes an answer from a core that has not yet run.
+  top_async_flop acknowledge_flop (
+    .clk     (core_clk),
+    .reset_n (core_rst_n),
+    .d       (core_reset_n & stale_at_core & ~ready_q),
+    .q       (acknowledge_q)
+  );
 
   assign ready_next = core_reset_n & in_copy_reset_n & in_live_at_core & ~stale_at_core & ~acknowledge_q;
 

@@ -100,8 +100,8 @@ lib = { slow = "build/lane/views/lane_ss.lib", typical = "build/lane/views/lane_
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["lane_control.lanes[*].enable_flop.flop", "lane_control.lanes[*].gate_flop.flop", "lane_control.ctrl_enables[*].ctrl_enable_flop.flop", "resets.core_sync.pipeline[*].cleared.flop.flop"]
-reason = "lane enable, gate and output enable registers and the core reset's plain flops, cleared at once by core_rst_n, whose D holds the reset value until the synchronized core reset releases"
+to = ["lane_control.lanes[*].enable_flop.flop", "lane_control.lanes[*].gate_flop.flop", "lane_control.ctrl_enables[*].ctrl_enable_flop.flop", "resets.core_sync.pipeline[*].cleared.flop.flop", "ingest.acknowledge_flop.flop"]
+reason = "lane enable, gate and output enable registers, the ingest FIFO's stale answer and the core reset's plain flops, cleared at once by core_rst_n, whose D holds the reset value until the synchronized core reset releases"
 
 [[crossing]]
 scheme = "other"
@@ -141,7 +141,7 @@ reason = "probe-side live flag and overflow toggle, each held for many core cycl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ingest.acknowledge_q"]
+from = ["ingest.acknowledge_flop.flop"]
 reason = "the core's answer to the stale flag, held until the flag falls"
 
 # The stale flag also reaches the core's read side and parser unsynchronized,
