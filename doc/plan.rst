@@ -260,8 +260,13 @@ entries.
   side answers once it has been held at pointer 0 for an edge, and the flag
   falls when the answer arrives and the probe side's copy of the read pointer
   shows 0. The live flag rises only after the flag and its answer have fallen,
-  so the two sides complete this handshake whichever clock was stopped, and
-  the write side always sees the read pointer at 0 before it trusts its copy.
+  so the two sides complete this handshake whichever clock was stopped. The
+  write side trusts its copy of the read pointer only once the answer has
+  arrived and the copy shows 0, so a core that has not run since power-up,
+  whose read pointer is unknown, is never taken for an empty FIFO.
+  The answer is cleared at once by the core reset pin and held low through
+  the core reset, so the probe side never takes an answer from a core that
+  has not run since power-up.
 - The core also reads the stale flag without a synchronizer, to shut off its
   FIFO reads and the parser's input and complete instant. With CORE_CLK stopped
   at an IN_CLK reset, nothing from before the reset is then used on the first

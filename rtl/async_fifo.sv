@@ -11,6 +11,7 @@ module async_fifo #(
   input  logic [WIDTH-1:0]      write_data,
   output logic                  full,
   output logic                  read_zero_at_write,  // the write side's copy of the read pointer is 0
+  input  logic                  read_reset_answered, // the read side has answered this side's reset
 
   // READ SIDE
   input  logic                  read_clk,
@@ -54,16 +55,17 @@ module async_fifo #(
     .data_out (read_gray_at_write)
   );
 
-  // After its reset the write side takes the read pointer as 0 until its copy
-  // shows 0 too. The read side may reset several of its edges later, and a
-  // copy from before that could show the empty FIFO as full.
+  // After its reset the write side takes the read pointer as 0 until the read
+  // side has answered the reset and the copy shows 0 too. The read side may
+  // reset several of its edges later, or not run at all yet, and a copy from
+  // before that could show the empty FIFO as full.
   logic                read_reset_seen;
   logic [DEPTH_LOG2:0] read_gray_for_full;
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       read_reset_seen <= 1'b0;
-    end else if (read_zero_at_write) begin
+    end else if (read_zero_at_write && read_reset_answered) begin
       read_reset_seen <= 1'b1;
     end
   end

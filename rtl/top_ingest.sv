@@ -118,6 +118,7 @@ module top_ingest
     .write_data   ({probe_type, probe_data}),
     .full         (full),
     .read_zero_at_write (read_zero_at_write),
+    .read_reset_answered (acknowledge_at_in),
     .read_clk     (core_clk),
     .read_rst_n   (ready_q),
     .read_enable  (fifo_read),
