@@ -100,19 +100,19 @@ convolver-3.3,timed_endpoints,22288
 convolver-3.3,wire_length_um,450541
 convolver-3.4,bench_lane_msps,122.88
 convolver-3.4,bench_lane_msps_grade,135.168
-convolver-3.4,cell_area_um2,3732.35
+convolver-3.4,cell_area_um2,3724.07
 convolver-3.4,core_area_um2,27948.1
 convolver-3.4,die_area_um2,90723.2
-convolver-3.4,excepted_endpoints,3740
+convolver-3.4,excepted_endpoints,3744
 convolver-3.4,exceptions,12
-convolver-3.4,hold_slack_ns,0.017017
+convolver-3.4,hold_slack_ns,0.012304
 convolver-3.4,max_delays_ns,0.822
 convolver-3.4,period_ns,0.822
-convolver-3.4,power_mw,192.505
-convolver-3.4,setup_slack_ns,0.066751
-convolver-3.4,synth_cells,14512
+convolver-3.4,power_mw,192.544
+convolver-3.4,setup_slack_ns,0.042922
+convolver-3.4,synth_cells,14553
 convolver-3.4,timed_endpoints,22312
-convolver-3.4,wire_length_um,462594
+convolver-3.4,wire_length_um,455817
 lane,bench_lane_msps,122.88
 lane,cell_area_um2,4112.64
 lane,core_area_um2,6126.66
