@@ -5,7 +5,7 @@ The ``convolver`` block is the channel-emulation core of the emulator chip,
 which carries four of them. Each is a hard macro in ASAP7 that holds the top's
 own logic, 20 SRAMs (``fakeram_256x64``) and eight copies of the hardened
 ``lane`` partition. Its core runs at 1105.92 MHz, or at 1216.512 MHz in the
-speed grade of releases 3.0 to 3.3. The block's behaviour at
+speed grade of releases 3.0 to 3.4. The block's behaviour at
 its ports is given in the interface note (Convolver interface), and these
 notes cover what the chip needs around it.
 
@@ -18,8 +18,8 @@ notes cover what the chip needs around it.
    * - outline
      - 268.38 x 338.04 um (90,723 um2), origin at the lower left corner
    * - contents
-     - 26,364 placed cells of the top, 1,600 of them spares, 20 SRAMs,
-       eight lanes of 24,140 cells, 840 of them spares (release 3.2)
+     - 27,499 placed cells of the top, 1,700 of them spares, 20 SRAMs,
+       eight lanes of 24,140 cells, 840 of them spares (release 3.4)
    * - registers
      - 51,509 (3,981 in the top, 5,941 in each lane), 51,320 of them on 43 scan
        chains (releases 3.1 and 3.2; spare flops not counted)
@@ -32,8 +32,8 @@ notes cover what the chip needs around it.
    * - layers
      - signals on M2 to M7, supply mesh on M8 and M9
    * - power
-     - 192.2 mW at TT with the workload's activity and every clock at the
-       grade (release 3.3). With the core clock alone at the grade and the
+     - 192.5 mW at TT with the workload's activity and every clock at the
+       grade (release 3.4; 192.2 mW in 3.3). With the core clock alone at the grade and the
        other clocks at the specification's rates, releases 3.2, 3.1 and 3.0
        gave 184.3, 184.6 and 183.6 mW, and release 2.0 178.7 mW at
        1105.92 MHz. The SRAMs' share is an estimate, see Views
@@ -43,11 +43,59 @@ Figures in these notes come from release 1.0 (commit 19b2ad2,
 and signed each off whole under the release bars, unless they name release 1.1,
 2.0 (commit e208c03, ``runs/release-2.0.rst``), 3.0 (commit 5dac717,
 ``runs/release-3.0.rst``), 3.1 (commit ef1c8ea, ``runs/release-3.1.rst``),
-3.2 (commit 024d3ad, ``runs/release-3.2.rst``) or 3.3 (commit bd5fa6a,
-``runs/release-3.3.rst``).
+3.2 (commit 024d3ad, ``runs/release-3.2.rst``), 3.3 (commit bd5fa6a,
+``runs/release-3.3.rst``) or 3.4 (commit abdead5, ``runs/release-3.4.rst``).
 The flat run is the ``make flat-timing`` step of the same ``make signoff``. It
 times the routed top with the routed lane in all eight partitions, each level
 with its own SPEF.
+
+Release 3.4
+-----------
+
+Release 3.4 changes how the block takes resets, and lays the top out again
+from that RTL with the outline, pins, floorplan, grid and trunk of 3.3. The
+lane is release 3.1's, and its routed DEF is byte-identical to 3.3's. What the
+chip sees at the ports:
+
+- Every lane port closes at the fall of ``core_rst_n``, and the core is reset
+  on the first ``core_clk`` edge after it, also when CORE_CLK is stopped at the
+  fall or has not started. Sticky bits and ``status_ready`` clear from that
+  first edge, where 3.3 cleared them from the third.
+- An IN_CLK reset taken while CORE_CLK is stopped loses the beats and the
+  complete instant from before it, and the beats sent after its release are
+  kept and parsed in order once CORE_CLK runs. The core then takes one
+  instant a period, so those beats stay ahead of the stream until the sender
+  pauses for them.
+- Each reset pin needs a pulse of at least 1 ns (Convolver interface,
+  Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (TT, the workload, every clock at the grade)
+     - 3.4
+     - 3.3
+     - limit
+   * - top power
+     - 192.5 mW
+     - 192.2 mW
+     - 199.5 mW (goal)
+   * - lane power
+     - 12.97 mW
+     - 12.97 mW
+     - 14.18 mW (goal)
+   * - top static drop, VDD / VSS
+     - 0.70% / 1.12%
+     - 0.65% / 1.26%
+     - 1.8% of the 2.5% per rail
+   * - lane static drop, VDD / VSS
+     - 0.34% / 0.35%
+     - 0.34% / 0.35%
+     - 0.7%
+
+The chip's grid can still plan for the 3.3 figures below, since no 3.4 drop
+exceeds them.
 
 Release 3.3
 -----------

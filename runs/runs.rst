@@ -332,6 +332,57 @@ and the figures come from the layout tool's own estimate aimed at sign-off.
      - 0 (sign-off deck)
      - 26,364 top, 24,140 lane
      - 90,723 die, top
+   * - lane-3.4 (``runs/release-3.4.rst``)
+     - 9427479
+     - the 3.1 lane unchanged, whole sign-off of lane-3.4 (``--record``) under
+       the 3.4 testbench: SIGNOFF PASS, 12.97 mW, 135.168 Msps at the grade
+     - +52.9
+     - 0
+     - +10.3
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 24,140 (840 spares)
+     - 4,116.5
+   * - convolver-3.4 (``runs/release-3.4.rst``)
+     - 9427479
+     - the top laid out again from the 3.4 RTL, whole sign-off of
+       convolver-3.4 (``--record``): 28 checks pass, ``levels`` failed on a
+       lane GDS newer than the lane's run; after lane-3.4 again, power,
+       drop and levels pass (``--only``), 192.5 mW, drop 1.12% (VSS)
+     - +42.9
+     - 0
+     - +12.3
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 27,499 top (1,700 spares), 24,140 lane
+     - 90,723 die, top
+   * - release-3.4, first attempt
+     - 61715f4
+     - fresh clone, empty build folder, ``make signoff`` with the release
+       bars: SIGNOFF PASS at both levels (+66.8 / +17.0 ps, 192.5 mW), 37 of
+       38 steps; ``pin-check-netlist-x`` failed ``restart`` from X, where
+       the never-clocked core's stale answer and read pointer copy spread X
+       (mended in c8f3547 and 9427479, so this layout is not the release)
+     - +66.8
+     - 0
+     - +17.0
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 27,694 top, 24,140 lane
+     - 90,723 die, top
+   * - release-3.4
+     - abdead5
+     - fresh clone, empty build folder, the 3.1 lane and the 3.4 top built at
+       the grade, whole sign-off of lane-3.4 and convolver-3.4 with the
+       release bars: SIGNOFF PASS, all 38 steps of ``make signoff`` pass,
+       192.5 mW and 12.97 mW with every clock at the grade
+     - +42.9
+     - 0
+     - +12.3
+     - 0 (routing check)
+     - 0 (sign-off deck)
+     - 27,499 top, 24,140 lane
+     - 90,723 die, top
 
 Records
 -------
@@ -434,3 +485,10 @@ Records
   workload at every grade clock and the status compared through each bench
   run, ``make signoff`` with the release bars from a fresh clone, power, drop
   and throughput against 3.2, and what was not run.
+- ``bench-3.4.rst``: CORE_CLK stop and start events in the bench, the status
+  edges of a core reset, the lane overflow windows, the four reset cases in
+  ``restart`` seen failing on the 3.3 RTL and passing on 3.4, the restart
+  phases that lock 3.3's probe port up, and the 3.4 draws.
+- ``release-3.4.rst``: release 3.4, the top laid out again from RTL whose
+  resets act with the receiving clock stopped, ``make signoff`` with the
+  release bars from a fresh clone, figures against 3.3, and what was not run.
