@@ -1018,7 +1018,6 @@ Not established
 - How much skew between the scan clock at the ten clock pins the shift paths
   tolerate. The shift constraints assume none.
 - DRC and LVS of the mirrored orientations.
-- Reset pulses shorter than those simulated.
 - ATPG and capture timing. Only shift has constraints of its own.
 - The effect of chip wires beside the block's edge on its extraction.
 - Any timing at TT in the flat run, which times SS and FF only.

@@ -300,8 +300,7 @@ Each lane queue holds 256 words of 64 bits, and a segment takes
 ``1 + 6 * CLUSTERS`` words (25 at four clusters). The queue word layout is
 internal to the top and is given in ``plan.rst``. A header that follows
 instant ``t + 2`` or a later one finds the space of a segment that took over at
-instant ``t`` free, and one that follows instant ``t`` or an earlier one does
-not.
+instant ``t`` free, and one that follows an instant before ``t`` does not.
 
 Sender rules
 ~~~~~~~~~~~~
